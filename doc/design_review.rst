@@ -1,0 +1,84 @@
+..
+   -------------------------------------------------------------------------
+   design_review.rst : plan review findings and their coverage
+   -------------------------------------------------------------------------
+
+=========================
+Waxwing-KRP Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed twice against the requirements, each time by working
+concrete cases through it. Every finding below held for the plan, and the
+specification carries its fix. The table gives the failing case, its
+severity, the fix and the bench run or layout run that covers it. Bench runs
+are named by their plusargs (``test=NAME``).
+
+.. table:: Review findings
+
+   ===== ===== ====================================================== ====================================================== ==========================================
+   ID    Sev.  Failing case                                           Fix                                                    Test or run
+   ===== ===== ====================================================== ====================================================== ==========================================
+   R1    high  A reset of one side of an elastic buffer makes the     Pointers and their synchronizers are cleared only by   ``test=lane_reset``, ``test=core_reset``,
+               other side's synchronizer sample a multi-bit pointer   the core reset, on both sides at once. A lane reset    ``test=reset_sweep``
+               jump, so stale words are read or a false overflow is   alone stops the writes and holds the pointer, and the
+               flagged.                                               core discards the lane's words until realignment.
+                                                                      (Specification, section 3.2.)
+   R2    high  A -200 ppm lane read every cycle runs empty within     The read side stalls until every lane holds the start  ``test=ebuf`` in three setups (-200 ppm
+               about 8,000 cycles; idle deletion cannot feed a slow   level; idles are deleted only above the centre; the    latest, all -200 ppm, mixed), 40,000
+               lane.                                                  detector counts sample groups. (Section 4.)            cycles each
+   R3    high  Skipped columns, dropped echoes and two-echo shots     Points carry their column, the window is addressed by  ``test=scan_lines``
+               shift a window that advances one column per point.     column, and a valid flag per column and line parity
+                                                                      decides which neighbors vote. The last echo of a
+                                                                      column is the next line's neighbor. (Section 5.6.)
+   R4    high  One window store per engine gives 44 to 47 cycles per  Two window stores per engine; the next window is read   ``test=backpressure`` (full bank, one
+               echo and drops about 1 echo in 9 at the rated load.    while the current one is fitted. (Section 5.5.)        result per 32 cycles), ``test=workload``
+   R5    high  An encoder interval of 1,000 cycles makes every point  A point waits only until its age reaches AGE_LIMIT,     ``test=encoder_limits`` (intervals 500
+               wait about 890 cycles, and 89 queued points overflow   held at 400 cycles, and is then extrapolated and       and 1,000 cycles), ``test=sustained``
+               the record banks.                                      flagged at full rate. (Section 6.3.)
+   R6    med.  One divider shared by both axes takes 16 cycles per    One radix-4 divider per axis. (Section 6.2.)           ``test=workload``, ``test=sustained``
+               point.
+   R7    med.  An overloaded workload must drop echoes, so it cannot  ``workload`` overloads and checks delivered plus        ``test=workload``, ``test=sustained``
+               also check that none is lost.                          dropped equals offered; ``sustained`` runs at the
+                                                                      rated load and checks zero loss.
+   R8    med.  A second echo 24 to 31 samples after the first is      Merge only while the second pulse lies within the      ``test=merge`` (separations 1 to 40)
+               merged but lies outside the window, so it is neither   coarse lag range (offset at most 24); a later trigger
+               fitted nor counted.                                    gets its own window from the detector's history.
+                                                                      (Section 5.1.)
+   R9    med.  In shift, a reset synchronizer pulses its domain's     Reset synchronizers pass the raw reset while           scan shift simulation and the CI scan
+               reset, and an inferred clock gate without a test       ``scan_mode`` is high; clock gating only through the   check (not yet built; planned with the
+               enable stops its registers' shift clock.               ``clock_gate`` wrapper with its test enable on         chain stitching)
+                                                                      ``scan_en``. (Section 3.)
+   R10   high  Record banks turned to face west do not fit the south  No quarter turns. Record banks 2 and 3 stand along     floorplan check in CI, ``signoff run
+               leg, and a quarter turn lays the macros' met4 stripes  the notch's south edge, mirrored so that their read    --early`` on the placed design, trial
+               parallel to the met5 straps.                           side faces the engines.                                placement run in runs/
+   R11   med.  In shift, lane chains on short lane trees reach their  Lane registers form middle segments of core chains      sign-off timing in mode shift and the
+               scan-port registers 1.3 to 1.5 ns before core chains.  behind lockup latches. (Section 3.3.)                  scan shift simulation (not yet run)
+   S1    high  Shot timestamps that count sample groups drift from    Shots and encoder samples are stamped from one         ``test=sustained`` with a -200 ppm lane,
+               encoder time by 200 us per second on a -200 ppm lane,  free-running core-cycle counter, which is also the     ``test=encoder_limits``
+               and group-stamped encoder samples stall in a lane      current time for the age limit. Group counts give
+               outage.                                                only positions within a record. (Section 4.3.)
+   S2    high  One lane held in reset stops all group reads, so the   In the hunt state every up lane discards words that    ``test=lane_reset`` (one lane held in
+               other three buffers overflow within 27 cycles and      are not alignment words, and a held alignment word is  reset for 1,000 cycles)
+               their pointer differences wrap.                        dropped at a fill of 24. (Section 4.2.)
+   S3    high  A lane reset asynchronously clears core registers      A lane reset clears no core register. The core sees    ``test=lane_reset``, ``test=reset_sweep``
+               that feed running core logic, which may then take      it through a synchronizer, and the write pointer holds
+               part of an update.                                     while the lane is in reset. (Section 3.2.)
+   S4    high  A 2-bit line tag accepts a word from four lines        One valid flag per column and line parity, cleared at  ``test=scan_lines`` (stale-line case and
+               earlier and about one in four never-written words.     line start, both sets after a skipped line, all at     first line after reset)
+                                                                      reset. (Section 5.6.)
+   S5    high  After a backpressure stall, two points 10 cycles       Recent decisions are forwarded into the previous-line  ``test=scan_lines``, ``test=backpressure``
+               apart read the previous-line window before the first   window before the first candidate test.
+               one's decision is written.                             (Section 5.6.)
+   ===== ===== ====================================================== ====================================================== ==========================================
+
+2. Points Kept As Stated
+========================
+
+Each SRAM is counted in the IR analysis at its typical Liberty power plus
+5 mW, about 10 mW in all, which is more conservative than the 5 mW that the
+requirement asks for. The consistency loop has no spare cycle, so the last
+candidate's score and the best-candidate compare must fit one cycle. The
+trial placement confirms it or the loop gains a stage.

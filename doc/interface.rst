@@ -1,0 +1,208 @@
+..
+   -------------------------------------------------------------------------
+   interface.rst : ports, protocols and registers of Waxwing-KRP
+   -------------------------------------------------------------------------
+
+============================
+Waxwing-KRP Interface
+============================
+
+1. Ports
+========
+
+The ports of ``waxwing`` are grouped by interface. Every input is sampled on
+the rising edge of its clock, and every output is driven from a register.
+
+.. table:: Ports
+
+   ======================== ===== ======= ============ ===================================================
+   Port                     Dir   Width   Clock        Description
+   ======================== ===== ======= ============ ===================================================
+   ``core_clk``             in    1                    core clock, 100 MHz
+   ``core_rst_n``           in    1                    core reset, active low, asynchronous assertion
+   ``lane_clkN``            in    1                    lane N clock, 100 MHz +/-200 ppm (N = 0 to 3)
+   ``lane_rst_nN``          in    1                    lane N reset, active low, asynchronous assertion
+   ``lane_dataN``           in    16      lane_clkN    lane N word (specification, section 2.1)
+   ``enc_valid``            in    1       core_clk     encoder sample offered
+   ``enc_data``             in    64      core_clk     encoder word (specification, section 2.3)
+   ``enc_ready``            out   1       core_clk     encoder sample accepted when high with enc_valid
+   ``pt_valid``             out   1       core_clk     point beat offered
+   ``pt_last``              out   1       core_clk     0 for beat 0, 1 for beat 1
+   ``pt_data``              out   64      core_clk     point beat (specification, section 2.4)
+   ``pt_ready``             in    1       core_clk     point beat taken when high with pt_valid
+   ``reg_req``              in    1       core_clk     register request
+   ``reg_write``            in    1       core_clk     1 write, 0 read
+   ``reg_addr``             in    16      core_clk     byte address; bits [1:0] are ignored
+   ``reg_wdata``            in    32      core_clk     write data
+   ``reg_ack``              out   1       core_clk     request completed
+   ``reg_rdata``            out   32      core_clk     read data, valid while reg_ack is high
+   ``test_clk``             in    1                    scan shift clock, 25 MHz
+   ``scan_mode``            in    1                    selects test_clk on every clock root, bypasses reset synchronizers
+   ``scan_en``              in    1       test_clk     scan shift enable, clock gates' test enable
+   ``scan_in``              in    8       test_clk     scan chain inputs
+   ``scan_out``             out   8       test_clk     scan chain outputs
+   ======================== ===== ======= ============ ===================================================
+
+In functional use ``scan_mode`` and ``scan_en`` are held low.
+
+2. Port Timing
+==============
+
+The budgets below are the specification's. Core-interface budgets count from
+the mean clock arrival at the block's registers. Lane budgets count from the
+lane clock at its pin.
+
+.. table:: Port budgets, mode func
+
+   ============================ =================================== ===========================
+   Interface                    Inputs                              Outputs
+   ============================ =================================== ===========================
+   Lane N                       valid 1.2 ns min, 4.5 ns max after  none
+                                ``lane_clkN`` rises at the pin
+   Encoder (``enc_*``)          5.0 ns                              5.0 ns
+   Point (``pt_*``)             4.0 ns                              4.0 ns
+   Register (``reg_*``)         5.5 ns                              5.5 ns
+   ============================ =================================== ===========================
+
+In mode shift every port has 10 ns each way against ``test_clk``. Every port
+is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF.
+
+3. Protocols
+============
+
+3.1 Encoder stream
+------------------
+
+A sample moves in a cycle in which ``enc_valid`` and ``enc_ready`` are both
+high. ``enc_ready`` is high whenever the core is out of reset, so the stream
+never waits in normal operation. A sample offered while the core is in reset
+is not taken and must be held until ``enc_ready`` rises.
+
+3.2 Point stream
+----------------
+
+A beat moves in a cycle in which ``pt_valid`` and ``pt_ready`` are both high.
+Beat 0 of a point always precedes its beat 1, and the two beats of a point
+are never separated by a beat of another point. While ``pt_ready`` is low,
+``pt_valid``, ``pt_last`` and ``pt_data`` hold their values. The receiver may
+hold ``pt_ready`` low for any time. Backpressure then fills the 8-point
+queue, stalls the processing pipeline and finally the record banks, after
+which the detector drops new windows and counts them in ``DROPPED``. No point
+that has been dispatched to an engine is lost.
+
+3.3 Register port
+-----------------
+
+The master raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and,
+for a write, ``reg_wdata``, and holds all of them until it sees ``reg_ack``
+high. The block raises ``reg_ack`` for exactly one cycle, in the cycle after
+the one in which it first samples the request, and drives the read data on
+``reg_rdata`` in that cycle (zero for a write). The request is complete in the
+acknowledge cycle. The master may present the next request in the following
+cycle, so back-to-back requests complete every second cycle.
+
+A write takes effect at the rising edge that raises ``reg_ack``, and is
+visible to a read sampled after it. A read returns the register as it stood
+in the cycle in which the request was sampled. A counter read therefore
+includes every event of the earlier cycles and none of that cycle or later
+ones.
+
+While the core is in reset ``reg_ack`` stays low and requests are not
+sampled. A request that is present when ``core_rst_n`` rises, or in the first
+cycle after, is sampled at the second rising edge of ``core_clk`` after the
+release at the earliest and is acknowledged normally. Lane resets do not
+affect the register port.
+
+4. Registers
+============
+
+The registers are 32 bits wide at byte addresses. Bits not listed read 0 and
+ignore writes. An address that is not listed reads 0, ignores writes and is
+acknowledged like any other.
+
+.. table:: Register map
+
+   ================= ================ ====== ============ ==============================================
+   Address           Name             Access Reset        Fields
+   ================= ================ ====== ============ ==============================================
+   0x0000            ``ID``           RO     0x574B5250   block identifier
+   0x0004            ``CONTROL``      RW     0            [0] run
+   0x0008            ``STATUS``       RO/W1C see below    see below
+   0x000C            ``BASELINE``     RW     0            [11:0] sample baseline
+   0x0010            ``THRESHOLD``    RW     0            [11:0] trigger threshold above baseline
+   0x0014            ``N_CAND``       RW     1            [3:0] candidates per point, 1 to 8
+   0x0018            ``R_AMB``        RW     0            [19:0] ambiguity interval, 1/128 sample
+   0x001C            ``TOLERANCE``    RW     0            [15:0] vote tolerance, 1/128 sample
+   0x0020            ``AGE_LIMIT``    RW     400          [15:0] encoder wait limit, core cycles
+   0x0040            ``ECHOES``       RO     0            windows opened, dropped ones included
+   0x0044            ``DROPPED``      RO     0            windows dropped at dispatch
+   0x0048            ``MERGED``       RO     0            triggers merged into an open window
+   0x004C            ``POINTS``       RO     0            points whose beat 1 has moved
+   0x0050            ``RECORDS``      RO     0            records started (alignment words popped)
+   0x0054            ``ALIGN_ERRORS`` RO     0            alignment losses in the aligned state
+   0x0058            ``TIME``         RO     0            time counter
+   0x0400 to 0x063C  ``TEMPLATE``     WO                  [11:0] one template tap, signed
+   ================= ================ ====== ============ ==============================================
+
+The counters are 32 bits wide and wrap. A write of 0 to ``N_CAND`` stores 1
+and a write above 8 stores 8. A write above 400 to ``AGE_LIMIT`` stores 400.
+Reads return the stored value.
+
+The fields of ``STATUS`` are listed below.
+
+.. table:: STATUS fields
+
+   ========= ================== ======== ===========================================================
+   Bits      Name               Access   Meaning
+   ========= ================== ======== ===========================================================
+   [3:0]     lane_up            RO       lane N is out of reset, as the core sees it
+   [4]       aligned            RO       deskew is in the aligned state
+   [11:8]    overflow           RO       lane N lost a word; cleared by a reset of the lane or core
+   [15:12]   underflow          RO       lane N ran empty while aligned; cleared by a core reset
+   [16]      template_error     W1C      a template write was ignored
+   [17]      engines_idle       RO       no window is held in any record bank or engine
+   ========= ================== ======== ===========================================================
+
+5. Templates
+============
+
+Tap n of template t is written at address 0x0400 + 4 (16 t + n), where
+t = 0 is the coarse template and t = 1 to 8 are phase templates 0 to 7. Each
+write reaches every engine in the same cycle. Template reads return 0.
+
+A template write is taken only while ``CONTROL.run`` is 0 and
+``STATUS.engines_idle`` is 1. Otherwise it is acknowledged, ignored, and sets
+``STATUS.template_error``. A fit therefore never uses a mix of old and new
+taps.
+
+6. Requests That Meet
+=====================
+
+The outcome of each case in which requests or events meet on one register or
+resource is given below.
+
+.. table:: Meeting requests
+
+   =========================================== ===============================================================
+   Case                                        Outcome
+   =========================================== ===============================================================
+   template write during a fit                 ignored, ``template_error`` set (section 5)
+   ``CONTROL``, ``BASELINE``, ``THRESHOLD``    taken at the next record start; the record in progress
+   written mid-record                          keeps the values it started with
+   ``N_CAND``, ``R_AMB``, ``TOLERANCE``        each point uses one consistent set, taken when it enters the
+   written mid-line                            motion compensator; points already inside keep the old set.
+                                               Which point is the first with the new set is free, but every
+                                               later point also uses it.
+   ``AGE_LIMIT`` written while points wait     taken when a point enters the angle merge; the same rule as
+                                               the line above
+   counter read while it counts                count of the cycles before the sampling cycle (section 3.3)
+   counter event in the acknowledge cycle      counted; seen by the next read
+   ``STATUS`` W1C write while an error occurs  the new error wins: the bit reads 1 afterwards
+   register access in the first cycle after    held until the core leaves reset, then completed normally
+   ``core_rst_n`` rises                        (section 3.3)
+   register access during a lane reset         completed normally; ``lane_up`` shows the lane down
+   point port held off by ``pt_ready``         beats hold; no dispatched point is lost (section 3.2)
+   encoder sample during a core reset          not taken; ``enc_ready`` is low
+   two echoes in one column                    both are delivered; the later one is the previous-line
+                                               neighbor of the next line
+   =========================================== ===============================================================

@@ -1,0 +1,719 @@
+..
+   -------------------------------------------------------------------------
+   specification.rst : Waxwing-KRP block specification
+   -------------------------------------------------------------------------
+
+=============================
+Waxwing-KRP Block Specification
+=============================
+
+1. Design
+=========
+
+Waxwing-KRP is the kinematic scanning range processor of a total station SoC.
+It receives the digitized echo of every laser shot over four link lanes, fits
+the timing of each echo, tags it with the instrument's horizontal and
+vertical angles, resolves the multi-pulse range ambiguity against the
+neighboring points and hands each resolved point to the SoC's point packer.
+
+The block is one flat level named ``waxwing`` on sky130hd. It holds about
+88,000 standard cells and 12 SRAM macros, runs its core at 100 MHz and closes
+four recovered lane clocks into that core. The sizing parameter
+``NUM_ENGINES`` sets the number of waveform fit engines and record banks. It
+is 4 in this design, and accepted values are 1 to 5.
+
+The data path is listed below in the order in which a sample passes it.
+
+.. table:: Units
+
+   ================== ============================================================ =====================
+   Module             Function                                                     Rate
+   ================== ============================================================ =====================
+   ``lane_rx`` (x4)   capture register, idle deletion, ``lane_ebuf`` (32 entries)   1 word per lane cycle
+   ``lane_deskew``    alignment on the alignment word, stalling group read          1 group per cycle
+   ``echo_detect``    threshold crossing, window cut, merge rule, dispatch         1 echo per 8 cycles
+   ``fit_engine``     coarse correlation, 8-phase refinement, interpolation        1 echo per 32 cycles
+   ``fit_collect``    results in dispatch order                                    1 per cycle
+   ``angle_merge``    encoder history, per-axis interpolation at the shot time     1 point per 10 cycles
+   ``motion_comp``    ambiguity resolution against 8 neighbors                     1 point per 10 cycles
+   ``point_out``      8-point queue, two-beat packing                              1 beat per cycle
+   ``reg_bank``       register port, configuration, status, counters
+   ``time_counter``   free-running core-cycle counter
+   ================== ============================================================ =====================
+
+The block sustains one resolved point per 10 core cycles. The motion
+compensator sets that rate with 8 candidates. Each engine takes 32 cycles per
+echo, so four engines offer one echo per 8 cycles.
+
+2. Formats
+==========
+
+2.1 Lane words
+--------------
+
+Each lane delivers one 16-bit word per lane clock cycle on ``lane_dataN``.
+Bits 15 and 14 give the kind of the word, bits 13 and 12 are zero, and bits
+11 to 0 hold the payload.
+
+.. table:: Lane word kinds
+
+   ======== =========== ==================================================
+   [15:14]  Kind        Payload [11:0]
+   ======== =========== ==================================================
+   ``00``   sample      12-bit unsigned sample
+   ``01``   idle        ignored
+   ``10``   alignment   record header field of this lane (section 2.2)
+   ``11``   reserved    ignored, handled as an idle word
+   ======== =========== ==================================================
+
+2.2 Shot record
+---------------
+
+Each laser shot produces one shot record. On every lane a record begins with
+one alignment word, followed by S sample words, where 8 <= S <= 4,095 and S is
+equal on all four lanes. Sample i of the record (i = 0 to 4S - 1) is carried
+by lane i mod 4 as that lane's sample word number i div 4. The four samples of
+one word position form a sample group, so group g holds samples 4g to 4g + 3.
+
+The PHY inserts one idle word on each lane once in every record, at any
+position after the alignment word, and may insert idle words between
+records. The four lanes may be skewed against each other by up to six words.
+
+The alignment words carry the record header.
+
+.. table:: Alignment word payloads
+
+   ====== ==================================================
+   Lane   Payload [11:0]
+   ====== ==================================================
+   0      column in bits [9:0] (0 to 1,023); bits [11:10] zero
+   1      scan line number, 12 bits
+   2      zero, ignored
+   3      zero, ignored
+   ====== ==================================================
+
+2.3 Encoder word
+----------------
+
+The encoder stream delivers one angle sample per transfer on ``enc_data``.
+
+.. table:: Encoder word
+
+   ========= ===========================================================
+   Bits      Field
+   ========= ===========================================================
+   [63]      axis: 0 horizontal, 1 vertical
+   [62:32]   zero, ignored
+   [31:0]    angle, unsigned; a full turn is 2^32
+   ========= ===========================================================
+
+2.4 Point beats
+---------------
+
+Each resolved point leaves as two 64-bit beats on ``pt_data``. The first has
+``pt_last`` low and the second has it high.
+
+.. table:: Point beat 0 (``pt_last`` = 0)
+
+   ========= =================================================================
+   Bits      Field
+   ========= =================================================================
+   [63:40]   resolved range, 1/128 sample units (section 5.6)
+   [39:28]   intensity (section 5.4)
+   [27:18]   column
+   [17:8]    scan line number, bits [9:0]
+   [7:5]     chosen candidate k
+   [4]       merged: a second trigger was merged into this echo's window
+   [3:2]     vertical angle status
+   [1:0]     horizontal angle status
+   ========= =================================================================
+
+.. table:: Point beat 1 (``pt_last`` = 1)
+
+   ========= =================================================================
+   Bits      Field
+   ========= =================================================================
+   [63:40]   horizontal angle, bits [31:8] of the interpolated angle
+   [39:16]   vertical angle, bits [31:8] of the interpolated angle
+   [15:0]    shot timestamp, bits [15:0] (section 4.3)
+   ========= =================================================================
+
+The angle status codes are 00 interpolated, 01 extrapolated and 10 stale.
+Code 11 is not used.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. Each root passes a ``clock_mux`` that selects
+``test_clk`` while ``scan_mode`` is high.
+
+.. table:: Clocks
+
+   ===================== ============ =====================================================
+   Clock                 SDC period   Registers
+   ===================== ============ =====================================================
+   ``core_clk``          10.000 ns    everything outside the lane write sides
+   ``lane_clk0`` to 3    9.998 ns     capture register, buffer write side, write pointer
+   ``test_clk``          40.000 ns    every register, in mode ``shift`` only
+   ===================== ============ =====================================================
+
+The lane clocks are 100 MHz +/-200 ppm and asynchronous to ``core_clk`` and
+to each other. The SDC period of 9.998 ns is the fastest lane.
+
+3.2 Resets
+----------
+
+Each domain has an active-low reset port. Every reset is asserted
+asynchronously and released through a ``reset_sync`` of two stages in the
+domain that it clears. While ``scan_mode`` is high every ``reset_sync``
+passes its raw reset input.
+
+``core_rst_n`` clears all core registers, the configuration, the counters,
+the line-buffer valid flags and the encoder history count. It also clears the
+pointers and pointer synchronizers of all four elastic buffers on both sides
+at once (on the lane side through a ``reset_sync`` clocked by that lane), so no
+live synchronizer samples a pointer jump. After ``core_rst_n`` every lane is
+down until alignment words arrive on all four lanes (section 4.2).
+
+``lane_rst_nN`` alone clears lane N's capture register and stops the writes
+of its elastic buffer. It does not clear the buffer's pointers, so the
+pointer that crosses to the core never jumps, and no core register is reset
+by it. The core sees the lane reset through a ``sync_2ff``, within three core
+cycles. From then on, until it sees the release, it treats lane N as down: it
+stops delivering sample groups, ends the record in progress (section 4.4),
+sets the read pointer of lane N to its synchronized write pointer in every
+cycle, which discards every word written before the reset, and reads and
+discards the other lanes' words (section 4.2). After the release, lane N
+writes again from its held pointer, and groups resume with the next record
+whose alignment words arrive on all four lanes.
+
+The minimum low time of every reset port is 8 ``core_clk`` cycles (80 ns).
+For ``core_rst_n`` this covers the two release stages in each domain. For
+``lane_rst_nN`` it lets the core's two-stage synchronizer show the reset for
+at least three cycles, which is longer than the two cycles that the
+synchronized write pointer takes to settle after the writes stop.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset ``enc_ready``, ``pt_valid`` and ``reg_ack`` are low.
+
+3.3 Modes
+---------
+
+The block is signed off in two modes.
+
+.. table:: Modes
+
+   ========= ============== ============ ===================================
+   Mode      ``scan_mode``   ``scan_en``   Clocks
+   ========= ============== ============ ===================================
+   func      0              0            core_clk, lane_clk0 to lane_clk3
+   shift     1              1            test_clk on every register
+   ========= ============== ============ ===================================
+
+There are 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched
+by location after global placement. Every chain begins and ends on a core
+register. Chains 0 to 3 each carry one lane domain's registers as a middle
+segment, entered and left through lockup latches. No chain ends on a
+synchronizer's first stage. Clock gating uses only ``clock_gate`` cells, whose
+test enable is ``scan_en``. In the RTL ``scan_out`` is driven low.
+
+4. Lane Receive and Deskew
+==========================
+
+4.1 Elastic buffer
+------------------
+
+Each lane has a capture register at its pins, clocked by the lane clock, and
+a 32-entry elastic buffer of 14-bit words (kind and payload). The write and
+read pointers are 6-bit counts that cross as Gray codes through ``sync_2ff``
+wrappers. The write side sees its fill as the write pointer minus the
+synchronized read pointer, and the core side sees its fill as the
+synchronized write pointer minus the read pointer.
+
+The write side writes every captured word, except that an idle or reserved
+word is deleted while the write side's fill is above 16 (the centre). A word
+that arrives while the write side's fill is 32 is lost and sets the lane's
+overflow flag. The overflow flag crosses to the core through a ``sync_2ff``
+and is cleared only by a reset of the lane or of the core.
+
+The core side reads through a multiplexer selected by its read pointer. The
+buffer words are therefore a qualified crossing, held stable while the
+synchronized write pointer that admits them passes its synchronizer.
+
+4.2 Deskew
+----------
+
+``lane_deskew`` has two states, hunt and aligned. In every cycle it may pop
+any lane's head word. The start level is 5 words.
+
+In the hunt state, for each lane that is up, the head word is popped and
+discarded unless it is an alignment word. A lane whose head is an alignment
+word keeps it while the others catch up, but if its core-side fill reaches 24
+the word is popped and discarded, because the other lanes are then more than
+the skew limit behind. When the head of all four lanes is an alignment word
+and every fill is at least the start level, the four words are popped
+together, the record header is taken from them and the state becomes
+aligned. A lane that is down is emptied in every cycle (section 3.2).
+
+In the aligned state, in every cycle:
+
+1. Each lane whose head is an idle or reserved word and whose fill is at
+   least 1 pops that word alone.
+2. Otherwise, if every lane's fill is at least the start level and every head
+   is a sample word, the four words are popped together and delivered as one
+   sample group.
+3. Otherwise, if every lane's fill is at least the start level and every head
+   is an alignment word, the four words are popped together and start a new
+   record.
+4. Otherwise, if every fill is at least the start level and the heads are a
+   mix of sample and alignment words, alignment is lost. The alignment error
+   counter counts it, the record in progress ends and the state becomes hunt.
+5. Otherwise nothing is popped.
+
+The state also returns to hunt, and the record in progress ends, when any
+lane goes down. A lane's underflow flag is set when its core-side fill is 0 in
+the aligned state. It is sticky until a core reset.
+
+Because a group is read only when every lane holds at least the start level,
+the read side follows the slowest lane, and the detector, the window
+positions and the record lengths count sample groups, never cycles.
+
+4.3 Time base
+-------------
+
+``time_counter`` counts core cycles in 32 bits, from 0 in the first cycle
+after the core's internal reset is released, and wraps. It stamps the shot
+and the encoder samples alike. The shot timestamp is the counter's value in
+the cycle in which the record's alignment words are popped. An encoder sample
+is stamped with the counter's value in the cycle in which it is accepted. All
+comparisons of two times use their difference modulo 2^32 as a signed
+number.
+
+4.4 Buffer depth
+----------------
+
+The depth is derived from the words that a lane must hold beyond the
+slowest lane.
+
+.. table:: Elastic buffer depth
+
+   ============================================================ =========
+   Contribution                                                 Words
+   ============================================================ =========
+   start level                                                  5
+   lane-to-lane skew                                            6
+   synchronizer lag, write pointer to core and back (2 x 2)     4
+   drift between a +200 ppm and a -200 ppm lane per record      1.6
+   idle word not yet deleted                                    1
+   ============================================================ =========
+
+The sum is about 18 words. A lane above the centre (16) deletes its idle
+word, so a fast lane loses one word per record against a drift of at most
+1.6. The fill therefore stays below about 20 of the 32 entries, and the hunt
+limit of 24 lies between that and the depth.
+
+5. Echo Detection and Fit
+=========================
+
+5.1 Detection
+-------------
+
+The detector takes ``BASELINE``, ``THRESHOLD`` and ``CONTROL.run`` at each
+record start and keeps them for that record. While run is 0 it opens no
+window. Sample i is above threshold when s(i) > BASELINE + THRESHOLD, with the
+sum in 13 bits. A trigger is sample i above threshold whose predecessor
+i - 1 is not. Sample -1 counts as below. Triggers in one group are taken in
+sample order.
+
+A trigger at sample i in group g = i div 4 is handled as follows. Let W be the
+start group of the most recent window of the same record, and o = i - 4W.
+
+- If a window exists and o <= 24, the trigger is merged into that window: the
+  window's merged flag is set and the merge counter counts it. Its pulse
+  starts within the coarse pass's lag range (section 5.3), so the fit sees it.
+- Otherwise a new window opens with start group max(0, g - 2), and the echo
+  counter counts it.
+
+A window covers groups W to W + 7, which are 32 samples. A window that is
+still open when its record ends is completed with samples equal to the
+record's ``BASELINE``. Windows of one record may overlap.
+
+5.2 Dispatch and record banks
+-----------------------------
+
+Windows are dispatched strictly round-robin to the engines, beginning with
+engine 0 after reset. The engine next in turn takes the window if its record
+bank has a free slot and the detector's write queue for that bank has room
+for the whole window. Otherwise the window is dropped, the drop counter
+counts it and the turn does not advance. Results are collected in the same
+order, so points leave in echo order.
+
+Each record bank has 16 slots of 32 words. Word j of a slot holds sample j of
+the window in bits [11:0] and window information in bits [31:12].
+
+.. table:: Window information in bank words, bits [31:12]
+
+   ========= ========================================================
+   Word      Bits [31:12]
+   ========= ========================================================
+   0         shot timestamp [19:0]
+   1         shot timestamp [31:20], line [7:0]
+   2         line [11:8], column [9:0], zero [5:0]
+   3         start group [11:0], zero [7:0]
+   4         record's BASELINE [11:0], zero [7:0]
+   31        merged flag in bit 31, zero below
+   others    zero
+   ========= ========================================================
+
+The detector writes one word per cycle into each bank. A slot is free again
+once its engine has read all 32 words.
+
+5.3 Fit
+-------
+
+Let w(j), j = 0 to 31, be the window's samples and B the record's baseline.
+The engine works on x(j) = w(j) - B, 13 bits signed. The templates are 16
+signed 12-bit taps each: the coarse template Tc and eight phase templates
+P0 to P7.
+
+The coarse pass evaluates, for each lag L = 0 to 16,
+
+    C(L) = sum over n = 0..15 of x(L + n) * Tc(n)
+
+and takes L* as the smallest L with the largest C(L). The fine pass
+evaluates, for p = 0 to 7,
+
+    F(p) = sum over n = 0..15 of x(L* + n) * Pp(n)
+
+and takes p* as the smallest p with the largest F(p). Both sums are exact in
+30 bits signed.
+
+The interpolation uses the neighbors Fm = F(p* - 1) and Fp = F(p* + 1), where
+a neighbor outside 0 to 7 is replaced by F(p*):
+
+    n = Fp - Fm
+    d = 2 * (2 * F(p*) - Fm - Fp)
+    q = 0 if d = 0, else min(8, floor(16 * |n| / d))
+    delta = q if n >= 0, else -q
+
+The position in the window, in 1/128 sample, is
+pos = 128 L* + 16 p* + delta, so a phase step is 1/8 sample and delta is in
+1/16 of a phase step.
+
+5.4 Fit result
+--------------
+
+The fit result is
+
+- range = max(0, 512 W + pos), 24 bits, where W is the window's start group,
+  so the range is counted in 1/128 sample from the start of the record;
+- intensity = F(p*) shifted right arithmetically by 12 and clamped to 0 to
+  4,095;
+- the window's timestamp, line, column and merged flag.
+
+5.5 Engine schedule
+-------------------
+
+Each engine holds 16 multipliers (13 by 12 bits) and a 16-input adder tree,
+two pipeline stages each. It has two window stores used in turn: the next
+window is read from the bank, one word per cycle, while the current one is
+fitted. The coarse pass takes 17 cycles and the fine pass 8, through the same
+array, and the interpolation divider works while the next window's coarse
+pass runs. With a full bank an engine therefore delivers one result every 32
+cycles, the time to read a window. Each engine keeps its own copy of the nine
+templates. A template write reaches all engines at once.
+
+5.6 Range ambiguity
+-------------------
+
+The motion compensator forms candidates r(k) = r + k * R_AMB for
+k = 0 to N_CAND - 1, in 25 bits. Its neighbors are:
+
+- previous line: columns c - 2 to c + 2 of line l - 1 (modulo 4,096), those
+  that exist (0 to 1,023) and whose valid flag is set;
+- current line: the three most recent decisions of line l, those whose column
+  lies within c - 3 to c + 3.
+
+A neighbor with range n votes for candidate k when |r(k) - n| <= TOLERANCE.
+The score of k is the number of votes (0 to 8). The chosen k is the smallest k
+with the highest score, so a point with no neighbors takes k = 0. The resolved
+range is r(k), held at 2^24 - 1 if it is larger.
+
+Line tracking works as follows. At reset every valid flag is cleared and the
+current line is 0. When a point of line l arrives and l differs from the
+current line, then if l equals the current line plus 1 (modulo 4,096) the
+valid flags of parity l mod 2 are cleared, otherwise both sets are cleared.
+The three current-line registers are emptied and l becomes the current line.
+
+The decision is written into the line buffer of parity l mod 2 at column c,
+and the column's valid flag of that parity is set. It also enters the
+current-line registers. A later echo in the same column overwrites the
+earlier one in the line buffer, so the last echo of a column is the
+previous-line neighbor of the next line, while the earlier echo votes for
+the later one as a current-line neighbor.
+
+Every point sees every earlier decision, however close behind its
+predecessor it arrives. Decisions whose line-buffer write may not yet be
+readable are forwarded into the previous-line window before the first
+candidate test.
+
+The line buffers are four 512 x 32 macros. Bank b = 2 (l mod 2) + c[9] holds
+column c at address c[8:0] as the word {intensity[11:4], resolved range}.
+
+5.7 Consistency recurrence
+--------------------------
+
+A point's decision is registered and reaches the next point's first candidate
+test within 3 cycles, through the current-line registers. One candidate is
+tested per cycle against all 8 neighbors, so 8 candidates and the recurrence
+fit in the 10 cycles of one point. Line-buffer reads for the window and the
+posted write of a decision lie outside the loop.
+
+6. Angle Merge
+==============
+
+6.1 Encoder history
+-------------------
+
+``enc_ready`` is high whenever the core is out of reset. Each accepted sample
+is stamped (section 4.3) and written to its axis's history, a ring of the 256
+newest samples of that axis, held in two macros (angle and timestamp).
+
+.. table:: Encoder history macros
+
+   ======================== ===================
+   Instance                 Contents
+   ======================== ===================
+   ``u_encoder_history[0]``  horizontal angle
+   ``u_encoder_history[1]``  horizontal timestamp
+   ``u_encoder_history[2]``  vertical angle
+   ``u_encoder_history[3]``  vertical timestamp
+   ======================== ===================
+
+6.2 Interpolation
+-----------------
+
+Each point is tagged with both angles at its shot timestamp ts. The age limit
+A is ``AGE_LIMIT`` as it stands when the point enters the angle merge. Per
+axis, a sample is newer than the shot if its stamp t > ts. A newer sample
+counts only if t - ts < A. The point waits until a newer sample exists or the
+current time minus ts reaches A, whichever comes first, so the result depends
+only on the stamps and never on when the point arrived.
+
+Let p be the newest retained sample with t(p) <= ts and m the sample after
+it, if that counts. Then:
+
+.. table:: Angle cases, per axis
+
+   =========================================== ============== =========================================
+   Case                                        Status         Angle
+   =========================================== ============== =========================================
+   no sample received since reset              stale          0
+   no retained sample with t <= ts             stale          angle of the oldest retained sample
+   p and m exist                               interpolated   a(p) + ((a(m) - a(p)) * f) >> 16
+   p exists, m does not, p - 1 retained        extrapolated   a(p) + ((a(p) - a(p-1)) * f) >> 16
+   p exists, m does not, p is oldest retained  extrapolated   a(p)
+   =========================================== ============== =========================================
+
+The angle difference is a signed 32-bit number, the shift is arithmetic
+(floor) and the sum wraps modulo 2^32. For interpolation
+f = floor(2^16 (ts - t(p)) / (t(m) - t(p))). For extrapolation
+f = floor(2^16 (ts - t(p)) / (t(p) - t(p-1))), held at 65,535 when
+ts - t(p) >= t(p) - t(p-1). A radix-4 divider per axis computes f in 8 cycles.
+
+6.3 Age limit
+-------------
+
+``AGE_LIMIT`` is held at 400 cycles at most. A point that waits holds all
+later points behind it, so at one point per 10 cycles about 40 points queue
+behind the oldest, plus about 30 in the engines and the collector. They fit in
+the 64 slots of the four record banks. Every point is therefore interpolated
+whenever the encoder interval of each axis is below ``AGE_LIMIT``, and is
+extrapolated at full rate otherwise.
+
+7. Output
+=========
+
+``point_out`` holds up to 8 points. It offers beat 0 and then beat 1 of the
+oldest point with ``pt_valid`` high. A beat moves in a cycle with
+``pt_valid`` and ``pt_ready`` both high. While ``pt_ready`` is low the beat
+and ``pt_valid`` hold. Backpressure stalls the motion compensator, then the
+angle merge, the collector and the engines, and a full record bank makes the
+detector drop windows.
+
+8. Memories
+===========
+
+Every SRAM is a ``sky130_sram_*_1rw1r`` macro behind ``sram_512x32`` or
+``sram_256x32``. Port 0 writes and port 1 reads. Read data come after the
+falling edge and are captured in a register beside the macro's pins, so a
+read issued in cycle n delivers its data in cycle n + 2. A read of the word
+written in the same cycle returns undefined data, and the users never issue
+one.
+
+.. table:: SRAM instances
+
+   ============================ ===================================== ====================================
+   Instances                    Macro                                 Contents
+   ============================ ===================================== ====================================
+   ``u_record_bank[0..3]``      ``sky130_sram_2kbyte_1rw1r_32x512_8``  16 window slots of 32 words
+   ``u_line_buffer[0..3]``      ``sky130_sram_2kbyte_1rw1r_32x512_8``  resolved ranges by line parity and column
+   ``u_encoder_history[0..3]``  ``sky130_sram_1kbyte_1rw1r_32x256_8``  angle and timestamp per axis
+   ============================ ===================================== ====================================
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is an L: a bounding box of 1.5 : 1 whose northeast quarter is
+notched out for the link PHY. With box width W = 1.5 H the L's area is
+0.75 W H = 1.125 H^2. The L's area is the placed area over the utilization
+target of 56%.
+
+The macros alone take 3.04 mm2 (eight 512 x 32 macros of 683.1 x 416.54 um
+and four 256 x 32 macros of 479.78 x 397.5 um). The planned 88,000 cells add
+about 1.0 to 1.2 mm2, so the placed area is near 4.1 mm2, the L near 7.3 mm2
+and the box near 3,830 x 2,560 um. The trial synthesis fixes the first
+outline and RTL freeze fixes the final one (section 12).
+
+9.2 Macro placement
+-------------------
+
+No macro is turned by a quarter turn, so each macro's met4 supply stripes stay
+vertical under the horizontal met5 straps. Macros stand in rows along
+horizontal edges and are mirrored where needed so that the read side faces
+its consumer.
+
+.. table:: Macro rows
+
+   ============================ ====================================================== ==========================
+   Macros                       Place                                                  Read side faces
+   ============================ ====================================================== ==========================
+   Record banks 0 and 1         west leg, along the north edge                         south, to engines 0 and 1
+   Record banks 2 and 3         south leg, along the notch's south edge, starting      south, to engines 2 and 3
+                                about 450 um east of the inner corner
+   Line buffers 0 to 3          along the south edge, 0 and 1 west of the port group,  north, to the motion
+                                2 and 3 east of it                                     compensator
+   Encoder histories 0 to 3     2 x 2 block on the west edge above line buffer 0,      the channel between the rows
+                                rows mirrored
+   ============================ ====================================================== ==========================
+
+Macros keep 60 um channels between them and at least 40 um to the outline on
+every side with pins.
+
+9.3 Logic regions and pins
+--------------------------
+
+The logic follows the data flow outward from the notch's inner corner. Lane
+receive, deskew, the detector and the lane trees lie within about 400 um of
+the inner corner. Engines 0 and 1 fill the west leg below their banks, and
+engines 2 and 3 the south leg between their banks and the line buffers. The
+bend holds the angle merge beside the encoder histories, the collector, the
+motion compensator above line buffers 1 and 2, the register bank and the
+point output.
+
+Lanes 0 and 1 enter on the notch's west edge and lanes 2 and 3 on its south
+edge, each within 300 um of the inner corner, with each lane clock beside its
+data. The encoder port is on the west edge beside the encoder histories. The
+point, register, core clock, reset and test ports are on the south edge
+between line buffers 1 and 2.
+
+9.4 Clock trees and power grid
+------------------------------
+
+The core tree is built from a trunk that runs from the ``core_clk`` pin north
+to the bend and splits into one branch per leg, so that insertion stays under
+4.5 ns across both legs and skew under 0.7 ns. Each lane tree stays inside
+the corner region, under 3.5 ns of insertion and 0.5 ns of skew.
+
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal
+straps, with met5 straps across every SRAM. Signals route on met1 to met4.
+For the IR analysis each rail is fed only at its strap ends on the L's
+outline. The drop limit is 3% of 1.8 V, which is 54 mV.
+
+10. Timing Budgets
+==================
+
+The slow corner is ss, 1.60 V, 100 C with 5% OCV and 0.3 ns of setup
+uncertainty. The budget of a register-to-register path between the two legs
+is derived below.
+
+.. table:: Cycle budget at ss
+
+   ================================================== ==========
+   Item                                               ns
+   ================================================== ==========
+   period                                             10.0
+   setup uncertainty                                  -0.3
+   clock-to-output and setup of the flip-flops        -0.9
+   clock skew, at most                                -0.7
+   OCV on the unshared clock paths (5% of 2 x 3 ns)   -0.3
+   left for logic and wire                            about 7.3
+   ================================================== ==========
+
+The RTL aims at 6 ns of logic per stage after the trial placement. The
+hazards of the design and their budgets are listed below.
+
+.. table:: Timing hazards
+
+   ========================================= ================================================================
+   Hazard                                    Budget and measure
+   ========================================= ================================================================
+   SRAM read data after the falling edge     capture register at the dout pins; about 3.8 ns remain after the
+                                             10% derate of a typical-only view
+   SRAM address slew limit of 0.04 ns        registers beside the pins; the pins are listed as macro pins
+                                             whose limit no cell meets
+   13 x 12 multiply and 16-input sum         two pipeline stages each
+   consistency recurrence                    local registers, 3 cycles from decision to the next first test
+   detector to record banks, up to 2.5 mm    registered at both ends
+   engine results to the collector           registered at both ends
+   lane input hold against the pin           short lane trees, capture registers at the pins
+   Gray pointer spread, 8 ns bound           source and first synchronizer stage in the corner region
+   ========================================= ================================================================
+
+Every crossing between a lane clock and the core is bounded by
+``set_max_delay -ignore_clock_latency 8.0`` with ``set_false_path -hold``.
+The bit-to-bit arrival spread of every Gray pointer bus must stay within
+1.5 ns at both corners.
+
+11. Verification
+================
+
+The Python reference model follows this specification bit for bit and
+produces the bench's cases. The self-checking top-level testbench is written
+from this specification and the interface description. Its runs are listed
+below.
+
+.. table:: Bench runs
+
+   ===================== ==================================================================================
+   Run                   Purpose
+   ===================== ==================================================================================
+   ``workload``          echoes offered faster than one per 10 cycles; ``FIGURE cycles_per_point`` while
+                         the output is backlogged over at least 1,000 points; delivered plus dropped equals
+                         offered; the activity for power
+   ``sustained``         one echo per 10 cycles with zero loss; encoder intervals inside the limit
+   ``ebuf``              40,000 cycles at +/-200 ppm with up to six words of skew, in three setups
+   ``lane_reset``        each lane reset alone in mid-traffic; an access in the first cycle after it
+   ``core_reset``        the core reset alone in mid-traffic; an access in the first cycle after it
+   ``reset_sweep``       every reset at its minimum length, alone and together, from a random start and in
+                         each cycle of a lane-to-core transfer
+   ``registers``         accesses that meet on one address or resource
+   ``encoder_limits``    encoder intervals beyond the interpolation limit, stale shots
+   ``scan_lines``        sparse, dropped and two-echo scan lines, skipped lines, the first line after reset
+   ``merge``             two-echo records at every separation from 1 to 40 samples
+   ``backpressure``      point-port backpressure and a full record bank
+   ===================== ==================================================================================
+
+12. Sizing
+==========
+
+``NUM_ENGINES`` is set once at the trial synthesis to the value, within 1 to
+5, whose cell count lies nearest 88,000. Below 4 the engines cannot sustain
+the point rate, and at 5 a fifth record bank is added. The counts of each
+value tried are kept with the runs.
