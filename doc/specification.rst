@@ -271,6 +271,8 @@ In the aligned state, in every cycle:
 4. Otherwise, if every fill is at least the start level and the heads are a
    mix of sample and alignment words, alignment is lost. The alignment error
    counter counts it, the record in progress ends and the state becomes hunt.
+   Nothing is popped in that cycle, so the hunt can find alignment words that
+   are already waiting.
 5. Otherwise nothing is popped.
 
 The state also returns to hunt, and the record in progress ends, when any
@@ -337,9 +339,13 @@ start group of the most recent window of the same record, and o = i - 4W.
 - Otherwise a new window opens with start group max(0, g - 2), and the echo
   counter counts it.
 
-A window covers groups W to W + 7, which are 32 samples. A window that is
-still open when its record ends is completed with samples equal to the
-record's ``BASELINE``. Windows of one record may overlap.
+A window covers groups W to W + 7, which are 32 samples. A record ends when
+the next record's alignment words are popped or when the aligned state is
+left. A window that is still open when its record ends is completed with
+samples equal to the record's ``BASELINE``, and a window of the last record
+completes only when that record ends. Windows of one record may overlap. A
+window that is dropped at dispatch (section 5.2) still counts as the most
+recent window for the merge test, so merging never depends on timing.
 
 5.2 Dispatch and record banks
 -----------------------------
@@ -352,7 +358,8 @@ counts it and the turn does not advance. Results are collected in the same
 order, so points leave in echo order.
 
 Each record bank has 16 slots of 32 words. Word j of a slot holds sample j of
-the window in bits [11:0] and window information in bits [31:12].
+the window in bits [11:0] and window information in bits [31:12], packed from
+bit 31 down in the order that the table lists the fields.
 
 .. table:: Window information in bank words, bits [31:12]
 
@@ -498,8 +505,9 @@ newest samples of that axis, held in two macros (angle and timestamp).
 
 Each point is tagged with both angles at its shot timestamp ts. The age limit
 A is ``AGE_LIMIT`` as it stands when the point enters the angle merge. Per
-axis, a sample is newer than the shot if its stamp t > ts. A newer sample
-counts only if t - ts < A. The point waits until a newer sample exists or the
+axis, a sample is newer than the shot if its stamp t > ts. A sample with
+t - ts >= A is ignored for that point in every case below, as if it had not
+been received. The point waits until a newer sample exists or the
 current time minus ts reaches A, whichever comes first, so the result depends
 only on the stamps and never on when the point arrived.
 
@@ -526,6 +534,12 @@ ts - t(p) >= t(p) - t(p-1). A radix-4 divider per axis computes f in 8 cycles.
 
 6.3 Age limit
 -------------
+
+The history holds the 256 newest samples of each axis. A point's result is
+independent of its arrival time as long as fewer than 256 samples of one axis
+arrive between the shot and the point's angle computation. At one point per
+10 cycles and the latencies below that holds for every encoder interval of 8
+cycles or more, which covers every encoder that the SoC connects.
 
 ``AGE_LIMIT`` is held at 400 cycles at most. A point that waits holds all
 later points behind it, so at one point per 10 cycles about 40 points queue
