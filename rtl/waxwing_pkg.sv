@@ -67,7 +67,7 @@ package waxwing_pkg;
   // Resolved point, motion compensator to point output
   // ---------------------------------------------------------------------------
   typedef struct packed {
-    tagged_point_t             tagged;
+    tagged_point_t             point;
     logic [RANGE_BITS-1:0]     resolved_range;
     logic [2:0]                candidate;
   } resolved_point_t;
