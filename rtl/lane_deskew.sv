@@ -1,0 +1,183 @@
+// ---------------------------------------------------------------------------
+// lane_deskew.sv : lane alignment and sample group read
+// ---------------------------------------------------------------------------
+module lane_deskew (
+  input  logic             clock,
+  input  logic             reset_n,
+
+  input  logic [3:0][13:0] head_word,
+  input  logic [3:0][5:0]  fill,
+  input  logic [3:0]       lane_up,
+  output logic [3:0]       pop,
+
+  output logic             record_start,
+  output logic [9:0]       record_column,
+  output logic [11:0]      record_line,
+  output logic             record_abort,
+  output logic             group_valid,
+  output logic [3:0][11:0] group_samples,
+  output logic             aligned,
+  output logic             align_error,
+  output logic [3:0]       underflow
+);
+
+  // ---------------------------------------------------------------------------
+  // Lane word kinds
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] WORD_SAMPLE   = 2'b00;
+  localparam logic [1:0] WORD_IDLE     = 2'b01;
+  localparam logic [1:0] WORD_ALIGN    = 2'b10;
+  localparam logic [1:0] WORD_RESERVED = 2'b11;
+
+  // ---------------------------------------------------------------------------
+  // Levels
+  // ---------------------------------------------------------------------------
+  localparam logic [5:0] START_LEVEL = 6'd5;
+  localparam logic [5:0] HUNT_LIMIT  = 6'd24;
+
+  // ---------------------------------------------------------------------------
+  // Head words
+  // ---------------------------------------------------------------------------
+  logic [3:0] head_ignored;
+  logic [3:0] head_alignment;
+  logic [3:0] head_sample;
+  logic [3:0] has_word;
+  logic [3:0] at_start_level;
+  logic [3:0] at_hunt_limit;
+  logic [3:0] lane_empty;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_ignored[lane]   = (head_word[lane][13:12] == WORD_IDLE) ||
+                             (head_word[lane][13:12] == WORD_RESERVED);
+      head_alignment[lane] = (head_word[lane][13:12] == WORD_ALIGN);
+      head_sample[lane]    = (head_word[lane][13:12] == WORD_SAMPLE);
+      has_word[lane]       = (fill[lane] != '0);
+      lane_empty[lane]     = (fill[lane] == '0);
+      at_start_level[lane] = (fill[lane] >= START_LEVEL);
+      at_hunt_limit[lane]  = (fill[lane] >= HUNT_LIMIT);
+    end
+  end
+
+  logic all_up;
+  logic all_at_start;
+  logic all_samples;
+  logic all_alignments;
+  logic all_ready;
+
+  assign all_up         = &lane_up;
+  assign all_at_start   = &at_start_level;
+  assign all_samples    = &head_sample;
+  assign all_alignments = &head_alignment;
+  assign all_ready      = all_up && all_at_start;
+
+  // ---------------------------------------------------------------------------
+  // Hunt state
+  // ---------------------------------------------------------------------------
+  // An alignment word waits at the head for the other lanes, up to the hunt
+  // limit. Popping all four alignment words wins over that limit. While a
+  // lane is down no alignment word waits, because holding one would only
+  // fill the buffer towards the limit, and a pop per cycle never drains it.
+  logic       hunt_start;
+  logic [3:0] hunt_pop;
+
+  assign hunt_start = all_ready && all_alignments;
+  assign hunt_pop   = lane_up & has_word & (~head_alignment | at_hunt_limit | {4{!all_up}});
+
+  // ---------------------------------------------------------------------------
+  // Aligned state
+  // ---------------------------------------------------------------------------
+  logic [3:0] idle_pop;
+  logic       any_idle_pop;
+  logic       group_pop;
+  logic       next_record;
+  logic       alignment_lost;
+  logic       lane_lost;
+
+  assign idle_pop       = head_ignored & has_word;
+  assign any_idle_pop   = |idle_pop;
+  assign group_pop      = all_ready && !any_idle_pop && all_samples;
+  assign next_record    = all_ready && !any_idle_pop && all_alignments;
+  assign alignment_lost = all_ready && !any_idle_pop && !all_samples && !all_alignments;
+  assign lane_lost      = !all_up;
+
+  // ---------------------------------------------------------------------------
+  // Pops
+  // ---------------------------------------------------------------------------
+  logic take_record;
+  logic take_group;
+
+  always_comb begin
+    pop         = '0;
+    take_record = 1'b0;
+    take_group  = 1'b0;
+    if (!aligned) begin
+      if (hunt_start) begin
+        pop         = '1;
+        take_record = 1'b1;
+      end else begin
+        pop = hunt_pop;
+      end
+    end else if (!lane_lost) begin
+      if (any_idle_pop) begin
+        pop = idle_pop;
+      end else if (group_pop) begin
+        pop        = '1;
+        take_group = 1'b1;
+      end else if (next_record) begin
+        pop         = '1;
+        take_record = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // State and events
+  // ---------------------------------------------------------------------------
+  logic leave_aligned;
+
+  assign leave_aligned = aligned && (lane_lost || alignment_lost);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      aligned      <= 1'b0;
+      record_start <= 1'b0;
+      record_abort <= 1'b0;
+      group_valid  <= 1'b0;
+      align_error  <= 1'b0;
+      underflow    <= '0;
+    end else begin
+      if (take_record) begin
+        aligned <= 1'b1;
+      end else if (leave_aligned) begin
+        aligned <= 1'b0;
+      end
+      record_start <= take_record;
+      record_abort <= leave_aligned;
+      group_valid  <= take_group;
+      align_error  <= aligned && !lane_lost && alignment_lost;
+      if (aligned) begin
+        underflow <= underflow | lane_empty;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record header and samples
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clock) begin
+    if (take_record) begin
+      record_column <= head_word[0][9:0];
+      record_line   <= head_word[1][11:0];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_group) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        group_samples[lane] <= head_word[lane][11:0];
+      end
+    end
+  end
+
+endmodule
