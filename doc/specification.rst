@@ -86,11 +86,16 @@ The alignment words carry the record header.
    ====== ==================================================
    Lane   Payload [11:0]
    ====== ==================================================
-   0      column in bits [9:0] (0 to 1,023); bits [11:10] zero
-   1      scan line number, 12 bits
-   2      zero, ignored
-   3      zero, ignored
+   0      record sequence [1:0] in [11:10], column [9:0]
+   1      record sequence [1:0] in [11:10], line [9:0]
+   2      record sequence [1:0] in [11:10], line [11:10] in [1:0]
+   3      record sequence [1:0] in [11:10], zero below
    ====== ==================================================
+
+The record sequence counts records modulo 4 and is equal on the four lanes
+of one record. It lets the deskew tell a record's alignment words from the
+next record's when a lane has lost one, which a skew of six words cannot do
+for records as short as ten words. Bits that are shown as zero are ignored.
 
 2.3 Encoder word
 ----------------
@@ -251,12 +256,23 @@ any lane's head word. The start level is 5 words.
 
 In the hunt state, for each lane that is up, the head word is popped and
 discarded unless it is an alignment word. A lane whose head is an alignment
-word keeps it while the others catch up, but if its core-side fill reaches 24
-the word is popped and discarded, because the other lanes are then more than
-the skew limit behind. When the head of all four lanes is an alignment word
-and every fill is at least the start level, the four words are popped
-together, the record header is taken from them and the state becomes
-aligned. A lane that is down is emptied in every cycle (section 3.2).
+word keeps it while the others catch up. When the head of all four lanes is
+an alignment word and every fill is at least the start level, the four words
+are popped together if their record sequences are equal, the record header is
+taken from them and the state becomes aligned. If the sequences differ, the
+alignment words that belong to the older record (the sequence one behind the
+newest, modulo 4) are popped and discarded, and the hunt goes on.
+
+A lane that holds its alignment word while its core-side fill reaches 24 has
+waited longer than the skew limit allows. The word is discarded and the deskew
+flushes every buffer: the flush request crosses to each lane through a
+``sync_2ff``, the write sides drop every word while they see it, the core pops
+every lane until all fills read 0, and then the request is withdrawn. The
+flush is needed because a read side can take only one word per cycle, so a
+lane that has fallen behind by many words would otherwise stay at the limit
+and discard every later alignment word. A lane that is down is emptied in
+every cycle (section 3.2), and no alignment word is held while any lane is
+down.
 
 In the aligned state, in every cycle:
 
