@@ -1,0 +1,281 @@
+// ---------------------------------------------------------------------------
+// angle_history.sv : encoder ring of one axis and shot-time search
+// ---------------------------------------------------------------------------
+module angle_history (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  // Ring write and read ports
+  input  logic        sample_valid,
+  output logic        angle_write_enable,
+  output logic [7:0]  angle_write_address,
+  output logic        time_write_enable,
+  output logic [7:0]  time_write_address,
+  output logic        angle_read_enable,
+  output logic [7:0]  angle_read_address,
+  input  logic [31:0] angle_read_data,
+  output logic        time_read_enable,
+  output logic [7:0]  time_read_address,
+  input  logic [31:0] time_read_data,
+
+  // Point under search
+  input  logic        start,
+  input  logic        retire,
+  input  logic [31:0] shot_time,
+  input  logic [15:0] age_limit,
+  input  logic        expired,
+  output logic        decided,
+  output logic [1:0]  status,
+  output logic [31:0] base_angle,
+  output logic [31:0] angle_step,
+  output logic [31:0] numerator,
+  output logic [31:0] denominator
+);
+
+  import waxwing_pkg::*;
+
+  typedef enum logic [2:0] {
+    CASE_EMPTY,
+    CASE_OLDEST,
+    CASE_BETWEEN,
+    CASE_BEYOND,
+    CASE_SINGLE
+  } angle_case_t;
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+  // The cursor is the oldest retained sample not yet found at or before the
+  // shot times seen so far. behind counts the retained samples before it,
+  // unread those from it to the newest written one.
+  logic        full;
+  logic [7:0]  cursor;
+  logic [8:0]  behind;
+  logic [8:0]  unread;
+  logic        searching;
+  logic        pending;
+  logic        arriving;
+  logic        settling;
+  angle_case_t found_case;
+
+  logic [31:0] next_time;
+  logic [31:0] next_angle;
+  logic [31:0] near_time;
+  logic [31:0] near_angle;
+  logic [31:0] far_time;
+  logic [31:0] far_angle;
+
+  // ---------------------------------------------------------------------------
+  // Sample at the cursor
+  // ---------------------------------------------------------------------------
+  logic [31:0] lag;
+  logic        newer;
+  logic        counts;
+  logic        advance;
+  logic        found;
+  logic        waited;
+  logic        conclude;
+
+  assign lag      = time_read_data - shot_time;
+  assign newer    = !lag[31] && (lag != 32'd0);
+  assign counts   = (lag[31:16] == 16'd0) && (lag[15:0] < age_limit);
+  assign advance  = arriving && !newer;
+  assign found    = arriving && newer;
+  assign waited   = searching && (unread == 9'd0) && expired;
+  assign conclude = found || waited;
+
+  // ---------------------------------------------------------------------------
+  // Ring occupancy
+  // ---------------------------------------------------------------------------
+  // A write to a full ring drops the oldest sample. When that sample is the
+  // cursor itself, the cursor slips forward and only the read of the dropped
+  // sample is cancelled, so the walk keeps pace with an encoder that writes
+  // in every cycle. A datum arriving in the slip cycle is the oldest sample
+  // and is never cancelled, because it either advances or ends the walk.
+  logic       drop;
+  logic       slip;
+  logic       skip;
+  logic [7:0] cursor_next;
+  logic [7:0] write_address_next;
+
+  assign drop               = angle_write_enable && full;
+  assign slip               = drop && (behind == 9'd0) && !advance;
+  assign skip               = drop && (behind == 9'd0) && !arriving && !pending;
+  assign cursor_next        = cursor + 8'(advance) + 8'(slip);
+  assign write_address_next = angle_write_address + 8'(angle_write_enable);
+
+  // ---------------------------------------------------------------------------
+  // Read issue
+  // ---------------------------------------------------------------------------
+  // Reads run ahead of the cursor, one per cycle, over written samples only.
+  // A read is held back in a cycle in which its address is written. The next
+  // read address skips the dropped sample when no read of it is outstanding.
+  logic [1:0] in_flight;
+  logic       more;
+  logic [7:0] read_address_next;
+  logic       clash;
+  logic       walking;
+  logic       issue;
+
+  assign in_flight         = 2'(angle_read_enable) + 2'(pending) + 2'(arriving);
+  assign more              = {7'd0, in_flight} < unread;
+  assign read_address_next = angle_read_address + 8'(angle_read_enable) + 8'(skip);
+  assign clash             = sample_valid && (read_address_next == write_address_next);
+  assign walking           = start || (searching && !conclude);
+  assign issue             = walking && more && !found && !clash;
+
+  // ---------------------------------------------------------------------------
+  // Write and read ports
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      angle_write_enable  <= 1'b0;
+      time_write_enable   <= 1'b0;
+      angle_write_address <= '0;
+      time_write_address  <= '0;
+      angle_read_enable   <= 1'b0;
+      time_read_enable    <= 1'b0;
+      angle_read_address  <= '0;
+      time_read_address   <= '0;
+    end else begin
+      angle_write_enable  <= sample_valid;
+      time_write_enable   <= sample_valid;
+      angle_write_address <= write_address_next;
+      time_write_address  <= write_address_next;
+      angle_read_enable   <= issue;
+      time_read_enable    <= issue;
+      angle_read_address  <= found ? cursor_next : read_address_next;
+      time_read_address   <= found ? cursor_next : read_address_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Occupancy and walk
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      full      <= 1'b0;
+      cursor    <= '0;
+      behind    <= '0;
+      unread    <= '0;
+      searching <= 1'b0;
+      pending   <= 1'b0;
+      arriving  <= 1'b0;
+    end else begin
+      full      <= full || (angle_write_enable && (angle_write_address == 8'hFF));
+      cursor    <= cursor_next;
+      behind    <= behind + 9'(advance) - 9'(drop && !slip);
+      unread    <= unread - 9'(advance) + 9'(angle_write_enable && !slip);
+      searching <= walking;
+      pending   <= angle_read_enable && !found;
+      arriving  <= pending && !found && !slip;
+    end
+  end
+
+  // Reads in flight are of consecutive samples from the cursor, so a datum
+  // always belongs to the cursor. The check also holds in reset.
+  always_ff @(posedge clock) begin
+    assert (angle_read_address == cursor + 8'(pending) + 8'(arriving));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample windows
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      next_time  <= '0;
+      next_angle <= '0;
+      near_time  <= '0;
+      near_angle <= '0;
+      far_time   <= '0;
+      far_angle  <= '0;
+    end else begin
+      if (advance) begin
+        far_time   <= near_time;
+        far_angle  <= near_angle;
+        near_time  <= time_read_data;
+        near_angle <= angle_read_data;
+      end
+      if (found) begin
+        next_time  <= time_read_data;
+        next_angle <= angle_read_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision
+  // ---------------------------------------------------------------------------
+  // A newer sample that does not count is taken as never received, so a shot
+  // with no retained sample at or before it and no counting newer one is
+  // stale at angle 0. The divider operands are registered in the cycle after
+  // the decision, so the point is offered one cycle later.
+  logic [31:0] numerator_next;
+  logic [31:0] denominator_next;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      settling    <= 1'b0;
+      decided     <= 1'b0;
+      found_case  <= CASE_EMPTY;
+      numerator   <= '0;
+      denominator <= '0;
+    end else begin
+      settling <= conclude;
+      decided  <= settling || (decided && !retire);
+      if (settling) begin
+        numerator   <= numerator_next;
+        denominator <= denominator_next;
+      end
+      if (conclude) begin
+        if (behind == 9'd0)
+          found_case <= (found && counts) ? CASE_OLDEST : CASE_EMPTY;
+        else if (found && counts)
+          found_case <= CASE_BETWEEN;
+        else if (behind == 9'd1)
+          found_case <= CASE_SINGLE;
+        else
+          found_case <= CASE_BEYOND;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operands
+  // ---------------------------------------------------------------------------
+  logic        between;
+  logic        beyond;
+  logic [31:0] angle_late;
+  logic [31:0] angle_early;
+  logic [31:0] time_late;
+  logic [31:0] time_early;
+
+  assign between     = found_case == CASE_BETWEEN;
+  assign beyond      = found_case == CASE_BEYOND;
+  assign angle_late  = between ? next_angle : near_angle;
+  assign angle_early = between ? near_angle : far_angle;
+  assign time_late   = between ? next_time  : near_time;
+  assign time_early  = between ? near_time  : far_time;
+
+  assign angle_step       = (between || beyond) ? angle_late - angle_early : 32'd0;
+  assign numerator_next   = shot_time - near_time;
+  assign denominator_next = time_late - time_early;
+
+  always_comb begin
+    case (found_case)
+      CASE_EMPTY:  base_angle = 32'd0;
+      CASE_OLDEST: base_angle = next_angle;
+      default:     base_angle = near_angle;
+    endcase
+  end
+
+  always_comb begin
+    case (found_case)
+      CASE_EMPTY,
+      CASE_OLDEST:  status = ANGLE_STALE;
+      CASE_BETWEEN: status = ANGLE_INTERPOLATED;
+      default:      status = ANGLE_EXTRAPOLATED;
+    endcase
+  end
+
+endmodule
