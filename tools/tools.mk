@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# tools.mk : the programs behind each step, and how they are called
+# ---------------------------------------------------------------------------
+# Included by the top Makefile. A change of tool changes this file and the
+# scripts beside it, not the Makefile's stages.
+
+SYNTH_EXE   ?= gatesyn
+PNR_EXE     ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= openroad
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# $(1) output folder, $(2) top parameters (name=value words)
+define synthesize
+	mkdir -p $(1)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_OUT=$(1) SYNTH_PARAMETERS="$(2)" VIEWS_DIR=$(VIEWS_DIR) \
+	SYNTH_THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	$(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# ---------------------------------------------------------------------------
+# Place and route
+# ---------------------------------------------------------------------------
+# The flow scripts run their OpenROAD commands in the router's own binary.
+# It keeps its own database format, so pictures and sign-off take a DEF.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	VIEWS_DIR=$(VIEWS_DIR) \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	PDK_ROOT=$(PDK_ROOT)
+
+# $(1) database, $(2) DEF
+define write_def
+	DATABASE=$(1) DEF=$(2) $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# $(1) DEF, $(2) PNG
+define picture
+	QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) LEFS="$(ALL_LEFS)" \
+	$(PICTURE_EXE) -exit $(PROJECT_ROOT)/flow/picture.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Timing of a saved stage
+# ---------------------------------------------------------------------------
+# $(1) database, $(2) output folder, $(3) 1 once the clock tree is built
+define timing_report
+	mkdir -p $(2)
+	DATABASE=$(1) OUT=$(2) SDC=$(FUNC_SDC) CLOCK_TREE_BUILT=$(3) \
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(PNR_EXE) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/timing_report.tcl > $(2)/timing.log 2>&1 \
+	    || { tail -20 $(2)/timing.log; exit 1; }
+	cat $(2)/figures.txt
+endef
