@@ -1,0 +1,184 @@
+# ---------------------------------------------------------------------------
+# Makefile : waxwing from RTL to the layout, stage by stage
+# ---------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes: each keeps a
+# stamp, a hash of its inputs that is rewritten only when it differs.
+
+PROJECT_ROOT := $(abspath .)
+BUILD        := $(PROJECT_ROOT)/build
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+THREADS      ?= 8
+PYTHON       ?= python3
+
+TOP         := waxwing
+FUNC_SDC    := $(PROJECT_ROOT)/constraints/waxwing_func.sdc
+SHIFT_SDC   := $(PROJECT_ROOT)/constraints/waxwing_shift.sdc
+# The synthesis files are design.json's list once it holds the top, else
+# every file in rtl/, the package first.
+RTL_FILES   := $(shell $(PYTHON) flow/rtl_files.py)
+
+# NUM_ENGINES=n synthesizes at another engine count than the RTL's default.
+NUM_ENGINES ?=
+PARAMETERS  := $(if $(NUM_ENGINES),NUM_ENGINES=$(NUM_ENGINES))
+
+include tools/tools.mk
+
+.PHONY: all
+all: place
+
+# ---------------------------------------------------------------------------
+# Stamps
+# ---------------------------------------------------------------------------
+# $(1) input files, $(2) settings that count as inputs
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# SRAM views
+# ---------------------------------------------------------------------------
+VIEWS_DIR := $(BUILD)/views
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS := $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
+ALL_LEFS  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+
+$(VIEWS_DIR)/inputs.stamp: FORCE
+	$(call stamp,flow/macro_views.py,$(PDK_ROOT))
+
+$(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.stamp
+	$(PYTHON) flow/macro_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS_DIR)
+	touch $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/done
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/macro_views.py,$(PARAMETERS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(VIEWS_DIR)/done
+	$(call synthesize,$(SYNTH_DIR),$(PARAMETERS))
+	$(PYTHON) tools/cell_count.py $(SYNTH_DIR) --label "$(or $(PARAMETERS),RTL default)"
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# One synthesis for each engine count, each in its own folder.
+SWEEP ?= 3 4 5
+
+$(BUILD)/sweep/inputs.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/macro_views.py)
+
+$(BUILD)/sweep/engines_%/counts.txt: $(BUILD)/sweep/inputs.stamp $(VIEWS_DIR)/done
+	$(call synthesize,$(@D),NUM_ENGINES=$*)
+	$(PYTHON) tools/cell_count.py $(@D) --label NUM_ENGINES=$*
+
+.PHONY: sweep
+sweep: $(foreach count,$(SWEEP),$(BUILD)/sweep/engines_$(count)/counts.txt)
+	@cat $^
+
+# The outline from this synthesis; the result is committed.
+.PHONY: outline
+outline: $(SYNTH_NETLIST)
+	$(PYTHON) flow/outline.py --results $(SYNTH_DIR)/results.txt \
+	    --source "the synthesis of $(or $(PARAMETERS),the RTL default)" --output flow/outline.mk
+
+# ---------------------------------------------------------------------------
+# Floorplan, placement, clock tree and routing
+# ---------------------------------------------------------------------------
+FLOW_WORK    := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+FLOW_COMMON  := flow/config.mk flow/outline.mk tools/tools.mk $(FUNC_SDC)
+
+FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
+                    flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
+PLACE_INPUTS     := flow/tie_padding.tcl
+CTS_INPUTS       := flow/post_cts.tcl
+ROUTE_INPUTS     := flow/pre_global_route.tcl
+
+$(FLOW_WORK)/floorplan.stamp: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS) $(SRAM_LEFS))
+$(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.stamp FORCE
+	$(call stamp,$< $(PLACE_INPUTS))
+$(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp FORCE
+	$(call stamp,$< $(CTS_INPUTS))
+$(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp FORCE
+	$(call stamp,$< $(ROUTE_INPUTS))
+
+# The netlist and SDC go straight into the flow's results, in place of its
+# own synthesis step.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.stamp $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/place.stamp $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/cts.stamp $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.stamp $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	$(call write_def,$<,$@)
+
+.PHONY: floorplan place cts route
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_RESULTS)/3_place.def
+cts: $(FLOW_RESULTS)/4_cts.def
+route: $(FLOW_RESULTS)/5_route.def
+
+# Setup and hold of the placed design at both corners, with ideal clocks.
+KIT_LIB        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIBS      := $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+SLOW_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+FAST_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+.PHONY: place-timing
+place-timing: $(FLOW_RESULTS)/3_place.odb
+	$(call timing_report,$<,$(BUILD)/timing/place,0)
+
+# ---------------------------------------------------------------------------
+# Checks of the layout
+# ---------------------------------------------------------------------------
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+# Floorplan and scan targets on the placed design and the flow's settings.
+.PHONY: check-floorplan
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --lefs $(ALL_LEFS) \
+	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl
+
+# The same check must refuse a layout with faults of each kind it looks for.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	$(PYTHON) tests/cases/floorplan_bad/run.py
+
+# Constraints and taps of the placed design, before routing.
+.PHONY: early
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# A small picture of the placed design.
+.PHONY: picture
+picture: $(PLACED_DEF)
+	$(call picture,$(PLACED_DEF),$(BUILD)/place.png)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/sweep $(BUILD)/flow $(BUILD)/signoff-early

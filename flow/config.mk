@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------------------
+# config.mk : OpenROAD-flow-scripts settings for waxwing
+# ---------------------------------------------------------------------------
+# The top Makefile sets PROJECT_ROOT, VIEWS_DIR and SYNTH_NETLIST.
+
+export FLOW_DIR := $(PROJECT_ROOT)/flow
+KIT_LIB  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAMS    := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export PLATFORM            = sky130hd
+export DESIGN_NAME         = waxwing
+export DESIGN_NICKNAME     = waxwing
+export VERILOG_FILES       = $(SYNTH_NETLIST)
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/waxwing_func.sdc
+export WAXWING_SDC         = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Views and corners
+# ---------------------------------------------------------------------------
+# The SRAM views are the run-time copies of flow/macro_views.py. They have a
+# typical Liberty only, which serves both corners under the SDC's derate.
+SRAM_LIBS := $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+include $(FLOW_DIR)/outline.mk
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channels.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/tie_padding.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.15
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+# The clock muxes select a clock ahead of the port delays' reference pins,
+# where report_checks -from does not end.
+export SKIP_REPORT_METRICS = 1

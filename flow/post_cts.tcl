@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# post_cts.tcl : constraints again on the built tree, then repair
+# ---------------------------------------------------------------------------
+# The port delays count from the mean arrival at the registers, which only
+# the built tree gives, so the SDC is read again before timing repair.
+set ::clock_tree_built 1
+source $::env(WAXWING_SDC)
+
+repair_timing_helper
+
+source $::env(FLOW_DIR)/tie_padding.tcl
+detailed_placement

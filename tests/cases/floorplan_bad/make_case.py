@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# make_case.py : a placed DEF with one fault of each checked kind
+# ---------------------------------------------------------------------------
+"""Write bad.def and outline.mk beside this script.
+
+The layout follows the floorplan, but for these faults: record bank 1 is
+turned a quarter, line buffer 3 stands 20 um from the south edge, a plain
+flip-flop sits in the notch, a scan flip-flop's enable comes from a tie cell,
+lane_clk2 is on the west edge, enc_valid on the south edge, the notch has no
+met3 obstruction, and one signal net is wired on met5.
+"""
+
+import os
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+UNITS = 1000
+WIDTH, HEIGHT = 3983.60, 2654.72
+EDGE, CHANNEL = 40.0, 60.0
+LARGE = (683.10, 416.54)
+SMALL = (479.78, 397.50)
+LARGE_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SMALL_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+
+def dbu(value):
+    return int(round(value * UNITS))
+
+
+def macros():
+    corner_x, corner_y = WIDTH / 2, HEIGHT / 2
+    rows = []
+    top = HEIGHT - EDGE - LARGE[1]
+    west = corner_x - EDGE - 2 * LARGE[0] - CHANNEL
+    rows.append(("u_record_bank[0].u_sram.u_macro", LARGE_MASTER, west, top, "FS"))
+    rows.append(("u_record_bank[1].u_sram.u_macro", LARGE_MASTER, west + LARGE[0] + CHANNEL, top, "E"))
+    south_leg = corner_x + 450.0
+    rows.append(("u_record_bank[2].u_sram.u_macro", LARGE_MASTER, south_leg, corner_y - EDGE - LARGE[1], "FS"))
+    rows.append(("u_record_bank[3].u_sram.u_macro", LARGE_MASTER, south_leg + LARGE[0] + CHANNEL,
+                 corner_y - EDGE - LARGE[1], "FS"))
+    east = WIDTH - EDGE - 2 * LARGE[0] - CHANNEL
+    for index, x in enumerate((EDGE, EDGE + LARGE[0] + CHANNEL, east, east + LARGE[0] + CHANNEL)):
+        rows.append((f"u_line_buffer[{index}].u_sram.u_macro", LARGE_MASTER, x, 20.0 if index == 3 else EDGE, "N"))
+    lower = EDGE + LARGE[1] + CHANNEL
+    upper = lower + SMALL[1] + CHANNEL
+    for index, (x, y, orient) in enumerate(((EDGE, lower, "N"), (EDGE + SMALL[0] + CHANNEL, lower, "N"),
+                                            (EDGE, upper, "FS"), (EDGE + SMALL[0] + CHANNEL, upper, "FS"))):
+        rows.append((f"u_encoder_history[{index}].u_sram.u_macro", SMALL_MASTER, x, y, orient))
+    return rows
+
+
+def ports():
+    """(name, direction, edge, position along the edge)."""
+    corner_x, corner_y = WIDTH / 2, HEIGHT / 2
+    result = []
+    for lane in range(4):
+        names = [(f"lane_rst_n{lane}", "INPUT")]
+        names += [(f"lane_data{lane}[{bit}]", "INPUT") for bit in range(15, 7, -1)]
+        names += [(f"lane_clk{lane}", "INPUT")]
+        names += [(f"lane_data{lane}[{bit}]", "INPUT") for bit in range(7, -1, -1)]
+        start = 20.0 + (lane % 2) * 100.0
+        for offset, (name, direction) in enumerate(names):
+            if lane < 2:
+                result.append((name, direction, "notch_west", corner_y + start + 4.08 * offset))
+            elif name == "lane_clk2":
+                result.append((name, direction, "west", 2000.0))
+            else:
+                result.append((name, direction, "notch_south", corner_x + start + 4.14 * offset))
+
+    encoder = [("enc_ready", "OUTPUT"), ("enc_valid", "INPUT")] + [(f"enc_data[{bit}]", "INPUT") for bit in range(64)]
+    for offset, (name, direction) in enumerate(encoder):
+        if name == "enc_valid":
+            result.append((name, direction, "south", 100.0))
+        else:
+            result.append((name, direction, "west", 800.0 + 4.08 * offset))
+
+    south = [("reg_req", "INPUT"), ("reg_write", "INPUT"), ("reg_ack", "OUTPUT")]
+    south += [(f"reg_addr[{bit}]", "INPUT") for bit in range(16)]
+    south += [(f"reg_wdata[{bit}]", "INPUT") for bit in range(32)]
+    south += [(f"reg_rdata[{bit}]", "OUTPUT") for bit in range(32)]
+    south += [("core_rst_n", "INPUT"), ("core_clk", "INPUT"), ("test_clk", "INPUT"),
+              ("scan_mode", "INPUT"), ("scan_en", "INPUT")]
+    south += [(f"scan_in[{bit}]", "INPUT") for bit in range(8)]
+    south += [(f"scan_out[{bit}]", "OUTPUT") for bit in range(8)]
+    south += [("pt_ready", "INPUT"), ("pt_valid", "OUTPUT"), ("pt_last", "OUTPUT")]
+    south += [(f"pt_data[{bit}]", "OUTPUT") for bit in range(64)]
+    start = EDGE + 2 * LARGE[0] + CHANNEL + 20.0
+    for offset, (name, direction) in enumerate(south):
+        result.append((name, direction, "south", start + 3.22 * offset))
+    return result
+
+
+def pin_shape(edge, along):
+    corner_x, corner_y = WIDTH / 2, HEIGHT / 2
+    if edge == "south":
+        return "met2", (-70, 0, 70, 490), (along, 0.0)
+    if edge == "notch_south":
+        return "met2", (-70, -490, 70, 0), (along, corner_y)
+    if edge == "west":
+        return "met3", (0, -150, 800, 150), (0.0, along)
+    return "met3", (-800, -150, 0, 150), (corner_x, along)
+
+
+def main():
+    corner_x, corner_y = WIDTH / 2, HEIGHT / 2
+    lines = [
+        "# Generated by tests/cases/floorplan_bad/make_case.py; edit by running it again.",
+        "VERSION 5.8 ;",
+        "DIVIDERCHAR \"/\" ;",
+        "BUSBITCHARS \"[]\" ;",
+        "DESIGN waxwing ;",
+        f"UNITS DISTANCE MICRONS {UNITS} ;",
+        f"DIEAREA ( 0 0 ) ( {dbu(WIDTH)} {dbu(HEIGHT)} ) ;",
+        "",
+    ]
+
+    parts = [(name.replace("[", "\\[").replace("]", "\\]"), master, x, y, orient, "FIXED")
+             for name, master, x, y, orient in macros()]
+    parts.append(("u_deskew.state\\[0\\]$_DFF_P_", "sky130_fd_sc_hd__dfxtp_1", corner_x + 500.0, corner_y + 500.0,
+                  "N", "PLACED"))
+    parts.append(("u_reg_bank.reg_ack$_DFF_PN0_", "sky130_fd_sc_hd__sdfrtp_1", 2000.0, 600.0, "N", "PLACED"))
+    parts.append(("tie_low", "sky130_fd_sc_hd__conb_1", 2010.0, 600.0, "N", "PLACED"))
+    parts.append(("scan_en_buffer", "sky130_fd_sc_hd__buf_4", 2020.0, 600.0, "N", "PLACED"))
+    lines.append(f"COMPONENTS {len(parts)} ;")
+    for name, master, x, y, orient, status in parts:
+        lines.append(f"    - {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient} ;")
+    lines += ["END COMPONENTS", ""]
+
+    port_list = ports()
+    lines.append(f"PINS {len(port_list)} ;")
+    for name, direction, edge, along in port_list:
+        layer, shape, (x, y) = pin_shape(edge, along)
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} ( {shape[0]} {shape[1]} ) ( {shape[2]} {shape[3]} )"
+                     f" + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+    lines += ["END PINS", ""]
+
+    blockages = [(layer, 400 if layer in ("met3", "met4") else 280) for layer in ("met1", "met2", "met4", "met5")]
+    lines.append(f"BLOCKAGES {len(blockages) + 1} ;")
+    for layer, gap in blockages:
+        lines.append(f"    - LAYER {layer} RECT ( {dbu(corner_x) + gap} {dbu(corner_y) + gap} )"
+                     f" ( {dbu(WIDTH)} {dbu(HEIGHT)} ) ;")
+    lines.append(f"    - PLACEMENT RECT ( {dbu(corner_x - 9.2)} {dbu(corner_y - 10.88)} ) ( {dbu(WIDTH)} {dbu(HEIGHT)} ) ;")
+    lines += ["END BLOCKAGES", ""]
+
+    lines += [
+        "NETS 3 ;",
+        "    - scan_en ( PIN scan_en ) ( scan_en_buffer A ) ;",
+        "    - tie_net ( tie_low LO ) ( u_reg_bank.reg_ack$_DFF_PN0_ SCE ) ;",
+        "    - reg_ack ( u_reg_bank.reg_ack$_DFF_PN0_ Q ) ( PIN reg_ack )",
+        "      + ROUTED met5 ( 2000000 600000 ) ( 2000000 0 ) ;",
+        "END NETS",
+        "",
+        "END DESIGN",
+        "",
+    ]
+    with open(os.path.join(HERE, "bad.def"), "w") as handle:
+        handle.write("\n".join(lines))
+
+    l_area = 0.75 * WIDTH * HEIGHT
+    with open(os.path.join(HERE, "outline.mk"), "w") as handle:
+        handle.write("# Generated by tests/cases/floorplan_bad/make_case.py; edit by running it again.\n")
+        handle.write(f"export OUTLINE_PLACED_UM2 = {0.56 * l_area:.0f}\n")
+        handle.write(f"export OUTLINE_WIDTH      = {WIDTH:.2f}\n")
+        handle.write(f"export OUTLINE_HEIGHT     = {HEIGHT:.2f}\n")
+
+
+if __name__ == "__main__":
+    main()
