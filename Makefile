@@ -108,7 +108,7 @@ PLACE_INPUTS     := flow/tie_padding.tcl
 CTS_INPUTS       := flow/post_cts.tcl
 ROUTE_INPUTS     := flow/pre_global_route.tcl
 
-$(FLOW_WORK)/floorplan.stamp: FORCE
+$(FLOW_WORK)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,$(FLOORPLAN_INPUTS) $(SRAM_LEFS))
 $(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.stamp FORCE
 	$(call stamp,$< $(PLACE_INPUTS))
@@ -117,21 +117,23 @@ $(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp FORCE
 $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp FORCE
 	$(call stamp,$< $(ROUTE_INPUTS))
 
-# The netlist and SDC go straight into the flow's results, in place of its
-# own synthesis step.
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.stamp $(SYNTH_NETLIST)
+# Each stage follows the stamp of its inputs, which takes in the stamp of
+# the stage before, so a stage that is redone with the same result leaves
+# the later ones alone. The netlist and SDC go straight into the flow's
+# results, in place of its own synthesis step.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.stamp
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/place.stamp $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/place.stamp | $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/cts.stamp $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/cts.stamp | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.stamp $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.stamp | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
@@ -174,10 +176,12 @@ check-floorplan-bad:
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# A small picture of the placed design.
+# A small picture of the placed design, registers coloured by unit.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 .PHONY: picture
 picture: $(PLACED_DEF)
-	$(call picture,$(PLACED_DEF),$(BUILD)/place.png)
+	$(PICTURE_PYTHON) flow/placement_picture.py --def $(PLACED_DEF) --lefs $(ALL_LEFS) --png $(BUILD)/place.png
 
 .PHONY: clean
 clean:
