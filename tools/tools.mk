@@ -6,7 +6,6 @@
 
 SYNTH_EXE   ?= gatesyn
 PNR_EXE     ?= /usr/local/bin/laypnr
-PICTURE_EXE ?= openroad
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -40,16 +39,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) database, $(2) DEF
 define write_def
 	DATABASE=$(1) DEF=$(2) $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(2).log 2>&1 \
-	    || { tail -20 $(2).log; exit 1; }
-endef
-
-# ---------------------------------------------------------------------------
-# Pictures
-# ---------------------------------------------------------------------------
-# $(1) DEF, $(2) PNG
-define picture
-	QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) LEFS="$(ALL_LEFS)" \
-	$(PICTURE_EXE) -exit $(PROJECT_ROOT)/flow/picture.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
 
