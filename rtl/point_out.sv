@@ -1,0 +1,124 @@
+// ---------------------------------------------------------------------------
+// point_out.sv : output point queue and two-beat packing
+// ---------------------------------------------------------------------------
+module point_out
+  import waxwing_pkg::*;
+(
+  input  logic            clock,
+  input  logic            reset_n,
+
+  input  logic            in_valid,
+  output logic            in_ready,
+  input  resolved_point_t in_point,
+
+  output logic            pt_valid,
+  output logic            pt_last,
+  output logic [63:0]     pt_data,
+  input  logic            pt_ready,
+
+  output logic            point_sent
+);
+
+  localparam int DEPTH = 8;
+
+  // ---------------------------------------------------------------------------
+  // Beat packing
+  // ---------------------------------------------------------------------------
+  tagged_point_t          inner;
+  logic [63:0]            beat0_in;
+  logic [63:0]            beat1_in;
+
+  assign inner = in_point.point;
+
+  assign beat0_in = {in_point.resolved_range,
+                     inner.fit.intensity,
+                     inner.fit.column,
+                     inner.fit.line[9:0],
+                     in_point.candidate,
+                     inner.fit.merged,
+                     inner.v_status,
+                     inner.h_status};
+
+  assign beat1_in = {inner.h_angle,
+                     inner.v_angle,
+                     inner.fit.timestamp[15:0]};
+
+  // Fit range, upper line bits and upper stamp bits do not leave the block
+  logic                   unused_point_bits;
+
+  assign unused_point_bits = ^{inner.fit.range, inner.fit.line[11:10], inner.fit.timestamp[31:16]};
+
+  // ---------------------------------------------------------------------------
+  // Queue
+  // ---------------------------------------------------------------------------
+  logic [63:0]            beat0 [DEPTH];
+  logic [63:0]            beat1 [DEPTH];
+  logic [2:0]             write_index;
+  logic [2:0]             read_index;
+  logic [2:0]             next_index;
+  logic [3:0]             count;
+  logic                   push;
+  logic                   pop;
+  logic                   advance;
+
+  assign in_ready   = count != 4'(DEPTH);
+  assign push       = in_valid & in_ready;
+  assign pop        = pt_valid & pt_last & pt_ready;
+  assign advance    = ~pt_valid | pt_ready;
+
+  // Counted in the cycle of the move, so a read in the next cycle includes it
+  assign point_sent = pop;
+  assign next_index = read_index + 3'd1;
+
+  always_ff @(posedge clock) begin
+    if (push) begin
+      beat0[write_index] <= beat0_in;
+      beat1[write_index] <= beat1_in;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 3'd1;
+      end
+      if (pop) begin
+        read_index <= next_index;
+      end
+      count <= count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pt_valid <= 1'b0;
+      pt_last  <= 1'b0;
+      pt_data  <= '0;
+    end else begin
+      if (advance) begin
+        if (pt_valid & ~pt_last) begin
+          pt_last <= 1'b1;
+          pt_data <= beat1[read_index];
+        end else if (pt_valid) begin
+          pt_valid <= count >= 4'd2;
+          pt_last  <= 1'b0;
+          if (count >= 4'd2) begin
+            pt_data <= beat0[next_index];
+          end
+        end else if (count != 4'd0) begin
+          pt_valid <= 1'b1;
+          pt_last  <= 1'b0;
+          pt_data  <= beat0[read_index];
+        end
+      end
+    end
+  end
+
+endmodule
