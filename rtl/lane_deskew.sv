@@ -18,7 +18,8 @@ module lane_deskew (
   output logic [3:0][11:0] group_samples,
   output logic             aligned,
   output logic             align_error,
-  output logic [3:0]       underflow
+  output logic [3:0]       underflow,
+  output logic             flush
 );
 
   // ---------------------------------------------------------------------------
@@ -38,24 +39,26 @@ module lane_deskew (
   // ---------------------------------------------------------------------------
   // Head words
   // ---------------------------------------------------------------------------
-  logic [3:0] head_ignored;
-  logic [3:0] head_alignment;
-  logic [3:0] head_sample;
-  logic [3:0] has_word;
-  logic [3:0] at_start_level;
-  logic [3:0] at_hunt_limit;
-  logic [3:0] lane_empty;
+  logic [3:0]      head_ignored;
+  logic [3:0]      head_alignment;
+  logic [3:0]      head_sample;
+  logic [3:0]      has_word;
+  logic [3:0]      at_start_level;
+  logic [3:0]      at_hunt_limit;
+  logic [3:0]      lane_empty;
+  logic [3:0][1:0] sequence_number;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_ignored[lane]   = (head_word[lane][13:12] == WORD_IDLE) ||
-                             (head_word[lane][13:12] == WORD_RESERVED);
-      head_alignment[lane] = (head_word[lane][13:12] == WORD_ALIGN);
-      head_sample[lane]    = (head_word[lane][13:12] == WORD_SAMPLE);
-      has_word[lane]       = (fill[lane] != '0);
-      lane_empty[lane]     = (fill[lane] == '0);
-      at_start_level[lane] = (fill[lane] >= START_LEVEL);
-      at_hunt_limit[lane]  = (fill[lane] >= HUNT_LIMIT);
+      head_ignored[lane]    = (head_word[lane][13:12] == WORD_IDLE) ||
+                              (head_word[lane][13:12] == WORD_RESERVED);
+      head_alignment[lane]  = (head_word[lane][13:12] == WORD_ALIGN);
+      head_sample[lane]     = (head_word[lane][13:12] == WORD_SAMPLE);
+      has_word[lane]        = (fill[lane] != '0);
+      lane_empty[lane]      = (fill[lane] == '0);
+      at_start_level[lane]  = (fill[lane] >= START_LEVEL);
+      at_hunt_limit[lane]   = (fill[lane] >= HUNT_LIMIT);
+      sequence_number[lane] = head_word[lane][11:10];
     end
   end
 
@@ -64,25 +67,79 @@ module lane_deskew (
   logic all_samples;
   logic all_alignments;
   logic all_ready;
+  logic all_empty;
 
   assign all_up         = &lane_up;
   assign all_at_start   = &at_start_level;
   assign all_samples    = &head_sample;
   assign all_alignments = &head_alignment;
   assign all_ready      = all_up && all_at_start;
+  assign all_empty      = &lane_empty;
+
+  // ---------------------------------------------------------------------------
+  // Record sequence
+  // ---------------------------------------------------------------------------
+  // A lane is behind when another lane's head carries the next sequence. With
+  // two sequences in the heads this marks the older record's words. Heads two
+  // records apart mark nothing, and wait for the hunt limit.
+  logic       sequences_equal;
+  logic [3:0] sequence_behind;
+
+  assign sequences_equal = (sequence_number[0] == sequence_number[1]) &&
+                           (sequence_number[0] == sequence_number[2]) &&
+                           (sequence_number[0] == sequence_number[3]);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      sequence_behind[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (sequence_number[other] == sequence_number[lane] + 2'd1) begin
+          sequence_behind[lane] = 1'b1;
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Hunt state
   // ---------------------------------------------------------------------------
-  // An alignment word waits at the head for the other lanes, up to the hunt
-  // limit. Popping all four alignment words wins over that limit. While a
-  // lane is down no alignment word waits, because holding one would only
-  // fill the buffer towards the limit, and a pop per cycle never drains it.
+  // An alignment word waits at the head for the other lanes. While a lane is
+  // down no alignment word waits, because holding one would only fill the
+  // buffer towards the limit, and a pop per cycle never drains it.
+  logic       hunt_heads;
   logic       hunt_start;
+  logic       hunt_behind;
   logic [3:0] hunt_pop;
 
-  assign hunt_start = all_ready && all_alignments;
-  assign hunt_pop   = lane_up & has_word & (~head_alignment | at_hunt_limit | {4{!all_up}});
+  assign hunt_heads  = all_ready && all_alignments;
+  assign hunt_start  = hunt_heads && sequences_equal;
+  assign hunt_behind = hunt_heads && !sequences_equal;
+  assign hunt_pop    = lane_up & has_word & (~head_alignment | {4{!all_up}});
+
+  // ---------------------------------------------------------------------------
+  // Flush
+  // ---------------------------------------------------------------------------
+  // A held alignment word at the limit starts the flush, unless the record
+  // starts in the same cycle. The flush ends once every fill reads 0, which
+  // takes the lane at the limit at least 24 cycles. That is longer than the
+  // write sides take to see the flush and their last write pointers take to
+  // come back, so the buffers restart empty.
+  logic flush_start;
+  logic flush_end;
+
+  assign flush_start = !aligned && !flush && all_up && !hunt_start &&
+                       ((head_alignment & at_hunt_limit) != '0);
+  assign flush_end   = flush && all_empty;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      flush <= 1'b0;
+    end else if (flush_start) begin
+      flush <= 1'b1;
+    end else if (flush_end) begin
+      flush <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Aligned state
@@ -112,9 +169,13 @@ module lane_deskew (
     take_record = 1'b0;
     take_group  = 1'b0;
     if (!aligned) begin
-      if (hunt_start) begin
+      if (flush || flush_start) begin
+        pop = lane_up & has_word;
+      end else if (hunt_start) begin
         pop         = '1;
         take_record = 1'b1;
+      end else if (hunt_behind) begin
+        pop = sequence_behind;
       end else begin
         pop = hunt_pop;
       end
@@ -168,7 +229,7 @@ module lane_deskew (
   always_ff @(posedge clock) begin
     if (take_record) begin
       record_column <= head_word[0][9:0];
-      record_line   <= head_word[1][11:0];
+      record_line   <= {head_word[2][1:0], head_word[1][9:0]};
     end
   end
 

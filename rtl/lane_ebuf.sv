@@ -8,6 +8,7 @@ module lane_ebuf (
   input  logic        overflow_reset_n,    // lane or core reset
   input  logic        capture_valid,
   input  logic [13:0] capture_word,
+  input  logic        flush_seen,          // flush request after its synchronizer
   output logic        overflow_flag,
 
   // Core side
@@ -102,7 +103,7 @@ module lane_ebuf (
   end
 
   // ---------------------------------------------------------------------------
-  // Idle deletion and overflow
+  // Flush, idle deletion and overflow
   // ---------------------------------------------------------------------------
   // The binary write pointer keeps only its address bits, because its top bit
   // equals the top bit of the Gray code.
@@ -121,7 +122,7 @@ module lane_ebuf (
   assign write_fill         = write_pointer - synced_read_pointer;
 
   assign word_ignored = (write_word[13:12] == WORD_IDLE) || (write_word[13:12] == WORD_RESERVED);
-  assign word_deleted = word_ignored && (write_fill > CENTRE);
+  assign word_deleted = flush_seen || (word_ignored && (write_fill > CENTRE));
   assign buffer_full  = write_fill[POINTER_BITS-1];
   assign write_enable = write_valid && !word_deleted && !buffer_full;
   assign word_lost    = write_valid && !word_deleted && buffer_full;

@@ -13,6 +13,7 @@ module lane_rx (
   input  logic        core_clock,
   input  logic        core_reset_n,
   input  logic        pop,
+  input  logic        flush,
   output logic [13:0] head_word,
   output logic [5:0]  fill,
   output logic        lane_up,
@@ -73,6 +74,18 @@ module lane_rx (
   end
 
   // ---------------------------------------------------------------------------
+  // Flush request into the lane
+  // ---------------------------------------------------------------------------
+  logic flush_seen;
+
+  sync_2ff #(.WIDTH(1)) u_flush_sync (
+    .clock    (lane_clock),
+    .reset_n  (pointer_reset_n),
+    .data_in  (flush),
+    .data_out (flush_seen)
+  );
+
+  // ---------------------------------------------------------------------------
   // Elastic buffer
   // ---------------------------------------------------------------------------
   logic overflow_flag;
@@ -83,6 +96,7 @@ module lane_rx (
     .overflow_reset_n (overflow_reset_n),
     .capture_valid    (capture_valid),
     .capture_word     (capture_word),
+    .flush_seen       (flush_seen),
     .overflow_flag    (overflow_flag),
     .core_clock       (core_clock),
     .core_reset_n     (core_reset_n),

@@ -66,6 +66,7 @@ module lane_rx_tb;
   logic             aligned;
   logic             align_error;
   logic [3:0]       underflow;
+  logic             flush;
 
   clock_mux u_core_clock_mux (
     .clock_function (core_clk),
@@ -125,6 +126,7 @@ module lane_rx_tb;
       .core_clock       (core_clock),
       .core_reset_n     (core_reset_n),
       .pop              (pop[n]),
+      .flush            (flush),
       .head_word        (head_word[n]),
       .fill             (fill[n]),
       .lane_up          (lane_up[n]),
@@ -147,22 +149,26 @@ module lane_rx_tb;
     .group_samples (group_samples),
     .aligned       (aligned),
     .align_error   (align_error),
-    .underflow     (underflow)
+    .underflow     (underflow),
+    .flush         (flush)
   );
 
   // ---------------------------------------------------------------------------
   // Records
   // ---------------------------------------------------------------------------
   typedef struct {
-    int      length;
-    int      first_sample;
+    int          length;
+    int          first_sample;
     logic [9:0]  column;
     logic [11:0] line;
-    realtime issued;
-    realtime due;
-    bit      delivered;
-    bit      aborted;
-    bit      started;
+    logic [1:0]  sequence_number;
+    int          lost_lane;
+    bit          lost_as_idle;
+    realtime     issued;
+    realtime     due;
+    bit          delivered;
+    bit          aborted;
+    bit          started;
   } record_t;
 
   record_t     records [$];
@@ -189,21 +195,30 @@ module lane_rx_tb;
   endfunction
 
   // One lane's words of a record: alignment word, samples, and one idle or
-  // reserved word after the alignment word.
+  // reserved word after the alignment word. The header bits that the format
+  // ignores are sent random. A lost alignment word is left out or sent as an
+  // idle word.
   task automatic send_record(input int lane, input int index);
     record_t     record;
     int          idle_position;
     logic [11:0] header;
+    logic [11:0] ignored;
     logic [1:0]  idle_kind;
 
-    record = records[index];
+    record  = records[index];
+    ignored = 12'($urandom);
     #(lane_skew[lane] * LANE_NOMINAL);
     case (lane)
-      0:       header = {2'b00, record.column};
-      1:       header = record.line;
-      default: header = '0;
+      0:       header = {record.sequence_number, record.column};
+      1:       header = {record.sequence_number, record.line[9:0]};
+      2:       header = {record.sequence_number, ignored[7:0], record.line[11:10]};
+      default: header = {record.sequence_number, ignored[9:0]};
     endcase
-    lane_words[lane].push_back({WORD_ALIGN, 2'b00, header});
+    if (lane != record.lost_lane) begin
+      lane_words[lane].push_back({WORD_ALIGN, 2'b00, header});
+    end else if (record.lost_as_idle) begin
+      lane_words[lane].push_back({WORD_IDLE, 2'b00, header});
+    end
     idle_position = $urandom_range(record.length, 0);
     idle_kind     = ($urandom_range(3) == 0) ? WORD_RESERVED : WORD_IDLE;
     for (int group = 0; group <= record.length; group++) begin
@@ -222,6 +237,8 @@ module lane_rx_tb;
   realtime traffic_end;
   bit      traffic_on;
   int      boundary_resets_left;
+  int      lost_alignment_every;
+  int      lost_alignments;
 
   initial begin
     record_t record;
@@ -229,15 +246,29 @@ module lane_rx_tb;
     wait (settings_ready);
     wait (traffic_on);
     while ($realtime < traffic_end) begin
-      record.length       = draw_length();
-      record.first_sample = samples.size();
-      record.column       = 10'(records.size());
-      record.line         = 12'($urandom);
-      record.issued       = $realtime;
-      record.due          = $realtime + (record.length + 80) * slowest_period;
-      record.delivered    = 1'b0;
-      record.aborted      = 1'b0;
-      record.started      = 1'b0;
+      record.length          = draw_length();
+      record.first_sample    = samples.size();
+      record.column          = 10'(records.size());
+      record.line            = 12'($urandom);
+      record.sequence_number = 2'(records.size());
+      record.lost_lane       = -1;
+      record.lost_as_idle    = 1'b0;
+      if (lost_alignment_every != 0 && records.size() % lost_alignment_every == lost_alignment_every / 2 &&
+          $realtime < traffic_end - 2000.0 * CORE_PERIOD) begin
+        record.lost_lane    = lost_alignments % 4;
+        record.lost_as_idle = 1'($urandom);
+        lost_alignments++;
+        if (record.lost_as_idle) begin
+          $display("record %0d: alignment word of lane %0d sent as an idle word", records.size(), record.lost_lane);
+        end else begin
+          $display("record %0d: alignment word of lane %0d left out", records.size(), record.lost_lane);
+        end
+      end
+      record.issued          = $realtime;
+      record.due             = $realtime + (record.length + 80) * slowest_period;
+      record.delivered       = 1'b0;
+      record.aborted         = 1'b0;
+      record.started         = 1'b0;
       for (int i = 0; i < 4 * record.length; i++) begin
         samples.push_back(12'($urandom));
       end
@@ -276,6 +307,7 @@ module lane_rx_tb;
   int overflow_events;
   int underflow_events;
   int align_errors;
+  int flushes;
   int max_fill [4];
   int group_count;
 
@@ -285,11 +317,13 @@ module lane_rx_tb;
   } window_t;
 
   window_t excused [$];
+  logic    flush_before;
 
   initial begin
-    current     = -1;
-    next_index  = 0;
-    groups_seen = 0;
+    current      = -1;
+    next_index   = 0;
+    groups_seen  = 0;
+    flush_before = 1'b0;
   end
 
   function automatic int find_record(input logic [9:0] column, input logic [11:0] line);
@@ -321,8 +355,15 @@ module lane_rx_tb;
       end
       if (align_error) begin
         align_errors++;
-        fail("alignment error");
+        if (lost_alignment_every == 0) begin
+          fail("alignment error");
+        end
       end
+      if (flush && !flush_before) begin
+        flushes++;
+        $display("flush at %0.3f ns, fills %0d %0d %0d %0d", $realtime, fill[0], fill[1], fill[2], fill[3]);
+      end
+      flush_before = flush;
 
       if (record_abort) begin
         if (current < 0) begin
@@ -341,6 +382,10 @@ module lane_rx_tb;
                          records[current].length));
         end
         index = find_record(record_column, record_line);
+        if (index >= 0 && records[index].lost_lane >= 0) begin
+          fail($sformatf("record %0d started without the alignment word of lane %0d", index,
+                         records[index].lost_lane));
+        end
         if (index < 0) begin
           fail($sformatf("record header %0d/%0d matches no record due", record_column, record_line));
           current = -1;
@@ -478,6 +523,12 @@ module lane_rx_tb;
         longest_record = 8;
         expect_aborts  = 1'b1;
       end
+      "lost_alignment": begin
+        set_lanes('{200, -200, 200, -200}, '{6, 0, 2, 4});
+        longest_record       = 8;
+        expect_aborts        = 1'b1;
+        lost_alignment_every = 40;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -546,7 +597,7 @@ module lane_rx_tb;
     foreach (records[index]) begin
       if (records[index].due < $realtime) begin
         due++;
-        if (!records[index].delivered && !is_excused(index)) begin
+        if (!records[index].delivered && !is_excused(index) && records[index].lost_lane < 0) begin
           missing++;
           fail($sformatf("record %0d (%0d groups, issued %0.3f ns) not delivered", index,
                          records[index].length, records[index].issued));
@@ -565,13 +616,27 @@ module lane_rx_tb;
     if (!expect_aborts && !aligned) begin
       fail("deskew not aligned at the end");
     end
+    if (lost_alignment_every != 0) begin
+      if (align_errors != lost_alignments) begin
+        fail($sformatf("%0d alignment errors for %0d lost alignment words", align_errors, lost_alignments));
+      end
+      if (!aligned) begin
+        fail("deskew not aligned at the end");
+      end
+    end
+    if ((!expect_aborts || lost_alignment_every != 0) && flushes != 0) begin
+      fail($sformatf("%0d flushes", flushes));
+    end
+    if (flush) begin
+      fail("flush still requested at the end");
+    end
     if (delivered == 0) begin
       fail("no record delivered");
     end
-    $display("records issued %0d, due %0d, delivered %0d, aborted %0d, skipped %0d, missing %0d",
-             records.size(), due, delivered, aborted, skipped, missing);
-    $display("groups %0d, largest core-side fill %0d %0d %0d %0d", group_count, max_fill[0], max_fill[1],
-             max_fill[2], max_fill[3]);
+    $display("records issued %0d, due %0d, delivered %0d, aborted %0d, skipped %0d, missing %0d, flushes %0d",
+             records.size(), due, delivered, aborted, skipped, missing, flushes);
+    $display("groups %0d, alignment errors %0d, largest core-side fill %0d %0d %0d %0d", group_count, align_errors,
+             max_fill[0], max_fill[1], max_fill[2], max_fill[3]);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

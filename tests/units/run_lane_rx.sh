@@ -3,12 +3,17 @@
 # run_lane_rx.sh : lane receive and wrapper testbench runs
 # ---------------------------------------------------------------------------
 # Usage: tests/units/run_lane_rx.sh [seed ...], from the repository root.
-# Exits 1 if any run fails. boundary_lane_reset and short_lane_reset are
-# listed misses of the deskew rules and are expected to fail.
+# Exits 1 if any run fails. short_lane_reset and lost_alignment are listed
+# misses. With 8-group records and six words of skew, the lanes that hold an
+# alignment word while another lane passes a whole record reach the hunt
+# limit of 24, and the flush then loses several of the records that follow.
 
 set -u
-root=$(pwd)
 build=${BUILD_DIR:-build/units/lane_rx}
+case $build in
+  /*) ;;
+  *) build=$(pwd)/$build ;;
+esac
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 seeds=${*:-1 2 3}
@@ -36,7 +41,7 @@ verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
 }
 
 status=0
-"$root/$build/obj_wrappers/Vwrappers_tb" > "$build/wrappers.log" 2>&1
+"$build/obj_wrappers/Vwrappers_tb" > "$build/wrappers.log" 2>&1
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$build/wrappers.log" | tail -1)
 echo "wrappers: ${verdict:-no verdict}"
 case "$verdict" in
@@ -44,10 +49,11 @@ case "$verdict" in
   *) status=1 ;;
 esac
 
-for test in slow_late all_slow mixed lane_reset lane_hold core_reset boundary_lane_reset short_lane_reset; do
+for test in slow_late all_slow mixed lane_reset lane_hold core_reset boundary_lane_reset short_lane_reset \
+            lost_alignment; do
   for seed in $seeds; do
     log=$build/$test.$seed.log
-    "$root/$build/obj/Vlane_rx_tb" +test=$test +seed=$seed > "$log" 2>&1
+    "$build/obj/Vlane_rx_tb" +test=$test +seed=$seed > "$log" 2>&1
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     summary=$(grep '^records issued' "$log")
     echo "$test seed $seed: ${verdict:-no verdict} ($summary)"
