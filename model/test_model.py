@@ -167,12 +167,13 @@ def test_trigger_edges_and_padding():
 # ---------------------------------------------------------------------------
 
 # Two records with skew, idles, a reserved word and a header; the second has
-# a short lane and loses alignment, and the hunt restarts on the third.
+# a short lane and loses alignment, and the hunt restarts on the third. Line
+# 3001 (0xBB9) is split into 0x3B9 on lane 1 and 2 on lane 2.
 # Seen failing with the short lane given its full length (no alignment error).
 def test_deskew():
-    first = wm.Record(column=517, line=3001, samples=list(range(32)))
-    second = wm.Record(column=2, line=7, samples=[5] * 32)
-    third = wm.Record(column=9, line=8, samples=[6] * 32)
+    first = wm.Record(column=517, line=3001, samples=list(range(32)), sequence=0)
+    second = wm.Record(column=2, line=7, samples=[5] * 32, sequence=1)
+    third = wm.Record(column=9, line=8, samples=[6] * 32, sequence=2)
     lanes = [[wm.IDLE_WORD] * skew for skew in (0, 6, 2, 3)]
     for record, idles in ((first, (0, 3, 8, None)), (second, (1, 1, 1, 1)), (third, (2, 2, 2, 2))):
         words = wm.record_lane_words(record, idles)
@@ -181,12 +182,36 @@ def test_deskew():
     lanes[2].remove(wm.sample_word(5))
     records, errors = wm.deskew(lanes)
     assert lanes[0][0] == 0x8000 | 517
-    assert lanes[1][6] == 0x8000 | 3001
+    assert lanes[1][6] == 0x8000 | 0x3B9
+    assert lanes[2][2] == 0x8000 | 2
     assert [(r.column, r.line) for r in records] == [(517, 3001), (2, 7), (9, 8)]
     assert records[0].samples == list(range(32))
     assert records[1].groups == 7
     assert errors == 1
     assert records[1].ended and not records[2].ended
+
+
+# Lane 3 loses the alignment word of the second of three 8-group records. The
+# hunt holds the second record's words on lanes 0 to 2 until lane 3 shows the
+# third record's, discards them as one sequence behind, and aligns on the
+# third record. Lane 3's alignment words hold the sequence alone.
+# Seen failing with the third record given the second's sequence (a record
+# with the second's header and lane 3's samples from the third).
+def test_record_sequence():
+    records = [wm.Record(column=40 + n, line=4095 - n, samples=[16 * n + i for i in range(32)], sequence=n + 1)
+               for n in range(3)]
+    lanes = [[wm.IDLE_WORD] * skew for skew in (6, 0, 2, 4)]
+    for record in records:
+        words = wm.record_lane_words(record, (None, 3, 8, 0))
+        for lane in range(4):
+            lanes[lane] += words[lane]
+    assert lanes[3][4] == 0x8000 | 0x400
+    assert lanes[3][4 + 10] == 0x8000 | 0x800
+    lanes[3].remove(0x8000 | 0x800)
+    delivered, errors = wm.deskew(lanes)
+    assert [(r.column, r.line, r.sequence) for r in delivered] == [(40, 4095, 1), (42, 4093, 3)]
+    assert delivered[1].samples == records[2].samples
+    assert errors == 1
 
 
 # ---------------------------------------------------------------------------

@@ -153,21 +153,35 @@ def align_word(payload):
 
 @dataclass
 class Record:
-    column:  int
-    line:    int
-    samples: list
-    ended:   bool = True
+    column:   int
+    line:     int
+    samples:  list
+    ended:    bool = True
+    sequence: int = 0
 
     @property
     def groups(self):
         return len(self.samples) // LANES
 
     def header(self, lane):
+        sequence = (self.sequence & 3) << 10
         if lane == 0:
-            return self.column & 0x3FF
+            return sequence | (self.column & 0x3FF)
         if lane == 1:
-            return self.line & 0xFFF
-        return 0
+            return sequence | (self.line & 0x3FF)
+        if lane == 2:
+            return sequence | ((self.line >> 10) & 3)
+        return sequence
+
+
+def record_sequence(word):
+    return (word >> 10) & 3
+
+
+def header_record(words):
+    """An empty record from the four alignment words of its header."""
+    return Record(column=words[0] & 0x3FF, line=(words[1] & 0x3FF) | ((words[2] & 3) << 10), samples=[],
+                  ended=False, sequence=record_sequence(words[0]))
 
 
 def record_lane_words(record, idle_positions):
@@ -184,7 +198,12 @@ def record_lane_words(record, idle_positions):
 
 
 def deskew(lanes):
-    """Records in the order the core delivers them, from the four lane word streams."""
+    """Records in the order the core delivers them, from the four lane word streams.
+
+    The fill levels, the hunt limit and the flush are not modelled, so heads
+    whose sequences are two records apart, which wait for the flush in the
+    design, raise ValueError.
+    """
     streams = [[w for w in lane if word_kind(w) in (KIND_SAMPLE, KIND_ALIGN)] for lane in lanes]
     heads = [0] * LANES
     records = []
@@ -202,7 +221,15 @@ def deskew(lanes):
             if any(heads[lane] >= len(streams[lane]) for lane in range(LANES)):
                 break
             words = [streams[lane][heads[lane]] for lane in range(LANES)]
-            current = Record(column=words[0] & 0x3FF, line=words[1] & 0xFFF, samples=[], ended=False)
+            sequences = [record_sequence(w) for w in words]
+            if len(set(sequences)) > 1:
+                behind = [lane for lane in range(LANES) if (sequences[lane] + 1) % 4 in sequences]
+                if not behind:
+                    raise ValueError(f"alignment word sequences {sequences} are not adjacent")
+                for lane in behind:
+                    heads[lane] += 1
+                continue
+            current = header_record(words)
             records.append(current)
             heads = [h + 1 for h in heads]
             aligned = True
@@ -218,7 +245,7 @@ def deskew(lanes):
             current.samples.extend(w & 0xFFF for w in words)
         elif kinds == {KIND_ALIGN}:
             current.ended = True
-            current = Record(column=words[0] & 0x3FF, line=words[1] & 0xFFF, samples=[], ended=False)
+            current = header_record(words)
             records.append(current)
         else:
             # Nothing is popped on a mix, so the hunt finds the alignment words at the heads.

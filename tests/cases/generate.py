@@ -233,6 +233,8 @@ def build_case(name, seed, rng, shots, baseline, n_cand, r_amb, tolerance, layou
     """Synthesizes the records, lays out the lane streams and runs them through the model."""
     records = [synthesize(shot, baseline, rng) for shot in shots]
     records.append(terminator(baseline, rng, line=shots[-1].line))
+    for index, record in enumerate(records):
+        record.sequence = index % 4
     lane_rng = random.Random(seed + 1)
     lanes, starts = lane_streams(records, layout, lane_rng)
     last = max(len(lane) for lane in lanes) + 2500
@@ -243,7 +245,8 @@ def build_case(name, seed, rng, shots, baseline, n_cand, r_amb, tolerance, layou
     seen, errors = wm.deskew(lanes)
     assert errors == 0 and len(seen) == len(records)
     for built, delivered in zip(records, seen):
-        assert (built.column, built.line, built.samples) == (delivered.column, delivered.line, delivered.samples)
+        assert (built.column, built.line, built.sequence, built.samples) == \
+               (delivered.column, delivered.line, delivered.sequence, delivered.samples)
 
     case.result = wm.run_records(seen, case.model_config())
     assert all(window.complete for window in case.result.windows)
