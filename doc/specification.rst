@@ -272,7 +272,9 @@ flush is needed because a read side can take only one word per cycle, so a
 lane that has fallen behind by many words would otherwise stay at the limit
 and discard every later alignment word. A lane that is down is emptied in
 every cycle (section 3.2), and no alignment word is held while any lane is
-down.
+down. Records that start before the lanes are aligned again are not delivered,
+so a lane reset or a flush can cost the records that follow it until the four
+alignment words of one record all arrive with the lanes up and no flush.
 
 In the aligned state, in every cycle:
 
@@ -287,8 +289,9 @@ In the aligned state, in every cycle:
 4. Otherwise, if every fill is at least the start level and the heads are a
    mix of sample and alignment words, alignment is lost. The alignment error
    counter counts it, the record in progress ends and the state becomes hunt.
-   Nothing is popped in that cycle, so the hunt can find alignment words that
-   are already waiting.
+   The alignment words at the heads are popped and discarded, because their
+   record cannot be delivered whole, and holding them while the other lanes
+   pass a record would take their fill to the hunt limit.
 5. Otherwise nothing is popped.
 
 The state also returns to hunt, and the record in progress ends, when any

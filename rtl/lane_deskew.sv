@@ -188,6 +188,11 @@ module lane_deskew (
       end else if (next_record) begin
         pop         = '1;
         take_record = 1'b1;
+      end else if (alignment_lost) begin
+        // The record whose alignment word one lane lost cannot be delivered
+        // whole: drop its alignment words, so the other lanes need not hold
+        // them for a record while that lane catches up.
+        pop = head_alignment;
       end
     end
   end

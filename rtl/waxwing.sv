@@ -92,6 +92,7 @@ module waxwing
   logic [3:0]                    lane_up;
   logic [3:0]                    lane_overflow;
   logic [3:0]                    lane_underflow;
+  logic                          lane_flush;
 
   for (genvar n = 0; n < 4; n++) begin : u_lane_rx
     lane_rx u_rx (
@@ -103,6 +104,7 @@ module waxwing
       .core_clock       (core_clock),
       .core_reset_n     (core_reset_n),
       .pop              (lane_pop[n]),
+      .flush            (lane_flush),
       .head_word        (lane_head[n]),
       .fill             (lane_fill[n]),
       .lane_up          (lane_up[n]),
@@ -134,7 +136,8 @@ module waxwing
     .group_samples (group_samples),
     .aligned       (aligned),
     .align_error   (align_error),
-    .underflow     (lane_underflow)
+    .underflow     (lane_underflow),
+    .flush         (lane_flush)
   );
 
   // ---------------------------------------------------------------------------

@@ -453,10 +453,21 @@ module lane_rx_tb;
     $display("core reset at %0.3f ns for %0.1f ns", start, low_time);
   endtask
 
+  // A reset may cost the record in progress and the records that start
+  // before realignment; the specification allows the three that follow the
+  // release, which covers a flush and one sequence mismatch.
+  localparam int RECORDS_AFTER_RELEASE = 3;
+
   function automatic bit is_excused(input int index);
     foreach (excused[i]) begin
-      if (records[index].issued < excused[i].stop + 100.0 &&
-          records[index].due + 100.0 > excused[i].start) begin
+      int after;
+      after = 0;
+      for (int other = 0; other < index; other++) begin
+        if (records[other].issued >= excused[i].stop) begin
+          after++;
+        end
+      end
+      if (records[index].due + 100.0 > excused[i].start && after < RECORDS_AFTER_RELEASE) begin
         return 1'b1;
       end
     end
