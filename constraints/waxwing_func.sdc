@@ -62,9 +62,6 @@ foreach lane $lanes {
     set_input_delay -clock lane_clk$lane -max 4.5 $words
     set_input_delay -clock lane_clk$lane -min 1.2 $words
 
-    set outside [at_mean_arrival lane_clk$lane]
-    set_input_delay {*}$outside -max 5.0 [get_ports lane_rst_n$lane]
-    set_input_delay {*}$outside -min 0.0 [get_ports lane_rst_n$lane]
 }
 
 # ---------------------------------------------------------------------------
@@ -91,7 +88,7 @@ set_input_delay  {*}$outside -min 0.0 $register_inputs
 set_output_delay {*}$outside -max 5.5 $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
-set other_inputs [get_ports {core_rst_n scan_mode scan_en scan_in*}]
+set other_inputs [get_ports {scan_mode scan_en scan_in*}]
 set_input_delay  {*}$outside -max 5.0 $other_inputs
 set_input_delay  {*}$outside -min 0.0 $other_inputs
 set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
@@ -123,6 +120,11 @@ foreach lane $lanes {
     set_max_delay $bound -ignore_clock_latency -from $core_clock -to $read_pointer_sync
     set_false_path -hold -from $core_clock -to $read_pointer_sync
 
+    # The core's flush request into the lane.
+    set flush_sync [get_cells $rx.u_flush_sync.first_stage*]
+    set_max_delay $bound -ignore_clock_latency -from $core_clock -to $flush_sync
+    set_false_path -hold -from $core_clock -to $flush_sync
+
     # Buffer words read by the core through its read-pointer multiplexer. A
     # word is written two core cycles before the synchronized write pointer
     # admits it, and holds until it is read, so the bound covers its settling.
@@ -144,10 +146,13 @@ foreach lane $lanes {
 # ---------------------------------------------------------------------------
 # Reset inputs
 # ---------------------------------------------------------------------------
-# The reset ports are asynchronous. They only reach the clear pins of the
-# reset synchronizers, whose release stages are clocked by the domain they
-# clear (core_rst_n also releases each lane's buffer pointers on the lane's
-# clock), so they get the same bound and no removal check.
+# The reset ports are asynchronous and get no port delay. They reach only the
+# clear pins of the reset synchronizers, whose release stages are clocked by
+# the domains they clear (core_rst_n also releases each lane's buffer
+# pointers on the lane's clock), so they get the same bound and no removal
+# check. The bound names those registers: the bypass multiplexers that
+# scan_mode shuts would otherwise end the paths on their own inputs.
 set reset_ports [get_ports {core_rst_n lane_rst_n*}]
-set_max_delay $bound -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set reset_stages [get_cells {*reset_sync.first_stage* *reset_sync.second_stage*}]
+set_max_delay $bound -ignore_clock_latency -from $reset_ports -to $reset_stages
+set_false_path -hold -from $reset_ports -to $reset_stages
