@@ -139,9 +139,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.stamp | $(FLOW_RESULTS)/4_cts.od
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	$(call write_def,$<,$@)
 
+# The placed design as DEF, where sign-off and the checks read it.
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: floorplan place cts route
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
-place: $(FLOW_RESULTS)/3_place.def
+place: $(PLACED_DEF)
 cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
 
@@ -158,8 +165,6 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 # ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------
-PLACED_DEF := $(FLOW_RESULTS)/3_place.def
-
 # Floorplan and scan targets on the placed design and the flow's settings.
 .PHONY: check-floorplan
 check-floorplan: $(PLACED_DEF)
