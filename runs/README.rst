@@ -1,0 +1,51 @@
+=================
+Waxwing-KRP Runs
+=================
+
+1. Runs
+=======
+
+The flow runs that decided something are listed below, in the order in
+which they were made, each with its record. All ran at full size with the
+Makefile's targets on 8 threads. Setup and hold figures are at the slow and
+the fast corner with ideal clocks unless the record says otherwise, and they
+rest on the SRAMs' typical-only views under a 10% derate, so they are
+estimates where an SRAM pin is on the path. Cell area is that of the placed
+standard cells, taps and buffers included.
+
+.. table:: Flow runs
+
+   ==== ============================== =============== ========= ========= ========= ================ ======= ==========
+   No.  Run                            Stage reached   WNS (ns)  TNS (ns)  Hold (ns) Overflow         Router  Cell area
+                                                                                     (tracks)         DRC     (mm2)
+   ==== ============================== =============== ========= ========= ========= ================ ======= ==========
+   1    engine-count sweep             synthesis       --        --        --        --               --      0.68-1.64
+   2    first placement                global route    -0.782    -52.4     +0.134    17,785, failed   --      1.95
+   3    channel guides                 detailed route  -3.135    -79.1     --        779, passed      0       1.95
+   4    polygon die                    detailed route  --        --        --        passed           72      1.95
+   5    reset bound, placement         placement       -0.919    -67.1     +0.037    --               --      1.95
+   ==== ============================== =============== ========= ========= ========= ================ ======= ==========
+
+Run 3's setup figure is after the global route's repair with the clock tree
+built, and it is set by the reset bound that run 5 corrects. Run 4 is the
+polygon die of run 3's layout otherwise unchanged. The area of run 1 is the
+synthesized cell area over engine counts 1 to 5.
+
+2. Records
+==========
+
+The records below give the cause, the fix and the figures of each run.
+
+.. table:: Records
+
+   ========================== ======================================================================
+   Record                     Subject
+   ========================== ======================================================================
+   ``synthesis_sweep.rst``    cell counts for NUM_ENGINES 1 to 5 and the outline derived from them
+   ``die_outline.rst``        the polygon die against the box with the notch closed (runs 3, 4)
+   ``channel_guides.rst``     the global route's overflow in the SRAM channels (runs 2, 3)
+   ``trial_placement.rst``    placed timing, the worst paths and the logic regions (runs 2, 5)
+   ========================== ======================================================================
+
+The picture ``place.png`` shows run 5's placement, each unit's registers in
+its own colour, drawn by ``make picture``.
