@@ -13,7 +13,6 @@ PYTHON       ?= python3
 
 TOP         := waxwing
 FUNC_SDC    := $(PROJECT_ROOT)/constraints/waxwing_func.sdc
-SHIFT_SDC   := $(PROJECT_ROOT)/constraints/waxwing_shift.sdc
 # The synthesis files are design.json's list once it holds the top, else
 # every file in rtl/, the package first.
 RTL_FILES   := $(shell $(PYTHON) flow/rtl_files.py)
@@ -181,7 +180,8 @@ check-floorplan-bad:
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# A small picture of the placed design, registers coloured by unit.
+# A small picture of the placed design, registers coloured by unit
+# (runs/place.png is a copy).
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: picture
@@ -190,4 +190,5 @@ picture: $(PLACED_DEF)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/sweep $(BUILD)/flow $(BUILD)/signoff-early
+	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/sweep $(BUILD)/flow $(BUILD)/place $(BUILD)/timing \
+	    $(BUILD)/signoff-early $(BUILD)/place.png
