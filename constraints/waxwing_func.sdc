@@ -61,7 +61,6 @@ foreach lane $lanes {
     set words [get_ports lane_data${lane}*]
     set_input_delay -clock lane_clk$lane -max 4.5 $words
     set_input_delay -clock lane_clk$lane -min 1.2 $words
-
 }
 
 # ---------------------------------------------------------------------------
