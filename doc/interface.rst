@@ -95,22 +95,23 @@ that has been dispatched to an engine is lost.
 
 The master raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and,
 for a write, ``reg_wdata``, and holds all of them until it sees ``reg_ack``
-high. The block raises ``reg_ack`` for exactly one cycle, in the cycle after
-the one in which it first samples the request, and drives the read data on
-``reg_rdata`` in that cycle (zero for a write). The request is complete in the
+high. The block registers these inputs at its pins before it decodes them,
+so ``reg_ack`` rises for exactly one cycle in the second cycle after the
+first one in which the request is present. ``reg_rdata`` carries the read
+data in that cycle (zero for a write). The request is complete in the
 acknowledge cycle. The master may present the next request in the following
-cycle, so back-to-back requests complete every second cycle.
+cycle, so back-to-back requests complete every third cycle.
 
-A write takes effect at the rising edge that raises ``reg_ack``, and is
-visible to a read sampled after it. A read returns the register as it stood
-in the cycle in which the request was sampled. A counter read therefore
-includes every event of the earlier cycles and none of that cycle or later
-ones.
+A write takes effect at the rising edge that raises ``reg_ack``. A read
+returns the register as it stood in the cycle before the acknowledge cycle,
+which is the cycle in which the block decodes the request. A counter read
+therefore includes every event of the cycles before that one and none of
+that cycle or later ones.
 
 While the core is in reset ``reg_ack`` stays low and requests are not
-sampled. A request that is present when ``core_rst_n`` rises, or in the first
-cycle after, is sampled at the second rising edge of ``core_clk`` after the
-release at the earliest and is acknowledged normally. Lane resets do not
+decoded. A request that is present when ``core_rst_n`` rises, or in the first
+cycle after, is held until the core leaves reset and is then acknowledged
+normally, at the earliest in the fourth cycle after the release. Lane resets do not
 affect the register port.
 
 4. Registers
@@ -195,7 +196,7 @@ resource is given below.
                                                later point also uses it.
    ``AGE_LIMIT`` written while points wait     taken when a point enters the angle merge; the same rule as
                                                the line above
-   counter read while it counts                count of the cycles before the sampling cycle (section 3.3)
+   counter read while it counts                count of the cycles before the decode cycle (section 3.3)  
    counter event in the acknowledge cycle      counted; seen by the next read
    ``STATUS`` W1C write while an error occurs  the new error wins: the bit reads 1 afterwards
    register access in the first cycle after    held until the core leaves reset, then completed normally
