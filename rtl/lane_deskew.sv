@@ -33,8 +33,9 @@ module lane_deskew (
   // ---------------------------------------------------------------------------
   // Levels
   // ---------------------------------------------------------------------------
-  localparam logic [5:0] START_LEVEL = 6'd5;
-  localparam logic [5:0] HUNT_LIMIT  = 6'd24;
+  localparam logic [5:0] START_LEVEL  = 6'd5;
+  localparam logic [5:0] HUNT_LIMIT   = 6'd24;
+  localparam logic [3:0] FLUSH_SETTLE = 4'd10;
 
   // ---------------------------------------------------------------------------
   // Head words
@@ -103,9 +104,8 @@ module lane_deskew (
   // ---------------------------------------------------------------------------
   // Hunt state
   // ---------------------------------------------------------------------------
-  // An alignment word waits at the head for the other lanes. While a lane is
-  // down no alignment word waits, because holding one would only fill the
-  // buffer towards the limit, and a pop per cycle never drains it.
+  // An alignment word waits at the head for the other lanes. The hunt runs
+  // with every lane up, because a lane that is down holds the flush.
   logic       hunt_heads;
   logic       hunt_start;
   logic       hunt_behind;
@@ -114,30 +114,42 @@ module lane_deskew (
   assign hunt_heads  = all_ready && all_alignments;
   assign hunt_start  = hunt_heads && sequences_equal;
   assign hunt_behind = hunt_heads && !sequences_equal;
-  assign hunt_pop    = lane_up & has_word & (~head_alignment | {4{!all_up}});
+  assign hunt_pop    = has_word & ~head_alignment;
 
   // ---------------------------------------------------------------------------
   // Flush
   // ---------------------------------------------------------------------------
-  // A held alignment word at the limit starts the flush, unless the record
-  // starts in the same cycle. The flush ends once every fill reads 0, which
-  // takes the lane at the limit at least 24 cycles. That is longer than the
-  // write sides take to see the flush and their last write pointers take to
-  // come back, so the buffers restart empty.
-  logic flush_start;
-  logic flush_end;
+  // A lane that is down holds the flush, so that the lanes that stayed up
+  // drop the words from before the reset, which one pop per cycle never
+  // drains, and all four restart together. A held alignment word at the
+  // limit also starts it, unless the record starts in the same cycle.
+  //
+  // The flush ends once all lanes are up and every fill reads 0, but not
+  // before FLUSH_SETTLE cycles: a write side can write for three lane cycles
+  // before it sees the request, and that word reaches the fill up to five
+  // cycles later.
+  logic       limit_reached;
+  logic       flush_start;
+  logic       flush_settled;
+  logic       flush_end;
+  logic [3:0] flush_cycles;
 
-  assign flush_start = !aligned && !flush && all_up && !hunt_start &&
-                       ((head_alignment & at_hunt_limit) != '0);
-  assign flush_end   = flush && all_empty;
+  assign limit_reached = !aligned && all_up && !hunt_start && ((head_alignment & at_hunt_limit) != '0);
+  assign flush_start   = !flush && (!all_up || limit_reached);
+  assign flush_settled = (flush_cycles == FLUSH_SETTLE);
+  assign flush_end     = flush && flush_settled && all_up && all_empty;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      flush <= 1'b0;
+      flush        <= 1'b0;
+      flush_cycles <= '0;
     end else if (flush_start) begin
-      flush <= 1'b1;
+      flush        <= 1'b1;
+      flush_cycles <= '0;
     end else if (flush_end) begin
-      flush <= 1'b0;
+      flush        <= 1'b0;
+    end else if (flush && !flush_settled) begin
+      flush_cycles <= flush_cycles + 4'd1;
     end
   end
 

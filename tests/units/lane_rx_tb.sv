@@ -474,6 +474,28 @@ module lane_rx_tb;
     return 1'b0;
   endfunction
 
+  // Records issued after a release and lost before the first one delivered,
+  // counted up to the first record that a later reset can cost
+  function automatic int lost_after_release(input int window);
+    int lost;
+    lost = 0;
+    foreach (records[index]) begin
+      if (records[index].issued >= excused[window].stop && records[index].due < $realtime &&
+          records[index].lost_lane < 0) begin
+        if (records[index].delivered) begin
+          return lost;
+        end
+        foreach (excused[other]) begin
+          if (excused[other].stop > excused[window].stop && records[index].due + 100.0 > excused[other].start) begin
+            return lost;
+          end
+        end
+        lost++;
+      end
+    end
+    return lost;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Setups
   // ---------------------------------------------------------------------------
@@ -501,6 +523,7 @@ module lane_rx_tb;
   realtime start_time;
   int      reset_lane;
   bit      expect_aborts;
+  bit      lane_in_reset [4];
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -530,6 +553,11 @@ module lane_rx_tb;
         boundary_resets_left = 4;
       end
       "short_lane_reset": begin
+        set_lanes('{200, -200, 200, -200}, '{6, 0, 2, 4});
+        longest_record = 8;
+        expect_aborts  = 1'b1;
+      end
+      "dense_lane_reset": begin
         set_lanes('{200, -200, 200, -200}, '{6, 0, 2, 4});
         longest_record = 8;
         expect_aborts  = 1'b1;
@@ -580,6 +608,22 @@ module lane_rx_tb;
           pulse_lane_reset(event_index % 4, 80.0);
         end
       end
+      "dense_lane_reset": begin
+        for (int event_index = 0; event_index < 300; event_index++) begin
+          #($urandom_range(120000, 2000) / 100.0);
+          reset_lane = $urandom_range(3);
+          if (!lane_in_reset[reset_lane]) begin
+            fork
+              automatic int fork_lane = reset_lane;
+              begin
+                lane_in_reset[fork_lane] = 1'b1;
+                pulse_lane_reset(fork_lane, 80.0 + ($urandom_range(3) == 0 ? $urandom_range(200) : 0));
+                lane_in_reset[fork_lane] = 1'b0;
+              end
+            join_none
+          end
+        end
+      end
       default: ;
     endcase
 
@@ -603,8 +647,10 @@ module lane_rx_tb;
   task automatic finish_run();
     int due;
     int missing;
-    due     = 0;
-    missing = 0;
+    int most_lost;
+    due       = 0;
+    missing   = 0;
+    most_lost = 0;
     foreach (records[index]) begin
       if (records[index].due < $realtime) begin
         due++;
@@ -644,10 +690,18 @@ module lane_rx_tb;
     if (delivered == 0) begin
       fail("no record delivered");
     end
+    foreach (excused[window]) begin
+      int lost;
+      lost = lost_after_release(window);
+      if (lost > most_lost) begin
+        most_lost = lost;
+      end
+    end
     $display("records issued %0d, due %0d, delivered %0d, aborted %0d, skipped %0d, missing %0d, flushes %0d",
              records.size(), due, delivered, aborted, skipped, missing, flushes);
     $display("groups %0d, alignment errors %0d, largest core-side fill %0d %0d %0d %0d", group_count, align_errors,
              max_fill[0], max_fill[1], max_fill[2], max_fill[3]);
+    $display("resets %0d, at most %0d records lost after a release", excused.size(), most_lost);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -3,10 +3,7 @@
 # run_lane_rx.sh : lane receive and wrapper testbench runs
 # ---------------------------------------------------------------------------
 # Usage: tests/units/run_lane_rx.sh [seed ...], from the repository root.
-# Exits 1 if any run fails. short_lane_reset and lost_alignment are listed
-# misses. With 8-group records and six words of skew, the lanes that hold an
-# alignment word while another lane passes a whole record reach the hunt
-# limit of 24, and the flush then loses several of the records that follow.
+# Exits 1 if any run fails. There are no listed misses.
 
 set -u
 build=${BUILD_DIR:-build/units/lane_rx}
@@ -50,12 +47,12 @@ case "$verdict" in
 esac
 
 for test in slow_late all_slow mixed lane_reset lane_hold core_reset boundary_lane_reset short_lane_reset \
-            lost_alignment; do
+            dense_lane_reset lost_alignment; do
   for seed in $seeds; do
     log=$build/$test.$seed.log
     "$build/obj/Vlane_rx_tb" +test=$test +seed=$seed > "$log" 2>&1
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
-    summary=$(grep '^records issued' "$log")
+    summary=$(grep -E '^(records issued|resets)' "$log" | paste -sd ';' -)
     echo "$test seed $seed: ${verdict:-no verdict} ($summary)"
     case "$verdict" in
       "BENCH PASS") ;;
