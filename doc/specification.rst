@@ -190,10 +190,11 @@ by it. The core sees the lane reset through a ``sync_2ff``, within three core
 cycles. From then on, until it sees the release, it treats lane N as down: it
 stops delivering sample groups, ends the record in progress (section 4.4),
 sets the read pointer of lane N to its synchronized write pointer in every
-cycle, which discards every word written before the reset, and reads and
-discards the other lanes' words (section 4.2). After the release, lane N
-writes again from its held pointer, and groups resume with the next record
-whose alignment words arrive on all four lanes.
+cycle, which discards every word written before the reset, and flushes every
+buffer (section 4.2). After the release, lane N writes again from its held
+pointer once the flush ends, together with the other lanes, and groups resume
+with the next record whose alignment words arrive on all four lanes. At most
+the two records that start after the release are lost.
 
 The minimum low time of every reset port is 8 ``core_clk`` cycles (80 ns).
 For ``core_rst_n`` this covers the two release stages in each domain. For
@@ -264,15 +265,19 @@ alignment words that belong to the older record (the sequence one behind the
 newest, modulo 4) are popped and discarded, and the hunt goes on.
 
 A lane that holds its alignment word while its core-side fill reaches 24 has
-waited longer than the skew limit allows. The word is discarded and the deskew
-flushes every buffer: the flush request crosses to each lane through a
-``sync_2ff``, the write sides drop every word while they see it, the core pops
-every lane until all fills read 0, and then the request is withdrawn. The
-flush is needed because a read side can take only one word per cycle, so a
-lane that has fallen behind by many words would otherwise stay at the limit
-and discard every later alignment word. A lane that is down is emptied in
-every cycle (section 3.2), and no alignment word is held while any lane is
-down. Records that start before the lanes are aligned again are not delivered,
+waited longer than the skew limit allows. The word is discarded and the
+deskew flushes every buffer. It also flushes them while any lane is down. The
+flush request crosses to each lane through a ``sync_2ff``, and the write sides
+drop every word while they see it. The core pops every lane that is up, and
+withdraws the request once all lanes are up, every fill reads 0 and the
+request has been held for at least 10 cycles, which covers the words written
+before the write sides saw it. The flush is needed because a read side can
+take only one word per cycle, as fast as a lane writes. Without it, a lane
+that has fallen behind by many words would stay at the limit and discard
+every later alignment word, and after a lane reset the lanes that stayed up
+would keep their words from before the reset and hold alignment words that
+the reset lane never received. A lane that is down is also emptied in every
+cycle (section 3.2). Records that start before the lanes are aligned again are not delivered,
 so a lane reset or a flush can cost the records that follow it until the four
 alignment words of one record all arrive with the lanes up and no flush.
 
