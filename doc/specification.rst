@@ -188,7 +188,7 @@ of its elastic buffer. It does not clear the buffer's pointers, so the
 pointer that crosses to the core never jumps, and no core register is reset
 by it. The core sees the lane reset through a ``sync_2ff``, within three core
 cycles. From then on, until it sees the release, it treats lane N as down: it
-stops delivering sample groups, ends the record in progress (section 4.4),
+stops delivering sample groups, ends the record in progress (section 5.1),
 sets the read pointer of lane N to its synchronized write pointer in every
 cycle, which discards every word written before the reset, and flushes every
 buffer (section 4.2). After the release, lane N writes again from its held
