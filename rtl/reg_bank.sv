@@ -65,6 +65,39 @@ module reg_bank (
   localparam logic [15:0] AGE_LIMIT_MAX        = 16'd400;
 
   // ---------------------------------------------------------------------------
+  // Port registers
+  // ---------------------------------------------------------------------------
+  // The request is decoded from these registers alone. A held request is seen
+  // here in its acknowledge cycle and once more in the cycle after it, so both
+  // cycles are blocked.
+  logic        request;
+  logic        request_write;
+  logic [13:0] request_address;
+  logic [19:0] request_data;
+  logic        ack_previous;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_data    <= '0;
+      ack_previous    <= 1'b0;
+    end else begin
+      request         <= reg_req;
+      request_write   <= reg_write;
+      request_address <= reg_addr[15:2];
+      request_data    <= reg_wdata[19:0];
+      ack_previous    <= reg_ack;
+    end
+  end
+
+  // Byte offset and unlisted write bits are ignored
+  logic        unused_request_bits;
+
+  assign unused_request_bits = ^{reg_addr[1:0], reg_wdata[31:20]};
+
+  // ---------------------------------------------------------------------------
   // Request decode
   // ---------------------------------------------------------------------------
   logic        sample;
@@ -73,16 +106,11 @@ module reg_bank (
   logic        template_page;
   logic [4:0]  register_index;
 
-  assign sample         = reg_req & ~reg_ack;
-  assign write          = sample & reg_write;
-  assign low_page       = reg_addr[15:7] == 9'd0;
-  assign template_page  = (reg_addr[15:10] == 6'b000001) & (reg_addr[9:6] <= 4'd8);
-  assign register_index = reg_addr[6:2];
-
-  // Byte offset and unlisted write bits are ignored
-  logic        unused_request_bits;
-
-  assign unused_request_bits = ^{reg_addr[1:0], reg_wdata[31:20]};
+  assign sample         = request & ~reg_ack & ~ack_previous;
+  assign write          = sample & request_write;
+  assign low_page       = request_address[13:5] == 9'd0;
+  assign template_page  = (request_address[13:8] == 6'b000001) & (request_address[7:4] <= 4'd8);
+  assign register_index = request_address[4:0];
 
   logic        write_control;
   logic        write_status;
@@ -124,31 +152,31 @@ module reg_bank (
       age_limit          <= AGE_LIMIT_MAX;
     end else begin
       if (write_control) begin
-        run <= reg_wdata[0];
+        run <= request_data[0];
       end
       if (write_baseline) begin
-        baseline <= reg_wdata[11:0];
+        baseline <= request_data[11:0];
       end
       if (write_threshold) begin
-        threshold <= reg_wdata[11:0];
+        threshold <= request_data[11:0];
       end
       if (write_n_cand) begin
-        if (reg_wdata[3:0] == 4'd0) begin
+        if (request_data[3:0] == 4'd0) begin
           n_candidates <= 4'd1;
-        end else if (reg_wdata[3:0] > N_CAND_MAX) begin
+        end else if (request_data[3:0] > N_CAND_MAX) begin
           n_candidates <= N_CAND_MAX;
         end else begin
-          n_candidates <= reg_wdata[3:0];
+          n_candidates <= request_data[3:0];
         end
       end
       if (write_r_amb) begin
-        ambiguity_interval <= reg_wdata[19:0];
+        ambiguity_interval <= request_data[19:0];
       end
       if (write_tolerance) begin
-        tolerance <= reg_wdata[15:0];
+        tolerance <= request_data[15:0];
       end
       if (write_age_limit) begin
-        age_limit <= (reg_wdata[15:0] > AGE_LIMIT_MAX) ? AGE_LIMIT_MAX : reg_wdata[15:0];
+        age_limit <= (request_data[15:0] > AGE_LIMIT_MAX) ? AGE_LIMIT_MAX : request_data[15:0];
       end
     end
   end
@@ -168,15 +196,15 @@ module reg_bank (
     end else begin
       template_write <= template_taken;
       if (template_taken) begin
-        template_select <= reg_addr[9:6];
-        template_tap    <= reg_addr[5:2];
-        template_value  <= reg_wdata[11:0];
+        template_select <= request_address[7:4];
+        template_tap    <= request_address[3:0];
+        template_value  <= request_data[11:0];
       end
 
       // A refusal in the clearing cycle wins, so the flag reads 1 afterwards
       if (template_refused) begin
         template_error <= 1'b1;
-      end else if (write_status & reg_wdata[16]) begin
+      end else if (write_status & request_data[16]) begin
         template_error <= 1'b0;
       end
     end
@@ -249,7 +277,7 @@ module reg_bank (
       reg_rdata <= '0;
     end else begin
       reg_ack   <= sample;
-      reg_rdata <= (sample & ~reg_write) ? read_value : 32'd0;
+      reg_rdata <= (sample & ~request_write) ? read_value : 32'd0;
     end
   end
 

@@ -143,27 +143,42 @@ module reg_bank_tb;
   // ---------------------------------------------------------------------------
   // Checker: acknowledge timing, read data, outputs and template broadcast
   // ---------------------------------------------------------------------------
+  // A request begins in a cycle with reg_req high that follows a cycle with
+  // reg_req low, an acknowledge or the core reset. It is decoded in the next
+  // cycle and acknowledged in the one after.
   bit          ack_due = 1'b0;
   logic [31:0] read_due = '0;
   bit          template_due = 1'b0;
   logic [3:0]  select_due = '0;
   logic [3:0]  tap_due = '0;
   logic [11:0] value_due = '0;
-  bit          request_open = 1'b0;
+  bit          request_before = 1'b0;
+  bit          ack_before = 1'b0;
+  bit          begins;
+  bit          decode_due = 1'b0;
+  bit          decode_write = 1'b0;
+  logic [15:0] decode_address = '0;
+  logic [31:0] decode_data = '0;
 
   always @(posedge clock or negedge raw_reset_n) begin
     if (!raw_reset_n) begin
-      model        = model_reset();
-      ack_due      = 1'b0;
-      template_due = 1'b0;
+      model          = model_reset();
+      ack_due        = 1'b0;
+      template_due   = 1'b0;
+      request_before = 1'b0;
+      ack_before     = 1'b0;
+      decode_due     = 1'b0;
     end else if (!reset_n) begin
       if (reg_ack) begin
         $error("cycle %0d: acknowledge while the core is in reset", cycle);
         errors++;
       end
-      model        = model_reset();
-      ack_due      = 1'b0;
-      template_due = 1'b0;
+      model          = model_reset();
+      ack_due        = 1'b0;
+      template_due   = 1'b0;
+      request_before = 1'b0;
+      ack_before     = 1'b0;
+      decode_due     = 1'b0;
     end else begin
       // Values of this cycle against what the previous cycle set up
       if (reg_ack !== ack_due) begin
@@ -188,20 +203,20 @@ module reg_bank_tb;
         errors++;
       end
 
-      // A request is sampled in its first cycle, never in its acknowledge cycle
+      // Decode of the request that began in the previous cycle, against the
+      // registers as they stand in this cycle
       template_due = 1'b0;
-      if (reg_req && !ack_due) begin
-        read_due = reg_write ? 32'd0 : model_read(reg_addr);
-        ack_due  = 1'b1;
+      if (decode_due) begin
+        read_due = decode_write ? 32'd0 : model_read(decode_address);
         requests++;
-        if (reg_write) begin
-          automatic logic [15:0] address = {reg_addr[15:2], 2'b00};
+        if (decode_write) begin
+          automatic logic [15:0] address = {decode_address[15:2], 2'b00};
           if (address >= 16'h0400 && address <= 16'h063C) begin
             if (!model.run && engines_idle) begin
               template_due = 1'b1;
               select_due   = 4'((address - 16'h0400) / 64);
               tap_due      = 4'(((address - 16'h0400) / 4) % 16);
-              value_due    = reg_wdata[11:0];
+              value_due    = decode_data[11:0];
               template_writes++;
             end else begin
               model.template_error = 1'b1;
@@ -209,20 +224,30 @@ module reg_bank_tb;
             end
           end
           case (address)
-            16'h0004: model.run       = reg_wdata[0];
-            16'h0008: if (reg_wdata[16]) model.template_error = 1'b0;
-            16'h000C: model.baseline  = reg_wdata[11:0];
-            16'h0010: model.threshold = reg_wdata[11:0];
-            16'h0014: model.n_cand    = (reg_wdata[3:0] == 0) ? 4'd1 : (reg_wdata[3:0] > 8) ? 4'd8 : reg_wdata[3:0];
-            16'h0018: model.r_amb     = reg_wdata[19:0];
-            16'h001C: model.tolerance = reg_wdata[15:0];
-            16'h0020: model.age_limit = (reg_wdata[15:0] > 400) ? 16'd400 : reg_wdata[15:0];
+            16'h0004: model.run       = decode_data[0];
+            16'h0008: if (decode_data[16]) model.template_error = 1'b0;
+            16'h000C: model.baseline  = decode_data[11:0];
+            16'h0010: model.threshold = decode_data[11:0];
+            16'h0014: model.n_cand    = (decode_data[3:0] == 0) ? 4'd1 : (decode_data[3:0] > 8) ? 4'd8 : decode_data[3:0];
+            16'h0018: model.r_amb     = decode_data[19:0];
+            16'h001C: model.tolerance = decode_data[15:0];
+            16'h0020: model.age_limit = (decode_data[15:0] > 400) ? 16'd400 : decode_data[15:0];
             default: ;
           endcase
         end
-      end else begin
-        ack_due = 1'b0;
       end
+
+      // A request that begins in this cycle is decoded in the next
+      begins = reg_req && (!request_before || ack_before);
+      if (begins) begin
+        decode_write   = reg_write;
+        decode_address = reg_addr;
+        decode_data    = reg_wdata;
+      end
+      ack_before     = ack_due;
+      ack_due        = decode_due;
+      decode_due     = begins;
+      request_before = reg_req;
 
       // Events of this cycle count at its end
       model.echoes       += 32'(echo_opened);
@@ -263,22 +288,29 @@ module reg_bank_tb;
   // Master
   // ---------------------------------------------------------------------------
   logic [31:0] last_read;
+  int          last_ack_cycle;
 
-  // Called just after a rising edge; returns at the edge that ends the acknowledge cycle
+  // Called just after a rising edge; returns just after the edge that ends the
+  // acknowledge cycle. The port is driven 1 ns after the edge, because the
+  // simulator lets a nonblocking drive from this process reach the block at the
+  // edge itself, which would hide the cycle of the port registers.
   task automatic present(input bit write, input logic [15:0] address, input logic [31:0] data);
-    reg_req   <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
+    #1;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
     do begin
       @(negedge clock);
     end while (!reg_ack);
-    last_read = reg_rdata;
+    last_read      = reg_rdata;
+    last_ack_cycle = cycle;
     @(posedge clock);
-    reg_req   <= 1'b0;
-    reg_write <= 1'($urandom);
-    reg_addr  <= 16'($urandom);
-    reg_wdata <= $urandom;
+    #1;
+    reg_req   = 1'b0;
+    reg_write = 1'($urandom);
+    reg_addr  = 16'($urandom);
+    reg_wdata = $urandom;
   endtask
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data);
@@ -358,10 +390,19 @@ module reg_bank_tb;
     access(1'b1, 16'h03FC, 32'h789);
     idle_random = 1'b1;
 
-    // Back-to-back requests complete every second cycle
+    // Back-to-back requests complete every third cycle, repeats included
     @(posedge clock);
     for (int n = 0; n < 40; n++) begin
-      access_next(1'($urandom), random_address(), random_data());
+      int previous_ack = last_ack_cycle;
+      if (n % 8 < 2) begin
+        access_next(1'b0, 16'h0058, 32'd0);
+      end else begin
+        access_next(1'($urandom), random_address(), random_data());
+      end
+      if (n > 0 && last_ack_cycle - previous_ack != 3) begin
+        $error("back-to-back acknowledges %0d cycles apart", last_ack_cycle - previous_ack);
+        errors++;
+      end
     end
   endtask
 
@@ -376,15 +417,17 @@ module reg_bank_tb;
     end
   endtask
 
-  // Request held across a core reset and in the first cycle after it
+  // Request held across a core reset and one raised in the first cycle after
+  // it, both acknowledged in the fourth cycle after the release
   task automatic reset_cases();
     int release_cycle;
     int ack_cycle;
     @(posedge clock);
-    reg_req   <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr  <= 16'h0000;
-    #3 raw_reset_n = 1'b0;
+    #1;
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = 16'h0000;
+    #2 raw_reset_n = 1'b0;
     repeat (8) @(posedge clock);
     #3 raw_reset_n = 1'b1;
     release_cycle = cycle;
@@ -393,22 +436,23 @@ module reg_bank_tb;
     end while (!reg_ack);
     ack_cycle = cycle;
     @(posedge clock);
-    // Acknowledged in the cycle after the second edge after the release, or later
-    if (ack_cycle < release_cycle + 2 || reg_rdata !== 32'h574B_5250) begin
+    if (ack_cycle != release_cycle + 4 || reg_rdata !== 32'h574B_5250) begin
       $error("request held over reset: acknowledge in cycle %0d after release %0d, data %h",
              ack_cycle, release_cycle, reg_rdata);
       errors++;
     end
-    reg_req <= 1'b0;
+    #1 reg_req = 1'b0;
 
     // Request raised in the first cycle after the release
     #3 raw_reset_n = 1'b0;
     repeat (8) @(posedge clock);
     #3 raw_reset_n = 1'b1;
+    release_cycle = cycle;
     @(posedge clock);
-    access(1'b0, 16'h0014, 32'd0);
-    if (last_read !== 32'd1) begin
-      $error("request after release read %h", last_read);
+    present(1'b0, 16'h0014, 32'd0);
+    if (last_ack_cycle != release_cycle + 4 || last_read !== 32'd1) begin
+      $error("request after release: acknowledge in cycle %0d after release %0d, data %h",
+             last_ack_cycle, release_cycle, last_read);
       errors++;
     end
   endtask
