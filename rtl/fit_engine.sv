@@ -253,7 +253,37 @@ module fit_engine (
     .taps            (taps)
   );
 
-  assign samples = issue_fine ? fine_samples : store_operand[fit_select];
+  // The multiplier operands are selected by registers decided a cycle ahead,
+  // one copy for each group of four multipliers. The copies must not be
+  // merged, because a single select net for all sixteen multipliers needs a
+  // buffer tree across the engine ahead of the first multiplier stage.
+  localparam int OPERAND_GROUPS = 4;
+  localparam int GROUP_SIZE     = 16 / OPERAND_GROUPS;
+
+  logic [OPERAND_GROUPS-1:0] operand_fine;
+  logic [OPERAND_GROUPS-1:0] operand_store;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      operand_fine  <= '0;
+      operand_store <= '0;
+    end else begin
+      operand_fine  <= {OPERAND_GROUPS{fit_state_next == FIT_FINE}};
+      operand_store <= {OPERAND_GROUPS{handover ? !fit_select : fit_select}};
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      if (operand_fine[n / GROUP_SIZE]) begin
+        samples[n] = fine_samples[n];
+      end else if (operand_store[n / GROUP_SIZE]) begin
+        samples[n] = store_operand[1][n];
+      end else begin
+        samples[n] = store_operand[0][n];
+      end
+    end
+  end
 
   fit_correlator u_correlator (
     .clock       (clock),
