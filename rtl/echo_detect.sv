@@ -52,9 +52,12 @@ module echo_detect
   // ---------------------------------------------------------------------------
   // Record configuration, taken at record start
   // ---------------------------------------------------------------------------
+  // The configuration comes from across the die, so it is registered as it
+  // stands and the level is added here, after the record registers.
   logic                   record_run;
   logic [12:0]            record_level;
   logic [11:0]            record_baseline;
+  logic [11:0]            record_threshold;
   logic [31:0]            record_time;
   logic [11:0]            record_line_held;
   logic [9:0]             record_column_held;
@@ -62,15 +65,15 @@ module echo_detect
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       record_run         <= 1'b0;
-      record_level       <= '0;
       record_baseline    <= '0;
+      record_threshold   <= '0;
       record_time        <= '0;
       record_line_held   <= '0;
       record_column_held <= '0;
     end else if (record_start) begin
       record_run         <= run;
-      record_level       <= {1'b0, baseline} + {1'b0, threshold};
       record_baseline    <= baseline;
+      record_threshold   <= threshold;
       record_time        <= time_now;
       record_line_held   <= record_line;
       record_column_held <= record_column;
@@ -81,6 +84,8 @@ module echo_detect
   // Threshold compare
   // ---------------------------------------------------------------------------
   logic [3:0]             above_in;
+
+  assign record_level = {1'b0, record_baseline} + {1'b0, record_threshold};
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
