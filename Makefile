@@ -192,3 +192,38 @@ picture: $(PLACED_DEF)
 clean:
 	rm -rf $(BUILD)/views $(BUILD)/synth $(BUILD)/sweep $(BUILD)/flow $(BUILD)/place $(BUILD)/timing \
 	    $(BUILD)/signoff-early $(BUILD)/place.png
+
+# ---------------------------------------------------------------------------
+# Model and benches
+# ---------------------------------------------------------------------------
+.PHONY: model-test cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The case folders are generated and committed; this remakes them.
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+# Unit benches of the RTL, in their own build folders.
+.PHONY: units
+units:
+	BUILD_DIR=$(BUILD)/units/lane_rx sh tests/units/run_lane_rx.sh
+	BUILD_DIR=$(BUILD)/units/echo_detect sh tests/units/run_echo_detect.sh
+	BUILD_DIR=$(BUILD)/units/angle_merge sh tests/units/run_angle_merge.sh
+
+# Sign-off of sources and bench: lock, design, bench and mutants.
+.PHONY: function
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	$(MAKE) model-test
+	$(MAKE) function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) early

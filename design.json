@@ -1,0 +1,137 @@
+{
+  "top": "waxwing",
+  "files": [
+    "rtl/waxwing_pkg.sv",
+    "rtl/angle_divider.sv",
+    "rtl/angle_history.sv",
+    "rtl/angle_merge.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/echo_detect.sv",
+    "rtl/fit_collect.sv",
+    "rtl/fit_correlator.sv",
+    "rtl/fit_divider.sv",
+    "rtl/fit_engine.sv",
+    "rtl/fit_template_store.sv",
+    "rtl/fit_window_store.sv",
+    "rtl/lane_deskew.sv",
+    "rtl/lane_ebuf.sv",
+    "rtl/lane_rx.sv",
+    "rtl/motion_comp.sv",
+    "rtl/motion_line_flags.sv",
+    "rtl/point_out.sv",
+    "rtl/reg_bank.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/time_counter.sv",
+    "rtl/waxwing.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 9.998,
+      "target_ns": 9.998
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 9.998,
+      "target_ns": 9.998
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 9.998,
+      "target_ns": 9.998
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 9.998,
+      "target_ns": 9.998
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "waxwing_tb",
+    "files": [
+      "tb/waxwing_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sustained",
+      "+test=ebuf",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=encoder_limits",
+      "+test=scan_lines",
+      "+test=merge",
+      "+test=backpressure"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/waxwing_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/waxwing_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_point",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
