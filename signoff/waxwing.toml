@@ -26,11 +26,24 @@ sdc  = ["constraints/waxwing_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The flow's run-time copies of the LEFs carry ANTENNAGATEAREA on every input
+# pin (flow/macro_views.py), so that the router protects those nets.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["u_record_bank*.u_sram.u_macro/addr0*", "u_record_bank*.u_sram.u_macro/addr1*",
+          "u_record_bank*.u_sram.u_macro/wmask0*",
+          "u_line_buffer*.u_sram.u_macro/addr0*", "u_line_buffer*.u_sram.u_macro/addr1*",
+          "u_line_buffer*.u_sram.u_macro/wmask0*",
+          "u_encoder_history*.u_sram.u_macro/addr0*", "u_encoder_history*.u_sram.u_macro/addr1*",
+          "u_encoder_history*.u_sram.u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns limit on address and mask pins, which no cell meets; held to the SDC's 0.5 ns"
 
 # ---------------------------------------------------------------------------
 # Scan
