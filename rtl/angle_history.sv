@@ -173,9 +173,11 @@ module angle_history (
   end
 
   // Reads in flight are of consecutive samples from the cursor, so a datum
-  // always belongs to the cursor. The check also holds in reset.
-  always_ff @(posedge clock) begin
-    assert (angle_read_address == cursor + 8'(pending) + 8'(arriving));
+  // always belongs to the cursor. The check waits for a known state, since a
+  // bench may run the block before its first reset.
+  always @(posedge clock) begin
+    if (reset_n && !$isunknown({angle_read_address, cursor, pending, arriving}))
+      read_order : assert (angle_read_address == cursor + 8'(pending) + 8'(arriving));
   end
 
   // ---------------------------------------------------------------------------

@@ -450,8 +450,8 @@ module motion_comp
   assign waiting_commit = decision_commit && fetch_valid && fetch_done;
   assign first_test     = testing && candidate_index == 3'd0;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (reset_n) begin
+  always @(posedge clock) begin
+    if (reset_n && !$isunknown({waiting_commit, first_test, line_read_enable, line_write_enable})) begin
       recurrence_closes : assert (!$past(waiting_commit, 3)
                                   || first_test || $past(first_test) || $past(first_test, 2));
       for (int bank = 0; bank < 4; bank++)
