@@ -103,7 +103,8 @@ FLOW_COMMON  := flow/config.mk flow/outline.mk tools/tools.mk $(FUNC_SDC)
 
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
-PLACE_INPUTS     := flow/tie_padding.tcl flow/channel_guides.tcl flow/channel_guides_off.tcl
+PLACE_INPUTS     := flow/tie_padding.tcl flow/channel_guides.tcl flow/channel_guides_off.tcl flow/logic_regions.tcl \
+                    flow/region_buffers.tcl
 CTS_INPUTS       := flow/post_cts.tcl
 ROUTE_INPUTS     := flow/pre_global_route.tcl
 

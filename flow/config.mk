@@ -52,12 +52,14 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.55
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/channel_guides.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/channel_guides_off.tcl
-export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN      = 1
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/tie_padding.tcl
+export PLACE_DENSITY                = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/logic_regions.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/channel_guides.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/channel_guides_off.tcl
+export GPL_ROUTABILITY_DRIVEN       = 0
+export GPL_TIMING_DRIVEN            = 1
+export POST_RESIZE_TCL              = $(FLOW_DIR)/region_buffers.tcl
+export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tie_padding.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
