@@ -24,12 +24,16 @@ standard cells, taps and buffers included.
    3    channel guides                 detailed route  -3.135    -79.1     --        779, passed      0       1.95
    4    polygon die                    detailed route  --        --        --        passed           72      1.95
    5    reset bound, placement         placement       -0.919    -67.1     +0.037    --               --      1.95
+   6    enable flip-flops, placement   placement       -3.411    -25.7     +0.015    --               --      1.96
+   7    logic regions                  placement       +0.093    0.0       +0.024    --               --      1.93
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
 built, and it is set by the reset bound that run 5 corrects. Run 4 is the
 polygon die of run 3's layout otherwise unchanged. The area of run 1 is the
-synthesized cell area over engine counts 1 to 5.
+synthesized cell area over engine counts 1 to 5. Run 6 is the RTL with
+enable flip-flops and the register-port and operand fixes, and run 7 adds
+the fences of the logic regions to it.
 
 2. Records
 ==========
@@ -45,7 +49,8 @@ The records below give the cause, the fix and the figures of each run.
    ``die_outline.rst``        the polygon die against the box with the notch closed (runs 3, 4)
    ``channel_guides.rst``     the global route's overflow in the SRAM channels (runs 2, 3)
    ``trial_placement.rst``    placed timing, the worst paths and the logic regions (runs 2, 5)
+   ``placement_regions.rst``  fences for engines 2 and 3, the lanes and the point output (runs 6, 7)
    ========================== ======================================================================
 
-The picture ``place.png`` shows run 5's placement, each unit's registers in
+The picture ``place.png`` shows run 7's placement, each unit's registers in
 its own colour, drawn by ``make picture``.

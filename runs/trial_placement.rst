@@ -74,21 +74,21 @@ spare.
 4. Logic regions
 ================
 
-The picture ``place.png`` shows where each unit's registers were placed.
-Record banks 0 and 1 have the detector and lane receive below them, engines
-0 and 1 fill the west leg toward the bend, engine 3 lies in the south leg
-under its bank, and the motion compensator and angle merge sit beside the
-encoder histories. Two regions differ from the plan:
+In run 5, record banks 0 and 1 had the detector and lane receive below
+them, engines 0 and 1 filled the west leg toward the bend, engine 3 lay in
+the south leg under its bank, and the motion compensator and angle merge
+sat beside the encoder histories. Two regions differed from the plan:
 
-- lane receive lies 600 to 900 um north of the notch's inner corner, beside
+- lane receive lay 600 to 900 um north of the notch's inner corner, beside
   record bank 1 and the detector, rather than within 400 um of the corner;
-- engine 2 lies at the south edge between line buffers 1 and 2, about
+- engine 2 lay at the south edge between line buffers 1 and 2, about
   700 um from its bank, rather than under it.
 
-No placement guidance was added for either. The lane trees and the Gray
-buses, which the corner region serves, are judged at the clock tree; if
-their insertion, skew or spread miss, a region for the lane receive units is
-the next step.
+No placement guidance was added for either in run 5. Once enable
+flip-flops were mapped, engines 2 and 3 spread further and missed by
+3.4 ns, and since run 7 engines 2 and 3, the lane units and the point
+output are fenced, as the Placement Regions record describes. The picture
+``place.png`` now shows run 7.
 
 5. Not checked
 ==============
