@@ -136,8 +136,8 @@ Engines 0 and 1 are not fenced. Engine 1 is placed in the bend above the
 port group, 1,200 to 2,100 um below record bank 1, rather than in the west
 leg under its bank, and its endpoints still meet with 0.42 ns to spare.
 Fencing both engines below their banks met the stage's target too
-(-0.110 ns) but left 92 limit violations, so that step waits for the clock tree, where the repair
-runs again. The echo detector is not fenced and lies 1,100 um (median) from
+(-0.110 ns) but left 92 limit violations, so that step waits for the clock
+tree, where the repair runs again. The echo detector is not fenced and lies 1,100 um (median) from
 the notch's inner corner, against the 400 um of the logic regions.
 
 No RTL path is left that only the RTL can fix at this stage. The nine
