@@ -52,8 +52,40 @@ the line buffers at a pitch of 2.76 um.
    notch (northeast quarter)  1,991.8 x 1,327.4 um
    ========================== ====================
 
-3. Open
-=======
+3. Enable flip-flops
+====================
 
-The engine count is not settled: the count rule points to two engines and
-the rate goal to four. The sweep must be made again once the RTL is frozen.
+The first sweep barred the kit's enable flip-flops, so every register with a
+load enable took a multiplexer of its own. ``tools/synth.tcl`` now maps them
+(``edfxtp``, whose scan twin ``sedfxtp`` the swap after the floorplan takes).
+The sweep was made again at the RTL of commit 6875c57 with
+``make sweep SWEEP="1 2 3 4 5"``. The counts are listed below.
+
+.. table:: Cells by engine count, enable flip-flops mapped
+
+   ============ ================ ============ ======== ============ ============= ===============
+   NUM_ENGINES  Standard cells   Flip-flops   Macros   Cell area    Macro area    Placed area
+                                                       (mm2)        (mm2)         (mm2)
+   ============ ================ ============ ======== ============ ============= ===============
+   1            55,536           15,280       9        0.678        2.186         2.864
+   2            74,385           20,674       10       0.914        2.470         3.384
+   3            94,046           26,071       11       1.155        2.755         3.910
+   4            112,606          31,465       12       1.389        3.039         4.428
+   5            131,388          36,862       13       1.626        3.324         4.950
+   ============ ================ ============ ======== ============ ============= ===============
+
+Each engine adds about 18,600 cells, and the rest of the design takes about
+38,000. The cell area is unchanged, so the outline of section 2 stands.
+
+4. Engine count
+===============
+
+The count nearest 88,000 is that of three engines (94,046). Three engines
+finish one echo every 10.7 cycles, short of the specification's one point
+per 10 cycles, and the ``sustained`` run, which offers one echo per 10
+cycles, would lose echoes. They would also leave record bank 3 out, so the
+block would hold 11 SRAMs instead of 12. The design therefore keeps
+``NUM_ENGINES`` at 4 (112,606 cells, 28% over the planned size, within the
+1.5 times that the sign-off's size check allows and the 176,000 of the
+limits). This departs from the rule of the nearest count, which cannot be
+met together with the point rate at the engine size that the RTL reached.
