@@ -36,6 +36,8 @@ module lane_deskew (
   localparam logic [5:0] START_LEVEL  = 6'd5;
   localparam logic [5:0] HUNT_LIMIT   = 6'd24;
   localparam logic [3:0] FLUSH_SETTLE = 4'd10;
+  localparam logic [3:0] HOLD_LIMIT   = 4'd8;
+  localparam logic [5:0] HOLD_LEAD    = 6'd10;
 
   // ---------------------------------------------------------------------------
   // Head words
@@ -102,6 +104,54 @@ module lane_deskew (
   end
 
   // ---------------------------------------------------------------------------
+  // Stale alignment words
+  // ---------------------------------------------------------------------------
+  // After a flush the lanes restart together, so a late lane can hold the
+  // alignment word of a record that the earlier lanes lost, and it could not
+  // drain that record before the others reach the hunt limit. Such a word is
+  // popped once another lane holds the next record's word, or once it has
+  // been held for HOLD_LIMIT cycles and leads a hunting lane by more than
+  // HOLD_LEAD words, which the skew never allows. The cycle count covers lanes
+  // that leave the aligned state with different fills.
+  logic [3:0]      holding;
+  logic [3:0]      newer_held;
+  logic [3:0]      hold_ahead;
+  logic [3:0][3:0] hold_cycles;
+  logic [3:0]      stale;
+
+  assign holding = has_word & head_alignment;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      newer_held[lane] = 1'b0;
+      hold_ahead[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (holding[other] && sequence_number[other] == sequence_number[lane] + 2'd1) begin
+          newer_held[lane] = 1'b1;
+        end
+        if (!holding[other] && {1'b0, fill[lane]} > {1'b0, fill[other]} + {1'b0, HOLD_LEAD}) begin
+          hold_ahead[lane] = 1'b1;
+        end
+      end
+      stale[lane] = holding[lane] && (newer_held[lane] || (hold_ahead[lane] && hold_cycles[lane] == HOLD_LIMIT));
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hold_cycles <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (aligned || flush || !holding[lane] || pop[lane]) begin
+          hold_cycles[lane] <= '0;
+        end else if (hold_cycles[lane] != HOLD_LIMIT) begin
+          hold_cycles[lane] <= hold_cycles[lane] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Hunt state
   // ---------------------------------------------------------------------------
   // An alignment word waits at the head for the other lanes. The hunt runs
@@ -114,7 +164,7 @@ module lane_deskew (
   assign hunt_heads  = all_ready && all_alignments;
   assign hunt_start  = hunt_heads && sequences_equal;
   assign hunt_behind = hunt_heads && !sequences_equal;
-  assign hunt_pop    = has_word & ~head_alignment;
+  assign hunt_pop    = has_word & (~head_alignment | stale);
 
   // ---------------------------------------------------------------------------
   // Flush
