@@ -176,8 +176,8 @@ module angle_history (
   // always belongs to the cursor. The check waits for a known state, since a
   // bench may run the block before its first reset.
   always @(posedge clock) begin
-    if (reset_n && !$isunknown({angle_read_address, cursor, pending, arriving}))
-      read_order : assert (angle_read_address == cursor + 8'(pending) + 8'(arriving));
+    read_order : assert (!reset_n || $isunknown({angle_read_address, cursor, pending, arriving})
+                         || angle_read_address == cursor + 8'(pending) + 8'(arriving));
   end
 
   // ---------------------------------------------------------------------------

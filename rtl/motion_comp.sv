@@ -451,13 +451,14 @@ module motion_comp
   assign first_test     = testing && candidate_index == 3'd0;
 
   always @(posedge clock) begin
-    if (reset_n && !$isunknown({waiting_commit, first_test, line_read_enable, line_write_enable})) begin
-      recurrence_closes : assert (!$past(waiting_commit, 3)
-                                  || first_test || $past(first_test) || $past(first_test, 2));
-      for (int bank = 0; bank < 4; bank++)
-        read_write_apart : assert (!(line_read_enable[bank] && line_write_enable[bank]
-                                     && line_read_address[bank] == line_write_address[bank]));
-    end
+    recurrence_closes : assert (!reset_n || $isunknown({waiting_commit, first_test})
+                                || !$past(waiting_commit, 3)
+                                || first_test || $past(first_test) || $past(first_test, 2));
+    for (int bank = 0; bank < 4; bank++)
+      read_write_apart : assert (!reset_n
+                                 || $isunknown({line_read_enable[bank], line_write_enable[bank]})
+                                 || !(line_read_enable[bank] && line_write_enable[bank]
+                                      && line_read_address[bank] == line_write_address[bank]));
   end
 
 endmodule
