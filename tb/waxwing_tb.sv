@@ -720,6 +720,15 @@ module waxwing_tb;
         lane_go[n] = 1'b0;
       if (lane_go[n] && lane_index[n] < lane_length[n]) begin
         word = lane_word(n, lane_index[n]);
+      end
+      // The digitizer's words arrive at one rate on every lane, so a lane
+      // whose clock runs fast pads with idle words before each record
+      // (specification, section 2.2): an alignment word waits until the
+      // slowest lane would send it.
+      if (lane_go[n] && lane_index[n] < lane_length[n] && word[15:14] == 2'b10 &&
+          edge_at < lane_start[n] + real'(lane_index[n]) * slowest_lane_period() - lane_period[n] / 2.0) begin
+        lane_data[n] = IDLE_WORD;
+      end else if (lane_go[n] && lane_index[n] < lane_length[n]) begin
         lane_data[n] = word[15:0];
         if (word[15:14] == 2'b10) begin
           align_capture[n][lane_record[n]] = edge_at + lane_period[n];
@@ -731,6 +740,15 @@ module waxwing_tb;
       end
     end
   end
+
+  function automatic real slowest_lane_period();
+    real slowest;
+    slowest = lane_period[0];
+    for (int n = 1; n < 4; n++)
+      if (lane_period[n] > slowest)
+        slowest = lane_period[n];
+    return slowest;
+  endfunction
 
   // capture time of word `index` of lane n, valid while the lane period is unchanged
   function automatic real word_capture(input int n, input int index);
