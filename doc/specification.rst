@@ -75,9 +75,12 @@ equal on all four lanes. Sample i of the record (i = 0 to 4S - 1) is carried
 by lane i mod 4 as that lane's sample word number i div 4. The four samples of
 one word position form a sample group, so group g holds samples 4g to 4g + 3.
 
-The PHY inserts one idle word on each lane once in every record, at any
-position after the alignment word, and may insert idle words between
-records. The four lanes may be skewed against each other by up to six words.
+Every lane carries the digitizer's words at the same average rate. Each lane
+clock runs up to 200 ppm fast or slow, and the PHY fills the difference with
+idle words: at least one on each lane in every record, at any position after
+the alignment word, and as many as its clock needs between records, so that a
+fast lane never runs ahead of the others by more than the skew. The four lanes
+may be skewed against each other by up to six words.
 
 The alignment words carry the record header.
 
@@ -271,7 +274,12 @@ flush request crosses to each lane through a ``sync_2ff``, and the write sides
 drop every word while they see it. The core pops every lane that is up, and
 withdraws the request once all lanes are up, every fill reads 0 and the
 request has been held for at least 10 cycles, which covers the words written
-before the write sides saw it. The flush is needed because a read side can
+before the write sides saw it. After a flush the lanes restart together, so a
+late lane can still receive an alignment word whose record the others lost in
+the flush. A held alignment word is therefore also discarded when another
+lane holds the next record's alignment word, or when it has been held for 8
+cycles while its lane leads a lane that is still hunting by more than 10
+words, which a skew of six words never produces. The flush is needed because a read side can
 take only one word per cycle, as fast as a lane writes. Without it, a lane
 that has fallen behind by many words would stay at the limit and discard
 every later alignment word, and after a lane reset the lanes that stayed up
@@ -332,14 +340,15 @@ slowest lane.
    start level                                                  5
    lane-to-lane skew                                            6
    synchronizer lag, write pointer to core and back (2 x 2)     4
-   drift between a +200 ppm and a -200 ppm lane per record      1.6
+   idle words that a fast lane has not yet padded, per record   1.6
    idle word not yet deleted                                    1
    ============================================================ =========
 
 The sum is about 18 words. A lane above the centre (16) deletes its idle
-word, so a fast lane loses one word per record against a drift of at most
-1.6. The fill therefore stays below about 20 of the 32 entries, and the hunt
-limit of 24 lies between that and the depth.
+words, and the PHY pads a fast lane at least once per record, so the fill
+stays below about 20 of the 32 entries, and the hunt limit of 24 lies between
+that and the depth. The bench's 40,000-cycle runs at +/-200 ppm with six
+words of skew saw a largest core-side fill of 19.
 
 5. Echo Detection and Fit
 =========================
