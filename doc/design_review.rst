@@ -60,9 +60,10 @@ are named by their plusargs (``test=NAME``).
                encoder time by 200 us per second on a -200 ppm lane,  free-running core-cycle counter, which is also the     ``test=encoder_limits``
                and group-stamped encoder samples stall in a lane      current time for the age limit. Group counts give
                outage.                                                only positions within a record. (Section 4.3.)
-   S2    high  One lane held in reset stops all group reads, so the   In the hunt state every up lane discards words that    ``test=lane_reset`` (one lane held in
-               other three buffers overflow within 27 cycles and      are not alignment words, and a held alignment word is  reset for 1,000 cycles)
-               their pointer differences wrap.                        dropped at a fill of 24. (Section 4.2.)
+   S2    high  One lane held in reset stops all group reads, so the   Every buffer is flushed while a lane is down and when  ``test=lane_reset`` (one lane held in
+               other three buffers overflow within 27 cycles and      a held alignment word reaches a fill of 24; a 2-bit    reset for 1,000 cycles); unit runs
+               their pointer differences wrap.                        record sequence in the alignment words keeps records   ``lane_hold``, ``short_lane_reset``,
+                                                                      apart. (Sections 2.2, 4.2.)                            ``lost_alignment``
    S3    high  A lane reset asynchronously clears core registers      A lane reset clears no core register. The core sees    ``test=lane_reset``, ``test=reset_sweep``
                that feed running core logic, which may then take      it through a synchronizer, and the write pointer holds
                part of an update.                                     while the lane is in reset. (Section 3.2.)
