@@ -50,6 +50,7 @@ The records below give the cause, the fix and the figures of each run.
    ``channel_guides.rst``     the global route's overflow in the SRAM channels (runs 2, 3)
    ``trial_placement.rst``    placed timing, the worst paths and the logic regions (runs 2, 5)
    ``placement_regions.rst``  fences for engines 2 and 3, the lanes and the point output (runs 6, 7)
+   ``bench.rst``              the first top-level bench runs, their failures and fixes
    ========================== ======================================================================
 
 The picture ``place.png`` shows run 7's placement, each unit's registers in
