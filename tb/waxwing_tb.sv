@@ -20,7 +20,8 @@ module waxwing_tb;
   localparam int RING_DEPTH      = 256;
   localparam int SET_DEPTH       = 16;
 
-  localparam logic [15:0] IDLE_WORD = 16'h4000;
+  localparam logic [15:0] IDLE_WORD  = 16'h4000;
+  localparam logic [15:0] FLOOD_WORD = 16'h0000;
 
   localparam logic [15:0] ADDR_ID           = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL      = 16'h0004;
@@ -698,6 +699,7 @@ module waxwing_tb;
   // =========================================================================
 
   bit  traffic_on = 1'b0;
+  bit  lane_flood  [4] = '{default: 1'b0};
   bit  lane_go     [4] = '{default: 1'b0};
   int  lane_index  [4] = '{default: 0};
   real lane_start  [4] = '{default: 0.0};
@@ -735,6 +737,8 @@ module waxwing_tb;
           lane_record[n]++;
         end
         lane_index[n]++;
+      end else if (lane_flood[n]) begin
+        lane_data[n] = FLOOD_WORD;
       end else begin
         lane_data[n] = IDLE_WORD;
       end
@@ -1928,7 +1932,32 @@ module waxwing_tb;
       drain(40000);
       final_checks(32'd0);
       stop_traffic();
+      overflow_lane((segment + 2) % 4);
     end
+  endtask
+
+  // One lane sends sample words on a 6 ns clock while the others send idle
+  // words. No group can be read, so its buffer stays full and every further
+  // word must be lost. A buffer that wrote on would wrap its fill through 0,
+  // which the underflow flags show.
+  task automatic overflow_lane(input int n);
+    logic [31:0] status;
+    real         period;
+    period = lane_period[n];
+    lane_period[n] = 6.0;
+    lane_flood[n]  = 1'b1;
+    ticks(400);
+    reg_read_from(ADDR_STATUS, status);
+    if (status[11:8] !== 4'(1 << n) || status[15:12] !== 4'd0 || status[4] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h while lane %0d overflows: only its overflow flag should be set", status, n));
+    lane_flood[n]  = 1'b0;
+    lane_period[n] = period;
+    ticks(100);
+    reg_read_from(ADDR_STATUS, status);
+    if (status[11:8] !== 4'(1 << n) || status[15:12] !== 4'd0)
+      fail($sformatf("STATUS 0x%08h after the overflow of lane %0d: the flag did not hold", status, n));
+    lane_event(n, edge_time(cycle + 3) + 1.3, 8.0 * core_period);
+    $display("lane %0d overflowed and its reset cleared the flag", n);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2317,6 +2346,40 @@ module waxwing_tb;
       fail($sformatf("registers case has no record that holds %0d writes at the core", writes));
   endtask
 
+  // The case's first record holds one echo and the next six none, so after
+  // reset engine 0 alone holds a window while it is fitted.
+  task automatic registers_first_window();
+    logic [31:0]        data;
+    longint             sampled;
+    logic signed [11:0] tap;
+    longint             deadline;
+    deadline = cycle + 4000;
+    do begin
+      reg_read_from(ADDR_STATUS, data);
+      if (cycle > deadline)
+        fail("registers case: the first window never reached an engine");
+    end while (data[17] !== 1'b0);
+
+    // the bench's own template copy keeps the tap, since the write must be ignored
+    reg_write_to(ADDR_CONTROL, 32'd0);
+    tap = template_tap[1][1];
+    reg_access(1'b1, ADDR_TEMPLATE + 16'h0044, 32'h0000_0555, data, sampled);
+    template_tap[1][1] = tap;
+    reg_read_from(ADDR_STATUS, data);
+    if (data[16] !== 1'b1)
+      fail("template write while engine 0 held a window did not set template_error");
+    if (data[17] !== 1'b0)
+      fail("engine 0 finished its window before the template write was checked");
+    reg_read_from(ADDR_ECHOES, data);
+    if (data !== 32'd1)
+      fail($sformatf("registers case: ECHOES %0d, the template write needs one window only", data));
+    reg_write_to(ADDR_CONTROL, 32'd1);
+    reg_write_to(ADDR_STATUS, TEMPLATE_ERROR);
+    reg_read_from(ADDR_STATUS, data);
+    if (data[16] !== 1'b0)
+      fail("W1C after the first window did not clear template_error");
+  endtask
+
   task automatic run_registers();
     int          r;
     real         at;
@@ -2348,6 +2411,7 @@ module waxwing_tb;
     original_tolerance = shadow_tolerance;
     original_r_amb     = shadow_r_amb;
     start_traffic();
+    registers_first_window();
 
     // counters read while they count
     ticks(300);

@@ -282,9 +282,15 @@ def mixed_shots(count, rng, first_line, echo_weights, columns=200):
 
 
 def traffic_case(name, seed, count, baseline, n_cand, layout, first_line, echo_weights=(2, 5, 3),
-                 threshold=THRESHOLD):
+                 threshold=THRESHOLD, quiet_start=0):
     rng = random.Random(seed)
     shots = mixed_shots(count, rng, first_line, echo_weights)
+    if quiet_start:
+        # one echo in the first record, then echo-free records while its window is fitted
+        shots[0].groups = 24
+        shots[0].echoes = [(12.0, 1800.0)]
+        for shot in shots[1:1 + quiet_start]:
+            shot.echoes = []
     case = build_case(name, seed, rng, shots, baseline, n_cand, R_AMB_WIDE, TOLERANCE, layout,
                       standard_encoder(150, 330), threshold=threshold)
     assert_single_k(case)
@@ -318,10 +324,13 @@ def surface(line, column):
 
 
 def ambiguous_shots(lines, columns, rng):
+    """The surface starts again at every block of consecutive columns."""
     shots = []
     for line in range(lines):
-        for column in range(columns):
-            position, k = fold(surface(line, column) + rng.uniform(-0.2, 0.2))
+        index = 0
+        for place, column in enumerate(columns):
+            index = index + 1 if place > 0 and column == columns[place - 1] + 1 else 0
+            position, k = fold(surface(line, index) + rng.uniform(-0.2, 0.2))
             shots.append(Shot(column=column, line=line, groups=8,
                               echoes=[(position, rng.uniform(300.0, 2600.0))], truth=[k]))
     return shots
@@ -337,12 +346,22 @@ def check_resolution(case, shots, minimum):
     case.notes.append(f"{agree:.3f} of decisions equal the scene's k, {max(chosen)} is the largest k")
 
 
+# Three blocks of columns, so that both line parities reach the upper line
+# buffers. The first point of each block has no current-line neighbor, so
+# from line 10 on it resolves its k above 0 from the previous line alone.
+SUSTAINED_COLUMNS = list(range(0, 64)) + list(range(600, 618)) + list(range(730, 748))
+
+
 def sustained():
     rng = random.Random(202)
-    shots = ambiguous_shots(24, 100, rng)
+    shots = ambiguous_shots(24, SUSTAINED_COLUMNS, rng)
     case = build_case("sustained", 202, rng, shots, 512, 8, R_AMB_FOLDED, TOLERANCE, Lanes(skew=(1, 0, 3, 2)),
                       standard_encoder(100, 300))
     check_resolution(case, shots, 0.99)
+    starts = [(shot.line % 2, point.decision.k) for shot, point in zip(shots, case.result.points)
+              if shot.column in (600, 730)]
+    for parity in (0, 1):
+        assert sum(1 for odd, k in starts if odd == parity and k > 0) >= 8
     return case
 
 
@@ -354,7 +373,7 @@ def limited_encoder(last, rng):
 
 def encoder_limits():
     rng = random.Random(303)
-    shots = ambiguous_shots(18, 100, rng)
+    shots = ambiguous_shots(18, list(range(100)), rng)
     case = build_case("encoder_limits", 303, rng, shots, 512, 8, R_AMB_FOLDED, TOLERANCE, Lanes(skew=(0, 1, 2, 3)),
                       limited_encoder)
     check_resolution(case, shots, 0.99)
@@ -553,7 +572,8 @@ def reset_sweep():
 
 
 def registers():
-    return traffic_case("registers", 1010, 500, 0x3A0, 3, Lanes(skew=(1, 1, 0, 0)), 400, threshold=0x0C0)
+    return traffic_case("registers", 1010, 500, 0x3A0, 3, Lanes(skew=(1, 1, 0, 0)), 400, threshold=0x0C0,
+                        quiet_start=6)
 
 
 def backpressure():
