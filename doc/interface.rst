@@ -173,8 +173,10 @@ write reaches every engine in the same cycle. Template reads return 0.
 
 A template write is taken only while ``CONTROL.run`` is 0 and
 ``STATUS.engines_idle`` is 1. Otherwise it is acknowledged, ignored, and sets
-``STATUS.template_error``. A fit therefore never uses a mix of old and new
-taps.
+``STATUS.template_error``. A window counts as held from the cycle after its
+last word is written into its record bank, so a template write taken while
+the detector is still writing a window applies to the whole fit of that
+window. A fit therefore never uses a mix of old and new taps.
 
 6. Requests That Meet
 =====================
