@@ -162,6 +162,11 @@ FAST_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 place-timing: $(FLOW_RESULTS)/3_place.odb
 	$(call timing_report,$<,$(BUILD)/timing/place,0)
 
+# The routed design with the built trees, wires estimated from placement.
+.PHONY: route-timing
+route-timing: $(FLOW_RESULTS)/5_route.odb
+	$(call timing_report,$<,$(BUILD)/timing/route,1)
+
 # ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------

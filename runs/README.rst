@@ -26,6 +26,7 @@ standard cells, taps and buffers included.
    5    reset bound, placement         placement       -0.919    -67.1     +0.037    --               --      1.95
    6    enable flip-flops, placement   placement       -3.411    -25.7     +0.015    --               --      1.96
    7    logic regions                  placement       +0.093    0.0       +0.024    --               --      1.93
+   8    first route of run 7           detailed route  -1.206    -26.7     +0.147    0 after repair   0       1.93
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -51,6 +52,7 @@ The records below give the cause, the fix and the figures of each run.
    ``trial_placement.rst``    placed timing, the worst paths and the logic regions (runs 2, 5)
    ``placement_regions.rst``  fences for engines 2 and 3, the lanes and the point output (runs 6, 7)
    ``bench.rst``              the first top-level bench runs, their failures and fixes
+   ``first_route.rst``        the first route of the fenced placement and its failing groups (run 8)
    ========================== ======================================================================
 
 The picture ``place.png`` shows run 7's placement, each unit's registers in
