@@ -61,6 +61,6 @@ points.
    PASS  bench        19 of 19 items passed, 16 s
    figures: bench_cycles_per_point=10
 
-The runs were also made in the simulator Poppy by the bench's author, where
-the ten runs that passed in Verilator then passed too. That was before the
-ebuf fix, and the Poppy runs were not repeated after it.
+The runs were also made in the project's four-state simulator before the
+ebuf fix, where the ten runs that passed in Verilator passed too. They were
+not repeated there after it.
