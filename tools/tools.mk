@@ -55,3 +55,12 @@ define timing_report
 	    || { tail -20 $(2)/timing.log; exit 1; }
 	cat $(2)/figures.txt
 endef
+
+# ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
+# $(1) build folder, $(2) files in reading order, the bench last.
+# Exit 1 is the bench's own failure, 2 a run that did not complete.
+define four_state_run
+	THREADS=$(FOURSTATE_THREADS) PDK_ROOT=$(PDK_ROOT) sh $(PROJECT_ROOT)/tools/fourstate.sh $(1) $(2)
+endef
