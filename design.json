@@ -21,6 +21,7 @@
     "rtl/motion_line_flags.sv",
     "rtl/point_out.sv",
     "rtl/reg_bank.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",

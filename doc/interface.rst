@@ -106,12 +106,14 @@ A write takes effect at the rising edge that raises ``reg_ack``. A read
 returns the register as it stood in the cycle before the acknowledge cycle,
 which is the cycle in which the block decodes the request. A counter read
 therefore includes every event of the cycles before that one and none of
-that cycle or later ones.
+that cycle or later ones. ``POINTS`` is the exception: a point is counted
+in the cycle after its beat 1 moves, so a read includes the points whose
+beat 1 moved at least two cycles before the decode cycle.
 
 While the core is in reset ``reg_ack`` stays low and requests are not
 decoded. A request that is present when ``core_rst_n`` rises, or in the first
 cycle after, is held until the core leaves reset and is then acknowledged
-normally, at the earliest in the fourth cycle after the release. Lane resets do not
+normally, at the earliest in the fifth cycle after the release. Lane resets do not
 affect the register port.
 
 4. Registers

@@ -179,6 +179,13 @@ asynchronously and released through a ``reset_sync`` of two stages in the
 domain that it clears. While ``scan_mode`` is high every ``reset_sync``
 passes its raw reset input.
 
+Behind the core's ``reset_sync`` each core unit has a release register of
+its own (``reset_stage``), placed with the unit, so that no reset net has to
+cross the die within one cycle. Every core unit therefore leaves reset at the
+third rising edge of ``core_clk`` after ``core_rst_n`` rises, all in the same
+cycle. In test mode the release register is bypassed like the stages of
+``reset_sync``.
+
 ``core_rst_n`` clears all core registers, the configuration, the counters,
 the line-buffer valid flags and the encoder history count. It also clears the
 pointers and pointer synchronizers of all four elastic buffers on both sides
@@ -200,7 +207,7 @@ with the next record whose alignment words arrive on all four lanes. At most
 the two records that start after the release are lost.
 
 The minimum low time of every reset port is 8 ``core_clk`` cycles (80 ns).
-For ``core_rst_n`` this covers the two release stages in each domain. For
+For ``core_rst_n`` this covers the three release stages in each domain. For
 ``lane_rst_nN`` it lets the core's two-stage synchronizer show the reset for
 at least three cycles, which is longer than the two cycles that the
 synchronized write pointer takes to settle after the writes stop.

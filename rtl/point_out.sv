@@ -66,8 +66,6 @@ module point_out
   assign pop        = pt_valid & pt_last & pt_ready;
   assign advance    = ~pt_valid | pt_ready;
 
-  // Counted in the cycle of the move, so a read in the next cycle includes it
-  assign point_sent = pop;
   assign next_index = read_index + 3'd1;
 
   always_ff @(posedge clock) begin
@@ -77,11 +75,14 @@ module point_out
     end
   end
 
+  // point_sent is registered, because pt_ready arrives late in the cycle
+  // and the POINTS counter stands away from the port.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
+      point_sent  <= 1'b0;
     end else begin
       if (push) begin
         write_index <= write_index + 3'd1;
@@ -90,6 +91,7 @@ module point_out
         read_index <= next_index;
       end
       count <= count + {3'd0, push} - {3'd0, pop};
+      point_sent <= pop;
     end
   end
 

@@ -68,6 +68,35 @@ module waxwing
     .reset_n_out (core_reset_n)
   );
 
+  // ---------------------------------------------------------------------------
+  // Reset distribution
+  // ---------------------------------------------------------------------------
+  // Each unit releases from a register of its own, placed with the unit, so
+  // that no reset net spans the die within one cycle. Every unit leaves reset
+  // in the same cycle, three edges after core_rst_n rises.
+  localparam int RESET_LANE_RX  = 0;
+  localparam int RESET_DESKEW   = 4;
+  localparam int RESET_TIME     = 5;
+  localparam int RESET_REGISTER = 6;
+  localparam int RESET_DETECT   = 7;
+  localparam int RESET_ENGINE   = 8;
+  localparam int RESET_COLLECT  = RESET_ENGINE + NUM_ENGINES;
+  localparam int RESET_ANGLE    = RESET_COLLECT + 1;
+  localparam int RESET_MOTION   = RESET_COLLECT + 2;
+  localparam int RESET_POINT    = RESET_COLLECT + 3;
+  localparam int RESET_UNITS    = RESET_COLLECT + 4;
+
+  logic [RESET_UNITS-1:0]        unit_reset_n;
+
+  for (genvar n = 0; n < RESET_UNITS; n++) begin : u_unit_reset
+    reset_stage u_stage (
+      .clock       (core_clock),
+      .reset_n_in  (core_reset_n),
+      .test_mode   (scan_mode),
+      .reset_n_out (unit_reset_n[n])
+    );
+  end
+
   for (genvar n = 0; n < 4; n++) begin : u_lane_clock_mux
     clock_mux u_mux (
       .clock_function (lane_clock_pin[n]),
@@ -102,7 +131,7 @@ module waxwing
       .test_mode        (scan_mode),
       .lane_data        (lane_data_pin[n]),
       .core_clock       (core_clock),
-      .core_reset_n     (core_reset_n),
+      .core_reset_n     (unit_reset_n[RESET_LANE_RX + n]),
       .pop              (lane_pop[n]),
       .flush            (lane_flush),
       .head_word        (lane_head[n]),
@@ -123,7 +152,7 @@ module waxwing
 
   lane_deskew u_lane_deskew (
     .clock         (core_clock),
-    .reset_n       (core_reset_n),
+    .reset_n       (unit_reset_n[RESET_DESKEW]),
     .head_word     (lane_head),
     .fill          (lane_fill),
     .lane_up       (lane_up),
@@ -163,13 +192,13 @@ module waxwing
 
   time_counter u_time_counter (
     .clock    (core_clock),
-    .reset_n  (core_reset_n),
+    .reset_n  (unit_reset_n[RESET_TIME]),
     .time_now (time_now)
   );
 
   reg_bank u_reg_bank (
     .clock              (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n            (unit_reset_n[RESET_REGISTER]),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -217,7 +246,7 @@ module waxwing
     .NUM_ENGINES (NUM_ENGINES)
   ) u_echo_detect (
     .clock              (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n            (unit_reset_n[RESET_DETECT]),
     .record_start       (record_start),
     .record_column      (record_column),
     .record_line        (record_line),
@@ -261,7 +290,7 @@ module waxwing
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : u_fit_engine
     fit_engine u_engine (
       .clock             (core_clock),
-      .reset_n           (core_reset_n),
+      .reset_n           (unit_reset_n[RESET_ENGINE + e]),
       .scan_en           (scan_en),
       .window_written    (window_written[e]),
       .bank_read_enable  (bank_read_enable[e]),
@@ -289,7 +318,7 @@ module waxwing
     .NUM_ENGINES (NUM_ENGINES)
   ) u_fit_collect (
     .clock        (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n      (unit_reset_n[RESET_COLLECT]),
     .result_valid (result_valid),
     .result_ready (result_ready),
     .result       (result),
@@ -314,7 +343,7 @@ module waxwing
 
   angle_merge u_angle_merge (
     .clock                 (core_clock),
-    .reset_n               (core_reset_n),
+    .reset_n               (unit_reset_n[RESET_ANGLE]),
     .in_valid              (collect_valid),
     .in_ready              (collect_ready),
     .in_result             (collect_result),
@@ -379,7 +408,7 @@ module waxwing
 
   motion_comp u_motion_comp (
     .clock              (core_clock),
-    .reset_n            (core_reset_n),
+    .reset_n            (unit_reset_n[RESET_MOTION]),
     .in_valid           (merge_valid),
     .in_ready           (merge_ready),
     .in_point           (merge_point),
@@ -414,7 +443,7 @@ module waxwing
   // ---------------------------------------------------------------------------
   point_out u_point_out (
     .clock      (core_clock),
-    .reset_n    (core_reset_n),
+    .reset_n    (unit_reset_n[RESET_POINT]),
     .in_valid   (resolved_valid),
     .in_ready   (resolved_ready),
     .in_point   (resolved_point),
