@@ -53,6 +53,7 @@ The records below give the cause, the fix and the figures of each run.
    ``placement_regions.rst``  fences for engines 2 and 3, the lanes and the point output (runs 6, 7)
    ``bench.rst``              the first top-level bench runs, their failures and fixes
    ``first_route.rst``        the first route of the fenced placement and its failing groups (run 8)
+   ``fourstate.rst``          the four-state reset run of the RTL and its bad input
    ========================== ======================================================================
 
 The picture ``place.png`` shows run 7's placement, each unit's registers in
