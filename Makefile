@@ -223,6 +223,32 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
 
 # ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+# The control outputs must be known in every cycle after reset, with the data
+# inputs unknown, in a four-state simulation of the RTL.
+FOURSTATE_DIR     := $(BUILD)/fourstate
+FOURSTATE_BENCH   := tests/fourstate/waxwing_fourstate_tb.sv
+FOURSTATE_THREADS ?= 2
+
+.PHONY: fourstate fourstate-bad
+fourstate:
+	$(call four_state_run,$(FOURSTATE_DIR)/rtl,$(RTL_FILES) $(FOURSTATE_BENCH))
+
+# The same bench must refuse a point output whose pt_valid has no reset. Only
+# the bench's own failure counts, not a build error or a time-out.
+FOURSTATE_BAD_FILE := $(FOURSTATE_DIR)/bad/point_out.sv
+
+fourstate-bad:
+	mkdir -p $(FOURSTATE_DIR)/bad
+	patch -s -o $(FOURSTATE_BAD_FILE) rtl/point_out.sv tests/fourstate/point_out_no_reset.patch
+	@status=0; \
+	$(call four_state_run,$(FOURSTATE_DIR)/bad,$(patsubst rtl/point_out.sv,$(FOURSTATE_BAD_FILE),$(RTL_FILES)) $(FOURSTATE_BENCH)) \
+	    || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "FOURSTATE-BAD PASS the bench refused pt_valid without reset"; \
+	else echo "FOURSTATE-BAD FAIL the bench did not refuse pt_valid without reset"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
