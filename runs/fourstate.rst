@@ -76,8 +76,9 @@ outputs are low from the first falling edge after the assertion.
 3. Result
 =========
 
-Both runs were made on the RTL of commit d0ccb79. The summary lines of the
-good run are shown below.
+Both runs were made on the RTL of commit d0ccb79 and repeated on 5a607ae,
+which adds a release register to each unit, with the same lines. The summary
+lines of the good run are shown below.
 
 .. code-block:: text
 
