@@ -64,3 +64,26 @@ endef
 define four_state_run
 	THREADS=$(FOURSTATE_THREADS) PDK_ROOT=$(PDK_ROOT) sh $(PROJECT_ROOT)/tools/fourstate.sh $(1) $(2)
 endef
+
+# ---------------------------------------------------------------------------
+# Layout figures
+# ---------------------------------------------------------------------------
+# $(1) script, $(2) database, $(3) corner (ss or ff), $(4) output folder,
+# $(5) that corner's SPEF, if any. One corner to a session.
+define layout_figures
+	mkdir -p $(4)
+	rm -f $(4)/$(3).tsv
+	DATABASE=$(2) CORNER=$(3) OUT=$(4) SDC=$(FUNC_SDC) SPEF="$(5)" \
+	LIB_FILES="$(if $(filter ff,$(3)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(4)/$(3).log 2>&1 \
+	    || { tail -20 $(4)/$(3).log; exit 1; }
+endef
+
+# $(1) script, $(2) database read, $(3) database written
+define edit_layout
+	mkdir -p $(dir $(3))
+	DATABASE=$(2) OUTPUT=$(3) SDC=$(FUNC_SDC) LIB_FILES="$(SLOW_LIB_FILES)" \
+	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+endef
