@@ -249,6 +249,84 @@ fourstate-bad:
 	else echo "FOURSTATE-BAD FAIL the bench did not refuse pt_valid without reset"; exit 1; fi
 
 # ---------------------------------------------------------------------------
+# Clock trees, Gray pointer buses and utilization
+# ---------------------------------------------------------------------------
+# The specification's layout figures that sign-off does not measure, on
+# DATABASE, in one router session for each corner. A figure over its limit
+# fails unless signoff/pending has a row for its check (clock_tree,
+# gray_buses, utilization). SPEF_SLOW and SPEF_FAST replace the extraction.
+DATABASE      ?= $(FLOW_RESULTS)/6_final.odb
+SPEF_SLOW     ?=
+SPEF_FAST     ?=
+CHECK_THREADS ?= 4
+CHECKS        := $(BUILD)/checks
+LAYOUT_NAME    = $(basename $(notdir $(DATABASE)))
+JUDGE         := $(PYTHON) flow/judge_figures.py --pending signoff/pending
+
+# A missing layout fails the check; it is never built from here.
+define need_database
+	@test -f $(1) || { echo "no layout at $(1)"; exit 1; }
+endef
+
+.PHONY: clock-check gray-check utilization
+clock-check: $(VIEWS_DIR)/done
+	$(call need_database,$(DATABASE))
+	$(call layout_figures,flow/clock_report.tcl,$(DATABASE),ss,$(CHECKS)/clock/$(LAYOUT_NAME),$(SPEF_SLOW))
+	$(call layout_figures,flow/clock_report.tcl,$(DATABASE),ff,$(CHECKS)/clock/$(LAYOUT_NAME),$(SPEF_FAST))
+	$(JUDGE) $(CHECKS)/clock/$(LAYOUT_NAME)/ss.tsv $(CHECKS)/clock/$(LAYOUT_NAME)/ff.tsv
+
+gray-check: $(VIEWS_DIR)/done
+	$(call need_database,$(DATABASE))
+	$(call layout_figures,flow/gray_report.tcl,$(DATABASE),ss,$(CHECKS)/gray/$(LAYOUT_NAME),$(SPEF_SLOW))
+	$(call layout_figures,flow/gray_report.tcl,$(DATABASE),ff,$(CHECKS)/gray/$(LAYOUT_NAME),$(SPEF_FAST))
+	$(JUDGE) $(CHECKS)/gray/$(LAYOUT_NAME)/ss.tsv $(CHECKS)/gray/$(LAYOUT_NAME)/ff.tsv
+
+# A database is written out as DEF first; a DEF is read as it is.
+UTILIZATION_DIR = $(CHECKS)/utilization/$(LAYOUT_NAME)
+UTILIZATION_DEF = $(if $(filter %.def,$(DATABASE)),$(DATABASE),$(UTILIZATION_DIR)/layout.def)
+
+utilization: $(VIEWS_DIR)/done
+	$(call need_database,$(DATABASE))
+	mkdir -p $(UTILIZATION_DIR)
+	rm -f $(UTILIZATION_DIR)/figures.tsv
+	$(if $(filter %.def,$(DATABASE)),,$(call write_def,$(DATABASE),$(UTILIZATION_DEF)))
+	$(PYTHON) flow/utilization.py --def $(UTILIZATION_DEF) --lefs $(ALL_LEFS) \
+	    --outline flow/outline.mk --figures $(UTILIZATION_DIR)/figures.tsv
+	$(JUDGE) $(UTILIZATION_DIR)/figures.tsv
+
+# Each check must fail on a bad input made at run time: a chain of delay
+# cells on one leaf net of lane_clk0, or on one bit of lane 1's write
+# pointer, and an L at 50% with one cell grown to 1 mm square. Only the named
+# figure over its limit counts, not a session that stops.
+.PHONY: clock-check-bad gray-check-bad utilization-bad
+clock-check-bad: $(VIEWS_DIR)/done
+	$(call need_database,$(DATABASE))
+	$(call edit_layout,tests/layout_bad/clock_delay.tcl,$(DATABASE),$(CHECKS)/clock-bad/delayed.odb)
+	$(call layout_figures,flow/clock_report.tcl,$(CHECKS)/clock-bad/delayed.odb,ss,$(CHECKS)/clock-bad)
+	rm -f $(CHECKS)/clock-bad/delayed.odb
+	$(JUDGE) --expect-over 'clock_tree:ss:lane_clk0:skew_ns' $(CHECKS)/clock-bad/ss.tsv
+
+gray-check-bad: $(VIEWS_DIR)/done
+	$(call need_database,$(DATABASE))
+	$(call edit_layout,tests/layout_bad/gray_delay.tcl,$(DATABASE),$(CHECKS)/gray-bad/delayed.odb)
+	$(call layout_figures,flow/gray_report.tcl,$(CHECKS)/gray-bad/delayed.odb,ss,$(CHECKS)/gray-bad)
+	rm -f $(CHECKS)/gray-bad/delayed.odb
+	$(JUDGE) --expect-over 'gray_buses:ss:lane1:write_pointer:spread_ns' \
+	    --expect-over 'gray_buses:ss:lane1:write_pointer:launch_ns' $(CHECKS)/gray-bad/ss.tsv
+
+# The clean L must pass and the inflated one fail, whatever is pending.
+UTILIZATION_BAD := $(CHECKS)/utilization-bad
+
+utilization-bad: $(VIEWS_DIR)/done
+	$(PYTHON) tests/layout_bad/utilization_case.py --lefs $(ALL_LEFS) --outline flow/outline.mk --out $(UTILIZATION_BAD)
+	for case in good bad; do \
+	    $(PYTHON) flow/utilization.py --def $(UTILIZATION_BAD)/$$case.def --lefs $(ALL_LEFS) $(UTILIZATION_BAD)/inflated.lef \
+	        --outline flow/outline.mk --figures $(UTILIZATION_BAD)/$$case.tsv || exit 1; \
+	done
+	$(PYTHON) flow/judge_figures.py --pending '' $(UTILIZATION_BAD)/good.tsv
+	$(PYTHON) flow/judge_figures.py --expect-over utilization:pct $(UTILIZATION_BAD)/bad.tsv
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci

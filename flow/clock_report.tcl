@@ -1,0 +1,125 @@
+# ---------------------------------------------------------------------------
+# clock_report.tcl : insertion and skew of each clock, one corner
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] check_session.tcl]
+
+# Clock        insertion  skew (ns)
+set limits {
+    core_clk   4.5        0.7
+    lane_clk*  3.5        0.5
+}
+
+# ---------------------------------------------------------------------------
+# Sinks
+# ---------------------------------------------------------------------------
+# The sinks of a clock are the clock pins of its flip-flops, latches and
+# SRAMs, and the clock inputs of the clock gates. A register behind a gate
+# counts at its own pin, with the gate's delay in its latency.
+set gate_pins {}
+foreach lib_cell [get_lib_cells */*] {
+    if {![get_property $lib_cell is_clock_gate]} continue
+    foreach gate [get_cells -hierarchical -filter "ref_name == [get_name $lib_cell]"] {
+        lappend gate_pins {*}[get_pins -of_objects $gate -filter "is_clock == 1"]
+    }
+}
+set latches [dict create]
+foreach latch [all_registers -level_sensitive] {
+    dict set latches [get_full_name $latch] 1
+}
+
+proc sink_kind {pin} {
+    set instance [get_property $pin instance]
+    set cell [get_property $instance liberty_cell]
+    if {[get_property $cell is_clock_gate]} { return gate }
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} { return sram }
+    if {[dict exists $::latches [get_full_name $instance]]} { return latch }
+    return register
+}
+
+# ---------------------------------------------------------------------------
+# Latency
+# ---------------------------------------------------------------------------
+# A sink's latency is the late arrival (SDC derates included) of the
+# clock's rising edge at its pin, from 0 at the port. The trees do not
+# invert, so an arrival of half a period or more marks an inverted or
+# unclocked sink, and fails the limit.
+set details [open $out/$corner.txt w]
+puts $details "clock latency at $corner, parasitics $parasitics, [file tail $::env(DATABASE)]"
+
+figure clock_tree:$corner:database [file tail $::env(DATABASE)]
+figure clock_tree:$corner:parasitics [string map {" " _} $parasitics]
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set insertion_limit ""
+    foreach {pattern insertion skew} $limits {
+        if {[string match $pattern $name]} {
+            set insertion_limit $insertion
+            set skew_limit $skew
+            break
+        }
+    }
+    if {$insertion_limit eq ""} {
+        error "clock $name has no limit"
+    }
+
+    set sinks [all_registers -clock $clock -clock_pins]
+    foreach pin $gate_pins {
+        foreach gate_clock [get_property $pin clocks] {
+            if {[get_name $gate_clock] eq $name} {
+                lappend sinks $pin
+            }
+        }
+    }
+    if {[llength $sinks] == 0} {
+        error "clock $name has no sinks"
+    }
+
+    set earliest {}
+    set latest {}
+    set kinds [dict create]
+    foreach pin $sinks {
+        set latency [get_property $pin arrival_max_rise]
+        if {![string is double -strict $latency]} {
+            error "no arrival of $name at [get_full_name $pin]"
+        }
+        set kind [sink_kind $pin]
+        dict lappend kinds $kind $latency
+        if {$earliest eq "" || $latency < [lindex $earliest 0]} {
+            set earliest [list $latency [get_full_name $pin]]
+        }
+        if {$latest eq "" || $latency > [lindex $latest 0]} {
+            set latest [list $latency [get_full_name $pin]]
+        }
+    }
+    set insertion [lindex $latest 0]
+    set skew [expr {$insertion - [lindex $earliest 0]}]
+
+    # Leaves alone, for comparison: the clock gates' inputs lie up the tree.
+    set leaves {}
+    dict for {kind values} $kinds {
+        if {$kind ne "gate"} {
+            lappend leaves {*}$values
+        }
+    }
+    set leaves [lsort -real $leaves]
+    set leaf_skew [expr {[lindex $leaves end] - [lindex $leaves 0]}]
+
+    figure clock_tree:$corner:$name:sinks [llength $sinks]
+    figure clock_tree:$corner:$name:earliest_ns [format %.3f [lindex $earliest 0]]
+    figure clock_tree:$corner:$name:insertion_ns [format %.3f $insertion] $insertion_limit
+    figure clock_tree:$corner:$name:skew_ns [format %.3f $skew] $skew_limit
+    figure clock_tree:$corner:$name:leaf_skew_ns [format %.3f $leaf_skew]
+
+    puts $details ""
+    puts $details [format "%-10s %6d sinks  insertion %.3f  skew %.3f" $name [llength $sinks] $insertion $skew]
+    puts $details [format "  latest    %.3f  %s" {*}$latest]
+    puts $details [format "  earliest  %.3f  %s" {*}$earliest]
+    dict for {kind values} $kinds {
+        set sorted [lsort -real $values]
+        puts $details [format "  %-9s %6d  %.3f to %.3f" $kind [llength $values] [lindex $sorted 0] [lindex $sorted end]]
+    }
+}
+close $details
+
+write_figures $out/$corner.tsv
