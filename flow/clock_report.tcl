@@ -18,7 +18,7 @@ set limits {
 set gate_pins {}
 foreach lib_cell [get_lib_cells */*] {
     if {![get_property $lib_cell is_clock_gate]} continue
-    foreach gate [get_cells -hierarchical -filter "ref_name == [get_name $lib_cell]"] {
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name == [get_name $lib_cell]"] {
         lappend gate_pins {*}[get_pins -of_objects $gate -filter "is_clock == 1"]
     }
 }
