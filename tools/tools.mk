@@ -66,6 +66,16 @@ define four_state_run
 endef
 
 # ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+# $(1) build folder holding the bench's design include, $(2) netlist.
+# Exit 1 is the bench's own failure, 2 a run that did not complete.
+define scan_shift_run
+	THREADS=$(SCAN_THREADS) PDK_ROOT=$(PDK_ROOT) sh $(PROJECT_ROOT)/tools/scan_shift.sh $(1) $(2) \
+	    $(PROJECT_ROOT)/tests/scan/scan_shift_tb.sv
+endef
+
+# ---------------------------------------------------------------------------
 # Layout figures
 # ---------------------------------------------------------------------------
 # $(1) script, $(2) database, $(3) corner (ss or ff), $(4) output folder,
