@@ -327,6 +327,48 @@ utilization-bad: $(VIEWS_DIR)/done
 	$(PYTHON) flow/judge_figures.py --expect-over utilization:pct $(UTILIZATION_BAD)/bad.tsv
 
 # ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# Every chain of the routed netlist is traced from scan_in to scan_out and
+# compared with the chains that the stitch reported, then shifted in mode
+# shift in the simulator against the reported lengths. A missing netlist or
+# report fails; neither is built from here.
+SCAN_DIR     := $(BUILD)/scan
+SCAN_NETLIST ?= $(BUILD)/final/$(TOP).v
+SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.tsv
+SCAN_THREADS ?= 3
+SCAN_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                $(foreach macro,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(macro).v)
+SCAN_TRACE    = $(PYTHON) tests/scan/trace_chains.py --chains $(SCAN_CHAINS) --models $(SCAN_MODELS)
+
+define need_scan_inputs
+	@test -f $(SCAN_NETLIST) || { echo "no routed netlist at $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "no chain report at $(SCAN_CHAINS)"; exit 1; }
+endef
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	$(need_scan_inputs)
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/good
+	$(call scan_shift_run,$(SCAN_DIR)/good,$(SCAN_NETLIST))
+
+# The trace and the shift must each refuse a copy of the netlist in which two
+# neighbours of chain 2 have swapped scan inputs, so that one register drops
+# out. Only their own failure counts, not a crash or a time-out.
+SCAN_BAD_NETLIST := $(SCAN_DIR)/bad/$(TOP).v
+
+scan-shift-bad:
+	$(need_scan_inputs)
+	mkdir -p $(SCAN_DIR)/bad
+	$(PYTHON) tests/scan/swap_neighbours.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --output $(SCAN_BAD_NETLIST)
+	@trace=0; simulation=0; \
+	$(SCAN_TRACE) --netlist $(SCAN_BAD_NETLIST) --out $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/trace.log || trace=$$?; \
+	grep -E '^(FAIL|SCAN-TRACE)' $(SCAN_DIR)/bad/trace.log; \
+	$(call scan_shift_run,$(SCAN_DIR)/bad,$(SCAN_BAD_NETLIST)) || simulation=$$?; \
+	if [ $$trace -eq 1 ] && [ $$simulation -eq 1 ]; then echo "SCAN-SHIFT-BAD PASS the trace and the shift refused the swapped neighbours"; \
+	else echo "SCAN-SHIFT-BAD FAIL trace exit $$trace, shift exit $$simulation, 1 expected of each"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
