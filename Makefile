@@ -104,9 +104,10 @@ FLOW_COMMON  := flow/config.mk flow/outline.mk tools/tools.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
 PLACE_INPUTS     := flow/tie_padding.tcl flow/channel_guides.tcl flow/channel_guides_off.tcl flow/logic_regions.tcl \
-                    flow/region_buffers.tcl
+                    flow/region_buffers.tcl flow/post_global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS       := flow/post_cts.tcl
-ROUTE_INPUTS     := flow/pre_global_route.tcl
+ROUTE_INPUTS     := flow/pre_global_route.tcl flow/post_global_route.tcl
+FINISH_INPUTS    := flow/gds_pins.py
 
 $(FLOW_WORK)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,$(FLOORPLAN_INPUTS) $(SRAM_LEFS))
@@ -116,6 +117,8 @@ $(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/place.stamp FORCE
 	$(call stamp,$< $(CTS_INPUTS))
 $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.stamp FORCE
 	$(call stamp,$< $(ROUTE_INPUTS))
+$(FLOW_WORK)/finish.stamp: $(FLOW_WORK)/route.stamp FORCE
+	$(call stamp,$< $(FINISH_INPUTS))
 
 # Each stage follows the stamp of its inputs, which takes in the stamp of
 # the stage before, so a stage that is redone with the same result leaves
@@ -136,6 +139,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/cts.stamp | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_WORK)/route.stamp | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_WORK)/finish.stamp | $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	$(call write_def,$<,$@)
 
@@ -146,11 +152,26 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: floorplan place cts route
+# The routed design as sign-off reads it: DEF, netlist and a GDS whose pin
+# shapes are also drawn metal, the datatype that the DRC deck reads.
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(@D)/
+	mv $(@D)/6_final.def $@
+	mv $(@D)/6_final.v $(@D)/$(TOP).v
+	mv $(@D)/6_final.sdc $(@D)/$(TOP).sdc
+	$(PICTURE_PYTHON) flow/gds_pins.py --input $(FLOW_RESULTS)/6_final.gds --output $(FINAL_GDS)
+
+.PHONY: floorplan place cts route final
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(PLACED_DEF)
 cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
+final: $(FINAL_DEF)
 
 # Setup and hold of the placed design at both corners, with ideal clocks.
 KIT_LIB        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

@@ -155,3 +155,17 @@ set reset_ports [get_ports {core_rst_n lane_rst_n*}]
 set reset_stages [get_cells {*reset_sync.first_stage* *reset_sync.second_stage*}]
 set_max_delay $bound -ignore_clock_latency -from $reset_ports -to $reset_stages
 set_false_path -hold -from $reset_ports -to $reset_stages
+
+# ---------------------------------------------------------------------------
+# Scan lockup latches
+# ---------------------------------------------------------------------------
+# The lockup latches join each lane segment of a scan chain to the core
+# registers around it and feed only scan data inputs, which scan_en = 0
+# never selects. Their outputs are the only paths between a lane clock and
+# the core clock outside the crossings above, and none of them is live in
+# this mode.
+set lockup_outputs [get_pins -quiet u_scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    # False in func only: the latches exist from scan stitching on
+    set_false_path -through $lockup_outputs
+}

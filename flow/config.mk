@@ -55,7 +55,7 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 export PLACE_DENSITY                = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/logic_regions.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/channel_guides.tcl
-export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/channel_guides_off.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN       = 0
 export GPL_TIMING_DRIVEN            = 1
 export POST_RESIZE_TCL              = $(FLOW_DIR)/region_buffers.tcl
@@ -73,7 +73,15 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# ---------------------------------------------------------------------------
+# Streaming
+# ---------------------------------------------------------------------------
+# Filler cells only: sign-off's decks read no metal fill.
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+export USE_FILL       = 0
 
 # ---------------------------------------------------------------------------
 # Reports
