@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_floorplan.py : placed layout against the floorplan and scan targets
+# check_floorplan.py : a layout against the floorplan and scan targets
 # ---------------------------------------------------------------------------
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets.
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets.
 
 Each check prints PASS or FAIL with its figures; any failure, and any input
 that cannot be read, ends with exit code 1.
@@ -34,8 +34,9 @@ MACRO_KINDS = {
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e?)df\w+")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__e?df\w+")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?buf_\d+")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(clk)?inv_\d+")
+BUFFER = re.compile(r"sky130_fd_sc_hd__((clk)?buf|bufbuf)_\d+")
+INVERTER = re.compile(r"sky130_fd_sc_hd__((clk)?inv|bufinv|clkinvlp)_\d+")
+FILLER = re.compile(r"sky130_fd_sc_hd__(fill|decap)_\d+")
 
 
 # ---------------------------------------------------------------------------
@@ -129,13 +130,24 @@ def read_def(path, masters):
             "box": Box((x + shape[0]) / units, (y + shape[1]) / units, (x + shape[2]) / units, (y + shape[3]) / units),
         }
 
+    # Wire points in the notch, the northeast quarter, with a '*' taking the
+    # point before it
+    notch = Box(die.x1 + (die.x2 - die.x1) / 2, die.y1 + (die.y2 - die.y1) / 2, die.x2, die.y2)
     nets = {}
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section(text, "NETS"), re.S | re.M):
         name, rest = match.groups()
-        body = rest.split("+")[0]
+        body, _, wiring = rest.partition("+")
+        in_notch = 0
+        last = (0.0, 0.0)
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", wiring):
+            point = (last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units)
+            if notch.x1 < point[0] < notch.x2 and notch.y1 < point[1] < notch.y2:
+                in_notch += 1
+            last = point
         nets[name] = {
             "pins": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body),
             "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(met\d)", rest)),
+            "notch_points": in_notch,
         }
 
     blockages = []
@@ -208,7 +220,7 @@ def check_outline(report, die, outline, area_cells, area_macros):
     return l_area
 
 
-def check_notch(report, die, notch, components, masters, blockages):
+def check_notch(report, die, notch, components, masters, blockages, nets):
     inside = [name for name, part in components.items()
               if part["box"] is not None and part["box"].overlaps(notch)]
     report.check("keepout.notch_cells", not inside,
@@ -223,9 +235,17 @@ def check_notch(report, die, notch, components, masters, blockages):
         if kind == "PLACEMENT" and not soft and reach:
             placement = True
     missing = [layer for layer, done in covered.items() if not done]
-    report.check("keepout.notch_layers", not missing and placement,
+
+    # The flow's final step drops the routing obstructions, so a routed
+    # layout shows its keep-out by having no wire in the notch.
+    routed = any(data["layers"] for data in nets.values())
+    wired = sorted(name for name, data in nets.items() if data["notch_points"])
+    kept = (not missing or (routed and not wired)) and placement
+    report.check("keepout.notch_layers", kept,
                  "obstructions on " + " ".join(NOTCH_LAYERS) + " and a placement blockage"
-                 + (f"; missing {' '.join(missing) or ''}{'' if placement else ' placement'}" if missing or not placement else ""))
+                 + (f", {len(wired)} nets wired in the notch" if routed else "")
+                 + (f"; missing {' '.join(missing) or ''}{'' if placement else ' placement'}" if missing or not placement else "")
+                 + (f"; first wired {wired[0]}" if wired else ""))
 
 
 def check_macros(report, die, notch, components, masters):
@@ -408,6 +428,147 @@ def check_scan(report, components, nets, masters, ports):
                  + (f"; gates without test enable: {gates_without_test[:4]}" if gates_without_test else ""))
 
 
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+DELAY_CELL = re.compile(r"sky130_fd_sc_hd__((clk)?buf|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+")
+LOCKUP = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+")
+CLOCK_MUX = re.compile(r"sky130_fd_sc_hd__mux2_\d+")
+CHAINS = 8
+LANE_CHAINS = 4
+CHAIN_BALANCE = 0.02
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def clock_domain(instance, components, pin_net, drivers):
+    """core, laneN or None, from the register's clock pin back to its clock port."""
+    net = pin_net.get((instance, "CLK")) or pin_net.get((instance, "GATE_N"))
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "PIN":
+            port = plain_name(driver[1])
+            lane = re.fullmatch(r"lane_clk(\d)", port)
+            return "core" if port == "core_clk" else (f"lane{lane.group(1)}" if lane else None)
+        master = components[driver[0]]["master"]
+        if CLOCK_GATE.fullmatch(master):
+            net = pin_net.get((driver[0], "CLK"))
+        elif CLOCK_MUX.fullmatch(master):
+            net = pin_net.get((driver[0], "A0"))
+        elif DELAY_CELL.fullmatch(master) or INVERTER.fullmatch(master):
+            net = pin_net.get((driver[0], "A"))
+        else:
+            return None
+    return None
+
+
+def check_chains(report, components, nets, masters, ports):
+    pin_net = {}
+    drivers = {}
+    loads = defaultdict(list)
+    for net, data in nets.items():
+        for instance, pin in data["pins"]:
+            pin_net[(instance, pin)] = net
+            if instance == "PIN":
+                if ports.get(pin) == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+                continue
+            master = masters.get(components.get(instance, {}).get("master", ""), {})
+            if master.get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+
+    # The next chain element behind a net, through repair and hold buffers
+    def successors(net, inverted, depth=0):
+        found = []
+        for instance, pin in loads.get(net, []):
+            if instance == "PIN":
+                if plain_name(pin).startswith("scan_out"):
+                    found.append((instance, pin, inverted))
+                continue
+            master = components[instance]["master"]
+            if SCAN_FLOP.fullmatch(master) and pin == "SCD":
+                found.append((instance, pin, inverted))
+            elif LOCKUP.fullmatch(master) and pin == "D":
+                found.append((instance, pin, inverted))
+            elif depth < 32 and pin == "A" and DELAY_CELL.fullmatch(master):
+                found += successors(pin_net.get((instance, "X")), inverted, depth + 1)
+            elif depth < 32 and pin == "A" and INVERTER.fullmatch(master):
+                found += successors(pin_net.get((instance, "Y")), not inverted, depth + 1)
+        return found
+
+    scan_flops = {name for name, part in components.items() if SCAN_FLOP.fullmatch(part["master"])}
+    chains = []
+    faults = []
+    for index in range(CHAINS):
+        port = next((name for name in ports if plain_name(name) == f"scan_in[{index}]"), None)
+        net = next((net for net, driver in drivers.items() if port and driver == ("PIN", port)), None)
+        members = []
+        inversions = False
+        end = None
+        seen = set()
+        while net is not None and len(members) <= len(scan_flops) + CHAINS * 2:
+            following = successors(net, inversions)
+            if len(following) != 1:
+                faults.append(f"chain {index}: {len(following)} scan loads after {members[-1] if members else 'scan_in'}")
+                break
+            instance, pin, inversions = following[0]
+            if instance == "PIN":
+                end = plain_name(pin)
+                break
+            if instance in seen:
+                faults.append(f"chain {index}: loop at {instance}")
+                break
+            seen.add(instance)
+            members.append(instance)
+            net = pin_net.get((instance, "Q"))
+        if end != f"scan_out[{index}]":
+            faults.append(f"chain {index}: ends at {end}")
+        if inversions:
+            faults.append(f"chain {index}: inverted")
+        chains.append(members)
+
+    covered = set().union(*chains) if chains else set()
+    missing = scan_flops - covered
+    lengths = [len([m for m in chain if m in scan_flops]) for chain in chains]
+    mean = sum(lengths) / len(lengths) if lengths else 0
+    balanced = bool(lengths) and max(lengths) - min(lengths) <= CHAIN_BALANCE * mean
+    report.check("scan.chains", not faults and not missing and balanced,
+                 f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops, "
+                 f"{len(missing)} flip-flops on none" + (f"; {faults[:3]}" if faults else ""))
+
+    # Lockups, domains and ends
+    wrong = []
+    for index, chain in enumerate(chains):
+        if not chain:
+            wrong.append(f"chain {index} empty")
+            continue
+        domains = []
+        for member in chain:
+            domain = clock_domain(member, components, pin_net, drivers)
+            if LOCKUP.fullmatch(components[member]["master"]):
+                domain = f"lockup-{domain}"
+            if not domains or domains[-1] != domain:
+                domains.append(domain)
+        lane = f"lane{index}"
+        expected = (["core", "lockup-core", lane, f"lockup-{lane}", "core"] if index < LANE_CHAINS else ["core"])
+        if domains != expected:
+            wrong.append(f"chain {index}: {' '.join(str(domain) for domain in domains)}")
+        last = plain_name(chain[-1])
+        if "first_stage" in last:
+            wrong.append(f"chain {index} ends on {last}")
+    report.check("scan.chain_order", not wrong,
+                 "lane segments behind lockup latches in chains 0 to 3, core registers at every port"
+                 + (f"; {wrong[:3]}" if wrong else ""))
+
+
 def check_layers(report, config, route_layers, pdn, nets):
     low, high = config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER")
     report.check("routing.settings", (low, high) == ROUTING_LAYERS,
@@ -453,16 +614,18 @@ def main():
 
     area_cells = sum(masters[part["master"]]["width"] * masters[part["master"]]["height"]
                      for part in components.values()
-                     if part["master"] in masters and masters[part["master"]]["class"] != "BLOCK")
+                     if part["master"] in masters and masters[part["master"]]["class"] != "BLOCK"
+                     and not FILLER.fullmatch(part["master"]))
     area_macros = sum(part["box"].area() for part in components.values()
                       if part["master"] in masters and masters[part["master"]]["class"] == "BLOCK" and part["box"])
 
     check_outline(report, die, outline, area_cells, area_macros)
-    check_notch(report, die, notch, components, masters, blockages)
+    check_notch(report, die, notch, components, masters, blockages, nets)
     macros = check_macros(report, die, notch, components, masters)
     if macros:
         check_pins(report, die, notch, pins, macros)
     check_scan(report, components, nets, masters, ports)
+    check_chains(report, components, nets, masters, ports)
     check_layers(report, config, route_layers, pdn, nets)
 
     if report.failed:

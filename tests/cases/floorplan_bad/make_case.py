@@ -8,7 +8,8 @@ The layout follows the floorplan, but for these faults: record bank 1 is
 turned a quarter, line buffer 3 stands 20 um from the south edge, a plain
 flip-flop sits in the notch, a scan flip-flop's enable comes from a tie cell,
 lane_clk2 is on the west edge, enc_valid on the south edge, the notch has no
-met3 obstruction, and one signal net is wired on met5.
+met3 obstruction, one signal net is wired on met5 and into the notch on met3,
+and no scan chain is stitched.
 """
 
 import os
@@ -148,7 +149,8 @@ def main():
         "    - scan_en ( PIN scan_en ) ( scan_en_buffer A ) ;",
         "    - tie_net ( tie_low LO ) ( u_reg_bank.reg_ack$_DFF_PN0_ SCE ) ;",
         "    - reg_ack ( u_reg_bank.reg_ack$_DFF_PN0_ Q ) ( PIN reg_ack )",
-        "      + ROUTED met5 ( 2000000 600000 ) ( 2000000 0 ) ;",
+        "      + ROUTED met5 ( 2000000 600000 ) ( 2000000 0 )",
+        "      NEW met3 ( 2000000 600000 ) ( * 1500000 ) ;",
         "END NETS",
         "",
         "END DESIGN",

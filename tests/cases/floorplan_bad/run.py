@@ -24,6 +24,8 @@ EXPECTED = {
     "pins.sides",
     "scan.flops",
     "scan.enable",
+    "scan.chains",
+    "scan.chain_order",
     "routing.wires",
 }
 
