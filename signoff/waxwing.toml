@@ -10,7 +10,8 @@ patience = 3
 # ---------------------------------------------------------------------------
 [files]
 synth = "build/synth/waxwing.v"
-def   = "build/place/waxwing.def"
+def   = "build/final/waxwing.def"
+gds   = "build/final/waxwing.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -53,6 +54,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["u_scan_lockup_*"]
+reason = "lockup latches before and after each lane segment of scan chains 0 to 3, clocked by the launching domain"
 
 # ---------------------------------------------------------------------------
 # Crossings
