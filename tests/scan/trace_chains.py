@@ -230,7 +230,7 @@ def domain_runs(domains):
             runs[-1][1] += 1
         else:
             runs.append([domain, 1])
-    return " ".join("%s x%d" % (domain, count) for domain, count in runs)
+    return ", ".join(domain if domain == "lockup" else "%s x%d" % (domain, count) for domain, count in runs)
 
 
 def main():
@@ -411,7 +411,8 @@ def main():
             chain, registers, len(latch_positions),
             "" if not latch_positions else " at " + ", ".join(str(position) for position, _ in latch_positions),
             inversions, "reaches scan_out" if ended else "OPEN"))
-        say("chain %d domains: %s" % (chain, domain_runs(domains)))
+        say("chain %d domains: %s" % (chain, domain_runs(
+            ["lockup" if name in lockups else domain for name, domain in zip(members, domains)])))
         if members:
             say("chain %d begins on %s, ends on %s" % (chain, members[0], members[-1]))
         for position, name in latch_positions:
