@@ -57,6 +57,7 @@ module waxwing_tb;
   localparam int MATCH_STRICT   = 0;
   localparam int MATCH_SUBSET   = 1;
   localparam int MATCH_HYBRID   = 2;
+  localparam int MATCH_OWN      = 3;
 
   localparam int COUNTS_EXACT   = 0;
   localparam int COUNTS_AT_MOST = 1;
@@ -135,6 +136,7 @@ module waxwing_tb;
   // =========================================================================
 
   string  test_name;
+  string  case_name;
   string  case_dir;
   real    core_period;
   real    tick_skew;
@@ -607,8 +609,8 @@ module waxwing_tb;
 
   // The block registers the request before decoding it, so reg_ack follows two
   // cycles after the request. A request presented before the core leaves reset,
-  // or in the first cycle after, is acknowledged in the fourth cycle after the
-  // release at the earliest; the bench allows up to the sixth. A release that
+  // or in the first cycle after, is acknowledged in the fifth cycle after the
+  // release at the earliest; the bench allows up to the seventh. A release that
   // falls on a clock edge counts as made before that edge.
   task automatic reg_serve(input  bit          write,
                            input  logic [15:0] address,
@@ -641,7 +643,7 @@ module waxwing_tb;
                  (core_reset_count > 0 && core_release_cycle + 1 >= presented);
     if (near_reset) begin
       first_edge = cycle_at(core_release_time - 0.001) + 1;
-      if (cycle < first_edge + 3 || cycle > first_edge + 5)
+      if (cycle < first_edge + 4 || cycle > first_edge + 6)
         fail($sformatf("reg_ack in cycle %0d after a core reset released before cycle %0d", cycle, first_edge));
     end else if (cycle != presented + 2) begin
       fail($sformatf("reg_ack in cycle %0d for a request presented in cycle %0d", cycle, presented));
@@ -701,6 +703,8 @@ module waxwing_tb;
   bit  traffic_on = 1'b0;
   bit  lane_flood  [4] = '{default: 1'b0};
   bit  lane_go     [4] = '{default: 1'b0};
+  bit  trailer_sent [4] = '{default: 1'b0};
+  bit  lane_trailer = 1'b0;
   int  lane_index  [4] = '{default: 0};
   real lane_start  [4] = '{default: 0.0};
   int  lane_record [4] = '{default: 0};
@@ -713,10 +717,11 @@ module waxwing_tb;
       edge_at = lane_rise[n];
       #(2.0);
       if (traffic_on && !lane_go[n]) begin
-        lane_go[n]     = 1'b1;
-        lane_index[n]  = 0;
-        lane_record[n] = 0;
-        lane_start[n]  = edge_at;
+        lane_go[n]      = 1'b1;
+        lane_index[n]   = 0;
+        lane_record[n]  = 0;
+        lane_start[n]   = edge_at;
+        trailer_sent[n] = 1'b0;
       end
       if (!traffic_on)
         lane_go[n] = 1'b0;
@@ -733,17 +738,42 @@ module waxwing_tb;
       end else if (lane_go[n] && lane_index[n] < lane_length[n]) begin
         lane_data[n] = word[15:0];
         if (word[15:14] == 2'b10) begin
+          if (alignment_dropped(n, lane_record[n]))
+            lane_data[n] = IDLE_WORD;
           align_capture[n][lane_record[n]] = edge_at + lane_period[n];
           lane_record[n]++;
         end
         lane_index[n]++;
       end else if (lane_flood[n]) begin
         lane_data[n] = FLOOD_WORD;
+      end else if (lane_go[n] && lane_trailer && !trailer_sent[n]) begin
+        lane_data[n]    = {2'b10, 2'b00, 2'(record_count), 10'd0};
+        trailer_sent[n] = 1'b1;
       end else begin
         lane_data[n] = IDLE_WORD;
       end
     end
   end
+
+  // Alignment words that the PHY loses: the lane sends an idle word in place
+  // of the alignment word of record lost_record[i] on lane lost_lane[i].
+  int lost_lane   [16];
+  int lost_record [16];
+  int lost_count = 0;
+
+  function automatic bit alignment_dropped(input int n, input int r);
+    for (int i = 0; i < lost_count; i++)
+      if (lost_lane[i] == n && lost_record[i] == r)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit record_lost(input int r);
+    for (int i = 0; i < lost_count; i++)
+      if (lost_record[i] == r)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic real slowest_lane_period();
     real slowest;
@@ -1053,6 +1083,9 @@ module waxwing_tb;
   int          cut_window_trigger [64];
   int          cut_window_merge   [64];
   int          cut_windows;
+  int          cut_merges;
+  longint      cut_fine_best;
+  int          cut_pairs;
   real         lane_reset_time [256];
   int          lane_reset_count = 0;
   int          cut_points = 0;
@@ -1097,17 +1130,27 @@ module waxwing_tb;
   function automatic void cut_detect();
     bit previous_above;
     bit above;
+    int last_trigger;
     logic [12:0] level;
     level = 13'(shadow_baseline) + 13'(shadow_threshold);
     previous_above = 1'b0;
+    last_trigger   = -8;
     cut_windows = 0;
+    cut_merges  = 0;
+    cut_pairs   = 0;
     for (int i = 0; i < 4 * cut_groups; i++) begin
       above = {1'b0, cut_sample[i]} > level;
       if (above && !previous_above && shadow_run) begin
+        if (last_trigger / 4 == i / 4)
+          cut_pairs++;
+        last_trigger = i;
         if (cut_windows > 0 && i - 4 * cut_window_start[cut_windows - 1] <= 24) begin
+          cut_merges++;
           if (cut_window_merge[cut_windows - 1] < 0)
             cut_window_merge[cut_windows - 1] = i;
-        end else if (cut_windows < 64) begin
+        end else if (cut_windows == 64) begin
+          fail("a record opens more windows than the bench's reference holds");
+        end else begin
           cut_window_start[cut_windows]   = (i / 4 >= 2) ? i / 4 - 2 : 0;
           cut_window_trigger[cut_windows] = i;
           cut_window_merge[cut_windows]   = -1;
@@ -1172,6 +1215,7 @@ module waxwing_tb;
     range = 512 * longint'(cut_window_start[w]) + 128 * lag + 16 * phase + step;
     if (range < 0)
       range = 0;
+    cut_fine_best = fine[phase];
     intensity = fine[phase] >>> 12;
     if (intensity < 0)
       intensity = 0;
@@ -1233,14 +1277,89 @@ module waxwing_tb;
     return 1'b0;
   endfunction
 
+  // -------------------------------------------------------------------------
+  // Own reference for whole records
+  // -------------------------------------------------------------------------
+
+  // Points follow the windows in echo order; a window passed over was dropped.
+  int own_record;
+  int own_window;
+  int own_passed;
+  int own_clamped;
+  int own_negative;
+
+  function automatic void own_clear();
+    own_record   = 0;
+    own_window   = 0;
+    own_passed   = 0;
+    own_clamped  = 0;
+    own_negative = 0;
+  endfunction
+
+  // The point must be the next window of record r, or a later one, fitted
+  // with the whole record and resolved by the compensator.
+  function automatic bit own_match(input int r, input logic [63:0] point, input logic [11:0] line,
+                                   input longint shot);
+    logic [35:0] result;
+    int          chosen;
+    if (r < own_record)
+      return 1'b0;
+    for (int q = own_record; q < r; q++) begin
+      cut_load(q);
+      cut_detect();
+      own_passed += cut_windows - ((q == own_record) ? own_window : 0);
+    end
+    if (r != own_record)
+      own_window = 0;
+    own_record = r;
+    cut_load(r);
+    cut_detect();
+    for (int w = own_window; w < cut_windows; w++) begin
+      if (point[4] != (cut_window_merge[w] >= 0))
+        continue;
+      result = cut_fit(w, cut_groups);
+      if (result[11:0] != point[39:28])
+        continue;
+      chosen = mc_try(point, line, result[35:12], shot);
+      if (chosen < 0)
+        continue;
+      set_current = chosen;
+      own_passed += w - own_window;
+      own_window  = w + 1;
+      if (cut_window_start[w] == 0 && result[35:12] == 0)
+        own_clamped++;
+      if (cut_fine_best < 0)
+        own_negative++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // windows, merged triggers and groups with two triggers of records first to last
+  function automatic void own_totals(input int first, input int last, output int windows, output int merges,
+                                     output int pairs);
+    windows = 0;
+    merges  = 0;
+    pairs   = 0;
+    for (int r = first; r <= last; r++) begin
+      cut_load(r);
+      cut_detect();
+      windows += cut_windows;
+      merges  += cut_merges;
+      pairs   += cut_pairs;
+    end
+  endfunction
+
   // =========================================================================
   // Point checker
   // =========================================================================
 
   int     expected_index;
+  int     expected_align_errors;
   bit     expected_taken [EXPECTED_DEPTH];
   int     record_pointer;
   int     delivered_total;
+  int     points_checked = 0;
   int     delivered_epoch;
   longint delivery_cycle [POINT_DEPTH];
   longint last_delivery = 0;
@@ -1261,17 +1380,20 @@ module waxwing_tb;
   endfunction
 
   function automatic void segment_clear();
-    loss_count      = 0;
-    expected_index  = 0;
-    record_pointer  = 0;
-    delivered_total = 0;
-    latency_min     = 1 << 30;
-    latency_max     = -(1 << 30);
+    loss_count            = 0;
+    lost_count            = 0;
+    expected_align_errors = 0;
+    expected_index        = 0;
+    record_pointer        = 0;
+    delivered_total       = 0;
+    latency_min           = 1 << 30;
+    latency_max           = -(1 << 30);
     for (int e = 0; e < expected_length; e++)
       expected_taken[e] = 1'b0;
     for (int s = 0; s < 4; s++)
       status_seen[s] = 0;
     resolved_seen = 0;
+    own_clear();
   endfunction
 
   function automatic int find_record(input logic [9:0] column, input logic [9:0] line);
@@ -1285,6 +1407,8 @@ module waxwing_tb;
     logic [63:0] entry;
     for (int e = expected_index; e < expected_length; e++) begin
       entry = expected_file[e][63:0];
+      if (record_lost(expected_record[e]))
+        continue;
       if (match_mode == MATCH_HYBRID) begin
         if (entry[39:8] == point[39:8] && entry[4] == point[4])
           return e;
@@ -1348,10 +1472,14 @@ module waxwing_tb;
 
     // beat 0 against the case, or against a window cut short by a lane reset
     mc_track(line);
-    e = find_expected(first);
+    e = (match_mode == MATCH_OWN) ? -1 : find_expected(first);
     if (e >= 0)
       entry = expected_file[e][63:0];
-    if (e >= 0 && (match_mode == MATCH_HYBRID ? (entry[39:8] === first[39:8] && entry[4] === first[4])
+    if (match_mode == MATCH_OWN) begin
+      if (!own_match(record, first, line, shot))
+        fail($sformatf("point 0x%016h (column %0d, line %0d) is no later window of the bench's own detection and fit",
+                       first, first[27:18], line));
+    end else if (e >= 0 && (match_mode == MATCH_HYBRID ? (entry[39:8] === first[39:8] && entry[4] === first[4])
                                               : entry[63:4] === first[63:4])) begin
       expected_taken[e] = 1'b1;
       expected_index = e + 1;
@@ -1644,6 +1772,13 @@ module waxwing_tb;
 
   task automatic final_checks(input logic [31:0] template_error);
     logic [31:0] align_errors;
+    logic [31:0] echoes;
+    logic [31:0] merged;
+    logic [31:0] records;
+    int          windows;
+    int          merges;
+    int          pairs;
+    int          passed;
     reg_read_from(ADDR_ECHOES,       final_echoes);
     reg_read_from(ADDR_DROPPED,      final_dropped);
     reg_read_from(ADDR_MERGED,       final_merged);
@@ -1657,20 +1792,34 @@ module waxwing_tb;
              segment, final_echoes, final_dropped, final_merged, final_points, final_records,
              delivered_total, status_seen[0], status_seen[1], status_seen[2], resolved_seen, latency_min, latency_max);
 
+    points_checked += delivered_total;
     if (final_points != 32'(delivered_epoch))
       fail($sformatf("POINTS %0d but %0d points delivered", final_points, delivered_epoch));
     if (final_points + final_dropped != final_echoes)
       fail($sformatf("delivered %0d + dropped %0d differs from offered %0d", final_points, final_dropped, final_echoes));
     if (final_status[11:8] != 0 || final_status[15:12] != 0)
       fail($sformatf("STATUS 0x%08h: overflow %04b underflow %04b", final_status, final_status[11:8], final_status[15:12]));
-    if (align_errors != 0)
-      fail($sformatf("ALIGN_ERRORS %0d", align_errors));
+    if (align_errors != 32'(expected_align_errors))
+      fail($sformatf("ALIGN_ERRORS %0d, expected %0d", align_errors, expected_align_errors));
     if (final_status[3:0] != 4'hF || final_status[4] != 1'b1)
       fail($sformatf("STATUS 0x%08h: lanes not all up and aligned at the end", final_status));
     if (final_status[16] != template_error[16])
       fail($sformatf("STATUS 0x%08h: template_error %0d, expected %0d", final_status, final_status[16], template_error[16]));
     if (final_status[17] != 1'b1)
       fail($sformatf("STATUS 0x%08h: engines not idle at the end", final_status));
+
+    // the case's counts, less the records whose alignment words were lost
+    echoes  = counts_file[0][31:0];
+    merged  = counts_file[1][31:0];
+    records = counts_file[2][31:0];
+    for (int r = 0; r < record_count; r++)
+      if (record_lost(r)) begin
+        cut_load(r);
+        cut_detect();
+        echoes  -= 32'(cut_windows);
+        merged  -= 32'(cut_merges);
+        records -= 32'd1;
+      end
 
     if (match_mode == MATCH_SUBSET)
       check_missing();
@@ -1680,12 +1829,25 @@ module waxwing_tb;
       if (expected_index != expected_length)
         fail($sformatf("%0d of %0d expected points delivered", expected_index, expected_length));
     end
+    if (match_mode == MATCH_OWN) begin
+      own_totals(own_record, record_count - 1, windows, merges, pairs);
+      passed = own_passed + windows - own_window;
+      own_totals(0, record_count - 1, windows, merges, pairs);
+      echoes  = 32'(windows);
+      merged  = 32'(merges);
+      records = records + 32'(lane_trailer);
+      $display("own reference: %0d windows passed over, %0d ranges held at 0, %0d negative fits, %0d groups with two triggers",
+               passed, own_clamped, own_negative, pairs);
+      if (final_dropped != 32'(passed))
+        fail($sformatf("DROPPED %0d, but %0d windows of the bench's own detection were not delivered",
+                       final_dropped, passed));
+      if (own_clamped == 0 || own_negative == 0 || pairs == 0)
+        fail("the fit limits segment reached no held range, negative fit or group with two triggers");
+    end
     if (counts_mode == COUNTS_EXACT) begin
-      if (final_echoes != counts_file[0][31:0] || final_merged != counts_file[1][31:0] ||
-          final_records != counts_file[2][31:0])
+      if (final_echoes != echoes || final_merged != merged || final_records != records)
         fail($sformatf("ECHOES %0d MERGED %0d RECORDS %0d, expected %0d %0d %0d",
-                       final_echoes, final_merged, final_records,
-                       counts_file[0][31:0], counts_file[1][31:0], counts_file[2][31:0]));
+                       final_echoes, final_merged, final_records, echoes, merged, records));
     end else begin
       if (final_echoes > counts_file[0][31:0] || final_merged > counts_file[1][31:0] ||
           final_records > counts_file[2][31:0])
@@ -2281,16 +2443,18 @@ module waxwing_tb;
       reg_read_from(ADDR_TIME, data);
   endtask
 
-  // POINTS and TIME read while points move; POINTS counts beats of earlier cycles only
+  // POINTS and TIME read while points move. POINTS counts a point in the
+  // cycle after its beat 1 moves, so a read holds the moves of the cycles
+  // before the one ahead of the decode cycle.
   task automatic registers_count_reads(input int reads);
     logic [31:0] value;
     longint      sampled;
     for (int i = 0; i < reads; i++) begin
       ticks($urandom_range(0, 7));
       reg_access(1'b0, ADDR_POINTS, 32'd0, value, sampled);
-      if (value != 32'(points_before(sampled)))
-        fail($sformatf("POINTS read in cycle %0d gave %0d, %0d beat-1 moves happened before that cycle",
-                       sampled, value, points_before(sampled)));
+      if (value != 32'(points_before(sampled - 1)))
+        fail($sformatf("POINTS read in cycle %0d gave %0d, %0d beat-1 moves happened two or more cycles before",
+                       sampled, value, points_before(sampled - 1)));
       reg_read_from(ADDR_TIME, value);
     end
   endtask
@@ -2583,6 +2747,73 @@ module waxwing_tb;
     finish_segment(32'd0);
   endtask
 
+  // -------------------------------------------------------------------------
+  // limits: lost alignment words, then fits at the limits of their fields
+  // -------------------------------------------------------------------------
+
+  // Lane n loses the alignment words of `count` records from record r on.
+  // The lanes that still hold theirs see a sample at lane n's head, which
+  // ends the aligned state and counts one alignment error.
+  function automatic void lose_alignment(input int n, input int r, input int count);
+    for (int i = 0; i < count; i++) begin
+      lost_lane[lost_count]   = n;
+      lost_record[lost_count] = r + i;
+      lost_count++;
+    end
+    expected_align_errors++;
+  endfunction
+
+  // Coarse taps of 0 put the lag at 0. Phase taps of -1 and then -2 put p at
+  // 0 and delta at -8 for a window whose first 16 samples sum above 16
+  // BASELINE, which gives a negative fine sum and, at group 0, a negative
+  // position. A threshold of 1 lets the noise open windows and trigger twice
+  // in one group.
+  task automatic write_limit_templates();
+    reg_write_to(ADDR_CONTROL, 32'd0);
+    for (int t = 0; t < 9; t++)
+      for (int n = 0; n < 16; n++)
+        reg_write_to(ADDR_TEMPLATE + 16'(4 * (16 * t + n)), (t == 0) ? 32'd0 : (t == 1) ? 32'hFFF : 32'hFFE);
+    reg_write_to(ADDR_THRESHOLD, 32'd1);
+    reg_write_to(ADDR_CONTROL, 32'd1);
+  endtask
+
+  task automatic run_limits();
+    int step;
+    set_lane_ppm(190, -160, 70, -200);
+    ready_mode = READY_ALWAYS;
+
+    // one and two alignment words lost in a row, on each lane
+    segment = 0;
+    segment_clear();
+    step = record_count / 10;
+    for (int n = 0; n < 4; n++) begin
+      lose_alignment(n, (2 * n + 1) * step, 1);
+      lose_alignment(n, (2 * n + 2) * step, 2);
+    end
+    match_mode  = MATCH_STRICT;
+    counts_mode = COUNTS_EXACT;
+    power_up();
+    start_traffic();
+    finish_segment(32'd0);
+    stop_traffic();
+
+    // the bench's own detection and fit with the limit templates
+    segment = 1;
+    set_lane_ppm(-200, 120, 200, -40);
+    ready_mode  = READY_RANDOM;
+    match_mode  = MATCH_OWN;
+    counts_mode = COUNTS_EXACT;
+    segment_clear();
+    power_up();
+    write_limit_templates();
+    // The noise opens windows in the case's last record too, so the lanes
+    // end with the alignment word of one more record, which completes them.
+    lane_trailer = 1'b1;
+    start_traffic();
+    finish_segment(32'd0);
+    lane_trailer = 1'b0;
+  endtask
+
   // =========================================================================
   // Main
   // =========================================================================
@@ -2628,7 +2859,9 @@ module waxwing_tb;
       period = 10.0;
     core_period = period;
     tick_skew   = period / 10.0;
-    case_dir    = {"tests/cases/", test_name};
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    case_dir    = {"tests/cases/", case_name};
 
     // every run but the sweep starts with all resets asserted
     if (test_name != "reset_sweep")
@@ -2662,11 +2895,12 @@ module waxwing_tb;
       "scan_lines":     run_scan_lines();
       "merge":          run_clean(READY_RANDOM, 110, -170, 200, -20);
       "backpressure":   run_backpressure();
+      "limits":         run_limits();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("%0d register accesses, %0d points checked, %0d of them from records cut by a lane reset",
-             reg_count, delivered_total, cut_points);
+             reg_count, points_checked, cut_points);
     $display("BENCH PASS");
     $finish;
   end
