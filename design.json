@@ -110,7 +110,8 @@
       "+test=encoder_limits",
       "+test=scan_lines",
       "+test=merge",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=limits +case=sustained"
     ],
     "timescale": "1ns/1ps"
   },

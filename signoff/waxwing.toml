@@ -80,3 +80,21 @@ scheme = "reset"
 from   = ["core_rst_n", "lane_rst_n*"]
 modes  = ["func"]
 reason = "raw resets reach only the reset_sync chains of each domain"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "fit_engine"
+text   = ["default: begin"]
+reason = "fit_state and interp_state reset to their idle codes and move only to listed codes, so no input reaches the unused ones"
+
+[[coverage.exclude]]
+module = "motion_comp"
+text   = ["else if (n_candidates > 4'd8)"]
+reason = "N_CAND resets to 1 and stores a write above 8 as 8, so the register never holds more than 8"
+
+[[coverage.exclude]]
+module = "motion_comp"
+text   = ["decision_wide[RANGE_BITS] ? '1"]
+reason = "a fit range is below 2^22 and at most seven ambiguity intervals below 2^20 are added, so a candidate never reaches 2^24"
