@@ -76,6 +76,32 @@ define scan_shift_run
 endef
 
 # ---------------------------------------------------------------------------
+# Bench simulation
+# ---------------------------------------------------------------------------
+# $(1) build folder. Every run of design.json's bench, one after the other,
+# in four states. A run passes when the simulator exits 0 and its log has
+# BENCH PASS and no BENCH FAIL; the verdicts go to $(1)/results.txt.
+SIM_EXE           ?= poppy
+BENCH_SEED        ?= 1
+BENCH_SIM_SECONDS ?= 600
+
+define simulate_bench
+	mkdir -p $(1)
+	$(PYTHON) $(PROJECT_ROOT)/tools/bench_files.py --design $(PROJECT_ROOT)/design.json \
+	    --pdk-root $(PDK_ROOT) --out $(1)
+	cd $(PROJECT_ROOT) && failed=0 && : > $(1)/results.txt && \
+	while read -r name plusargs; do \
+	    timeout $(BENCH_SIM_SECONDS) $(SIM_EXE) sim -f $(1)/bench.f --threads 1 --build-threads 1 \
+	        --seed $(BENCH_SEED) $$plusargs > $(1)/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$name.log && ! grep -q 'BENCH FAIL' $(1)/$$name.log; \
+	    then verdict=PASS; else verdict="FAIL exit $$status"; failed=1; fi; \
+	    echo "$$name $$verdict" | tee -a $(1)/results.txt; \
+	done < $(1)/runs.txt; \
+	exit $$failed
+endef
+
+# ---------------------------------------------------------------------------
 # Layout figures
 # ---------------------------------------------------------------------------
 # $(1) script, $(2) database, $(3) corner (ss or ff), $(4) output folder,
