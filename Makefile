@@ -390,6 +390,19 @@ scan-shift-bad:
 	else echo "SCAN-SHIFT-BAD FAIL trace exit $$trace, shift exit $$simulation, 1 expected of each"; exit 1; fi
 
 # ---------------------------------------------------------------------------
+# Bench in the simulator, and coverage
+# ---------------------------------------------------------------------------
+# Every run of the top-level bench in the four-state simulator, with each
+# run's verdict in build/bench-sim/results.txt.
+.PHONY: bench-sim coverage
+bench-sim:
+	$(call simulate_bench,$(BUILD)/bench-sim)
+
+# Line and branch coverage of all bench runs together
+coverage:
+	signoff run signoff/$(TOP).toml --only coverage --out $(BUILD)/signoff-coverage
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
