@@ -22,6 +22,7 @@ NUM_ENGINES ?=
 PARAMETERS  := $(if $(NUM_ENGINES),NUM_ENGINES=$(NUM_ENGINES))
 
 include tools/tools.mk
+include flow/clock_cells.mk
 
 .PHONY: all
 all: place
@@ -99,7 +100,7 @@ outline: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
-FLOW_COMMON  := flow/config.mk flow/outline.mk tools/tools.mk $(FUNC_SDC)
+FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk tools/tools.mk $(FUNC_SDC)
 
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
@@ -187,6 +188,16 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 .PHONY: route-timing
 route-timing: $(FLOW_RESULTS)/5_route.odb
 	$(call timing_report,$<,$(BUILD)/timing/route,1)
+
+# A clock tree built on the placed design with the planned trunk (TRUNK=1)
+# or without it, with the flow's cells or the builder's own (BUF_LIST=).
+TRUNK       ?= 0
+BUF_LIST    ?= $(CTS_BUF_LIST)
+TRIAL_PLACE ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: clock-trial
+clock-trial:
+	$(call clock_trial,$(BUILD)/clock-trial/trunk$(TRUNK)$(if $(BUF_LIST),,_own),$(TRIAL_PLACE),$(TRUNK),$(BUF_LIST))
 
 # ---------------------------------------------------------------------------
 # Checks of the layout

@@ -64,6 +64,7 @@ export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tie_padding.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
+include $(FLOW_DIR)/clock_cells.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

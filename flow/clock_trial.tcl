@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# clock_trial.tcl : a clock tree built on a placed database, for comparison
+# ---------------------------------------------------------------------------
+# Reads DATABASE, optionally places the core clock trunk of clock_trunk.tcl
+# (TRUNK = 1), builds the trees with the flow's cell list or the builder's
+# own choice (BUF_LIST empty), and prints each clock's latency at the slow
+# corner with placement parasitics.
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {$::env(TRUNK)} {
+    source $::env(FLOW_DIR)/clock_trunk.tcl
+}
+
+set arguments [list -repair_clock_nets]
+if {$::env(BUF_LIST) ne ""} {
+    lappend arguments -buf_list $::env(BUF_LIST)
+}
+clock_tree_synthesis {*}$arguments
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
