@@ -5,7 +5,7 @@
 # stamp, a hash of its inputs that is rewritten only when it differs.
 
 PROJECT_ROOT := $(abspath .)
-BUILD        := $(PROJECT_ROOT)/build
+BUILD        ?= $(PROJECT_ROOT)/build
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 THREADS      ?= 8
