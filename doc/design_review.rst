@@ -47,15 +47,16 @@ are named by their plusargs (``test=NAME``).
                merged but lies outside the window, so it is neither   coarse lag range (offset at most 24); a later trigger
                fitted nor counted.                                    gets its own window from the detector's history.
                                                                       (Section 5.1.)
-   R9    med.  In shift, a reset synchronizer pulses its domain's     Reset synchronizers pass the raw reset while           scan shift simulation and the CI scan
-               reset, and an inferred clock gate without a test       ``scan_mode`` is high; clock gating only through the   check (not yet built; planned with the
-               enable stops its registers' shift clock.               ``clock_gate`` wrapper with its test enable on         chain stitching)
+   R9    med.  In shift, a reset synchronizer pulses its domain's     Reset synchronizers pass the raw reset while           ``make scan-shift`` (runs/scan_shift.rst)
+               reset, and an inferred clock gate without a test       ``scan_mode`` is high; clock gating only through the   and the CI floorplan check's chain and
+               enable stops its registers' shift clock.               ``clock_gate`` wrapper with its test enable on         enable checks
                                                                       ``scan_en``. (Section 3.)
    R10   high  Record banks turned to face west do not fit the south  No quarter turns. Record banks 2 and 3 stand along     floorplan check in CI, ``signoff run
                leg, and a quarter turn lays the macros' met4 stripes  the notch's south edge, mirrored so that their read    --early`` on the placed design, trial
                parallel to the met5 straps.                           side faces the engines.                                placement run in runs/
-   R11   med.  In shift, lane chains on short lane trees reach their  Lane registers form middle segments of core chains      sign-off timing in mode shift and the
-               scan-port registers 1.3 to 1.5 ns before core chains.  behind lockup latches. (Section 3.3.)                  scan shift simulation (not yet run)
+   R11   med.  In shift, lane chains on short lane trees reach their  Lane registers form middle segments of core chains      sign-off timing in mode shift
+               scan-port registers 1.3 to 1.5 ns before core chains.  behind lockup latches. (Section 3.3.)                  (runs/first_full_pass.rst) and
+                                                                                                                             ``make scan-shift``
    S1    high  Shot timestamps that count sample groups drift from    Shots and encoder samples are stamped from one         ``test=sustained`` with a -200 ppm lane,
                encoder time by 200 us per second on a -200 ppm lane,  free-running core-cycle counter, which is also the     ``test=encoder_limits``
                and group-stamped encoder samples stall in a lane      current time for the age limit. Group counts give
@@ -73,7 +74,14 @@ are named by their plusargs (``test=NAME``).
    S5    high  After a backpressure stall, two points 10 cycles       Recent decisions are forwarded into the previous-line  ``test=scan_lines``, ``test=backpressure``
                apart read the previous-line window before the first   window before the first candidate test.
                one's decision is written.                             (Section 5.6.)
+   L1    high  The core reset leaves one synchronizer and must reach  Each core unit releases from a ``reset_stage`` register  routed timing (run 11), ``test=core_reset``,
+               every core register across the die within one cycle.   of its own, placed with the unit; all units leave      ``test=reset_sweep``
+               The first route missed recovery by 1.21 ns at engine   reset in the same cycle. (Section 3.2.)
+               3 (run 8).
    ===== ===== ====================================================== ====================================================== ==========================================
+
+Finding L1 came from the first route rather than from the plan, and changed
+the reset structure, so it is listed with the same columns.
 
 2. Points Kept As Stated
 ========================

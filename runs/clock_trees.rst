@@ -1,0 +1,67 @@
+..
+   -------------------------------------------------------------------------
+   clock_trees.rst : core clock tree depth, trunk trial and cell list
+   -------------------------------------------------------------------------
+
+=====================
+Clock Trees
+=====================
+
+1. Finding
+==========
+
+The first full passes (runs 9 and 10) built the clock trees with the tree
+builder's own choice of cells. The core tree came out 5.36 to 5.49 ns deep
+at the slow corner with placement parasitics, against the specification's
+insertion limit of 4.5 ns. The builder's log gave the cause:
+
+.. code-block:: text
+
+   [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike,
+                   so the tree keeps to the families of sky130_fd_sc_hd__clkbuf_1.
+   [WARNING CTS-0946] These families add 33 % to the latency of the tree.
+   [INFO CTS-0901]  Latency 5357.4 - 5487.4 ps, skew 130.0 ps
+
+Each lane tree was 1.5 to 1.8 ns deep with up to 41 ps of skew, inside its
+3.5 ns and 0.5 ns limits.
+
+2. Trials
+=========
+
+``make clock-trial`` builds the trees on a placed database and prints each
+tree's latency range from the builder's report (slow corner, placement
+parasitics). All trials below ran on run 10's placement, on 4 threads. The
+trunk of ``flow/clock_trunk.tcl`` is the specification's plan: placed
+clkbuf_16 buffers from the ``core_clk`` pin north to the middle of the bend,
+then one chain of buffers to the centre of the sinks of each region (west
+leg 6,596 sinks, south leg 4,504, bend 6,148), kept with set_dont_touch so
+that the builder builds and balances the trees below them.
+
+.. table:: Core tree by trial
+
+   ========================== ============================== ================= ===========
+   Trunk                      Cells                          Latency (ns)      Skew (ps)
+   ========================== ============================== ================= ===========
+   none                       builder's own                  5.36 to 5.49      134
+   none                       clkbuf and clkinv, 4 to 16     3.89 to 4.04      147
+   planned trunk, 3 branches  clkbuf and clkinv, 4 to 16     5.11 to 5.48      369
+   ========================== ============================== ================= ===========
+
+The planned trunk added 1.2 to 1.4 ns and more than doubled the skew. Its
+chains of fixed buffers reach each region's centre before the builder's
+tree starts, and the builder then delays the two nearer regions to match
+the west leg, whose chain is the longest (seven buffers over 2,450 um from the pin).
+Trials on the earlier placement of run 8 gave the same order: 4.2 to 5.5 ns
+with the trunk in each of its forms, against 3.6 to 3.8 ns without it.
+Listing the branch nets to the builder in place of fixing the buffers left
+every net behind a clock gate unbalanced, with 3.1 ns of skew.
+
+3. Decision
+===========
+
+The flow builds every tree from its clock mux with clock buffers and
+inverters of sizes 4 to 16 (``flow/clock_cells.mk``), which met the
+insertion limit in run 11 (3.90 to 4.04 ns by the builder's estimate). The
+planned trunk is not used, and the specification's clock structure is not
+met in that respect. The lane trees stay inside the corner region because
+their registers are fenced there (``flow/logic_regions.tcl``).
