@@ -78,11 +78,11 @@ the area of standard cells, taps (class CORE WELLTAP) and SRAMs (class BLOCK)
 over the L, which is the die box less its northeast quarter. Fill (class CORE
 SPACER) and decap cells are left out. The die must equal ``flow/outline.mk``.
 
-2. Runs on the Routed Layout
-============================
+2. Runs on the First Route
+==========================
 
-The checks were run at commit ff069dd on ``5_route.odb`` of run 8, the first
-route, made at commit e579fb5 with the stock clock tree. Its wires were
+The checks were first run at commit ff069dd on ``5_route.odb`` of run 8, the
+first route, made at commit e579fb5 with the stock clock tree. Its wires were
 extracted. ``3_place.odb`` of the same run served for utilization after
 placement.
 
@@ -107,11 +107,11 @@ The clock figures are listed below.
    =========== ========= ========= ======== ========= ========= ========
 
 Insertion is met on every clock. The core skew fails at both corners, and is
-set by the 16 clock gates: the stock tree drives their inputs 2.08 to 2.81 ns
+set by the 16 clock gates. The stock tree drives their inputs 2.08 to 2.81 ns
 after the port at ss, while its 29,401 registers lie between 3.62 and 4.01 ns
-and its 24 SRAM pins between 3.61 and 3.93 ns. The planned core trunk must
-bring the gates' inputs within 0.7 ns of the leaves, or the specification
-must say that gate inputs do not count.
+and its 24 SRAM pins between 3.61 and 3.93 ns. The tree must bring the
+gates' inputs within 0.7 ns of the leaves, or the specification must say
+that gate inputs do not count.
 
 The Gray bus figures are listed below.
 
@@ -148,11 +148,71 @@ Both fail the 56% limit. The outline was sized so that the synthesized area
 (4.438 mm2) fills 56% of the L, and the taps, the placement's repair buffers
 and the clock tree add 0.61 mm2 to it by the route.
 
-3. Bad Inputs
+3. Runs on the Final Layout
+===========================
+
+The checks were run again at commit cd251f4 on the first final layout whose
+tree was built from clock buffers and inverters of sizes 4 to 16
+(``6_final.odb``, flow of commit 1334556). Its wires were extracted, and the
+latencies agree with those of the flow's own ``6_final.spef`` (4.891 ns
+at the latest core sink).
+
+.. code-block:: text
+
+   clock_tree:ss:core_clk:insertion_ns          4.891       4.5  OVER
+   clock_tree:ss:core_clk:skew_ns               2.681       0.7  OVER
+   clock_tree:ff:core_clk:skew_ns               1.189       0.7  OVER
+   FAIL: 3 figures over their limits
+
+The clock figures are listed below. Each lane clock now has one lockup
+latch among its sinks, and the core clock four.
+
+.. table:: Clock figures of 6_final.odb (ns)
+
+   =========== ========= ========= ======== ========= ========= ========
+   Clock       ss insert ss skew   ss leaf  ff insert ff skew   ff leaf
+   =========== ========= ========= ======== ========= ========= ========
+   core_clk    4.891     2.681     0.977    2.107     1.189     0.572
+   lane_clk0   1.887     0.093     0.093    0.724     0.042     0.042
+   lane_clk1   1.737     0.073     0.073    0.699     0.037     0.037
+   lane_clk2   1.623     0.089     0.089    0.637     0.045     0.045
+   lane_clk3   1.609     0.116     0.116    0.633     0.063     0.063
+   =========== ========= ========= ======== ========= ========= ========
+
+The core tree fails insertion at ss and skew at both corners. At ss its
+registers lie between 3.95 and 4.89 ns, its SRAM pins between 3.91 and
+4.45 ns and its clock gates' inputs between 2.21 and 3.07 ns. The same layout
+timed on placement estimates gives 3.69 to 4.36 ns, so routing and
+extraction add about 0.5 ns to the deepest branches. Without the gates the
+leaves still spread by 0.98 ns at ss. The lane trees pass.
+
+The Gray bus figures are listed below.
+
+.. table:: Gray bus figures of 6_final.odb (ns)
+
+   ====== =============== ========= ========= ========= =========
+   Lane   Bus             ss spread ss launch ff spread ff launch
+   ====== =============== ========= ========= ========= =========
+   0      write pointer   0.440     1.234     0.153     0.405
+   0      read pointer    0.117     0.868     0.047     0.280
+   1      write pointer   0.507     1.309     0.198     0.449
+   1      read pointer    0.104     0.868     0.041     0.278
+   2      write pointer   0.072     0.853     0.037     0.275
+   2      read pointer    0.040     0.855     0.014     0.271
+   3      write pointer   0.446     1.254     0.169     0.425
+   3      read pointer    0.073     0.834     0.024     0.262
+   ====== =============== ========= ========= ========= =========
+
+Every bus passes, with at least 0.99 ns of spread and 6.69 ns of launch to
+spare. Utilization is 64.38% (cells 1.988 mm2, taps 0.079 mm2, SRAMs
+3.039 mm2), over the 56% limit.
+
+4. Bad Inputs
 =============
 
 Each check was seen to fail on a bad input made at run time from
-``5_route.odb``, listed below. The clock and Gray cases are edited in a
+``5_route.odb`` of run 8, listed below, and again from the final layout,
+where the same figures failed. The clock and Gray cases are edited in a
 scratch router session and timed at ss. The edited nets lose their wires, so
 those layouts no longer count as routed and are timed on estimates.
 
@@ -172,12 +232,11 @@ those layouts no longer count as routed and are timed on estimates.
 A bad target passes only if the named figure is over its limit. A session
 that stops, or figures that do not parse, fail it.
 
-4. Unchecked
+5. Unchecked
 ============
 
-The layout was the stock tree's, not the trunk and lane trees that the
-floorplan plans, so these figures show what the checks measure, not the
-final result. The extraction used the platform's single rule set, not the
+Both layouts have the tree builder's own core tree, not the trunk that the
+floorplan plans. The extraction used the platform's single rule set, not the
 kit's minimum and maximum rules that sign-off takes. An SRAM pin's latency is
 taken at the clock's rising edge, although the SRAMs give read data after the
 falling edge. No row was added to the pending list for the three misses.
