@@ -182,7 +182,7 @@ latch among its sinks, and the core clock four.
 The core tree fails insertion at ss and skew at both corners. At ss its
 registers lie between 3.95 and 4.89 ns, its SRAM pins between 3.91 and
 4.45 ns and its clock gates' inputs between 2.21 and 3.07 ns. The same layout
-timed on placement estimates gives 3.69 to 4.36 ns, so routing and
+timed on placement estimates reaches 4.36 ns at most, so routing and
 extraction add about 0.5 ns to the deepest branches. Without the gates the
 leaves still spread by 0.98 ns at ss. The lane trees pass.
 
