@@ -43,7 +43,10 @@ the rising edge of its clock, and every output is driven from a register.
    ``scan_out``             out   8       test_clk     scan chain outputs
    ======================== ===== ======= ============ ===================================================
 
-In functional use ``scan_mode`` and ``scan_en`` are held low.
+In functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_out``
+is defined only in mode shift. In functional use each bit shows the last
+register of its chain in the layout and is driven low in the RTL, so its
+value must not be relied on.
 
 2. Port Timing
 ==============

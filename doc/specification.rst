@@ -234,7 +234,9 @@ by location after global placement. Every chain begins and ends on a core
 register. Chains 0 to 3 each carry one lane domain's registers as a middle
 segment, entered and left through lockup latches. No chain ends on a
 synchronizer's first stage. Clock gating uses only ``clock_gate`` cells, whose
-test enable is ``scan_en``. In the RTL ``scan_out`` is driven low.
+test enable is ``scan_en``. In the RTL ``scan_out`` is driven low. In the
+layout each ``scan_out`` bit is the output of its chain's last register, so
+outside mode shift its value is not defined.
 
 4. Lane Receive and Deskew
 ==========================
@@ -762,6 +764,8 @@ below.
    ``scan_lines``        sparse, dropped and two-echo scan lines, skipped lines, the first line after reset
    ``merge``             two-echo records at every separation from 1 to 40 samples
    ``backpressure``      point-port backpressure and a full record bank
+   ``limits``            lost alignment words on each lane, noise windows at threshold 1 with both fit
+                         clamps, two triggers in one sample group
    ===================== ==================================================================================
 
 12. Sizing
