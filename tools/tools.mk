@@ -6,6 +6,7 @@
 
 SYNTH_EXE   ?= gatesyn
 PNR_EXE     ?= /usr/local/bin/laypnr
+EQUIV_EXE   ?= eqcheck
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -135,4 +136,27 @@ define clock_trial
 	$(PNR_EXE) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/clock_trial.tcl > $(1)/trial.log 2>&1 \
 	    || { tail -20 $(1)/trial.log; exit 1; }
 	grep -E "clock trunk|CTS-0901" $(1)/trial.log
+endef
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# $(1) netlist, $(2) run folder, $(3) exit code that passes (0 equivalent,
+# 1 not), $(4) cell swap for the bad case (old new, may be empty)
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real run folder with the inputs in in/.
+define prove_equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach word,$(PARAMETERS),-G $(word)) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    --remove-port scan_out --threads $(THREADS) --findings $(2)/in/reference.findings \
+	    -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
+	    || { tail -20 $(2)/reference.log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/tools/netlist_copy.py $(1) $(2)/in/netlist.v --remove-port scan_out $(if $(4),--swap $(4))
+	cp $(SLOW_LIB_FILES) $(2)/in/
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	{ cat $(PROJECT_ROOT)/tools/equivalence.yaml; echo "threads: $(THREADS)"; } > $(2)/job.yaml
+	cd $$(readlink -f $(2)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	grep -h "Verdict" $(2)/run.log || tail -20 $(2)/run.log
+	test "$$(cat $(2)/exit_code)" = $(3)
 endef
