@@ -414,6 +414,28 @@ coverage:
 	signoff run signoff/$(TOP).toml --only coverage --out $(BUILD)/signoff-coverage
 
 # ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# The flow's last netlist against the RTL, or NETLIST=path. The stages of
+# the synthesis guide the proof.
+NETLIST         ?= $(FLOW_RESULTS)/6_final.v
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
+
+.PHONY: equivalence equivalence-synth equivalence-bad
+equivalence: $(NETLIST) $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(NETLIST),$(EQUIVALENCE_DIR)/netlist,0)
+
+equivalence-synth: $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/synth,0)
+
+# The same proof must find the synthesized netlist unequal once the and2
+# nearest an output port is made an or2.
+equivalence-bad: $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/bad,1,and2 or2)
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci
