@@ -51,7 +51,7 @@ define timing_report
 	mkdir -p $(2)
 	DATABASE=$(1) OUT=$(2) SDC=$(FUNC_SDC) CLOCK_TREE_BUILT=$(3) \
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_DIR=$(PROJECT_ROOT)/flow \
 	$(PNR_EXE) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/timing_report.tcl > $(2)/timing.log 2>&1 \
 	    || { tail -20 $(2)/timing.log; exit 1; }
 	cat $(2)/figures.txt
@@ -112,7 +112,8 @@ define layout_figures
 	rm -f $(4)/$(3).tsv
 	DATABASE=$(2) CORNER=$(3) OUT=$(4) SDC=$(FUNC_SDC) SPEF="$(5)" \
 	LIB_FILES="$(if $(filter ff,$(3)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	RCX_RULES="$(if $(filter ff,$(3)),$(RCX_MIN),$(RCX_MAX))" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_DIR=$(PROJECT_ROOT)/flow \
 	$(PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(4)/$(3).log 2>&1 \
 	    || { tail -20 $(4)/$(3).log; exit 1; }
 endef
