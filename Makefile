@@ -100,7 +100,7 @@ outline: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
-FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk tools/tools.mk $(FUNC_SDC)
+FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)
 
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
@@ -179,6 +179,12 @@ KIT_LIB        := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_LIBS      := $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
 SLOW_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 FAST_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# The kit's extraction rules, as sign-off takes them: max RC with the slow
+# corner and min RC with the fast one.
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_MAX       := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_MIN       := $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
 .PHONY: place-timing
 place-timing: $(FLOW_RESULTS)/3_place.odb
@@ -438,11 +444,55 @@ equivalence-bad: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci
+# The sources' checks and the layout go side by side. The layout's part
+# fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro, an unconnected supply, an unrouted net, a router violation
+# or negative slack, unless signoff/pending lists it.
+.PHONY: ci ci-sources ci-layout check-routed layout-signoff
 ci:
 	$(MAKE) model-test
-	$(MAKE) function
+	$(MAKE) --output-sync=target -j 2 ci-sources ci-layout
+
+ci-sources:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
+	$(MAKE) fourstate
+	$(MAKE) fourstate-bad
+
+ci-layout:
+	$(MAKE) final
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-routed
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early
+	$(MAKE) layout-signoff
+	$(MAKE) equivalence
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-bad
+	$(MAKE) utilization
+
+# Floorplan and scan targets on the routed design
+check-routed: $(FINAL_DEF)
+	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DEF) --lefs $(ALL_LEFS) \
+	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl
+
+layout-signoff: $(FINAL_DEF)
+	signoff run signoff/$(TOP).toml --only constrained,sdc,macros,grid,routing,slack --out $(BUILD)/signoff-layout
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# From a clean checkout to GDS, then the whole sign-off run and every own
+# check with its bad input. Every step runs, and any failure fails the
+# target at the end.
+OWN_CHECKS := check-routed clock-check gray-check utilization scan-shift fourstate equivalence \
+              check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad
+
+.PHONY: signoff
+signoff: $(FINAL_DEF)
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -14,8 +14,9 @@ read_sdc $::env(SDC)
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# A given SPEF wins, a routed layout is extracted with the platform's rules,
-# and a placed one is estimated.
+# A given SPEF wins, a routed layout is extracted with the kit's rules for
+# the corner (max RC at ss, min RC at ff, as sign-off does), and a placed
+# one is estimated.
 set corner $::env(CORNER)
 set out    $::env(OUT)
 file mkdir $out
@@ -25,13 +26,13 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "read from [file tail $::env(SPEF)]"
 } elseif {[design_is_routed]} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/$corner.spef
     read_spef $out/$corner.spef
     file delete $out/$corner.spef
     set parasitics extracted
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(FLOW_DIR)/layer_rc.tcl
     estimate_parasitics -placement
     set parasitics estimated
 }

@@ -10,7 +10,7 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 
 if {$::env(TRUNK)} {
     source $::env(FLOW_DIR)/clock_trunk.tcl

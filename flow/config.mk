@@ -28,6 +28,11 @@ SRAM_LIBS := $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS         = slow fast
+
+# Wire estimates fitted to sign-off's extraction, and the kit's max-RC rules
+# for the flow's own final extraction.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export RCX_RULES             = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export SLOW_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 

@@ -10,7 +10,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 }
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 estimate_parasitics -placement
 
 set out $::env(OUT)
