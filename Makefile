@@ -467,6 +467,7 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) layout-signoff
 	$(MAKE) equivalence
+	$(MAKE) equivalence-bad
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-bad
 	$(MAKE) utilization
@@ -486,7 +487,8 @@ layout-signoff: $(FINAL_DEF)
 # check with its bad input. Every step runs, and any failure fails the
 # target at the end.
 OWN_CHECKS := check-routed clock-check gray-check utilization scan-shift fourstate equivalence \
-              check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad
+              check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad \
+              equivalence-bad
 
 .PHONY: signoff
 signoff: $(FINAL_DEF)
