@@ -8,7 +8,13 @@
 # Scan is off: every clock_mux passes its functional root, and every
 # reset_sync holds its synchronized reset.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# The layout flow leaves scan_en free, so that its net gets a buffer tree
+# and the shift paths get hold repair.
+if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+    # Scan enable held off in every other session
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # Clocks
@@ -163,9 +169,10 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 # registers around it and feed only scan data inputs, which scan_en = 0
 # never selects. Their outputs are the only paths between a lane clock and
 # the core clock outside the crossings above, and none of them is live in
-# this mode.
+# this mode, so they get the crossings' bound and no hold check.
 set lockup_outputs [get_pins -quiet u_scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-    # False in func only: the latches exist from scan stitching on
-    set_false_path -through $lockup_outputs
+    # Only from scan stitching on, when the latches exist
+    set_max_delay $bound -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
 }

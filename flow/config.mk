@@ -18,6 +18,10 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/waxwing_func.sdc
 export WAXWING_SDC         = $(SDC_FILE)
 
+# scan_en stays free in the flow's timing (see the SDC), so that repair
+# builds its buffer tree and pads the shift paths for hold.
+export FLOW_SCAN_ENABLE_FREE = 1
+
 # ---------------------------------------------------------------------------
 # Views and corners
 # ---------------------------------------------------------------------------

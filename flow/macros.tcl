@@ -98,7 +98,10 @@ foreach index {0 1} {
     }
 }
 
-set y [expr {$corner_y - $edge - $large_height}]
+# Wires from the corner region to the banks' north pins and on east run in
+# the strip between these banks and the notch. At the outline's 40 um its
+# west end overflowed in global routing (run 13), so it is a channel wide.
+set y [expr {$corner_y - $channel - $large_height}]
 set x [expr {min($corner_x + $record_bank_offset, $width - $edge - 2 * $large_width - $channel)}]
 foreach index {2 3} {
     if {[dict exists $banks $index]} {

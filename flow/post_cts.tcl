@@ -6,6 +6,8 @@
 set ::clock_tree_built 1
 source $::env(WAXWING_SDC)
 
+source $::env(FLOW_DIR)/test_clock_delay.tcl
+
 repair_timing_helper
 
 source $::env(FLOW_DIR)/tie_padding.tcl

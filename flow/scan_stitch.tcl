@@ -242,20 +242,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ---------------------------------------------------------------------------
 # Chain ends
 # ---------------------------------------------------------------------------
-# No chain ends on a synchronizer's first stage: its capture in shift would
-# be timed as a crossing. Such a register trades places with its neighbour.
+# A synchronizer's first stage may feed its second stage and scan inputs,
+# which func mode never selects, but nothing else. So no chain ends on one,
+# and none stands just before a lockup latch, whose data input is plain.
+# Such a register trades places with the nearest one before it that is not
+# a first stage.
 proc first_stage {inst} {
     return [expr {$inst ne "lockup" && [string match "*first_stage*" [$inst getName]]}]
 }
 
+proc clear_before {members position} {
+    set back $position
+    while {$back > 0 && [first_stage [lindex $members $back]]} {
+        incr back -1
+    }
+    if {[lindex $members $back] eq "lockup" || [first_stage [lindex $members $back]]} {
+        error "scan_stitch.tcl: no register to trade with before position $position"
+    }
+    if {$back != $position} {
+        set moved   [lindex $members $back]
+        set members [lreplace $members $back $back [lindex $members $position]]
+        set members [lreplace $members $position $position $moved]
+    }
+    return $members
+}
+
 set checked {}
 foreach members $chain_members {
-    set last [expr {[llength $members] - 1}]
-    for {set back $last} {$back > 0 && [first_stage [lindex $members $back]]} {incr back -1} {}
-    if {$back != $last} {
-        set swapped [lindex $members $back]
-        set members [lreplace $members $back $back]
-        lappend members $swapped
+    foreach position [lsearch -all -exact $members lockup] {
+        if {[first_stage [lindex $members [expr {$position - 1}]]]} {
+            set members [clear_before $members [expr {$position - 1}]]
+        }
+    }
+    if {[first_stage [lindex $members end]]} {
+        set members [clear_before $members [expr {[llength $members] - 1}]]
     }
     lappend checked $members
 }
