@@ -60,6 +60,20 @@ what   = "latch"
 names  = ["u_scan_lockup_*"]
 reason = "lockup latches before and after each lane segment of scan chains 0 to 3, clocked by the launching domain"
 
+[[allow]]
+what   = "unread_input"
+names  = ["enc_data[32]", "enc_data[33]", "enc_data[34]", "enc_data[35]", "enc_data[36]", "enc_data[37]",
+          "enc_data[38]", "enc_data[39]", "enc_data[40]", "enc_data[41]", "enc_data[42]", "enc_data[43]",
+          "enc_data[44]", "enc_data[45]", "enc_data[46]", "enc_data[47]", "enc_data[48]", "enc_data[49]",
+          "enc_data[50]", "enc_data[51]", "enc_data[52]", "enc_data[53]", "enc_data[54]", "enc_data[55]",
+          "enc_data[56]", "enc_data[57]", "enc_data[58]", "enc_data[59]", "enc_data[60]", "enc_data[61]",
+          "enc_data[62]", "reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+          "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "lane_data0[12]",
+          "lane_data0[13]", "lane_data1[12]", "lane_data1[13]", "lane_data2[12]", "lane_data2[13]",
+          "lane_data3[12]", "lane_data3[13]"]
+reason = "fields that the interface defines as ignored: enc_data[62:32], the byte offset reg_addr[1:0], reg_wdata[31:20] above every register field, and bits 13 and 12 of each lane word"
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
