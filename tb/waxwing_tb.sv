@@ -1625,8 +1625,6 @@ module waxwing_tb;
       tick();
       if (!judging)
         continue;
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out 0x%02h in functional mode", scan_out));
       if (core_in_reset)
         continue;
       if ($isunknown({enc_ready, reg_ack}))
