@@ -75,7 +75,7 @@ export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tie_padding.tcl
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/clock_cells.mk
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
