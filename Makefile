@@ -458,19 +458,14 @@ ci-sources:
 	$(MAKE) fourstate
 	$(MAKE) fourstate-bad
 
+# Once the layout stands, its checks read it side by side.
+LAYOUT_CHECKS := check-floorplan check-routed check-floorplan-bad early layout-signoff equivalence \
+                 equivalence-bad scan-shift scan-shift-bad utilization
+
 ci-layout:
 	$(MAKE) final
 	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-routed
-	$(MAKE) check-floorplan-bad
-	$(MAKE) early
-	$(MAKE) layout-signoff
-	$(MAKE) equivalence
-	$(MAKE) equivalence-bad
-	$(MAKE) scan-shift
-	$(MAKE) scan-shift-bad
-	$(MAKE) utilization
+	$(MAKE) --output-sync=target -j 4 $(LAYOUT_CHECKS)
 
 # Floorplan and scan targets on the routed design
 check-routed: $(FINAL_DEF)
