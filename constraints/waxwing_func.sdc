@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
     # Scan enable held off in every other session
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The enable settles long before a shift starts, so the flow pads no
+    # path from it for hold.
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------
