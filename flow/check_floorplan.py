@@ -36,6 +36,7 @@ PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__e?df\w+")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+")
 BUFFER = re.compile(r"sky130_fd_sc_hd__((clk)?buf|bufbuf)_\d+")
 INVERTER = re.compile(r"sky130_fd_sc_hd__((clk)?inv|bufinv|clkinvlp)_\d+")
+DELAY_CELL = re.compile(r"sky130_fd_sc_hd__((clk)?buf|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+")
 FILLER = re.compile(r"sky130_fd_sc_hd__(fill|decap)_\d+")
 
 
@@ -317,7 +318,8 @@ def check_macros(report, die, notch, components, masters):
         if kind == "record_bank" and index in (0, 1):
             fine = abs(die.y2 - box.y2 - EDGE) < SLACK and box.x2 <= corner_x
         elif kind == "record_bank":
-            fine = abs(corner_y - box.y2 - EDGE) < SLACK and box.x1 >= corner_x
+            # A channel's width below the notch, for the wires along it
+            fine = abs(corner_y - box.y2 - CHANNEL) < SLACK and box.x1 >= corner_x
         elif kind == "line_buffer":
             fine = abs(box.y1 - die.y1 - EDGE) < SLACK and ((index < 2) == (box.x2 < die.x1 + (die.x2 - die.x1) / 2))
         else:
@@ -407,7 +409,7 @@ def check_scan(report, components, nets, masters, ports):
             master = components[instance]["master"]
             if INVERTER.fullmatch(master):
                 inverted = not inverted
-            elif not BUFFER.fullmatch(master):
+            elif not BUFFER.fullmatch(master) and not DELAY_CELL.fullmatch(master):
                 return False
             net = pin_net.get((instance, "A"))
         return False
@@ -431,7 +433,6 @@ def check_scan(report, components, nets, masters, ports):
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-DELAY_CELL = re.compile(r"sky130_fd_sc_hd__((clk)?buf|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+")
 LOCKUP = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+")
 CLOCK_MUX = re.compile(r"sky130_fd_sc_hd__mux2_\d+")
 CHAINS = 8
