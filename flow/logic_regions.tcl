@@ -19,7 +19,11 @@ set core_south [expr {double([$core yMin]) / $dbu}]
 
 set widest_net   40
 set growth_steps 40
-set engine_fill  0.65
+# The engines' fences are half full at placement. The scan-enable tree,
+# repair, clock and hold buffers added later raise that by about half, and at
+# 65% they no longer fitted: run 16's engine 2 clock leaves were legalized
+# into the channel between record banks 2 and 3, 250 um from their registers.
+set engine_fill  0.50
 set small_fill   0.50
 set fence_gap    20.0
 set buffer_gap   30.0
