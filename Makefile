@@ -224,13 +224,13 @@ check-floorplan-bad:
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# A small picture of the placed design, registers coloured by unit
-# (runs/place.png is a copy).
+# A small picture of the routed design, registers coloured by unit
+# (runs/layout.png is a copy).
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: picture
-picture: $(PLACED_DEF)
-	$(PICTURE_PYTHON) flow/placement_picture.py --def $(PLACED_DEF) --lefs $(ALL_LEFS) --png $(BUILD)/place.png
+picture: $(FINAL_DEF)
+	$(PICTURE_PYTHON) flow/placement_picture.py --def $(FINAL_DEF) --lefs $(ALL_LEFS) --png $(BUILD)/layout.png
 
 .PHONY: clean
 clean:

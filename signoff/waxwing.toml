@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # waxwing.toml : sign-off configuration of the flat level waxwing
 # ---------------------------------------------------------------------------
-include = "signoff/waxwing.limits.toml"
+include = ["signoff/waxwing.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
