@@ -637,6 +637,27 @@ about 1.0 to 1.2 mm2, so the placed area is near 4.1 mm2, the L near 7.3 mm2
 and the box near 3,830 x 2,560 um. The trial synthesis fixes the first
 outline and RTL freeze fixes the final one (section 12).
 
+The RTL is frozen at commit 5a607ae. Its routed layout on the trial outline
+(run 11) measured 2.068 mm2 of standard cells, taps and buffers and 3.039
+mm2 of macros, 5.107 mm2 in all, and that measured area sets the final
+outline as listed below.
+
+.. table:: Outline at RTL freeze
+
+   ================================ ==========================
+   Quantity                         Value
+   ================================ ==========================
+   measured placed area             5.107 mm2
+   L area at 56%                    9.119 mm2 asked, 9.146 mm2
+   bounding box                     4,278.0 x 2,850.6 um
+   notch (northeast quarter)        2,139.0 x 1,425.3 um
+   core inset                       9.2 um east and west,
+                                    10.9 um north and south
+   ================================ ==========================
+
+Width and height are rounded to whole rows and ten sites, so the L is
+0.3% over the area asked for.
+
 9.2 Macro placement
 -------------------
 
@@ -682,10 +703,18 @@ between line buffers 1 and 2.
 9.4 Clock trees and power grid
 ------------------------------
 
-The core tree is built from a trunk that runs from the ``core_clk`` pin north
-to the bend and splits into one branch per leg, so that insertion stays under
-4.5 ns across both legs and skew under 0.7 ns. Each lane tree stays inside
-the corner region, under 3.5 ns of insertion and 0.5 ns of skew.
+The core tree must stay under 4.5 ns of insertion across both legs and
+under 0.7 ns of skew. Each lane tree stays inside the corner region, under
+3.5 ns of insertion and 0.5 ns of skew. Insertion and skew are measured
+over the clock pins of registers, latches and SRAMs, at one corner at a
+time and without the OCV derates, which the timing budget counts apart.
+
+The plan's trunk from the ``core_clk`` pin north to the bend, with one
+branch per region, was built and measured and came out 1.2 to 1.4 ns deeper
+than the tree builder's own tree from the clock mux. The layout therefore
+builds every tree from its clock mux. In mode shift the test clock enters
+the lane muxes through two delay cells, so that the lane registers are
+clocked close to the core registers' mean.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
@@ -775,3 +804,6 @@ below.
 5, whose cell count lies nearest 88,000. Below 4 the engines cannot sustain
 the point rate, and at 5 a fifth record bank is added. The counts of each
 value tried are kept with the runs.
+
+From the freeze at commit 5a607ae on, every RTL change needs a reason from a
+report, a review finding or a failing test.

@@ -27,6 +27,14 @@ standard cells, taps and buffers included.
    6    enable flip-flops, placement   placement       -3.411    -25.7     +0.015    --               --      1.96
    7    logic regions                  placement       +0.093    0.0       +0.024    --               --      1.93
    8    first route of run 7           detailed route  -1.206    -26.7     +0.147    0 after repair   0       1.93
+   9    scan chains stitched           detailed route  -3.876    -15.6     +0.125    passed           0       --
+   10   lockup paths excepted          detailed route  +0.122    0.0       +0.125    passed           0       2.08
+   11   clock cell list                detailed route  -0.953 s  -12.9 s   +0.123 s  passed           0       2.07
+   12   freeze outline                 detailed route  --        --        --        passed           0       --
+   13   fitted wire RC                 global route    --        --        --        958%, failed     --      --
+   14   sign-off fixes, bank channel   global route    --        --        --        939%, failed     --      --
+   15   fences open after placement    detailed route  --        --        --        passed           0       2.15
+   16   run 15 on 8 threads            detailed route  -2.546 s  -42.2 s   -0.870 s  passed           0       2.15
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -35,6 +43,17 @@ polygon die of run 3's layout otherwise unchanged. The area of run 1 is the
 synthesized cell area over engine counts 1 to 5. Run 6 is the RTL with
 enable flip-flops and the register-port and operand fixes, and run 7 adds
 the fences of the logic regions to it.
+
+From run 9 on the figures marked s are sign-off's, with its extraction, at
+ss for setup and at the worst corner of mode func for hold. The others are
+the flow's estimates after the clock tree, with propagated clocks. Run 9's
+setup is set by the lockup latches' paths between the lane and core
+clocks, which run 10 excepts. Runs 12 to 16 use the outline derived at RTL
+freeze (4,278.0 x 2,850.6 um). Runs 13 and 14 stopped in global routing
+with a local overflow, given as the worst share of a gcell's tracks asked
+for, where the engines' new buffers crowded the channel between record
+banks 2 and 3. Run 16 is run 15 rebuilt in the project's build folder at
+the Makefile's 8 threads, with the same cells (248,154 placed instances).
 
 2. Records
 ==========
@@ -54,7 +73,13 @@ The records below give the cause, the fix and the figures of each run.
    ``bench.rst``              the first top-level bench runs, their failures and fixes
    ``first_route.rst``        the first route of the fenced placement and its failing groups (run 8)
    ``fourstate.rst``          the four-state reset run of the RTL and its bad input
+   ``scan_shift.rst``         the chains of the routed netlist traced and shifted, and the bad input
+   ``own_checks.rst``         clock insertion and skew, Gray buses and utilization on the layouts
+   ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11)
+   ``first_signoff.rst``      the first whole sign-off run, on run 11, and the fixes that followed
+   ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 16)
    ========================== ======================================================================
 
-The picture ``place.png`` shows run 7's placement, each unit's registers in
-its own colour, drawn by ``make picture``.
+The picture ``layout.png`` shows run 16's routed layout with each unit's
+registers in its own colour, drawn by ``make picture``. ``place.png`` is run
+7's placement, drawn the same way.
