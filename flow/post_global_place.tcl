@@ -1,5 +1,6 @@
 # ---------------------------------------------------------------------------
-# post_global_place.tcl : channel guides off, scan chains stitched
+# post_global_place.tcl : guides off, SRAM read registers, scan chains
 # ---------------------------------------------------------------------------
 source $::env(FLOW_DIR)/channel_guides_off.tcl
+source $::env(FLOW_DIR)/capture_registers.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl

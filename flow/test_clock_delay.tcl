@@ -2,13 +2,14 @@
 # test_clock_delay.tcl : test clock delayed into the lane clock muxes
 # ---------------------------------------------------------------------------
 # In mode shift test_clk drives every tree through its clock mux. The lane
-# trees are about 3 ns shorter than the core tree at ss, so their registers
-# would be clocked that much early against the core's: lane inputs would
-# miss the port-register window and lane-to-core paths would miss hold.
-# Two delay cells on the test clock's way into the four lane muxes make up
-# most of it. The functional lane clocks do not pass them.
+# trees are about 3 ns shorter than the core tree at ss, and their registers
+# were clocked 1.8 ns ahead of the port-register mean (run 11): lane inputs
+# missed the port-register window and lane-to-core paths missed hold. A
+# delay cell on the test clock's way into the four lane muxes makes it up;
+# two overshot by as much the other way (run 16). The functional lane
+# clocks do not pass it.
 set delay_cell  sky130_fd_sc_hd__dlygate4sd3_1
-set delay_count 2
+set delay_count 1
 
 set block [ord::get_db_block]
 set pins {}
