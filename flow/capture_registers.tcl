@@ -32,10 +32,29 @@ foreach macro [$block getInsts] {
         set to_east  [expr {[$box xMax] - $x}]
         set nearest [tcl::mathfunc::min $to_south $to_north $to_west $to_east]
 
-        foreach load [$net getITerms] {
-            set register [$load getInst]
-            if {$register eq $macro || [$load getMTerm] eq "NULL" || [[$load getMTerm] getName] ne "D"} continue
-            if {![string match sky130_fd_sc_hd__*df* [[$register getMaster] getName]]} continue
+        # Timing-driven global placement may have buffered the net already:
+        # the buffers and inverters move with the register.
+        set loads  [$net getITerms]
+        set chosen {}
+        for {set depth 0} {$depth < 4 && [llength $loads]} {incr depth} {
+            set next {}
+            foreach load $loads {
+                set cell [$load getInst]
+                if {$cell eq $macro || [$load isOutputSignal]} continue
+                set master [[$cell getMaster] getName]
+                if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$} $master -> clock kind]} {
+                    lappend chosen [list $cell buffer]
+                    set output [$cell findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+                    lappend next {*}[[$output getNet] getITerms]
+                } elseif {[[$load getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__*df* $master]} {
+                    lappend chosen [list $cell register]
+                }
+            }
+            set loads $next
+        }
+
+        foreach pair $chosen {
+            lassign $pair register kind
             set height [[$register getMaster] getHeight]
             set width  [[$register getMaster] getWidth]
             if {$nearest == $to_south} {
@@ -53,7 +72,9 @@ foreach macro [$block getInsts] {
             }
             $register setLocation {*}$place
             $register setPlacementStatus PLACED
-            incr moved
+            if {$kind eq "register"} {
+                incr moved
+            }
         }
     }
 }

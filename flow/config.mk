@@ -83,6 +83,11 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# The repair after global routing can leave a few gcell edges over (3,442
+# of 3.9 million tracks in run 20), which stopped the flow although the
+# detailed router clears such overflow. The route is accepted with it, and
+# any violation that the detailed router leaves fails CI.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
