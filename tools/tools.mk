@@ -26,8 +26,10 @@ endef
 # Place and route
 # ---------------------------------------------------------------------------
 # The flow scripts run their OpenROAD commands in the router's own binary.
+# Its stages run one after the other (-j1): under a parallel make the goals
+# of one call would start together, and the floorplan would miss its input.
 # It keeps its own database format, so pictures and sign-off take a DEF.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
