@@ -33,8 +33,8 @@ all: place
 # $(1) input files, $(2) settings that count as inputs
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	    cmp -s $$new $@ && rm -f $$new || mv $$new $@
 endef
 
 .PHONY: FORCE
