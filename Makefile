@@ -465,7 +465,7 @@ LAYOUT_CHECKS := check-floorplan check-routed check-floorplan-bad early layout-s
 ci-layout:
 	$(MAKE) final
 	$(MAKE) place
-	$(MAKE) --output-sync=target -j 4 $(LAYOUT_CHECKS)
+	$(MAKE) --output-sync=target -j 4 -k $(LAYOUT_CHECKS)
 
 # Floorplan and scan targets on the routed design
 check-routed: $(FINAL_DEF)

@@ -35,6 +35,13 @@ standard cells, taps and buffers included.
    14   sign-off fixes, bank channel   global route    --        --        --        939%, failed     --      --
    15   fences open after placement    detailed route  --        --        --        passed           0       2.15
    16   run 15 on 8 threads            detailed route  -2.546 s  -42.2 s   -0.870 s  passed           0       2.15
+   17   engine fences at 55%           global route    --        --        --        failed           --      --
+   18   engine fences at 50%           detailed route  -2.236 s  -32.5 s   +0.118 s  passed           0       --
+   19   run 18 on 8 threads            stopped         --        --        --        --               --      --
+   20   read registers at their pins   global route    --        --        --        3,442, failed    --      --
+   21   overflow accepted in global    detailed route  --        --        --        passed           0       --
+        route, buffers followed
+   22   run 21 rebuilt                 detailed route  -2.011 s  -57.5 s   +0.143 s  passed           0       --
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -54,6 +61,7 @@ with a local overflow, given as the worst share of a gcell's tracks asked
 for, where the engines' new buffers crowded the channel between record
 banks 2 and 3. Run 16 is run 15 rebuilt in the project's build folder at
 the Makefile's 8 threads, with the same cells (248,154 placed instances).
+Run 22 is the landing's flow.
 
 2. Records
 ==========
@@ -77,9 +85,9 @@ The records below give the cause, the fix and the figures of each run.
    ``own_checks.rst``         clock insertion and skew, Gray buses and utilization on the layouts
    ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11)
    ``first_signoff.rst``      the first whole sign-off run, on run 11, and the fixes that followed
-   ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 16)
+   ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 22)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows run 16's routed layout with each unit's
+The picture ``layout.png`` shows run 21's routed layout with each unit's
 registers in its own colour, drawn by ``make picture``. ``place.png`` is run
 7's placement, drawn the same way.

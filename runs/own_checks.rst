@@ -23,9 +23,11 @@ whatever is pending.
 The clock and Gray figures come from the router, one corner in each session,
 in mode ``func`` with the committed SDC read after ``clock_tree_built`` is
 set. Parasitics are read from ``SPEF_SLOW`` or ``SPEF_FAST`` when given,
-extracted with the platform's rules on a routed layout, and estimated on a
-placed one. The platform's rules hold one model, so both corners see the same
-wires.
+extracted on a routed layout with the kit's rules for the corner (max RC at
+ss, min RC at ff, as sign-off takes them), and estimated on a placed one.
+Sections 1.1 and 4 give the measurement as it stands since commit 62d0264;
+the figures of section 3 were taken before, with the gate inputs as sinks,
+the SDC's derates and the platform's single extraction model.
 
 The limits are listed below.
 
@@ -46,16 +48,15 @@ C is the corner (ss or ff) and BUS is ``write_pointer`` or ``read_pointer``.
 1.1 Clock sinks and latency
 ---------------------------
 
-The sinks of a clock are the clock pins of its flip-flops and latches, both
-clock pins of each SRAM, and the clock inputs of the clock gates (any cell
-that the Liberty marks as a clock gate). A register behind a clock gate is a
-sink at its own pin, with the gate's delay in its latency. A sink's latency
-is the late arrival, with the SDC's derates, of the clock's rising edge at its
-pin, counted from 0 at the port. Insertion is the largest latency of a clock,
-and skew the largest less the smallest. The OCV between early and late
-arrivals is not in the skew, because the timing budget counts it apart. The
-skew over the sinks without the clock gates is shown as ``leaf_skew_ns``, and
-is not judged.
+The sinks of a clock are the clock pins of its flip-flops and latches and
+both clock pins of each SRAM. A register behind a clock gate is a sink at its
+own pin, with the gate's delay in its latency. The gates' own clock inputs
+lie up the tree, early by the depth of the tree below them, so their range
+is shown as ``gate_inputs_ns`` and not judged. A sink's latency is the late
+arrival of the clock's rising edge at its pin, counted from 0 at the port,
+with the SDC's OCV derates taken off, because the timing budget counts them
+apart. Insertion is the largest latency of a clock, and skew the largest
+less the smallest.
 
 1.2 Gray pointer buses
 ----------------------
@@ -240,3 +241,31 @@ floorplan plans. The extraction used the platform's single rule set, not the
 kit's minimum and maximum rules that sign-off takes. An SRAM pin's latency is
 taken at the clock's rising edge, although the SRAMs give read data after the
 falling edge. No row was added to the pending list for the three misses.
+
+4. Runs at the Freeze Outline
+=============================
+
+The checks were run on run 21 (commit 9608ecb's flow at the freeze outline),
+with the sinks and corners of section 1.1 and the kit's extraction rules.
+Its figures are listed below.
+
+.. table:: Figures of run 21 (ns, %)
+
+   ================================ ============ ============ ========
+   Figure                           ss           ff           Limit
+   ================================ ============ ============ ========
+   core_clk insertion               4.885        1.818        4.5
+   core_clk skew                    1.170        0.446        0.7
+   worst lane insertion             1.916        0.674        3.5
+   worst lane skew                  0.249        0.075        0.5
+   worst Gray spread                0.336        0.107        1.5
+   worst Gray launch                1.187        0.368        8.0
+   utilization over the L           56.79                     56
+   ================================ ============ ============ ========
+
+The core tree and the utilization fail and are listed in
+``signoff/pending``; the lane trees and every Gray bus pass at both
+corners. Run 16, with the engines' fences at 65%, had measured 5.795 and
+2.239 ns at ss, and run 11 on the trial outline 5.189 and 1.155 ns with
+sign-off's parasitics.
+
