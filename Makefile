@@ -473,7 +473,7 @@ check-routed: $(FINAL_DEF)
 	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl
 
 layout-signoff: $(FINAL_DEF)
-	signoff run signoff/$(TOP).toml --only constrained,sdc,macros,grid,routing,slack --out $(BUILD)/signoff-layout
+	signoff run signoff/$(TOP).toml -j 6 --only constrained,sdc,macros,grid,routing,slack --out $(BUILD)/signoff-layout
 
 # ---------------------------------------------------------------------------
 # Sign-off
