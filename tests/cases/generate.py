@@ -409,6 +409,10 @@ def ebuf():
 
 SCAN_COLUMNS = range(440, 521)
 
+# Column 747 is written in line 10 and read next in line 4095, after a jump
+# that clears both sets of valid flags.
+JUMP_POSITION = 14.0
+
 
 def scan_surface(sequence, column):
     if column < 440 or column > 520:
@@ -483,8 +487,10 @@ def scan_lines():
     # lines 10, 4094, 4095 (right to left), 0 and 1, with the edge columns
     edges = list(range(0, 7)) + list(SCAN_COLUMNS) + list(range(1017, 1024))
     scan(10, 10, edges, runs=1)
+    probe("jump_source", Shot(747, 10, 16, [(JUMP_POSITION + 2 * FOLD_SPAN, 1500.0)], [None]))
     scan(11, 4094, edges, runs=2)
     scan(12, 4095, edges[::-1], runs=1)
+    probe("jump", Shot(747, 4095, 8, [(JUMP_POSITION, 1500.0)], [None]))
     scan(13, 0, edges)
     scan(14, 1, edges, runs=2)
 
@@ -513,13 +519,20 @@ def scan_lines():
     assert skipped.decision.k == 0 and not skipped.decision.neighbors
     assert any(abs(skipped.fit.range + R_AMB_FOLDED - n) <= case.tolerance for n in line6)
 
+    # line jump: line 10 would have voted for k = 2 at column 747 of line 4095
+    jump = points[probes["jump"]]
+    source = points[probes["jump_source"]]
+    assert jump.decision.k == 0 and not jump.decision.neighbors
+    assert abs(jump.fit.range + 2 * R_AMB_FOLDED - source.decision.resolved) <= case.tolerance
+
     # An isolated point after a dark run takes k = 0, so later points may follow it off the scene's k.
     truth = [k for shot in shots for k in shot.truth]
     compared = [(t, p.decision.k) for t, p in zip(truth, points) if t is not None]
     agree = sum(1 for t, c in compared if t == c) / len(compared)
     assert sum(1 for p in points if p.decision.k > 0) > len(points) // 3
     case.notes.append(f"{agree:.3f} of decisions equal the scene's k; probes: stale line 5 column 500, "
-                      f"line 7 column 475 after a two-echo column, line 9 column 470 after a skipped line")
+                      f"line 7 column 475 after a two-echo column, line 9 column 470 after a skipped line, "
+                      f"line 4095 column 747 after a line jump")
     return case
 
 
