@@ -702,6 +702,8 @@ module waxwing_tb;
 
   bit  traffic_on = 1'b0;
   bit  lane_flood  [4] = '{default: 1'b0};
+  bit  lane_reserved [4] = '{default: 1'b0};
+  int  reserved_sent [4] = '{default: 0};
   bit  lane_go     [4] = '{default: 1'b0};
   bit  trailer_sent [4] = '{default: 1'b0};
   bit  lane_trailer = 1'b0;
@@ -746,6 +748,9 @@ module waxwing_tb;
         lane_index[n]++;
       end else if (lane_flood[n]) begin
         lane_data[n] = FLOOD_WORD;
+      end else if (lane_reserved[n]) begin
+        lane_data[n] = (reserved_sent[n] == 0) ? FLOOD_WORD : {4'b1100, 12'(reserved_sent[n])};
+        reserved_sent[n]++;
       end else if (lane_go[n] && lane_trailer && !trailer_sent[n]) begin
         lane_data[n]    = {2'b10, 2'b00, 2'(record_count), 10'd0};
         trailer_sent[n] = 1'b1;
@@ -2092,8 +2097,30 @@ module waxwing_tb;
       drain(40000);
       final_checks(32'd0);
       stop_traffic();
+      reserved_hold(segment, segment + 1);
       overflow_lane((segment + 2) % 4);
     end
+  endtask
+
+  // Lanes a and b each send one sample word and then reserved words only, at
+  // their own rates. The sample stays at the head while the other lanes pop
+  // their idle words, so the fill rises until the write side deletes the
+  // reserved words above the centre. A buffer that stored them would fill up
+  // within 30 cycles and set its overflow flag.
+  task automatic reserved_hold(input int a, input int b);
+    logic [31:0] status;
+    reserved_sent[a] = 0;
+    reserved_sent[b] = 0;
+    lane_reserved[a] = 1'b1;
+    lane_reserved[b] = 1'b1;
+    ticks(200);
+    reg_read_from(ADDR_STATUS, status);
+    if (status[11:8] !== 4'd0 || status[15:12] !== 4'd0 || status[4] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h while lanes %0d and %0d send reserved words: no flag may be set", status, a, b));
+    lane_reserved[a] = 1'b0;
+    lane_reserved[b] = 1'b0;
+    $display("lanes %0d and %0d sent %0d and %0d reserved words behind a held sample, with no overflow",
+             a, b, reserved_sent[a] - 1, reserved_sent[b] - 1);
   endtask
 
   // One lane sends sample words on a 6 ns clock while the others send idle
