@@ -1,6 +1,6 @@
 ..
    -------------------------------------------------------------------------
-   bench.rst : first top-level bench runs on the full RTL
+   bench.rst : top-level bench runs, fixes and mutant survivors
    -------------------------------------------------------------------------
 
 =====================
@@ -64,3 +64,116 @@ points.
 The runs were also made in the project's four-state simulator before the
 ebuf fix, where the ten runs that passed in Verilator passed too. They were
 not repeated there after it.
+
+4. Surviving Mutants
+====================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, with the RTL frozen at commit 5a607ae. At commit 44dd798 it
+caught 26 of 30 and 18 of 20 (``signoff run signoff/waxwing.toml --only
+mutants``, out folder ``mutants_base``). The six survivors are listed below
+with sign-off's numbers from ``mutants/mutants.csv``.
+
+.. table:: Survivors
+
+   ====== ================================== ====================================== ===========================
+   Mutant Place                              Change                                 Answer
+   ====== ================================== ====================================== ===========================
+   12     ``motion_line_flags.sv`` line 77,  the valid flag of parity 0, column     ``scan_lines`` probe,
+          ``u_motion_comp.u_line_flags``     747 reads as set                       caught
+   16     ``reset_sync.sv`` line 15,         ``first_stage`` is never reset         no port can tell
+          lane 3 overflow reset
+   18     ``reset_stage.sv`` line 24,        bypass select inverted, so the         no port can tell
+          unit 4 (deskew) release            deskew takes the synchronizer's
+                                             output directly
+   24     ``clock_gate.sv`` line 11,         gate enable inverted, so the taps      no port can tell within
+          engine 2 template clock gate       load in every cycle without a          the specification
+                                             template write
+   90     ``lane_ebuf.sv`` line 124,         a reserved word is not taken as        ``ebuf`` reserved hold,
+          lane 1 ``word_ignored``            deletable                              caught
+   108    ``sync_2ff.sv`` line 18,           ``second_stage`` is never reset        no port can tell
+          lane 1 flush synchronizer
+   ====== ================================== ====================================== ===========================
+
+Mutant 12 survived because the ``sustained`` case scans column 747 in every
+line, so its flag was always set when read. The ``scan_lines`` case now
+writes column 747 in line 10 and reads it next in line 4095, after the jump
+to line 4094 has cleared both sets of valid flags (Block Specification,
+section 5.6). The probe has no neighbor and takes k = 0, while the word that
+line 10 left in the line buffer would vote for k = 2. With the mutant the
+run fails at that point:
+
+.. code-block:: text
+
+   BENCH FAIL point 810 beat 0 0x001378782bafff40, expected 0x000378782bafff00
+
+Mutant 90 survived because a reserved word that is stored above the
+centre of 16, where it should be deleted (Block Specification, section
+4.1), adds only one word to the fill, and the deskew pops it as it would an
+idle word. No run sent enough of them while a fill stood above the centre to
+reach the depth. After each ``ebuf`` setup two lanes now send one sample word
+and then reserved words only, at their own rates. The sample stays at the
+head while the other lanes pop their idle words, so the fill rises to the
+centre and must stop there, with every overflow flag clear. The three setups
+cover lanes 0 and 1, 1 and 2, and 2 and 3. With the mutant lane 1 fills up
+within 30 cycles:
+
+.. code-block:: text
+
+   BENCH FAIL STATUS 0x0002021f while lanes 0 and 1 send reserved words: no flag may be set
+
+No input at the ports tells the other four from the design, for the reasons
+below. The bench holds ``scan_mode`` low, as functional use requires.
+
+- Mutant 16 releases the reset of lane 3's overflow flag one lane edge
+  early. Every reset that clears the flag also holds the write side idle for
+  at least two more edges, the core reset through the pointer reset and the
+  lane reset through the capture register, so no word can be lost in that
+  edge.
+- Mutant 18 lets the deskew leave reset one cycle before the other units. In
+  that cycle the lane receivers are still in reset, so every fill reads 0
+  and every lane reads up, and the deskew pops nothing and keeps its reset
+  state.
+- Mutant 24 writes every template tap of engine 2 one cycle late and then
+  rewrites it with the same value. A template write is taken only while
+  every engine is idle, and an engine starts a fit only after it has read
+  all 32 words of the window from its bank, so no fit sees the delay. The
+  one tap that differs is coarse tap 0, which the core reset sets to 0
+  through the cleared broadcast registers until the next template write.
+  The register map gives ``TEMPLATE`` no reset value, so the bench writes
+  every tap after each reset and cannot check it.
+- Mutant 108 keeps lane 1's flush request for up to one lane edge into a
+  core reset. During that edge the write side is held in reset and writes
+  nothing, and the pointer reset is released two lane edges after the core
+  reset, by which time the stage has loaded the cleared first stage.
+
+The check was repeated at commit 691065c with ``signoff run
+signoff/waxwing.toml --only design,bench,coverage,mutants`` (out folder
+``mutants_check``). Every run passes with no mutant on, and the counts are
+listed below.
+
+.. table:: Mutants caught
+
+   ============== ============ ============ ============
+   Draw           Bar          44dd798      691065c
+   ============== ============ ============ ============
+   all modules    26 of 30     26 of 30     27 of 30
+   control logic  14 of 20     18 of 20     19 of 20
+   ============== ============ ============ ============
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 38 s
+   PASS  coverage     6 of 6 items passed, 42 s
+   PASS  mutants      2 of 2 items passed, 534 s
+   lines     100 % (at least 90), 1216 of 1216 covered
+   branches  100 % (at least 90), 495 of 495 covered
+   all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The twelve runs take 8.4 s together in Verilator (sign-off's figure
+``rtl_simulation_s``), and line and branch coverage stays at 100% with the
+three exclusions of the sign-off configuration. At the same commit all
+twelve runs also pass in the four-state simulator (``make bench-sim``). The
+gate-level runs on the synthesized and the final netlist were not repeated
+with the new checks.
