@@ -84,3 +84,17 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_point"
 max = 10.0
+
+# Outline at RTL freeze: 4,278.0 x 2,850.6 um bounding box, northeast
+# quarter notched, the L at 56% of the measured placed area
+[[goal]]
+figure = "die_area_um2"
+max = 12194867
+
+[[goal]]
+figure = "die_width_um"
+max = 4278.0
+
+[[goal]]
+figure = "die_height_um"
+max = 2850.6
