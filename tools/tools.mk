@@ -131,10 +131,11 @@ endef
 # ---------------------------------------------------------------------------
 # Clock tree trial on a placed database
 # ---------------------------------------------------------------------------
-# $(1) output folder, $(2) database, $(3) 1 for the planned trunk, $(4) cell list
+# $(1) output folder, $(2) database, $(3) 1 for the planned trunk, $(4) cell list,
+# $(5) further options of the tree builder
 define clock_trial
 	mkdir -p $(1)
-	DATABASE=$(2) SDC=$(FUNC_SDC) TRUNK=$(3) BUF_LIST="$(4)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	DATABASE=$(2) SDC=$(FUNC_SDC) TRUNK=$(3) BUF_LIST="$(4)" CTS_OPTIONS="$(5)" SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_DIR=$(PROJECT_ROOT)/flow \
 	$(PNR_EXE) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/clock_trial.tcl > $(1)/trial.log 2>&1 \
 	    || { tail -20 $(1)/trial.log; exit 1; }
