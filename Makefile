@@ -196,14 +196,17 @@ route-timing: $(FLOW_RESULTS)/5_route.odb
 	$(call timing_report,$<,$(BUILD)/timing/route,1)
 
 # A clock tree built on the placed design with the planned trunk (TRUNK=1)
-# or without it, with the flow's cells or the builder's own (BUF_LIST=).
-TRUNK       ?= 0
-BUF_LIST    ?= $(CTS_BUF_LIST)
-TRIAL_PLACE ?= $(FLOW_RESULTS)/3_place.odb
+# or without it, with the flow's cells or the builder's own (BUF_LIST=),
+# and further options of the builder (TRIAL_OPTIONS), in TRIAL_NAME.
+TRUNK         ?= 0
+BUF_LIST      ?= $(CTS_BUF_LIST)
+TRIAL_PLACE   ?= $(FLOW_RESULTS)/3_place.odb
+TRIAL_OPTIONS ?=
+TRIAL_NAME    ?= trunk$(TRUNK)$(if $(BUF_LIST),,_own)
 
 .PHONY: clock-trial
 clock-trial:
-	$(call clock_trial,$(BUILD)/clock-trial/trunk$(TRUNK)$(if $(BUF_LIST),,_own),$(TRIAL_PLACE),$(TRUNK),$(BUF_LIST))
+	$(call clock_trial,$(BUILD)/clock-trial/$(TRIAL_NAME),$(TRIAL_PLACE),$(TRUNK),$(BUF_LIST),$(TRIAL_OPTIONS))
 
 # ---------------------------------------------------------------------------
 # Checks of the layout

@@ -370,7 +370,10 @@ def check_pins(report, die, notch, pins, macros):
     buffers = {index: part["box"] for (kind, index), (_, part) in macros.items() if kind == "line_buffer"}
     west, east = buffers[1].x2, buffers[2].x1
     for name in pins:
-        if re.match(r"(pt_|reg_|core_|test_clk|scan_)", name):
+        if name in ("core_clk", "test_clk"):
+            if not (on(name, "notch_west") or on(name, "notch_south")):
+                faults.append(f"{name} not on the notch's edges at the inner corner")
+        elif re.match(r"(pt_|reg_|core_|scan_)", name):
             box = pins[name]["box"]
             if not (on(name, "south") and west <= box.x1 <= east):
                 faults.append(f"{name} not on the south edge between line buffers 1 and 2")

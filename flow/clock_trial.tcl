@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 # Reads DATABASE, optionally places the core clock trunk of clock_trunk.tcl
 # (TRUNK = 1), builds the trees with the flow's cell list or the builder's
-# own choice (BUF_LIST empty), and prints each clock's latency at the slow
-# corner with placement parasitics.
+# own choice (BUF_LIST empty) and the builder's further options in
+# CTS_OPTIONS, and prints each clock's latency at the slow corner with
+# placement parasitics.
 foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
@@ -19,6 +20,9 @@ if {$::env(TRUNK)} {
 set arguments [list -repair_clock_nets]
 if {$::env(BUF_LIST) ne ""} {
     lappend arguments -buf_list $::env(BUF_LIST)
+}
+if {[info exists ::env(CTS_OPTIONS)]} {
+    lappend arguments {*}$::env(CTS_OPTIONS)
 }
 clock_tree_synthesis {*}$arguments
 

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
-# logic_regions.tcl : fences for two engines, the lanes and the point output
+# logic_regions.tcl : a fence for each unit along the data flow
 # ---------------------------------------------------------------------------
 # Synthesis is flat, so only the registers keep their unit's name. Each
 # unit's logic is found from its registers through the nets between them,
-# and engines 2 and 3, the lane units and the point output are then fenced.
+# and the engines, the lane units, the detector, the angle merge, the motion
+# compensator and the point output are then fenced.
 # Every region is closed to all other cells, whatever its type, so the
 # fences leave channels between each other and beside the macros that
 # others reach.
@@ -33,21 +34,39 @@ set pin_gap      30.0
 # Owners of the registers
 # ---------------------------------------------------------------------------
 # A register belongs to the top instance that leads its name. The lane
-# receivers, their clock muxes and the deskew form one unit, and each record
-# bank's read registers join the engine that reads the bank, so that they
-# stay at the bank's read side inside the engine's fence.
+# receivers and the deskew form one unit, and each record bank's read
+# registers join the engine that reads the bank. Each unit's reset release
+# register (u_unit_reset[n]) joins its unit, in the order of the RTL's
+# RESET_* indices, so that the release fans out inside the fence.
+set engine_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_fit_engine\\?\[(\d+)} [$inst getName] -> index]} {
+        set engine_count [expr {max($engine_count, $index + 1)}]
+    }
+}
+set reset_units {lanes lanes lanes lanes lanes u_time_counter u_reg_bank u_echo_detect}
+for {set index 0} {$index < $engine_count} {incr index} {
+    lappend reset_units engine_$index
+}
+lappend reset_units u_fit_collect u_angle_merge u_motion_comp u_point_out
+
 array set owner {}
 set frontier {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
     if {![regexp {^([^.]+)\.} [$inst getName] -> top]} continue
+    # The clock muxes stand at the inner corner (flow/clock_roots.tcl)
+    if {[string match u_*_clock_mux* $top]} continue
     regsub {\\?\[.*$} $top {} unit
     if {[string match u_lane_* $unit]} {
         set unit lanes
     } elseif {$unit in {u_fit_engine u_record_bank}} {
         regexp {\[(\d+)} $top -> index
         set unit engine_$index
+    } elseif {$unit eq "u_unit_reset"} {
+        regexp {\[(\d+)} $top -> index
+        set unit [lindex $reset_units $index]
     }
     set owner($inst) $unit
     lappend frontier $inst
@@ -117,28 +136,12 @@ proc macro_box {block pattern} {
     error "logic_regions.tcl: no macro matches $pattern"
 }
 
+lassign [macro_box $block {record_bank\\?\[0}] bank_0_x1 bank_0_y1 bank_0_x2 bank_0_y2
 lassign [macro_box $block {record_bank\\?\[2}] bank_2_x1 bank_2_y1 bank_2_x2 bank_2_y2
+lassign [macro_box $block {encoder_history\\?\[3}] history_3_x1 history_3_y1 history_3_x2 history_3_y2
+lassign [macro_box $block {encoder_history\\?\[1}] history_1_x1 history_1_y1 history_1_x2 history_1_y2
 lassign [macro_box $block {line_buffer\\?\[1}] buffer_1_x1 buffer_1_y1 buffer_1_x2 buffer_1_y2
 lassign [macro_box $block {line_buffer\\?\[2}] buffer_2_x1 buffer_2_y1 buffer_2_x2 buffer_2_y2
-
-# ---------------------------------------------------------------------------
-# Engine fences
-# ---------------------------------------------------------------------------
-# Both engines fill the south leg between the record banks and the line
-# buffers, engine 3 from the east edge westward and engine 2 west of it,
-# into the bend where the leg is too short for both. The strip above the
-# line buffers stays open to the motion compensator, which reads them.
-set engine_y1 [expr {$buffer_2_y2 + $buffer_gap}]
-set engine_y2 $bank_2_y1
-set engine_height [expr {$engine_y2 - $engine_y1}]
-set engine_3_x2 $core_east
-set engine_3_x1 [expr {$engine_3_x2 - $area(engine_3) / $engine_fill / $engine_height}]
-set engine_2_x2 [expr {$engine_3_x1 - $fence_gap}]
-set engine_2_x1 [expr {$engine_2_x2 - $area(engine_2) / $engine_fill / $engine_height}]
-
-set fences [dict create \
-    engine_2 [list [list $engine_2_x1 $engine_y1 $engine_2_x2 $engine_y2]] \
-    engine_3 [list [list $engine_3_x1 $engine_y1 $engine_3_x2 $engine_y2]]]
 
 # ---------------------------------------------------------------------------
 # Lane fence
@@ -146,24 +149,95 @@ set fences [dict create \
 # An L around the notch's inner corner, where the lanes enter: a column
 # west of the notch and a square south of it, sized for the lane units at
 # small_fill. A strip of pin_gap along the notch's edges stays outside, for
-# the port buffers, which join no group.
+# the port buffers and the clock muxes, which join no group.
 set reach [expr {sqrt($area(lanes) / $small_fill / 3)}]
 set inner_x [expr {$corner_x - $pin_gap}]
 set inner_y [expr {$corner_y - $pin_gap}]
-dict set fences lanes [list \
-    [list [expr {$inner_x - $reach}] [expr {$inner_y - $reach}] $inner_x [expr {$corner_y + $reach}]] \
-    [list $inner_x [expr {$inner_y - $reach}] [expr {$corner_x + $reach}] $inner_y]]
+set lanes_x1 [expr {$inner_x - $reach}]
+set lanes_y1 [expr {$inner_y - $reach}]
+set lanes_y2 [expr {$corner_y + $reach}]
+set fences [dict create lanes [list \
+    [list $lanes_x1 $lanes_y1 $inner_x $lanes_y2] \
+    [list $inner_x $lanes_y1 [expr {$corner_x + $reach}] $inner_y]]]
+
+# Fence of a unit's area at fill, given three of its edges and the side
+# that grows.
+proc fence {unit fill x1 y1 x2 y2 grows} {
+    upvar area area
+    switch $grows {
+        west  { set x1 [expr {$x2 - $area($unit) / $fill / ($y2 - $y1)}] }
+        east  { set x2 [expr {$x1 + $area($unit) / $fill / ($y2 - $y1)}] }
+        north { set y2 [expr {$y1 + $area($unit) / $fill / ($x2 - $x1)}] }
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
+# ---------------------------------------------------------------------------
+# Engine fences
+# ---------------------------------------------------------------------------
+# Engines 2 and 3 fill the south leg between the record banks and the line
+# buffers, engine 3 from the east edge westward and engine 2 west of it.
+# Engines 0 and 1 fill the west leg below their banks, from above the lane
+# fence to the banks' read side, engine 1 from the notch's west edge
+# westward and engine 0 west of it.
+set engine_y1 [expr {$buffer_2_y2 + $buffer_gap}]
+set box_3 [fence engine_3 $engine_fill 0 $engine_y1 $core_east $bank_2_y1 west]
+set box_2 [fence engine_2 $engine_fill 0 $engine_y1 [expr {[lindex $box_3 0] - $fence_gap}] $bank_2_y1 west]
+dict set fences engine_3 [list $box_3]
+dict set fences engine_2 [list $box_2]
+
+set upper_y1 [expr {$lanes_y2 + $fence_gap}]
+set box_1 [fence engine_1 $engine_fill 0 $upper_y1 $inner_x $bank_0_y1 west]
+set box_0 [fence engine_0 $engine_fill 0 $upper_y1 [expr {[lindex $box_1 0] - $fence_gap}] $bank_0_y1 west]
+dict set fences engine_1 [list $box_1]
+dict set fences engine_0 [list $box_0]
+
+# ---------------------------------------------------------------------------
+# Detector, angle merge and motion compensator
+# ---------------------------------------------------------------------------
+# The detector lies west of the lane fence, as tall as it, so that its
+# write data leave the corner towards all four banks. The angle merge
+# stands east of the encoder histories, as tall as their block. The motion
+# compensator fills the bend between the detector and the line buffers,
+# next to engine 2.
+set box_detect [fence u_echo_detect $small_fill 0 $lanes_y1 [expr {$lanes_x1 - $fence_gap}] $lanes_y2 west]
+set box_merge  [fence u_angle_merge $small_fill [expr {$history_1_x2 + $buffer_gap}] $history_1_y1 0 $history_3_y2 east]
+set box_motion [fence u_motion_comp $small_fill 0 $engine_y1 [expr {[lindex $box_2 0] - $fence_gap}] \
+                    [expr {$lanes_y1 - $fence_gap}] west]
+dict set fences u_echo_detect [list $box_detect]
+dict set fences u_angle_merge [list $box_merge]
+dict set fences u_motion_comp [list $box_motion]
 
 # ---------------------------------------------------------------------------
 # Point output fence
 # ---------------------------------------------------------------------------
 # Beside line buffer 1 above the south edge's port group, as high as the
 # line buffers, leaving pin_gap along the edge for the port buffers.
-set point_y1 [expr {$core_south + $pin_gap}]
-set point_y2 $buffer_1_y2
-set point_x1 [expr {$buffer_1_x2 + $buffer_gap}]
-set point_x2 [expr {$point_x1 + $area(u_point_out) / $small_fill / ($point_y2 - $point_y1)}]
-dict set fences u_point_out [list [list $point_x1 $point_y1 $point_x2 $point_y2]]
+set box_point [fence u_point_out $small_fill [expr {$buffer_1_x2 + $buffer_gap}] [expr {$core_south + $pin_gap}] \
+                   0 $buffer_1_y2 east]
+dict set fences u_point_out [list $box_point]
+
+# ---------------------------------------------------------------------------
+# Overlaps
+# ---------------------------------------------------------------------------
+set boxes {}
+dict for {unit list} $fences {
+    foreach box $list {
+        lappend boxes [list $unit {*}$box]
+    }
+}
+foreach first $boxes {
+    lassign $first unit_a ax1 ay1 ax2 ay2
+    if {$ax1 < 0 || $ay1 < 0} {
+        error "logic_regions.tcl: the fence of $unit_a leaves the core"
+    }
+    foreach second $boxes {
+        lassign $second unit_b bx1 by1 bx2 by2
+        if {$unit_a ne $unit_b && $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2} {
+            error "logic_regions.tcl: the fences of $unit_a and $unit_b overlap"
+        }
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Regions and groups

@@ -91,18 +91,27 @@ set start [expr {$channel_y - $pitch * ([llength $encoder] - 1) / 2}]
 place_row $encoder west 0.0 $start $pitch
 
 # ---------------------------------------------------------------------------
-# Point, register, clock, reset and test ports on the south edge
+# Clocks at the inner corner
 # ---------------------------------------------------------------------------
-# Between line buffers 1 and 2, with the core clock in the middle.
+# The inner corner is the centre of the L, so the core tree reaches both
+# legs from there, and the test clock meets all five clock muxes at one
+# point beside it. The core clock enters on the notch's south edge and the
+# test clock on its west edge, each between the corner and the first lane.
+place_row core_clk notch_south $corner_y [expr {$corner_x + 8.0}] $pitch
+place_row test_clk notch_west  $corner_x [expr {$corner_y + 8.0}] $pitch
+
+# ---------------------------------------------------------------------------
+# Point, register, reset and scan ports on the south edge
+# ---------------------------------------------------------------------------
+# Between line buffers 1 and 2, centred on the gap.
 set register [port_names {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
 set point    [port_names {pt_ready pt_valid pt_last pt_data*}]
-set test     [port_names {test_clk scan_mode scan_en scan_in* scan_out*}]
-set south    [list {*}$register core_rst_n core_clk {*}$test {*}$point]
+set test     [port_names {scan_mode scan_en scan_in* scan_out*}]
+set south    [list {*}$register core_rst_n {*}$test {*}$point]
 
 set gap_west [expr {$macro_edge + 2 * $large_width + $macro_channel}]
 set gap_east [expr {$width - $macro_edge - 2 * $large_width - $macro_channel}]
 set middle   [expr {($gap_west + $gap_east) / 2}]
-set clock_at [lsearch $south core_clk]
 
 # The pitch shrinks, in whole tracks, where the gap is short, keeping 20 um
 # clear of each line buffer.
@@ -110,7 +119,7 @@ set south_pitch [expr {min($pitch, 0.46 * floor(($gap_east - $gap_west - 40.0) /
 if {$south_pitch < 0.92} {
     error "pins.tcl: [llength $south] ports do not fit between line buffers 1 and 2"
 }
-place_row $south south 0.0 [expr {$middle - $clock_at * $south_pitch}] $south_pitch
+place_row $south south 0.0 [expr {$middle - ([llength $south] - 1) * $south_pitch / 2}] $south_pitch
 
 # ---------------------------------------------------------------------------
 # Check
