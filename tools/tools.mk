@@ -164,3 +164,32 @@ define prove_equivalence
 	grep -h "Verdict" $(2)/run.log || tail -20 $(2)/run.log
 	test "$$(cat $(2)/exit_code)" = $(3)
 endef
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# laypnr writes the netlists, the stand-alone SDCs, the abstract and the
+# timing models. OpenROAD extracts the parasitics with OpenRCX, as sign-off
+# does, because laypnr's own extraction of run 22's layout gave 0.17 ns more
+# setup slack at ss in mode func (-1.84 against sign-off's -2.01 ns). OpenSTA
+# reads the views back, because laypnr times an output delay that has a
+# reference pin 0.3 ns more pessimistic, at setup and at hold, than OpenSTA
+# and sign-off do on the same SDC.
+OPENROAD_EXE ?= openroad
+STA_EXE      ?= sta
+
+# $(1) script, $(2) log, $(3) environment settings
+define handoff_router
+	$(3) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(2) 2>&1 \
+	    || { tail -20 $(2); exit 1; }
+endef
+
+define handoff_extraction
+	$(3) $(OPENROAD_EXE) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(2) 2>&1 \
+	    || { tail -20 $(2); exit 1; }
+endef
+
+define handoff_timer
+	$(3) $(STA_EXE) -no_splash -threads $(HANDOFF_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(2) 2>&1 \
+	    || { tail -20 $(2); exit 1; }
+endef
