@@ -10,6 +10,12 @@
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The resets are held high from before scan_en rises until after it falls
+# (interface, section 7), so no reset edge meets a test clock edge in this
+# mode. Their release is left untimed here, and in mode func it is bounded
+# like the other asynchronous inputs.
+set_case_analysis 1 [get_ports {core_rst_n lane_rst_n*}]
+
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
@@ -51,9 +57,9 @@ source /opt/signoff/sdc.tcl
 # Every port on the test clock
 # ---------------------------------------------------------------------------
 # The clock ports get no delay: the functional roots only reach the clock_mux
-# inputs that scan_mode shuts.
+# inputs that scan_mode shuts. The resets are held (above).
 set timed_inputs [get_ports {
-    lane_rst_n* lane_data* core_rst_n enc_valid enc_data* pt_ready
+    lane_data* enc_valid enc_data* pt_ready
     reg_req reg_write reg_addr* reg_wdata* scan_mode scan_en scan_in*
 }]
 set outside [at_mean_arrival test_clk]

@@ -67,8 +67,11 @@ lane clock at its pin.
    Register (``reg_*``)         5.5 ns                              5.5 ns
    ============================ =================================== ===========================
 
-In mode shift every port has 10 ns each way against ``test_clk``. Every port
-is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF.
+In mode shift every port has 10 ns of the 40 ns period outside the block
+each way, counted from the mean arrival of ``test_clk`` at the registers:
+an input may change up to 10 ns after that edge, and an output is valid
+10 ns before the next one. Every port is driven by a
+``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF.
 
 3. Protocols
 ============
@@ -77,7 +80,8 @@ is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF.
 ------------------
 
 A sample moves in a cycle in which ``enc_valid`` and ``enc_ready`` are both
-high. ``enc_ready`` is high whenever the core is out of reset, so the stream
+high. ``enc_ready`` is high whenever the core is out of reset and
+``scan_mode`` is low, so the stream
 never waits in normal operation. A sample offered while the core is in reset
 is not taken and must be held until ``enc_ready`` rises.
 
@@ -214,3 +218,37 @@ resource is given below.
    two echoes in one column                    both are delivered; the later one is the previous-line
                                                neighbor of the next line
    =========================================== ===============================================================
+
+7. Scan Shift
+=============
+
+Mode shift loads and unloads the 8 scan chains through ``scan_in`` and
+``scan_out`` on ``test_clk``. It is entered and left in the order below.
+
+.. table:: Scan shift sequence
+
+   ====== ==========================================================================================
+   Step   Action
+   ====== ==========================================================================================
+   1      ``core_rst_n`` and every ``lane_rst_nN`` are high, and stay high until step 5
+   2      with ``test_clk`` low, ``scan_mode`` rises, then ``scan_en`` rises
+   3      ``test_clk`` runs at up to 25 MHz; ``scan_in`` is sampled and ``scan_out`` changes on its
+          rising edge, with the budgets of section 2
+   4      with ``test_clk`` low, ``scan_en`` falls, then ``scan_mode`` falls
+   5      ``core_rst_n`` and every ``lane_rst_nN`` are held low for at least their minimum length
+          before functional use
+   ====== ==========================================================================================
+
+While ``scan_mode`` is high every clock root is ``test_clk`` and every reset
+synchronizer passes its reset port unchanged, so a reset port that fell
+during a shift would clear its registers at once. The resets are therefore
+held high for the whole shift, and their timing is not checked in mode
+shift. The clock muxes switch without a glitch guard, so the register state
+is undefined after each change of ``scan_mode``, and step 5 is needed
+before the block is used again. From step 2 until ``core_rst_n`` rises in
+step 5 the output registers carry chain data: ``pt_valid``, ``enc_ready`` and
+``reg_ack`` can be high, so the SoC must ignore every output and hold
+``enc_valid`` and ``reg_req`` low over that time. The ``TEMPLATE`` taps have
+no reset and hold chain data after a shift, so they must be written again
+before the next fit. Every chain begins and ends on a core
+register, so ``scan_in`` and ``scan_out`` are timed against the core tree.
