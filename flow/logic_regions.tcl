@@ -137,6 +137,7 @@ proc macro_box {block pattern} {
 }
 
 lassign [macro_box $block {record_bank\\?\[0}] bank_0_x1 bank_0_y1 bank_0_x2 bank_0_y2
+lassign [macro_box $block {record_bank\\?\[1}] bank_1_x1 bank_1_y1 bank_1_x2 bank_1_y2
 lassign [macro_box $block {record_bank\\?\[2}] bank_2_x1 bank_2_y1 bank_2_x2 bank_2_y2
 lassign [macro_box $block {encoder_history\\?\[3}] history_3_x1 history_3_y1 history_3_x2 history_3_y2
 lassign [macro_box $block {encoder_history\\?\[1}] history_1_x1 history_1_y1 history_1_x2 history_1_y2
@@ -178,8 +179,9 @@ proc fence {unit fill x1 y1 x2 y2 grows} {
 # Engines 2 and 3 fill the south leg between the record banks and the line
 # buffers, engine 3 from the east edge westward and engine 2 west of it.
 # Engines 0 and 1 fill the west leg below their banks, from above the lane
-# fence to the banks' read side, engine 1 from the notch's west edge
-# westward and engine 0 west of it.
+# fence to the banks' read side. The channel between the banks stays open
+# down to the lane fence: engine 1 reaches from it to the notch's west
+# edge, and engine 0 grows westward from it.
 set engine_y1 [expr {$buffer_2_y2 + $buffer_gap}]
 set box_3 [fence engine_3 $engine_fill 0 $engine_y1 $core_east $bank_2_y1 west]
 set box_2 [fence engine_2 $engine_fill 0 $engine_y1 [expr {[lindex $box_3 0] - $fence_gap}] $bank_2_y1 west]
@@ -187,8 +189,8 @@ dict set fences engine_3 [list $box_3]
 dict set fences engine_2 [list $box_2]
 
 set upper_y1 [expr {$lanes_y2 + $fence_gap}]
-set box_1 [fence engine_1 $engine_fill 0 $upper_y1 $inner_x $bank_0_y1 west]
-set box_0 [fence engine_0 $engine_fill 0 $upper_y1 [expr {[lindex $box_1 0] - $fence_gap}] $bank_0_y1 west]
+set box_1 [list $bank_1_x1 $upper_y1 $inner_x $bank_0_y1]
+set box_0 [fence engine_0 $engine_fill 0 $upper_y1 $bank_0_x2 $bank_0_y1 west]
 dict set fences engine_1 [list $box_1]
 dict set fences engine_0 [list $box_0]
 

@@ -86,12 +86,17 @@ lassign [macro_size [dict get $found encoder_history 0]] small_width small_heigh
 # ---------------------------------------------------------------------------
 # Record banks
 # ---------------------------------------------------------------------------
-# Banks 0 and 1 along the west leg's north edge, ending at the notch, and
-# banks 2 and 3 along the notch's south edge. MX turns the read side
-# (dout1) south, to the engines.
+# Banks 0 and 1 along the west leg's north edge, and banks 2 and 3 along
+# the notch's south edge. MX turns the read side (dout1) south, to the
+# engines. Banks 0 and 1 end notch_inset short of the notch, so that the
+# channel between them lies over the gap between engine 0's and engine 1's
+# fences and engine 1 still fits between it and the notch: the detector's
+# writes reach both banks' north pins through that channel, and in run 23,
+# with the channel over engine 1's fence, it overflowed there.
+set notch_inset 140.0
 set banks [dict get $found record_bank]
 set y [expr {$height - $edge - $large_height}]
-set x [expr {$corner_x - $edge - 2 * $large_width - $channel}]
+set x [expr {$corner_x - $notch_inset - 2 * $large_width - $channel}]
 foreach index {0 1} {
     if {[dict exists $banks $index]} {
         place_sram [dict get $banks $index] [expr {$x + $index * ($large_width + $channel)}] $y MX east north

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# pre_cts.tcl : fences opened to new cells, tie padding
+# pre_cts.tcl : fences opened to new cells, tie padding, clock muxes held
 # ---------------------------------------------------------------------------
 # The fences hold each unit together through placement. The tree's buffers
 # and the later repair and hold buffers join no group, so exclusive fences
@@ -11,3 +11,14 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 source $::env(FLOW_DIR)/tie_padding.tcl
+
+# The clock muxes stay where flow/clock_roots.tcl put them: in run 23 the
+# repair after the tree moved the core mux 320 um west of the corner.
+set clock_muxes [get_cells -quiet {u_core_clock_mux.u_mux u_lane_clock_mux*.u_mux.u_mux}]
+if {[llength $clock_muxes] != 5} {
+    error "pre_cts.tcl: [llength $clock_muxes] clock muxes found, 5 expected"
+}
+foreach mux $clock_muxes {
+    [sta::sta_to_db_inst $mux] setPlacementStatus FIRM
+}
+set_dont_touch $clock_muxes

@@ -27,6 +27,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend lane_muxes $mux
 }
 
+# The muxes are held (flow/pre_cts.tcl) and freed here for their new inputs.
+set mux_cells [get_cells [lmap mux [list $core_mux {*}$lane_muxes] { $mux getName }]]
+unset_dont_touch $mux_cells
+
 # Repair may have buffered the test clock between the port's buffer and the
 # muxes, with buffers or pairs of inverters. The muxes are joined to the
 # port buffer's net again and the cells that then drive nothing go, so that
@@ -156,37 +160,50 @@ proc insert_chain {cells lane_pins place} {
     return $chain
 }
 
-# Every chain of one or two of these cells is tried, and the one whose
-# worst error over the corners is least is kept. Delay cells and trees
-# scale differently between the corners, so no chain meets both aims.
+# The longest cell is repeated while the chain stays short of the aim at
+# the first corner, and every cell of the list is then tried as the last
+# one, or none: the chain whose worst error over the corners is least is
+# kept. Delay cells and trees scale differently between the corners, so no
+# chain meets both aims.
 set delay_cells {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
     sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1
     sky130_fd_sc_hd__dlygate4sd3_1
 }
-set candidates [lmap cell $delay_cells { list $cell }]
-foreach first_cell $delay_cells {
-    foreach second_cell $delay_cells {
-        lappend candidates [list $first_cell $second_cell]
-    }
-}
+set longest [lindex $delay_cells end]
 
-set best {}
-set best_error 1e9
-foreach candidate $candidates {
-    set chain [insert_chain $candidate $lane_pins $place]
+proc chain_error {cells lane_pins core_pin place scenes needed} {
+    set chain [insert_chain $cells $lane_pins $place]
     set worst 0.0
     foreach scene $scenes {
         set worst [expr {max($worst, abs([dict get $needed $scene] - [lag $lane_pins $core_pin $scene]))}]
     }
-    remove_buffers {*}[lmap cell $chain { get_full_name $cell }]
-    if {$worst < $best_error} {
-        set best $candidate
-        set best_error $worst
+    set short [expr {[dict get $needed [lindex $scenes 0]] - [lag $lane_pins $core_pin [lindex $scenes 0]]}]
+    if {[llength $chain]} {
+        remove_buffers {*}[lmap cell $chain { get_full_name $cell }]
+    }
+    return [list $worst $short]
+}
+
+set base {}
+while {[llength $base] < 8} {
+    lassign [chain_error [list {*}$base $longest] $lane_pins $core_pin $place $scenes $needed] worst short
+    if {$short < 0} break
+    lappend base $longest
+}
+set best $base
+set best_error [lindex [chain_error $base $lane_pins $core_pin $place $scenes $needed] 0]
+foreach cell $delay_cells {
+    set error [lindex [chain_error [list {*}$base $cell] $lane_pins $core_pin $place $scenes $needed] 0]
+    if {$error < $best_error} {
+        set best [list {*}$base $cell]
+        set best_error $error
     }
 }
 set chain [insert_chain $best $lane_pins $place]
-set_dont_touch $chain
+if {[llength $chain]} {
+    set_dont_touch $chain
+}
 puts "test clock delay: chain [lmap cell $best { string map {sky130_fd_sc_hd__ {}} $cell }]"
 
 foreach scene $scenes {
@@ -194,3 +211,4 @@ foreach scene $scenes {
               [dict get $needed $scene] [llength $chain] [lag $lane_pins $core_pin $scene]]
 }
 delete_clock [get_clocks test_clock_probe]
+set_dont_touch $mux_cells
