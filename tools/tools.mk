@@ -193,3 +193,34 @@ define handoff_timer
 	$(3) $(STA_EXE) -no_splash -threads $(HANDOFF_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(2) 2>&1 \
 	    || { tail -20 $(2); exit 1; }
 endef
+
+# ---------------------------------------------------------------------------
+# ECO on the routed layout
+# ---------------------------------------------------------------------------
+# The extraction runs in OpenROAD on a DEF, as sign-off's does: the router's
+# own extraction read setup 0.18 ns better than sign-off on run 22's layout.
+RCX_EXE ?= openroad
+
+# $(1) DEF, $(2) output folder
+define eco_extract
+	mkdir -p $(2)
+	DEF=$(1) OUT=$(2) LEF_FILES="$(ALL_LEFS)" PDK_ROOT=$(PDK_ROOT) \
+	$(RCX_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_ROOT)/flow/eco_extract.tcl > $(2)/extract.log 2>&1 \
+	    || { tail -20 $(2)/extract.log; exit 1; }
+endef
+
+# $(1) script, $(2) database, $(3) folder of its SPEFs, $(4) output folder
+define eco_session
+	mkdir -p $(4)
+	DATABASE=$(2) SPEF_DIR=$(3) OUT=$(4) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(PROJECT_ROOT)/flow \
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	$(PNR_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(4)/$(basename $(notdir $(1))).log 2>&1 \
+	    || { tail -20 $(4)/$(basename $(notdir $(1))).log; exit 1; }
+	sed -n '/^[a-z][a-z ,]*: /,/^[^ ]/p' $(4)/$(basename $(notdir $(1))).log | grep -v '^\[' 
+endef
+
+# $(1) work folder of the flow's final steps on the ECO's database
+define eco_stream
+	$(ORFS) WORK_HOME=$(1) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds > $(1)/stream.log 2>&1 \
+	    || { tail -20 $(1)/stream.log; exit 1; }
+endef
