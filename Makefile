@@ -209,6 +209,57 @@ clock-trial:
 	$(call clock_trial,$(BUILD)/clock-trial/$(TRIAL_NAME),$(TRIAL_PLACE),$(TRUNK),$(BUF_LIST),$(TRIAL_OPTIONS))
 
 # ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# Last repairs on the routed layout: slew and load, setup and hold in both
+# modes at three corners, and area recovery, then an incremental route.
+# The layout it starts from is never built from here. Parasitics are
+# extracted before and after, as sign-off extracts them, and the stream
+# goes through the flow's own final report and merge, as variant eco.
+ECO_INPUT         ?= $(FLOW_RESULTS)/6_final.odb
+ECO_DIR           := $(BUILD)/eco
+ECO_THREADS       ?= 4
+ECO_WORK          := $(ECO_DIR)/flow
+ECO_RESULTS       := $(ECO_WORK)/results/sky130hd/$(TOP)/eco
+ECO_SCRIPTS       := flow/eco.tcl flow/eco_session.tcl flow/eco_extract.tcl flow/eco_figures.tcl \
+                     flow/pre_global_route.tcl flow/tie_padding.tcl flow/layer_rc.tcl \
+                     $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
+TYPICAL_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+
+$(ECO_DIR)/input.stamp: FORCE
+	$(call need_database,$(ECO_INPUT))
+	$(call stamp,$(ECO_INPUT))
+
+$(ECO_DIR)/before/done: $(ECO_DIR)/input.stamp $(VIEWS_DIR)/done
+	mkdir -p $(@D)
+	$(call write_def,$(ECO_INPUT),$(@D)/input.def)
+	$(call eco_extract,$(@D)/input.def,$(@D))
+	rm -f $(@D)/input.def
+	touch $@
+
+$(ECO_DIR)/round.stamp: $(ECO_DIR)/input.stamp FORCE
+	$(call stamp,$< $(ECO_SCRIPTS))
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/round.stamp $(ECO_DIR)/before/done
+	$(call eco_session,flow/eco.tcl,$(ECO_INPUT),$(ECO_DIR)/before,$(ECO_DIR))
+
+# The stream's pin shapes are drawn as $(FINAL_GDS) has them.
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_DIR)/$(TOP).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_DIR)/$(TOP).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call eco_stream,$(ECO_WORK))
+	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO_RESULTS)/6_final.gds --output $@
+
+$(ECO_DIR)/after/done: $(ECO_DIR)/$(TOP).gds
+	$(call eco_extract,$(ECO_DIR)/$(TOP).def,$(@D))
+	$(call eco_session,flow/eco_figures.tcl,$(ECO_DIR)/$(TOP).odb,$(@D),$(@D))
+	touch $@
+
+.PHONY: eco
+eco: $(ECO_DIR)/after/done
+
+# ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design and the flow's settings.

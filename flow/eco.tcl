@@ -1,0 +1,285 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : last slew, load, setup and hold repairs on the routed layout
+# ---------------------------------------------------------------------------
+source $::env(FLOW_DIR)/eco_session.tcl
+
+set block [ord::get_db_block]
+set out   $::env(OUT)
+file mkdir $out
+
+proc cell_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_snapshot {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+# ---------------------------------------------------------------------------
+# Before
+# ---------------------------------------------------------------------------
+timing_figures before
+electrical_figures before
+area_figures before $block
+
+# ---------------------------------------------------------------------------
+# Routing set-up
+# ---------------------------------------------------------------------------
+source $::env(FLOW_DIR)/pre_global_route.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
+
+remove_fillers
+set cells_before [cell_snapshot $block]
+set nets_before  [net_snapshot $block]
+
+# Nets that the router led far round the crowded strip below the notch and
+# the channels beside the SRAMs carry most of the slew misses. Buffered
+# again, their new nets took the same detours and lost up to 8 ns (run 22),
+# so they are kept as they are through the repairs.
+proc detoured {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set box [$net getTermBBox]
+    set length [expr {[$wire getLength] / 1000.0}]
+    set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+    expr {$length > 3 * $span + 100}
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [detoured $net]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "nets held through the repairs for their detours: [llength $held_nets]"
+
+global_route -start_incremental -allow_congestion
+
+# ---------------------------------------------------------------------------
+# Slew, load and fanout
+# ---------------------------------------------------------------------------
+# Margins make up for the estimates on repaired nets, which extraction
+# after routing reads a little higher.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+repair_design -slew_margin 10 -cap_margin 10
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------------------
+# Every scene of both modes is repaired at once.
+repair_timing -setup -setup_margin 0.05 -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -skip_placing_again
+timing_figures repaired
+electrical_figures repaired
+
+# ---------------------------------------------------------------------------
+# Area recovery
+# ---------------------------------------------------------------------------
+# Downsizing also slows paths that share a cell with one that has slack. A
+# cell on the worst path of an end that met before the recovery and fails
+# after it gets its size back, until no such end is left.
+set failing_before [failing_ends]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+repair_timing -recover_power 100 -setup_margin 0.05
+
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set newly_failing 0
+    set restored [dict create]
+    dict for {end pin} [failing_ends] {
+        if {[dict exists $failing_before $end]} continue
+        incr newly_failing
+        lassign $end scene side
+        foreach path_end [find_timing_paths -scenes $scene -path_delay $side -to $pin] {
+            foreach path_pin [[$path_end path] pins] {
+                if {[$path_pin is_top_level_port]} continue
+                set name [get_full_name [$path_pin instance]]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![dict exists $masters_before $name]} continue
+                set master [dict get $masters_before $name]
+                if {[[$inst getMaster] getName] ne $master} {
+                    replace_cell [$path_pin instance] $master
+                    dict set restored $name 1
+                }
+            }
+        }
+    }
+    puts "area recovery check $pass: $newly_failing ends fail that met before, [dict size $restored] cells restored"
+    if {$newly_failing == 0 || [dict size $restored] == 0} break
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -skip_placing_again
+
+set newly_failing {}
+foreach end [dict keys [failing_ends]] {
+    if {![dict exists $failing_before $end]} {
+        lappend newly_failing $end
+    }
+}
+puts "ends that fail after the area recovery and met before it: [llength $newly_failing]"
+foreach end [lrange $newly_failing 0 19] {
+    puts "  $end"
+}
+timing_figures recovered
+electrical_figures recovered
+area_figures recovered $block
+
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# ---------------------------------------------------------------------------
+# Legalization of the changed cells
+# ---------------------------------------------------------------------------
+# Every cell that kept its master and place is locked, so that only new,
+# resized and moved cells are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master location orient
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+source $::env(FLOW_DIR)/tie_padding.tcl
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ---------------------------------------------------------------------------
+# Changes
+# ---------------------------------------------------------------------------
+set added   0
+set resized 0
+set moved   0
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        lappend changed_cells $inst
+        continue
+    }
+    lassign [dict get $cells_before $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        lappend changed_cells $inst
+    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        incr moved
+        lappend changed_cells $inst
+    }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "cells: $added added, $resized resized, $moved moved, $removed removed"
+
+# A net is routed again if it is new, if its pins changed, or if one of its
+# cells changed or moved.
+set nets_after [net_snapshot $block]
+set touched [dict create]
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "nets: [dict size $touched] touched, $destroyed wires taken off"
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+global_route -end_incremental -allow_congestion
+
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+set report [open $out/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "router violations after the ECO: $markers"
+
+set detours {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [detoured $net]} {
+        lappend detours [list [expr {[[$net getWire] getLength] / 1000.0}] $name]
+    }
+}
+puts "routed again with a detour of over 3 times the pins' half perimeter: [llength $detours]"
+foreach detour [lrange [lsort -real -decreasing -index 0 $detours] 0 9] {
+    puts [format "  %8.1f um  %s" {*}$detour]
+}
+check_antennas
+
+# ---------------------------------------------------------------------------
+# Fill and supplies
+# ---------------------------------------------------------------------------
+filler_placement sky130_fd_sc_hd__fill_*
+global_connect
+check_placement
+
+timing_figures "after, estimated on the changed nets"
+electrical_figures "after, estimated on the changed nets"
+area_figures after $block
+
+# ---------------------------------------------------------------------------
+# Outputs
+# ---------------------------------------------------------------------------
+write_db $out/waxwing.odb
+write_sdc -mode func  $out/waxwing.sdc
+write_sdc -mode shift $out/waxwing_shift.sdc
+
+# The DEF goes without routing obstructions, as the flow's final DEF does.
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+write_def $out/waxwing.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            incr signals [expr {[$mterm getSigType] ni {POWER GROUND}}]
+        }
+        if {!$signals} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $out/waxwing.v
