@@ -243,6 +243,7 @@ module fit_engine (
 
   fit_template_store u_template_store (
     .clock           (clock),
+    .reset_n         (reset_n),
     .scan_en         (scan_en),
     .template_write  (template_write),
     .template_select (template_select),

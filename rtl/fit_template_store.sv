@@ -3,6 +3,7 @@
 // ---------------------------------------------------------------------------
 module fit_template_store (
   input  logic              clock,
+  input  logic              reset_n,
   input  logic              scan_en,
   input  logic              template_write,
   input  logic [3:0]        template_select,
@@ -14,13 +15,39 @@ module fit_template_store (
 );
 
   // ---------------------------------------------------------------------------
+  // Write registers
+  // ---------------------------------------------------------------------------
+  // The register bank's template write crosses the die to all four engines
+  // and fans out to every tap's decode, which missed setup by up to 4.1 ns
+  // at ss into engine 3 (run 24). Each engine registers the write first, so
+  // every engine still takes it in one and the same cycle, one cycle later.
+  logic        write_held;
+  logic [3:0]  select_held;
+  logic [3:0]  tap_held;
+  logic [11:0] value_held;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= template_write;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    select_held <= template_select;
+    tap_held    <= template_tap;
+    value_held  <= template_value;
+  end
+
+  // ---------------------------------------------------------------------------
   // Write clock
   // ---------------------------------------------------------------------------
   logic template_clock;
 
   clock_gate u_template_clock_gate (
     .clock       (clock),
-    .enable      (template_write),
+    .enable      (write_held),
     .test_enable (scan_en),
     .gated_clock (template_clock)
   );
@@ -35,12 +62,12 @@ module fit_template_store (
 
   always_ff @(posedge template_clock) begin
     for (int n = 0; n < 16; n++) begin
-      if (template_select == 4'd0 && template_tap == 4'(n)) begin
-        coarse_taps[n] <= template_value;
+      if (select_held == 4'd0 && tap_held == 4'(n)) begin
+        coarse_taps[n] <= value_held;
       end
       for (int p = 0; p < 8; p++) begin
-        if (template_select == 4'(p + 1) && template_tap == 4'(n)) begin
-          phase_taps[p][n] <= template_value;
+        if (select_held == 4'(p + 1) && tap_held == 4'(n)) begin
+          phase_taps[p][n] <= value_held;
         end
       end
     end
