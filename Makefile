@@ -56,8 +56,8 @@ $(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.stamp
 	$(PYTHON) flow/macro_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS_DIR)
 	touch $@
 
-.PHONY: views
-views: $(VIEWS_DIR)/done
+.PHONY: macro-views
+macro-views: $(VIEWS_DIR)/done
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -494,6 +494,214 @@ equivalence-synth: $(SYNTH_NETLIST)
 # nearest an output port is made an or2.
 equivalence-bad: $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/bad,1,and2 or2)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The views that the SoC takes, each from the routed database: GDS, netlists,
+# SPEF at max, min and nominal RC, a stand-alone SDC of each mode, the
+# abstract and a timing model of each mode at each corner. The database and
+# its files can name an ECO stage's output instead; none is built from here.
+# HANDOFF_SDC_DIR can name a folder that holds the SDCs of a signed-off run.
+HANDOFF_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF      ?= $(FINAL_DEF)
+HANDOFF_GDS      ?= $(FINAL_GDS)
+HANDOFF_VERILOG  ?= $(FINAL_DIR)/$(TOP).v
+HANDOFF_THREADS  ?= 4
+HANDOFF_SDC_DIR  ?= constraints
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_WORK     := $(HANDOFF_DIR)/work
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+
+# Each corner's extraction rules, as sign-off pairs them
+HANDOFF_RC_ss_100C_1v60 := max
+HANDOFF_RC_ff_n40C_1v95 := min
+HANDOFF_RC_tt_025C_1v80 := nom
+
+# $(1) corner
+handoff_libs = $(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)
+handoff_spef = $(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$(1)).spef
+
+HANDOFF_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)))
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_LEF    := $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_VIEWS  := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v \
+                  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_MODELS)
+
+# The committed views, each with a header that names its generator
+HANDOFF_COMMITTED := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
+
+.PHONY: views views-update views-check views-check-bad
+views: $(HANDOFF_VIEWS)
+
+views-update: $(HANDOFF_COMMITTED)
+	mkdir -p handoff
+	cp $(HANDOFF_COMMITTED) handoff/
+
+# The layout's files count by their content. A missing one fails here.
+$(HANDOFF_WORK)/layout.stamp: FORCE
+	@for file in $(HANDOFF_DATABASE) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VERILOG); do \
+	    test -f $$file || { echo "no layout file at $$file"; exit 1; }; \
+	done
+	$(call stamp,$(HANDOFF_DATABASE) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_VERILOG))
+
+# GDS and netlists
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/layout.stamp flow/handoff_gds.py
+	$(PICTURE_PYTHON) flow/handoff_gds.py --gds $(HANDOFF_GDS) --def $(HANDOFF_DEF) --output $@
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v &: $(HANDOFF_WORK)/layout.stamp flow/handoff_netlist.tcl \
+        flow/handoff_netlist.py $(VIEWS_DIR)/done
+	$(call handoff_router,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log,DATABASE=$(HANDOFF_DATABASE) \
+	    LIB_FILES="$(call handoff_libs,tt_025C_1v80)" NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	    POWER_NETLIST=$(HANDOFF_DIR)/$(TOP)_power.v)
+	$(PYTHON) flow/handoff_netlist.py --netlist $(HANDOFF_DIR)/$(TOP).v --flow $(HANDOFF_VERILOG)
+
+# Parasitics, extracted from the DEF as sign-off reads it
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/layout.stamp flow/handoff_spef.tcl $(VIEWS_DIR)/done
+	$(call handoff_extraction,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$*.log,LEF_FILES="$(ALL_LEFS)" \
+	    DEF=$(HANDOFF_DEF) RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$*.calibre SPEF=$@)
+
+# Stand-alone SDC of each mode, in a session with every corner's parasitics
+# $(1) mode
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc $(HANDOFF_SPEFS) flow/handoff_sdc.tcl flow/handoff_sdc.py
+	$$(call handoff_router,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$(1).log,DATABASE=$(HANDOFF_DATABASE) \
+	    SDC=$(abspath $(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc) CALLS=$(HANDOFF_WORK)/sdc_$(1).calls \
+	    PROJECT_ROOT=$(PROJECT_ROOT) \
+	    LIBS_SLOW="$$(call handoff_libs,ss_100C_1v60)" SPEF_SLOW=$$(call handoff_spef,ss_100C_1v60) \
+	    LIBS_FAST="$$(call handoff_libs,ff_n40C_1v95)" SPEF_FAST=$$(call handoff_spef,ff_n40C_1v95) \
+	    LIBS_TYPICAL="$$(call handoff_libs,tt_025C_1v80)" SPEF_TYPICAL=$$(call handoff_spef,tt_025C_1v80))
+	$(PYTHON) flow/handoff_sdc.py --source $(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc --calls $(HANDOFF_WORK)/sdc_$(1).calls \
+	    --output $$@ --title "mode $(1) of the routed block, stand-alone" \
+	    --header "Generated by flow/handoff_sdc.tcl and flow/handoff_sdc.py (make views)" \
+	    --header "from $(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc, and copied here by make views-update." \
+	    --header "Port delays count from the register clock pin nearest the mean clock" \
+	    --header "arrival at every corner."
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+# Abstract, with the feed points read afresh from the DEF
+$(HANDOFF_LEF): $(HANDOFF_WORK)/layout.stamp flow/handoff_abstract.tcl flow/handoff_lef.py flow/power_sources.py
+	$(call handoff_router,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/abstract.log,DATABASE=$(HANDOFF_DATABASE) \
+	    ABSTRACT=$(HANDOFF_WORK)/abstract.lef)
+	$(PYTHON) flow/power_sources.py --def $(HANDOFF_DEF) --output $(HANDOFF_WORK)/power_sources.toml
+	$(PICTURE_PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_WORK)/abstract.lef \
+	    --sources $(HANDOFF_WORK)/power_sources.toml --output $@ \
+	    --header "Generated by flow/handoff_abstract.tcl and flow/handoff_lef.py" \
+	    --header "(make views), and copied here by make views-update."
+
+# Timing models, one corner to a session, from the stand-alone SDC without
+# its driving cells
+# $(1) mode, $(2) corner
+define handoff_model_rule
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(TOP)_$(1).sdc $(call handoff_spef,$(2)) flow/handoff_model.tcl \
+        flow/handoff_liberty.py
+	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/$(TOP)_$(1).sdc > $(HANDOFF_WORK)/model_$(1)_$(2).sdc
+	$$(call handoff_router,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$(1)_$(2).log,DATABASE=$(HANDOFF_DATABASE) \
+	    LIB_FILES="$$(call handoff_libs,$(2))" SPEF=$$(call handoff_spef,$(2)) \
+	    SDC=$(HANDOFF_WORK)/model_$(1)_$(2).sdc LIBRARY=$(TOP)_$(1)_$(2) TOP=$(TOP) \
+	    MODEL=$(HANDOFF_WORK)/model_$(1)_$(2).lib)
+	$(PYTHON) flow/handoff_liberty.py stamp --input $(HANDOFF_WORK)/model_$(1)_$(2).lib --output $$@ \
+	    --title "timing model of $(TOP), mode $(1) at $(2)" \
+	    --header "Generated by flow/handoff_model.tcl and flow/handoff_liberty.py" \
+	    --header "(make views), and copied here by make views-update. The SRAMs have" \
+	    --header "typical views only, so every arc through an SRAM is an estimate, with" \
+	    --header "the SDC's 10% derate."
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
+
+# ---------------------------------------------------------------------------
+# Hand-off checks
+# ---------------------------------------------------------------------------
+# Each stand-alone SDC is read back in a fresh session with the netlist and
+# each corner's SPEF, and must give sign-off's worst setup and hold slack,
+# and its slack at every port endpoint, within 2% of the mode's period. Each
+# timing model's port arcs must match the block's own timing of its ports.
+# HANDOFF_SIGNOFF is the sign-off run of the same layout.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff-layout
+HANDOFF_CHECKS  := $(BUILD)/checks/handoff
+HANDOFF_LOAD    := 0.020    # pF, the SDCs' load on every output
+HANDOFF_COMPARE  = $(PYTHON) flow/handoff_slack.py compare --signoff $(HANDOFF_SIGNOFF) \
+                   --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+
+# Ends each recipe line of a loop
+define newline
+
+
+endef
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) output folder
+define handoff_readback
+	mkdir -p $(4)
+	$(PYTHON) flow/handoff_slack.py endpoints --signoff $(HANDOFF_SIGNOFF)/timing/$(1)/$(2)/sta.tsv \
+	    --output $(4)/$(1)_$(2).ends
+	rm -f $(4)/$(1)_$(2).tsv
+	$(call handoff_timer,flow/handoff_slack.tcl,$(4)/$(1)_$(2).log,LIB_FILES="$(call handoff_libs,$(2))" \
+	    NETLIST=$(HANDOFF_DIR)/$(TOP).v TOP=$(TOP) SDC=$(3) SPEF=$(call handoff_spef,$(2)) \
+	    ENDPOINTS=$(4)/$(1)_$(2).ends FIGURES=$(4)/$(1)_$(2).tsv)
+endef
+
+# $(1) mode, $(2) corner, $(3) output folder
+define handoff_port_timing
+	mkdir -p $(3)
+	grep -v '^set_input_delay \|^set_output_delay ' $(HANDOFF_WORK)/model_$(1)_$(2).sdc > $(3)/$(1)_$(2).sdc
+	rm -f $(3)/$(1)_$(2).tsv
+	$(call handoff_timer,flow/handoff_ports.tcl,$(3)/$(1)_$(2).log,LIB_FILES="$(call handoff_libs,$(2))" \
+	    NETLIST=$(HANDOFF_DIR)/$(TOP).v TOP=$(TOP) SDC=$(3)/$(1)_$(2).sdc SPEF=$(call handoff_spef,$(2)) \
+	    FIGURES=$(3)/$(1)_$(2).tsv)
+endef
+
+views-check: $(HANDOFF_VIEWS)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_readback,$(mode),$(corner),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc,$(HANDOFF_CHECKS)/sdc)$(newline)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_port_timing,$(mode),$(corner),$(HANDOFF_CHECKS)/liberty)$(newline)))
+	status=0; \
+	$(HANDOFF_COMPARE) --figures $(HANDOFF_CHECKS)/sdc --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	    || status=1; \
+	$(PYTHON) flow/handoff_liberty.py compare --load $(HANDOFF_LOAD) --pair $(foreach mode,$(HANDOFF_MODES),\
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib=$(HANDOFF_CHECKS)/liberty/$(mode)_$(corner).tsv)) \
+	    || status=1; \
+	exit $$status
+
+# Each check must refuse a bad view made at run time: the func SDC with the
+# late output delay of pt_valid 1 ns longer, the func model at ss with the
+# late clock-to-output of reg_ack scaled by 1.1, the GDS without the label of
+# pt_valid, and the flow's netlist with one buf_1 made a buf_2. Only the
+# check's own failure on that item counts.
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+
+views-check-bad: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_BAD)
+	$(PYTHON) tests/views/shift_port_delay.py --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc --port pt_valid --by 1.0 \
+	    --output $(HANDOFF_BAD)/$(TOP)_func.sdc
+	$(call handoff_readback,func,ss_100C_1v60,$(HANDOFF_BAD)/$(TOP)_func.sdc,$(HANDOFF_BAD)/sdc)
+	$(PYTHON) tests/views/scale_arc.py --model $(HANDOFF_DIR)/$(TOP)_func_ss_100C_1v60.lib --pin reg_ack \
+	    --factor 1.1 --output $(HANDOFF_BAD)/$(TOP)_func_ss_100C_1v60.lib
+	$(call handoff_port_timing,func,ss_100C_1v60,$(HANDOFF_BAD)/liberty)
+	$(PICTURE_PYTHON) tests/views/drop_pin_label.py --gds $(HANDOFF_GDS) --pin pt_valid --output $(HANDOFF_BAD)/$(TOP).gds
+	sed '0,/ sky130_fd_sc_hd__buf_1 /s// sky130_fd_sc_hd__buf_2 /' $(HANDOFF_VERILOG) > $(HANDOFF_BAD)/$(TOP).v
+	@sdc=0; liberty=0; gds=0; netlist=0; \
+	$(HANDOFF_COMPARE) --figures $(HANDOFF_BAD)/sdc --modes func --corners ss_100C_1v60 > $(HANDOFF_BAD)/sdc.txt || sdc=$$?; \
+	$(PYTHON) flow/handoff_liberty.py compare --load $(HANDOFF_LOAD) \
+	    --pair $(HANDOFF_BAD)/$(TOP)_func_ss_100C_1v60.lib=$(HANDOFF_BAD)/liberty/func_ss_100C_1v60.tsv \
+	    > $(HANDOFF_BAD)/liberty.txt \
+	    || liberty=$$?; \
+	$(PICTURE_PYTHON) flow/handoff_gds.py --gds $(HANDOFF_BAD)/$(TOP).gds --def $(HANDOFF_DEF) \
+	    --output $(HANDOFF_BAD)/copied.gds > $(HANDOFF_BAD)/gds.txt || gds=$$?; \
+	$(PYTHON) flow/handoff_netlist.py --netlist $(HANDOFF_DIR)/$(TOP).v --flow $(HANDOFF_BAD)/$(TOP).v \
+	    > $(HANDOFF_BAD)/netlist.txt || netlist=$$?; \
+	rm -f $(HANDOFF_BAD)/$(TOP).gds $(HANDOFF_BAD)/copied.gds; \
+	cat $(HANDOFF_BAD)/sdc.txt $(HANDOFF_BAD)/liberty.txt $(HANDOFF_BAD)/gds.txt $(HANDOFF_BAD)/netlist.txt; \
+	if [ $$sdc -eq 1 ] && grep -q 'pt_valid  FAIL' $(HANDOFF_BAD)/sdc.txt && \
+	   [ $$liberty -eq 1 ] && grep -q '^    reg_ack max rise' $(HANDOFF_BAD)/liberty.txt && \
+	   [ $$gds -eq 1 ] && grep -q 'first: pt_valid on' $(HANDOFF_BAD)/gds.txt && \
+	   [ $$netlist -eq 1 ] && grep -q 'sky130_fd_sc_hd__buf_2 in the flow' $(HANDOFF_BAD)/netlist.txt; then \
+	    echo "VIEWS-CHECK-BAD PASS every check refused its bad view"; \
+	else echo "VIEWS-CHECK-BAD FAIL exit codes: SDC $$sdc, Liberty $$liberty, GDS $$gds, netlist $$netlist; 1 expected of each"; \
+	    exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Continuous integration
