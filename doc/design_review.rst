@@ -74,14 +74,40 @@ are named by their plusargs (``test=NAME``).
    S5    high  After a backpressure stall, two points 10 cycles       Recent decisions are forwarded into the previous-line  ``test=scan_lines``, ``test=backpressure``
                apart read the previous-line window before the first   window before the first candidate test.
                one's decision is written.                             (Section 5.6.)
-   L1    high  The core reset leaves one synchronizer and must reach  Each core unit releases from a ``reset_stage`` register  routed timing (run 11), ``test=core_reset``,
-               every core register across the die within one cycle.   of its own, placed with the unit; all units leave      ``test=reset_sweep``
-               The first route missed recovery by 1.21 ns at engine   reset in the same cycle. (Section 3.2.)
-               3 (run 8).
+   L1    high  The core reset leaves one synchronizer and must reach  Each core unit releases from a ``reset_stage``         routed timing (run 11),
+               every core register across the die within one cycle.   register of its own, placed with the unit; all units   ``test=core_reset``, ``test=reset_sweep``
+               The first route missed recovery by 1.21 ns at engine 3 leave reset in the same cycle. (Section 3.2.)
+               (run 8).
+   C1    high  The test-clock delay chain, if it also delayed the     The chain stands on the test clock's branch into the   sign-off hold in mode func at the lane
+               functional lane clocks, would move the lane capture    lane muxes only. The functional lane clocks run from   inputs and in mode shift (runs 23 to 26,
+               clock 3 ns behind the pin and miss lane-input hold by  their pins to the muxes at the corner, at most 170 um  runs/closure.rst); ``make clock-check``
+               1.9 ns at ss. The muxes at the corner also add the     away, and the lane trees stay under 2 ns at ss.        for the lane insertion
+               lane clock's way out to the corner.                    (Specification, section 9.4.)
+   C2    med.  Through a shift the resets are high and the core       The SoC ignores every output and holds ``enc_valid``   the interface's scan sequence; no bench
+               counts as out of reset, so ``pt_valid``, ``enc_ready`` and ``reg_req`` low from ``scan_mode`` rising until    run, since the bench holds ``scan_mode``
+               and ``reg_ack`` carry chain data, and the template     the core reset after the shift; ``enc_ready`` also     low
+               taps, which have no reset, keep chain data afterwards. needs ``scan_mode`` low; the templates are written
+                                                                      again. (Interface, sections 3.1 and 7; specification,
+                                                                      section 3.2.)
+   C3    low   The scan ports' budget of 10 ns each way read as       The budgets are stated as the SDC sets them: 10 ns of  sign-off timing in mode shift (the ``sdc``
+               "within 10 ns of the edge" for ``scan_out``, which no  the period outside the block each way, counted from    and ``slack`` checks)
+               constraint checks.                                     the mean arrival of ``test_clk``. (Interface, section
+                                                                      2.)
+   C4    low   The cycle budget's rows summed to 7.8 ns, not 7.3 ns,  OCV on 2 x 4.5 ns of unshared tree (0.45 ns) and the   the budget table
+               and its OCV row counted a 3 ns tree.                   5% data derate are both counted, and 7.3 ns remain.
+                                                                      (Specification, section 10.)
+   C5    low   The reset release registers were left out of the       Each ``reset_stage`` register joins its unit's fence   sign-off recovery in mode func (runs 24 to
+               fences that section 3.2 places them with, and the      (``flow/logic_regions.tcl``), and section 9.3 gives    26)
+               fences had no stated size.                             the fences' sizes.
    ===== ===== ====================================================== ====================================================== ==========================================
 
 Finding L1 came from the first route rather than from the plan, and changed
-the reset structure, so it is listed with the same columns.
+the reset structure, so it is listed with the same columns. Findings C1 to
+C5 came from a review of the plan as changed for closure: the core and test
+clocks at the inner corner, a fence for every unit and the resets held
+through a shift. The review found the rest of the changed sections
+consistent, among them the macro rows, the distances from the corner and
+the core port budgets.
 
 2. Points Kept As Stated
 ========================

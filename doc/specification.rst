@@ -3,9 +3,9 @@
    specification.rst : Waxwing-KRP block specification
    -------------------------------------------------------------------------
 
-=============================
+===============================
 Waxwing-KRP Block Specification
-=============================
+===============================
 
 1. Design
 =========
@@ -187,7 +187,8 @@ cycle. In test mode the release register is bypassed like the stages of
 ``reset_sync``.
 
 ``core_rst_n`` clears all core registers, the configuration, the counters,
-the line-buffer valid flags and the encoder history count. It also clears the
+the line-buffer valid flags and the encoder history count. The template
+taps have no reset and keep their values through a core reset. It also clears the
 pointers and pointer synchronizers of all four elastic buffers on both sides
 at once (on the lane side through a ``reset_sync`` clocked by that lane), so no
 live synchronizer samples a pointer jump. After ``core_rst_n`` every lane is
@@ -441,7 +442,7 @@ and takes p* as the smallest p with the largest F(p). Both sums are exact in
 30 bits signed.
 
 The interpolation uses the neighbors Fm = F(p* - 1) and Fp = F(p* + 1), where
-a neighbor outside 0 to 7 is replaced by F(p*):
+a neighbor outside 0 to 7 is replaced by F(p*)::
 
     n = Fp - Fm
     d = 2 * (2 * F(p*) - Fm - Fp)
@@ -486,7 +487,7 @@ k = 0 to N_CAND - 1, in 25 bits. Its neighbors are:
 - current line: the three most recent decisions of line l, those whose column
   lies within c - 3 to c + 3.
 
-A neighbor with range n votes for candidate k when |r(k) - n| <= TOLERANCE.
+A neighbor with range n votes for candidate k when ``|r(k) - n| <= TOLERANCE``.
 The score of k is the number of votes (0 to 8). The chosen k is the smallest k
 with the highest score, so a point with no neighbors takes k = 0. The resolved
 range is r(k), held at 2^24 - 1 if it is larger.
@@ -686,19 +687,43 @@ every side with pins.
 9.3 Logic regions and pins
 --------------------------
 
-The logic follows the data flow outward from the notch's inner corner. Lane
-receive, deskew, the detector and the lane trees lie within about 400 um of
-the inner corner. Engines 0 and 1 fill the west leg below their banks, and
-engines 2 and 3 the south leg between their banks and the line buffers. The
-bend holds the angle merge beside the encoder histories, the collector, the
-motion compensator above line buffers 1 and 2, the register bank and the
-point output.
+The logic follows the data flow outward from the notch's inner corner. Each
+unit is held in a fence of its own during placement, sized for the unit's
+cells at half the fence's area, so that the buffers added later still fit.
+Each unit's reset release register joins its fence. The fences are listed
+below, and the units without one (the collector, the register bank and the
+time counter) are placed freely between them. Record banks 0 and 1 end
+140 um short of the notch, so that the channel between them lies over the
+gap between engine 0 and engine 1, where the detector's writes reach the
+banks' north pins.
 
-Lanes 0 and 1 enter on the notch's west edge and lanes 2 and 3 on its south
-edge, each within 300 um of the inner corner, with each lane clock beside its
-data. The encoder port is on the west edge beside the encoder histories. The
-point, register, core clock, reset and test ports are on the south edge
-between line buffers 1 and 2.
+.. table:: Logic regions
+
+   =========================== ================ ===============================================================
+   Unit                        Size (um)        Place
+   =========================== ================ ===============================================================
+   lane receive and deskew     L, 266 wide      around the inner corner, 30 um clear of the notch's edges
+   echo detector               402 x 563        west of the lane fence and as tall as it
+   engine 0                    731 x 682        the west leg below record bank 0, from the lane fence's top to
+                                                the bank's read side
+   engine 1                    793 x 682        below record bank 1, from the channel between the banks to the
+                                                notch
+   engines 2 and 3             1,080 x 462 each the south leg between record banks 2 and 3 and line buffers 2
+                                                and 3, engine 3 at the east edge
+   angle merge                 312 x 855        east of the encoder histories, as tall as their block
+   motion compensator          559 x 622        the bend, between the angle merge and engine 2, above the
+                                                point output
+   point output                229 x 416        beside line buffer 1, above the south edge's port group
+   =========================== ================ ===============================================================
+
+The read registers of every SRAM stand at its ``dout1`` pins, outside the
+fences. Lanes 0 and 1 enter on the notch's west edge and lanes 2 and 3 on
+its south edge, each within 300 um of the inner corner, with each lane clock
+beside its data. ``core_clk`` enters on the notch's south edge and
+``test_clk`` on its west edge, each 8 um from the inner corner, and the five
+clock muxes stand beside them in the corner. The encoder port is on the
+west edge beside the encoder histories. The point, register, reset and scan
+ports are on the south edge between line buffers 1 and 2.
 
 9.4 Clock trees and power grid
 ------------------------------
@@ -709,12 +734,24 @@ under 0.7 ns of skew. Each lane tree stays inside the corner region, under
 over the clock pins of registers, latches and SRAMs, at one corner at a
 time and without the OCV derates, which the timing budget counts apart.
 
-The plan's trunk from the ``core_clk`` pin north to the bend, with one
-branch per region, was built and measured and came out 1.2 to 1.4 ns deeper
-than the tree builder's own tree from the clock mux. The layout therefore
-builds every tree from its clock mux. In mode shift the test clock enters
-the lane muxes through two delay cells, so that the lane registers are
-clocked close to the core registers' mean.
+Every tree is built from its clock mux. The lane muxes stand at the inner
+corner, and the core mux at the point from which the farthest core sink is
+nearest in Manhattan distance, found from the sinks after global placement.
+For this floorplan that point is the corner itself, with the farthest sink
+2.8 mm away (run 25), against 4.2 mm to record bank 0's clock pins from the
+middle of the south edge. The plan's trunk from a south-edge pin was built
+and measured and came out 1.2 to 1.4 ns deeper than the tree builder's own
+tree, so it is not used. In mode shift
+``test_clk`` reaches all five muxes from its port buffer. The lane trees are
+about 2 ns shorter than the core tree at ss, so a chain of delay cells on
+the test clock's branch into the four lane muxes, chosen from the
+difference of the built trees, clocks the lane registers close to the core
+registers' mean in that mode. In mode shift the lane domains are timed as
+one clock with the core, so that difference would otherwise be paid in
+hold on the lane-to-core paths and in the port-register window of the lane
+inputs. The functional lane clocks do not pass the chain: each runs from
+its pin, at most 170 um from the corner, to its mux, so the lane trees stay
+under 2 ns at ss, and the lane inputs' hold is repaired on the data side.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
@@ -737,8 +774,9 @@ is derived below.
    setup uncertainty                                  -0.3
    clock-to-output and setup of the flip-flops        -0.9
    clock skew, at most                                -0.7
-   OCV on the unshared clock paths (5% of 2 x 3 ns)   -0.3
-   left for logic and wire                            about 7.3
+   OCV on the unshared clock paths (5% of 2 x 4.5 ns) -0.45
+   left, before the 5% data derate                    7.65
+   left for logic and wire (7.65 / 1.05)              about 7.3
    ================================================== ==========
 
 The RTL aims at 6 ns of logic per stage after the trial placement. The

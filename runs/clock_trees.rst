@@ -65,3 +65,52 @@ insertion limit in run 11 (3.90 to 4.04 ns by the builder's estimate). The
 planned trunk is not used, and the specification's clock structure is not
 met in that respect. The lane trees stay inside the corner region because
 their registers are fenced there (``flow/logic_regions.tcl``).
+
+4. Entry at the Inner Corner
+============================
+
+The core clock entered at the middle of the south edge, and in run 22 the
+global placer had put its mux 450 um south of the inner corner, at the end
+of a 970 um wire. Runs 23 to 25 move ``core_clk`` and ``test_clk`` to the
+notch's edges beside the corner and place the five clock muxes there
+(``flow/clock_roots.tcl``); run 23 also gives every unit a fence. The trials
+below ran ``make clock-trial`` on the placed database of each run, on 3 or 4
+threads, with the flow's cell list. The figures are the builder's own
+report (slow corner, placement parasitics) and compare settings on one
+placement, not the flow's repaired tree.
+
+.. table:: Core tree by entry and builder option
+
+   ================ ======================================================= ================= ===========
+   Placement        Options                                                 Latency (ns)      Skew (ps)
+   ================ ======================================================= ================= ===========
+   run 22 (south)   none                                                    4.28 to 4.51      234
+   run 23 (corner)  none                                                    5.18 to 5.35      171
+   run 23 (corner)  ``-sink_clustering_size 40``                            4.49 to 4.73      237
+   run 23 (corner)  ``-load_ratio 1.2``                                     3.95 to 4.19      239
+   run 23 (corner)  ``-load_ratio 1.2 -max_sink_slew 0.22``                 4.01 to 4.48      468
+   run 23 (corner)  ``-max_sink_slew 0.22 -sink_clustering_size 40``        4.23 to 4.58      348
+   run 23 (corner)  ``-load_ratio 1.2 -max_sink_slew 0.22 -max_skew 0.45`` 4.32 to 4.85      528
+   run 23 (corner)  ``-max_skew 0.45``                                      5.38 to 5.60      216
+   run 23 (corner)  ``-distance_between_buffers 500``                       5.08 to 5.62      539
+   run 23 (corner)  ``-apply_ndr full``                                     5.18 to 5.35      171
+   ================ ======================================================= ================= ===========
+
+On its own the entry at the corner made the trial's tree 0.9 ns deeper,
+because the fenced engines 0 and 1 now fill the north half of the west leg
+and the sinks spread further. The load ratio, which lets the tree's upper
+levels run with slower edges, took 1.2 ns off, but its leaf slew of 323 ps
+at ss would fail sign-off's 150 ps clock-slew bar at tt. A bound on skew did
+not hold the skew it was given.
+
+In the flow's own build, with both corners and the timing-driven tree, the
+same placements gave 3.6 to 4.9 ns at clock tree time whatever the options,
+and the routed, extracted tree reached 6.9 to 8.7 ns at ss (``make
+clock-check``, runs 23 to 25). The late sinks are the registers behind the
+engines' window-store clock gates: in run 24 the gated tree of engine 3's
+second window store runs from the gate into the channel between record
+banks 2 and 3, down to the fence's south edge and back, and the routed
+nets of that zigzag carry 480 fF each, over twice their spans. Post-tree
+``repair_clock_tree`` with a skew bound undid its own round for the core
+clock (run 23's database). The core tree therefore still misses the
+specification's insertion and skew limits.
