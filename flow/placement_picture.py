@@ -2,7 +2,8 @@
 # ---------------------------------------------------------------------------
 # placement_picture.py : placed cells coloured by unit, drawn by KLayout
 # ---------------------------------------------------------------------------
-"""Draw the outline, the macros and every placed cell, coloured by its unit."""
+"""Draw the outline, the macros and every placed cell, coloured by its unit,
+with a legend of the units in the notch."""
 
 import argparse
 import os
@@ -80,18 +81,33 @@ def main():
         grow = max(0.0, (2.0 - (shape.right - shape.left)) / 2)
         top.shapes(layers[label]).insert(shape.enlarged(grow, 1.0))
 
+    # Legend in the notch, one swatch and name for each unit drawn
+    layers["legend"] = layout.layer(4, 0)
+    drawn = [label for label, _, _ in UNITS if top.shapes(layers[label]).size()]
+    step = min(110.0, (height / 2 - 80.0) / max(1, len(drawn)))
+    for row, label in enumerate(drawn):
+        x = width / 2 + 80.0
+        y = height - 80.0 - (row + 1) * step
+        top.shapes(layers[label]).insert(box(x, y, x + 0.7 * step, y + 0.7 * step))
+        text = db.DText(label, db.DTrans(db.DVector(x + step, y + 0.1 * step)))
+        text.size = 0.55 * step
+        top.shapes(layers["legend"]).insert(text)
+
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
+    view.set_config("text-visible", "true")
+    view.set_config("text-font", "0")
+    view.set_config("default-text-size", str(0.55 * step))
+    view.set_config("apply-text-trans", "true")
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
 
     colours = {label: colour for label, _, colour in UNITS}
-    colours.update(other=OTHER, macro=MACRO, outline=OUTLINE)
+    colours.update(other=OTHER, macro=MACRO, outline=OUTLINE, legend=OUTLINE)
     # A later layer in the list is drawn over the earlier ones.
-    for label in ["outline", "other", "macro"] + [label for label, _, _ in UNITS]:
+    for label in ["outline", "other", "macro"] + [label for label, _, _ in UNITS] + ["legend"]:
         layer = layers[label]
         info = layout.get_info(layer)
         properties = lay.LayerPropertiesNode()
@@ -106,6 +122,8 @@ def main():
 
     counts = {}
     for label, layer in layers.items():
+        if label == "legend":
+            continue
         counts[label] = top.shapes(layer).size()
     print(" ".join(f"{label.replace(' ', '_')}={count}" for label, count in counts.items() if count))
 
