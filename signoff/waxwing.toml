@@ -112,3 +112,44 @@ reason = "N_CAND resets to 1 and stores a write above 8 as 8, so the register ne
 module = "motion_comp"
 text   = ["decision_wide[RANGE_BITS] ? '1"]
 reason = "a fit range is below 2^22 and at most seven ambiguity intervals below 2^20 are added, so a candidate never reaches 2^24"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The abstract, the stand-alone SDCs and the timing models stand in handoff/,
+# each equal to the one that make views builds from the routed layout.
+[[rebuilt]]
+committed = "handoff/waxwing.lef"
+built     = "build/handoff/waxwing.lef"
+
+[[rebuilt]]
+committed = "handoff/waxwing_func.sdc"
+built     = "build/handoff/waxwing_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/waxwing_shift.sdc"
+built     = "build/handoff/waxwing_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/waxwing_func_ss_100C_1v60.lib"
+built     = "build/handoff/waxwing_func_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/waxwing_func_ff_n40C_1v95.lib"
+built     = "build/handoff/waxwing_func_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/waxwing_func_tt_025C_1v80.lib"
+built     = "build/handoff/waxwing_func_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "handoff/waxwing_shift_ss_100C_1v60.lib"
+built     = "build/handoff/waxwing_shift_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/waxwing_shift_ff_n40C_1v95.lib"
+built     = "build/handoff/waxwing_shift_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/waxwing_shift_tt_025C_1v80.lib"
+built     = "build/handoff/waxwing_shift_tt_025C_1v80.lib"
