@@ -619,7 +619,8 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # each corner's SPEF, and must give sign-off's worst setup and hold slack,
 # and its slack at every port endpoint, within 2% of the mode's period. Each
 # timing model's port arcs must match the block's own timing of its ports.
-# HANDOFF_SIGNOFF is the sign-off run of the same layout.
+# HANDOFF_SIGNOFF is a sign-off run of the same layout and SDCs, such as the
+# one that make layout-signoff writes.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff-layout
 HANDOFF_CHECKS  := $(BUILD)/checks/handoff
 HANDOFF_LOAD    := 0.020    # pF, the SDCs' load on every output
