@@ -670,8 +670,9 @@ views-check: $(HANDOFF_VIEWS)
 # Each check must refuse a bad view made at run time: the func SDC with the
 # late output delay of pt_valid 1 ns longer, the func model at ss with the
 # late clock-to-output of reg_ack scaled by 1.1, the GDS without the label of
-# pt_valid, and the flow's netlist with one buf_1 made a buf_2. Only the
-# check's own failure on that item counts.
+# pt_valid, the flow's netlist with one buf_1 made a buf_2, and the router's
+# abstract with lane_data0[0] moved 1 um into the notch. Only the check's own
+# failure on that item counts.
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 
 views-check-bad: $(HANDOFF_VIEWS)
@@ -684,7 +685,9 @@ views-check-bad: $(HANDOFF_VIEWS)
 	$(call handoff_port_timing,func,ss_100C_1v60,$(HANDOFF_BAD)/liberty)
 	$(PICTURE_PYTHON) tests/views/drop_pin_label.py --gds $(HANDOFF_GDS) --pin pt_valid --output $(HANDOFF_BAD)/$(TOP).gds
 	sed '0,/ sky130_fd_sc_hd__buf_1 /s// sky130_fd_sc_hd__buf_2 /' $(HANDOFF_VERILOG) > $(HANDOFF_BAD)/$(TOP).v
-	@sdc=0; liberty=0; gds=0; netlist=0; \
+	$(PYTHON) tests/views/move_pin.py --abstract $(HANDOFF_WORK)/abstract.lef --pin 'lane_data0[0]' --dx 1.0 \
+	    --output $(HANDOFF_BAD)/abstract.lef
+	@sdc=0; liberty=0; gds=0; netlist=0; lef=0; \
 	$(HANDOFF_COMPARE) --figures $(HANDOFF_BAD)/sdc --modes func --corners ss_100C_1v60 > $(HANDOFF_BAD)/sdc.txt || sdc=$$?; \
 	$(PYTHON) flow/handoff_liberty.py compare --load $(HANDOFF_LOAD) \
 	    --pair $(HANDOFF_BAD)/$(TOP)_func_ss_100C_1v60.lib=$(HANDOFF_BAD)/liberty/func_ss_100C_1v60.tsv \
@@ -694,14 +697,19 @@ views-check-bad: $(HANDOFF_VIEWS)
 	    --output $(HANDOFF_BAD)/copied.gds > $(HANDOFF_BAD)/gds.txt || gds=$$?; \
 	$(PYTHON) flow/handoff_netlist.py --netlist $(HANDOFF_DIR)/$(TOP).v --flow $(HANDOFF_BAD)/$(TOP).v \
 	    > $(HANDOFF_BAD)/netlist.txt || netlist=$$?; \
+	$(PICTURE_PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_BAD)/abstract.lef --sources $(HANDOFF_WORK)/power_sources.toml \
+	    --output $(HANDOFF_BAD)/$(TOP).lef > $(HANDOFF_BAD)/lef.txt 2>&1 || lef=$$?; \
 	rm -f $(HANDOFF_BAD)/$(TOP).gds $(HANDOFF_BAD)/copied.gds; \
-	cat $(HANDOFF_BAD)/sdc.txt $(HANDOFF_BAD)/liberty.txt $(HANDOFF_BAD)/gds.txt $(HANDOFF_BAD)/netlist.txt; \
+	cat $(HANDOFF_BAD)/sdc.txt $(HANDOFF_BAD)/liberty.txt $(HANDOFF_BAD)/gds.txt $(HANDOFF_BAD)/netlist.txt \
+	    $(HANDOFF_BAD)/lef.txt; \
 	if [ $$sdc -eq 1 ] && grep -q 'pt_valid  FAIL' $(HANDOFF_BAD)/sdc.txt && \
 	   [ $$liberty -eq 1 ] && grep -q '^    reg_ack max rise' $(HANDOFF_BAD)/liberty.txt && \
 	   [ $$gds -eq 1 ] && grep -q 'first: pt_valid on' $(HANDOFF_BAD)/gds.txt && \
-	   [ $$netlist -eq 1 ] && grep -q 'sky130_fd_sc_hd__buf_2 in the flow' $(HANDOFF_BAD)/netlist.txt; then \
+	   [ $$netlist -eq 1 ] && grep -q 'sky130_fd_sc_hd__buf_2 in the flow' $(HANDOFF_BAD)/netlist.txt && \
+	   [ $$lef -eq 1 ] && grep -q 'pin lane_data0\[0\] has a shape on met3 in the notch' $(HANDOFF_BAD)/lef.txt; then \
 	    echo "VIEWS-CHECK-BAD PASS every check refused its bad view"; \
-	else echo "VIEWS-CHECK-BAD FAIL exit codes: SDC $$sdc, Liberty $$liberty, GDS $$gds, netlist $$netlist; 1 expected of each"; \
+	else echo "VIEWS-CHECK-BAD FAIL exit codes: SDC $$sdc, Liberty $$liberty, GDS $$gds, netlist $$netlist, LEF $$lef;" \
+	    "1 expected of each"; \
 	    exit 1; fi
 
 # ---------------------------------------------------------------------------
