@@ -15,9 +15,12 @@ if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
     # Scan enable held off in every other session
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # The enable settles long before a shift starts, so the flow pads no
-    # path from it for hold.
-    set_false_path -hold -from [get_ports scan_en]
+    # The enable settles long before a shift starts, and mode shift times
+    # it against test_clk with 30 ns to spare. Timed here against the core
+    # clock's 5 ns, 6,002 of its scan-enable pins missed by up to 4.5 ns
+    # after the tree (run 24), so the flow only builds its tree for slew
+    # and load.
+    set_false_path -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------------

@@ -45,6 +45,11 @@ export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/outline.mk
 
+# The floorplan step would otherwise repair setup on wire-load estimates
+# before any cell is placed (run 24: 183 ns missed, 3,053 buffers added),
+# so it only takes out synthesis's buffers.
+export REMOVE_ABC_BUFFERS  = 1
+
 export FOOTPRINT_TCL       = $(FLOW_DIR)/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
