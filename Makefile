@@ -743,8 +743,16 @@ check-routed: $(FINAL_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DEF) --lefs $(ALL_LEFS) \
 	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl
 
+# Sign-off's own router check takes 43 minutes alone on this layout (run
+# 22), so CI reads the router's final violation report instead and leaves
+# that check, with DRC and LVS, to the whole run. An unrouted net still
+# fails here: it has no parasitics.
+ROUTE_VIOLATIONS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt
+
 layout-signoff: $(FINAL_DEF)
-	signoff run signoff/$(TOP).toml -j 6 --only constrained,sdc,macros,grid,routing,slack --out $(BUILD)/signoff-layout
+	@test -f $(ROUTE_VIOLATIONS) || { echo "no router violation report at $(ROUTE_VIOLATIONS)"; exit 1; }
+	@test ! -s $(ROUTE_VIOLATIONS) || { echo "the router left violations: $(ROUTE_VIOLATIONS)"; exit 1; }
+	signoff run signoff/$(TOP).toml -j 8 --only constrained,sdc,macros,grid,parasitics,slack --out $(BUILD)/signoff-layout
 
 # ---------------------------------------------------------------------------
 # Sign-off
