@@ -17,7 +17,7 @@ vertical angles, resolves the multi-pulse range ambiguity against the
 neighboring points and hands each resolved point to the SoC's point packer.
 
 The block is one flat level named ``waxwing`` on sky130hd. It holds about
-88,000 standard cells and 12 SRAM macros, runs its core at 100 MHz and closes
+112,000 standard cells and 12 SRAM macros, runs its core at 100 MHz and closes
 four recovered lane clocks into that core. The sizing parameter
 ``NUM_ENGINES`` sets the number of waveform fit engines and record banks. It
 is 4 in this design, and accepted values are 1 to 5.
@@ -632,16 +632,14 @@ notched out for the link PHY. With box width W = 1.5 H the L's area is
 0.75 W H = 1.125 H^2. The L's area is the placed area over the utilization
 target of 56%.
 
-The macros alone take 3.04 mm2 (eight 512 x 32 macros of 683.1 x 416.54 um
-and four 256 x 32 macros of 479.78 x 397.5 um). The planned 88,000 cells add
-about 1.0 to 1.2 mm2, so the placed area is near 4.1 mm2, the L near 7.3 mm2
-and the box near 3,830 x 2,560 um. The trial synthesis fixes the first
-outline and RTL freeze fixes the final one (section 12).
-
-The RTL is frozen at commit 5a607ae. Its routed layout on the trial outline
-(run 11) measured 2.068 mm2 of standard cells, taps and buffers and 3.039
-mm2 of macros, 5.107 mm2 in all, and that measured area sets the final
-outline as listed below.
+The macros alone take 3.039 mm2 (eight 512 x 32 macros of 683.1 x 416.54
+um and four 256 x 32 macros of 479.78 x 397.5 um). The trial synthesis fixed
+the first outline, and RTL freeze fixed the final one from the measured
+area. The RTL was frozen at commit 5a607ae with 111,978 synthesized cells
+(section 12). Its routed layout on the trial outline (run 11) measured
+2.068 mm2 of standard cells, taps and buffers and 3.039 mm2 of macros,
+5.107 mm2 in all, and that measured area sets the final outline as listed
+below.
 
 .. table:: Outline at RTL freeze
 
@@ -838,10 +836,13 @@ below.
 12. Sizing
 ==========
 
-``NUM_ENGINES`` is set once at the trial synthesis to the value, within 1 to
-5, whose cell count lies nearest 88,000. Below 4 the engines cannot sustain
-the point rate, and at 5 a fifth record bank is added. The counts of each
-value tried are kept with the runs.
+``NUM_ENGINES`` is set once at the trial synthesis, within 1 to 5, to the
+count nearest the planned size that keeps one point per 10 cycles and one
+record bank per engine. Below 4 the engines cannot sustain the point rate:
+three finish an echo every 10.7 cycles. At 5 a fifth record bank is added,
+which the floorplan has no row for. The design therefore has four engines,
+and the planned size is their count of record, 111,978 synthesized cells
+at RTL freeze. The counts of each value tried are kept with the runs.
 
 From the freeze at commit 5a607ae on, every RTL change needs a reason from a
 report, a review finding or a failing test.
