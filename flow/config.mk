@@ -80,6 +80,8 @@ export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tie_padding.tcl
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/clock_cells.mk
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair changes no clock tree (flow/clock_cells.mk)
+export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
