@@ -209,10 +209,11 @@ define eco_extract
 	    || { tail -20 $(2)/extract.log; exit 1; }
 endef
 
-# $(1) script, $(2) database, $(3) folder of its SPEFs, $(4) output folder
+# $(1) script, $(2) database, $(3) folder of its SPEFs, $(4) output folder,
+# $(5) 1 for the area recovery
 define eco_session
 	mkdir -p $(4)
-	DATABASE=$(2) SPEF_DIR=$(3) OUT=$(4) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(PROJECT_ROOT)/flow \
+	DATABASE=$(2) SPEF_DIR=$(3) OUT=$(4) AREA_RECOVERY=$(or $(5),0) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(PROJECT_ROOT)/flow \
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
 	$(PNR_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(4)/$(basename $(notdir $(1))).log 2>&1 \
 	    || { tail -20 $(4)/$(basename $(notdir $(1))).log; exit 1; }
