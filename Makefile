@@ -211,17 +211,18 @@ clock-trial:
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-# Last repairs on the routed layout: slew and load, setup and hold in both
-# modes at three corners, and area recovery, then an incremental route.
-# The layout it starts from is never built from here. Parasitics are
-# extracted before and after, as sign-off extracts them, and the stream
-# goes through the flow's own final report and merge, as variant eco.
+# Last repairs on the routed layout in two rounds: slew and load, setup and
+# hold in both modes at three corners, then an incremental route. Each round
+# starts from parasitics extracted as sign-off extracts them, the second from
+# those of the first round's layout, and only the second recovers area. The
+# layout it starts from is never built from here. The stream goes through
+# the flow's own final report and merge, as variant eco.
 ECO_INPUT         ?= $(FLOW_RESULTS)/6_final.odb
 ECO_DIR           := $(BUILD)/eco
-ECO_THREADS       ?= 4
+ECO_THREADS       ?= $(THREADS)
 ECO_WORK          := $(ECO_DIR)/flow
 ECO_RESULTS       := $(ECO_WORK)/results/sky130hd/$(TOP)/eco
-ECO_SCRIPTS       := flow/eco.tcl flow/eco_session.tcl flow/eco_extract.tcl flow/eco_figures.tcl \
+ECO_SCRIPTS       := flow/eco.tcl flow/eco_session.tcl flow/eco_recovery.tcl flow/eco_extract.tcl flow/eco_figures.tcl \
                      flow/pre_global_route.tcl flow/tie_padding.tcl flow/layer_rc.tcl \
                      $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
 TYPICAL_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
@@ -240,15 +241,23 @@ $(ECO_DIR)/before/done: $(ECO_DIR)/input.stamp $(VIEWS_DIR)/done
 $(ECO_DIR)/round.stamp: $(ECO_DIR)/input.stamp FORCE
 	$(call stamp,$< $(ECO_SCRIPTS))
 
-$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/round.stamp $(ECO_DIR)/before/done
-	$(call eco_session,flow/eco.tcl,$(ECO_INPUT),$(ECO_DIR)/before,$(ECO_DIR))
+$(ECO_DIR)/round1/$(TOP).odb: $(ECO_DIR)/round.stamp $(ECO_DIR)/before/done
+	$(call eco_session,flow/eco.tcl,$(ECO_INPUT),$(ECO_DIR)/before,$(@D))
+
+$(ECO_DIR)/round1/parasitics/done: $(ECO_DIR)/round1/$(TOP).odb
+	$(call eco_extract,$(ECO_DIR)/round1/$(TOP).def,$(@D))
+	touch $@
+
+$(ECO_DIR)/round2/$(TOP).odb: $(ECO_DIR)/round1/parasitics/done
+	$(call eco_session,flow/eco.tcl,$(ECO_DIR)/round1/$(TOP).odb,$(ECO_DIR)/round1/parasitics,$(@D),1)
 
 # The stream's pin shapes are drawn as $(FINAL_GDS) has them.
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/round2/$(TOP).odb
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_DIR)/$(TOP).odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_DIR)/$(TOP).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_DIR)/round2/$(TOP).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_DIR)/round2/$(TOP).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call eco_stream,$(ECO_WORK))
+	cp $(addprefix $(ECO_DIR)/round2/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO_DIR)/
 	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO_RESULTS)/6_final.gds --output $@
 
 $(ECO_DIR)/after/done: $(ECO_DIR)/$(TOP).gds

@@ -7,14 +7,6 @@ set block [ord::get_db_block]
 set out   $::env(OUT)
 file mkdir $out
 
-proc cell_snapshot {block} {
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $cells
-}
-
 proc net_snapshot {block} {
     set nets [dict create]
     foreach net [$block getNets] {
@@ -42,8 +34,11 @@ source $::env(FLOW_DIR)/pre_global_route.tcl
 source $::env(FLOW_DIR)/layer_rc.tcl
 
 remove_fillers
-set cells_before [cell_snapshot $block]
-set nets_before  [net_snapshot $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [net_snapshot $block]
 
 # Nets that the router led far round the crowded strip below the notch and
 # the channels beside the SRAMs carry most of the slew misses. Buffered
@@ -76,6 +71,35 @@ global_route -start_incremental -allow_congestion
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 repair_design -slew_margin 10 -cap_margin 10
 
+# An input that reaches logic with no buffer between gets one (enc_data[63]
+# in run 22). The clock inputs of both modes feed their trees.
+set clock_ports {}
+foreach {mode sdc} $modes {
+    set_mode $mode
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+set_mode func
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![buffer_master $master] && ![string match *__diode* [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets -of_objects [get_ports [list [$bterm getName]]]] \
+            -buffer_name port_buffer -net_name port_buffer
+        puts "input buffer on [$bterm getName]"
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Setup and hold
 # ---------------------------------------------------------------------------
@@ -88,58 +112,12 @@ electrical_figures repaired
 # ---------------------------------------------------------------------------
 # Area recovery
 # ---------------------------------------------------------------------------
-# Downsizing also slows paths that share a cell with one that has slack. A
-# cell on the worst path of an end that met before the recovery and fails
-# after it gets its size back, until no such end is left.
-set failing_before [failing_ends]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# Only a round that starts from an extracted layout with its own repairs
+# behind it downsizes: on the estimates of a first round's new nets it
+# traded 1.6 ns of setup at ss for its area (run 22).
+if {$::env(AREA_RECOVERY)} {
+    source $::env(FLOW_DIR)/eco_recovery.tcl
 }
-
-repair_timing -recover_power 100 -setup_margin 0.05
-
-for {set pass 1} {$pass <= 10} {incr pass} {
-    set newly_failing 0
-    set restored [dict create]
-    dict for {end pin} [failing_ends] {
-        if {[dict exists $failing_before $end]} continue
-        incr newly_failing
-        lassign $end scene side
-        foreach path_end [find_timing_paths -scenes $scene -path_delay $side -to $pin] {
-            foreach path_pin [[$path_end path] pins] {
-                if {[$path_pin is_top_level_port]} continue
-                set name [get_full_name [$path_pin instance]]
-                set inst [$block findInst $name]
-                if {$inst eq "NULL" || ![dict exists $masters_before $name]} continue
-                set master [dict get $masters_before $name]
-                if {[[$inst getMaster] getName] ne $master} {
-                    replace_cell [$path_pin instance] $master
-                    dict set restored $name 1
-                }
-            }
-        }
-    }
-    puts "area recovery check $pass: $newly_failing ends fail that met before, [dict size $restored] cells restored"
-    if {$newly_failing == 0 || [dict size $restored] == 0} break
-}
-
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -skip_placing_again
-
-set newly_failing {}
-foreach end [dict keys [failing_ends]] {
-    if {![dict exists $failing_before $end]} {
-        lappend newly_failing $end
-    }
-}
-puts "ends that fail after the area recovery and met before it: [llength $newly_failing]"
-foreach end [lrange $newly_failing 0 19] {
-    puts "  $end"
-}
-timing_figures recovered
-electrical_figures recovered
-area_figures recovered $block
 
 foreach net $held_nets {
     $net setDoNotTouch 0

@@ -90,7 +90,7 @@ proc electrical_figures {label} {
 # Cell area by class. Buffers and inverters fed by scan_en through buffers
 # alone are its tree; a cell that drives a clock net is the clock's.
 proc buffer_master {master} {
-    regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|dlyb)[a-z0-9]*_[0-9]+$} [$master getName]
+    regexp {__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal|dlyb)[a-z0-9]*_[0-9]+$} [$master getName]
 }
 
 proc scan_enable_tree {block} {

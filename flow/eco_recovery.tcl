@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# eco_recovery.tcl : cells downsized where every scene leaves slack
+# ---------------------------------------------------------------------------
+# A cell steps down one drive strength where every scene leaves each of its
+# pins at least the reserves below. Registers, latches, delay cells, ties,
+# the clock trees and the scan-enable tree keep their sizes, and so do cells
+# on a held net or on one over 150 um long, whose new route could take a
+# detour. A cell on the worst path of an end that met before and fails after
+# the recovery gets its size back, until no such end is left.
+set setup_reserve 0.5
+set hold_reserve  0.05
+set longest_net   150.0
+
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] -> family size]} {
+            dict lappend sizes $family $size
+        }
+    }
+}
+set smaller [dict create]
+dict for {family strengths} $sizes {
+    set strengths [lsort -integer -unique $strengths]
+    for {set index 1} {$index < [llength $strengths]} {incr index} {
+        set down ${family}_[lindex $strengths [expr {$index - 1}]]
+        if {[llength [get_lib_cells -quiet */$down]]} {
+            dict set smaller ${family}_[lindex $strengths $index] $down
+        }
+    }
+}
+
+set held [dict create]
+foreach net $held_nets {
+    dict set held [$net getName] 1
+}
+set scan_tree [scan_enable_tree $block]
+
+set failing_before [failing_ends]
+set masters_before [dict create]
+set downsized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    dict set masters_before [$inst getName] $master
+    if {[$inst isDoNotTouch] || ![dict exists $smaller $master]} continue
+    if {[regexp {__(s?e?df|s?dl|conb|diode)} $master]} continue
+    if {[cell_class $inst $scan_tree] ne "logic" && [cell_class $inst $scan_tree] ne "repair_buffers"} continue
+    set fits 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {[dict exists $held [$net getName]] || ($wire ne "NULL" && [$wire getLength] > $longest_net * 1000)} {
+            set fits 0
+            break
+        }
+    }
+    if {!$fits} continue
+    set cell [sta::find_instance [$inst getName]]
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin slack_max] < $setup_reserve || [get_property $pin slack_min] < $hold_reserve} {
+            set fits 0
+            break
+        }
+    }
+    if {$fits} {
+        lappend downsized $cell [dict get $smaller $master]
+    }
+}
+foreach {cell master} $downsized {
+    replace_cell $cell $master
+}
+puts "area recovery: [expr {[llength $downsized] / 2}] cells one drive strength down"
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -skip_placing_again
+
+# A downsized cell counts against an end if it lies on the end's worst path
+# or loads one of that path's nets.
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set newly_failing 0
+    set restored [dict create]
+    dict for {end pin} [failing_ends] {
+        if {[dict exists $failing_before $end]} continue
+        incr newly_failing
+        lassign $end scene side
+        foreach path_end [find_timing_paths -scenes $scene -path_delay $side -to $pin] {
+            set suspects {}
+            foreach path_pin [[$path_end path] pins] {
+                if {[$path_pin is_top_level_port]} continue
+                lappend suspects [$path_pin instance]
+                foreach net [get_nets -quiet -of_objects $path_pin] {
+                    foreach load [get_pins -quiet -of_objects $net] {
+                        if {![$load is_top_level_port]} {
+                            lappend suspects [$load instance]
+                        }
+                    }
+                }
+            }
+            foreach cell $suspects {
+                set name [get_full_name $cell]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![dict exists $masters_before $name]} continue
+                set master [dict get $masters_before $name]
+                if {[[$inst getMaster] getName] ne $master} {
+                    replace_cell $cell $master
+                    dict set restored $name 1
+                }
+            }
+        }
+    }
+    puts "area recovery check $pass: $newly_failing ends fail that met before, [dict size $restored] cells restored"
+    if {$newly_failing == 0 || [dict size $restored] == 0} break
+}
+
+set newly_failing {}
+foreach end [dict keys [failing_ends]] {
+    if {![dict exists $failing_before $end]} {
+        lappend newly_failing $end
+    }
+}
+puts "ends that fail after the area recovery and met before it: [llength $newly_failing]"
+foreach end [lrange $newly_failing 0 19] {
+    puts "  $end"
+}
+timing_figures recovered
+electrical_figures recovered
+area_figures recovered $block
