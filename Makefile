@@ -153,19 +153,12 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(@D)
 	cp $< $@
 
-# The routed design as sign-off reads it: DEF, netlist and a GDS whose pin
-# shapes are also drawn metal, the datatype that the DRC deck reads.
+# The routed design as sign-off reads it, from the ECO stage below: DEF,
+# netlist and a GDS whose pin shapes are also drawn metal, the datatype that
+# the DRC deck reads.
 FINAL_DIR := $(BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
-
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(@D)/
-	mv $(@D)/6_final.def $@
-	mv $(@D)/6_final.v $(@D)/$(TOP).v
-	mv $(@D)/6_final.sdc $(@D)/$(TOP).sdc
-	$(PICTURE_PYTHON) flow/gds_pins.py --input $(FLOW_RESULTS)/6_final.gds --output $(FINAL_GDS)
 
 .PHONY: floorplan place cts route final
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
@@ -269,6 +262,20 @@ $(ECO_DIR)/after/done: $(ECO_DIR)/$(TOP).gds
 eco: $(ECO_DIR)/after/done
 
 # ---------------------------------------------------------------------------
+# Final layout
+# ---------------------------------------------------------------------------
+# The ECO stage's layout is the final one; the flow's routed database is
+# built for it first.
+$(ECO_DIR)/input.stamp: | $(ECO_INPUT)
+
+$(FINAL_DEF): $(ECO_DIR)/$(TOP).gds
+	mkdir -p $(@D)
+	cp $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).sdc $(@D)/
+	cp $(ECO_DIR)/$(TOP).gds $(FINAL_GDS)
+
+$(FINAL_DIR)/$(TOP).v: $(FINAL_DEF) ;
+
+# ---------------------------------------------------------------------------
 # Checks of the layout
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design and the flow's settings.
@@ -356,7 +363,7 @@ fourstate-bad:
 # DATABASE, in one router session for each corner. A figure over its limit
 # fails unless signoff/pending has a row for its check (clock_tree,
 # gray_buses, utilization). SPEF_SLOW and SPEF_FAST replace the extraction.
-DATABASE      ?= $(FLOW_RESULTS)/6_final.odb
+DATABASE      ?= $(ECO_DIR)/$(TOP).odb
 SPEF_SLOW     ?=
 SPEF_FAST     ?=
 CHECK_THREADS ?= 4
@@ -487,10 +494,9 @@ coverage:
 # ---------------------------------------------------------------------------
 # The flow's last netlist against the RTL, or NETLIST=path. The stages of
 # the synthesis guide the proof.
-NETLIST         ?= $(FLOW_RESULTS)/6_final.v
+NETLIST         ?= $(FINAL_DIR)/$(TOP).v
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
-$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
 
 .PHONY: equivalence equivalence-synth equivalence-bad
 equivalence: $(NETLIST) $(SYNTH_NETLIST)
@@ -512,7 +518,7 @@ equivalence-bad: $(SYNTH_NETLIST)
 # abstract and a timing model of each mode at each corner. The database and
 # its files can name an ECO stage's output instead; none is built from here.
 # HANDOFF_SDC_DIR can name a folder that holds the SDCs of a signed-off run.
-HANDOFF_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DATABASE ?= $(ECO_DIR)/$(TOP).odb
 HANDOFF_DEF      ?= $(FINAL_DEF)
 HANDOFF_GDS      ?= $(FINAL_GDS)
 HANDOFF_VERILOG  ?= $(FINAL_DIR)/$(TOP).v
@@ -756,11 +762,14 @@ check-routed: $(FINAL_DEF)
 # 22), so CI reads the router's final violation report instead and leaves
 # that check, with DRC and LVS, to the whole run. An unrouted net still
 # fails here: it has no parasitics.
-ROUTE_VIOLATIONS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt
+ROUTE_VIOLATIONS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt \
+                    $(ECO_DIR)/round1/route_drc.rpt $(ECO_DIR)/round2/route_drc.rpt
 
 layout-signoff: $(FINAL_DEF)
-	@test -f $(ROUTE_VIOLATIONS) || { echo "no router violation report at $(ROUTE_VIOLATIONS)"; exit 1; }
-	@test ! -s $(ROUTE_VIOLATIONS) || { echo "the router left violations: $(ROUTE_VIOLATIONS)"; exit 1; }
+	@for report in $(ROUTE_VIOLATIONS); do \
+	    test -f $$report || { echo "no router violation report at $$report"; exit 1; }; \
+	    test ! -s $$report || { echo "the router left violations: $$report"; exit 1; }; \
+	done
 	signoff run signoff/$(TOP).toml -j 8 --only constrained,sdc,macros,grid,parasitics,slack --out $(BUILD)/signoff-layout
 
 # ---------------------------------------------------------------------------
@@ -771,13 +780,18 @@ layout-signoff: $(FINAL_DEF)
 # target at the end.
 OWN_CHECKS := check-routed clock-check gray-check utilization scan-shift fourstate equivalence \
               check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad \
-              equivalence-bad
+              equivalence-bad views-check views-check-bad
 
 .PHONY: signoff
+# The hand-off views are built first, since the whole run compares the
+# committed ones with them. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_DEF)
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	    $(MAKE) $$check HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
