@@ -42,6 +42,19 @@ standard cells, taps and buffers included.
    21   overflow accepted in global    detailed route  --        --        --        passed           0       --
         route, buffers followed
    22   run 21 rebuilt                 detailed route  -2.011 s  -57.5 s   +0.143 s  passed           0       --
+   23   a fence for every unit, clocks detailed route  -3.261 s  -831.6 s  -0.042 s  passed           0       2.240
+        at the inner corner
+   24   bank channel over the engine   detailed route  -4.134 s  -262.0 s  +0.057 s  passed           0       2.200
+        fence gap, release registers
+        fenced
+   25   core mux at the sinks'         detailed route  -2.188 s  -655.9 s  +0.076 s  passed           0       2.214
+        minimax point, 3-cell chain
+   26   template registers, scan_en    stopped         --        --        --        --               --      --
+        untimed in the flow
+   27   no rows beside macros, no      detailed route  +0.480 s  0.0 s     +0.113 s  passed           0       2.136
+        repair at the floorplan
+   28   run 27 with the tree's skew    detailed route  +0.171 s  0.0 s     +0.110 s  passed           0       2.119
+        bounded
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
