@@ -55,6 +55,8 @@ standard cells, taps and buffers included.
         repair at the floorplan
    28   run 27 with the tree's skew    detailed route  +0.171 s  0.0 s     +0.110 s  passed           0       2.119
         bounded
+   31   run 28 from a clean build, and ECO             +0.004 e  0.0 e     +0.084 e  passed           0       2.073
+        the ECO stage
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -74,7 +76,10 @@ with a local overflow, given as the worst share of a gcell's tracks asked
 for, where the engines' new buffers crowded the channel between record
 banks 2 and 3. Run 16 is run 15 rebuilt in the project's build folder at
 the Makefile's 8 threads, with the same cells (248,154 placed instances).
-Run 22 is the landing's flow.
+Run 22 is the first landing's flow. From run 23 on the runs are described
+in ``closure.rst``; figures marked e are the ECO stage's own, on OpenRCX
+parasitics extracted with sign-off's rules, and the hold figure of run 31
+is the worst over both modes.
 
 2. Records
 ==========
@@ -99,8 +104,10 @@ The records below give the cause, the fix and the figures of each run.
    ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11)
    ``first_signoff.rst``      the first whole sign-off run, on run 11, and the fixes that followed
    ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 22)
+   ``closure.rst``            placement as planned, clock trees, mode shift, setup and the ECO stage
+                              (runs 23 to 31)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows run 21's routed layout with each unit's
+The picture ``layout.png`` shows run 31's routed layout with each unit's
 registers in its own colour, drawn by ``make picture``. ``place.png`` is run
 7's placement, drawn the same way.

@@ -1,0 +1,182 @@
+..
+   -------------------------------------------------------------------------
+   closure.rst : closure at the freeze outline (runs 23 and on)
+   -------------------------------------------------------------------------
+
+=============================
+Closure at the Freeze Outline
+=============================
+
+1. Starting Point
+=================
+
+Run 22, the landing of the first full pass, was routed and streamed at the
+freeze outline with DRC 0, LVS clean and an IR drop of 0.81%. Its sign-off
+subset missed setup in mode func by 2.011 ns (107 endpoints, the echo
+detector's bank 3 slot counter and engine 0's operands), hold in mode shift
+by 0.103 ns and removal in mode shift by 0.639 ns. Its core clock tree
+measured 4.885 ns of insertion and 1.170 ns of skew at ss (run 21), and the
+cells filled 56.79% of the L. The runs below work through these classes at
+their causes. Every run is a full build on the Makefile's flow, in a trial
+folder of its own, and every figure is sign-off's (``signoff run --only``
+on the run's DEF) unless it says otherwise.
+
+2. Placement as Planned
+=======================
+
+The layout picture of run 22 showed engines 0 and 1 without a region,
+engine 1's registers at the south edge between line buffers 1 and 2, the
+detector under record banks 0 and 1 and most of the west leg's north half
+empty. Run 23 gives every unit a fence along the data flow (specification,
+section 9.3) and brings ``core_clk`` and ``test_clk`` to the inner corner
+with the five clock muxes beside them.
+
+Run 23's final congestion report listed 1,010 tracks of overflow, 622 of
+them below and between record banks 0 and 1 (x 1,250 to 1,500 um, y 2,250
+to 2,750 um). The detector's writes reach those banks' write pins on their
+north side, 40 um from the outline, and the channel between the banks then
+lay over engine 1's fence, so the write nets crossed the engine's wiring to
+reach it. Run 24 ends banks 0 and 1 140 um short of the notch, so that the
+channel lies over the gap between the two engines' fences. Its report
+listed 475 tracks, none of them there. (The commit of this change quotes
+2,828 tracks for run 23, a figure from an earlier round of the same
+route.)
+
+Run 23 also missed recovery in mode func by 2.30 ns from engine 3's reset
+release register, which had no fence and stood far from the engine. From
+run 24 on each release register joins its unit's fence.
+
+3. Clock Trees
+==============
+
+``make clock-trial`` on the placed databases (runs/clock_trees.rst,
+section 4) found the corner entry no shallower than run 22's on its own.
+The routed trees of runs 23 to 25 then reached 6.9 to 8.7 ns at ss. The
+latest sinks stood behind the engines' window-store clock gates, whose
+gated trees the builder had partly placed in the 60 um channel between
+record banks 2 and 3. From there their nets ran to the engine and back:
+
+.. code-block:: text
+
+   run 25  clknet_leaf_2120__000769_  span 860 x 140 um, routed 2.9 mm (met3 1.67, met2 0.81, met4 0.42)
+   run 24  _000781_ (gate output)     2 pins 400 um apart, 481 fF of wire, 0.78 ns of slew at ss
+
+Run 27 cuts the rows 30 um clear of each macro's sides, so the channels
+between macros that stand side by side hold no cell, and the tree's
+buffers stand with their sinks. The core tree fell from 7.18 to 4.87 ns of
+insertion at ss and from 3.46 to 1.69 ns of skew, and the fast corner
+passes both limits. The remaining skew is the tree builder's own, spent on
+timing: the latest sinks are the motion compensator's and the angle
+merge's registers, and the earliest engine 3's result registers, the ends
+of the worst paths.
+
+.. table:: Core tree on the routed layout (``make clock-check``)
+
+   ===== ====================================== ============== ========== ============== ==========
+   Run   Change                                 ss insertion   ss skew    ff insertion   ff skew
+   ===== ====================================== ============== ========== ============== ==========
+   21    landing flow                           4.885          1.170      1.818          0.446
+   23    fences, clocks at the corner           8.666          5.002      3.052          1.728
+   24    bank channel over the fence gap        6.861          3.163      2.422          1.093
+   25    core mux at its sinks' minimax point   7.178          3.462      --             --
+   27    no cells in the side channels          4.870          1.694      1.727          0.571
+   ===== ====================================== ============== ========== ============== ==========
+
+4. Mode Shift
+=============
+
+Mode shift's removal misses came from ``lane_rst_nN`` into the lane reset
+synchronizers, which pass their reset port while ``scan_mode`` is high. No
+shift ever toggles a reset, and the interface now says so (section 7), so
+the shift constraints hold every reset high by case analysis, and from run
+23 on no removal item is left in that mode.
+
+Its hold misses are lane write-pointer Gray bits into the core
+synchronizers, which mode shift times as one clock. The test clock now
+reaches all five muxes from its port buffer, and the delay chain ahead of
+the lane muxes is chosen from the difference of the built trees at both
+corners (``flow/test_clock_delay.tcl``). Run 25's chain of three cells met
+its aim within 0.07 ns at ss and 0.13 ns at ff, and its sign-off run had no
+hold miss in mode shift, against 8 to 56 endpoints in runs 23 and 24.
+
+.. code-block:: text
+
+   run 24  test clock delay: slow aim 2.880 ns, chain of 2 cells gives 2.297 ns
+   run 25  test clock delay: slow aim 2.622 ns, chain of 3 cells gives 2.683 ns
+           test clock delay: fast aim 1.070 ns, chain of 3 cells gives 0.945 ns
+
+5. Setup
+========
+
+The failing endpoints of each run were sorted by their start and end
+registers. The classes that decided something are listed below.
+
+.. table:: Setup classes at ss
+
+   ===== ================================================ ========== =========== ====================================
+   Run   Class                                            Endpoints  Worst (ns)  Cause and fix
+   ===== ================================================ ========== =========== ====================================
+   23    engine 3 results into the collector              many       -3.26       wire across the congested south leg;
+                                                                                 fixed with the congestion (run 24)
+   24    register bank's template registers into the      200        -4.13       a die-wide broadcast into every
+         taps of engine 3                                                        tap's decode: each engine now
+                                                                                 registers the write first (RTL)
+   24    engine 3 window store into its correlator        228        -1.33       launched on the late gated tree;
+                                                                                 fixed with the channels (run 27)
+   24    operands into correlators, engines 0 to 2        96         -0.73       logic depth and fanout; ECO stage
+   ===== ================================================ ========== =========== ====================================
+
+The template registers' path needed an RTL change, with its reason from
+run 24's report: every engine registers the template write before its tap
+decode, and takes it in the same cycle as the others, one cycle later. The
+bench's twelve runs and line and branch coverage pass unchanged.
+
+In the flow's own timing ``scan_en`` was left free, and with the core
+clock's 5 ns input delay 6,002 of its scan-enable pins missed by up to
+4.5 ns after the tree (run 24's repair log). From run 26 on the flow
+times no path from it and only builds its tree for slew and load; sign-off
+holds it by case analysis in both modes.
+
+6. ECO Stage and the Final Layout
+=================================
+
+Run 28 bounds the core tree's skew at 0.5 ns in the tree builder and keeps
+setup repair off the tree. On run 27's placement its routed core skew at
+ss fell from 1.694 to 0.871 ns, setup still met (+0.171 ns at ss), and the
+port-register skew passed (0.353 ns against 0.5 ns). A bound on the
+leaves' slew (run 30) made the tree deeper, with 533 ps at a register by
+the builder's own report, and was dropped.
+
+Run 31 is the landing's layout, built from a clean build folder with the
+committed flow: run 28's flow and then the ECO stage (``flow/eco.tcl``,
+two rounds on extracted parasitics, the second with area recovery), whose
+layout is the final one. The ECO's own figures, from OpenRCX extraction as
+sign-off extracts, are listed below.
+
+.. code-block:: text
+
+   before:     func_ss setup 0.170   shift_ff hold -0.088 (13 ends)   slew 28 pins
+   recovered:  func_ss setup 0.004   shift_ff hold  0.084             slew 34 pins
+   router violations after the ECO: 0 (both rounds)
+   area recovery: 29958 cells one drive strength down; check 1 restored 2985 cells
+
+.. table:: Run 31 by the project's own checks
+
+   ================================ ============ ====================================
+   Check                            Limit        Run 31
+   ================================ ============ ====================================
+   utilization over the L           56%          55.90% (``make utilization``)
+   equivalence with the RTL         proved       equivalent (``make equivalence``)
+   ================================ ============ ====================================
+
+7. Not Run, and Still Open
+==========================
+
+No whole sign-off run of run 31 was made in this pass: the session's time
+went into the runs above, and the ECO's sign-off trial of run 28's layout
+was lost when the build disk filled. Run 31's sign-off figures therefore
+rest on the ECO's extraction and on the subset that CI runs (constraints,
+SDC, macros, grid, parasitics and slack), and ``runs/signoff.csv`` is not
+yet written. Still open, each in ``signoff/pending``: the core tree's
+insertion and skew at ss, clock-pin slew at tt (196 ps on 3,389 pins in
+run 28), pins over the 0.5 ns slew limit, and the record.
