@@ -55,7 +55,7 @@ standard cells, taps and buffers included.
         repair at the floorplan
    28   run 27 with the tree's skew    detailed route  +0.171 s  0.0 s     +0.110 s  passed           0       2.119
         bounded
-   31   run 28 from a clean build, and ECO             +0.004 e  0.0 e     +0.084 e  passed           0       2.073
+   31   run 28 from a clean build, and detailed route  -0.010 s  -0.022 s  met s     passed           0       2.073
         the ECO stage
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
@@ -77,9 +77,8 @@ for, where the engines' new buffers crowded the channel between record
 banks 2 and 3. Run 16 is run 15 rebuilt in the project's build folder at
 the Makefile's 8 threads, with the same cells (248,154 placed instances).
 Run 22 is the first landing's flow. From run 23 on the runs are described
-in ``closure.rst``; figures marked e are the ECO stage's own, on OpenRCX
-parasitics extracted with sign-off's rules, and the hold figure of run 31
-is the worst over both modes.
+in ``closure.rst``. Run 31's figures are from sign-off's subset in CI, and
+its hold is met in both modes.
 
 2. Records
 ==========

@@ -172,7 +172,10 @@ sign-off extracts, are listed below.
 7. Not Run, and Still Open
 ==========================
 
-No whole sign-off run of run 31 was made in this pass: the session's time
+Sign-off's subset in a clean-clone CI run of run 31 found hold met in
+both modes at every corner and setup at ss missed by 0.0096 ns on 3 of
+78,096 endpoints (engine 0's multiplier products), against the ECO's own
++0.004 ns. No whole sign-off run of run 31 was made in this pass: the session's time
 went into the runs above, and the ECO's sign-off trial of run 28's layout
 was lost when the build disk filled. Run 31's sign-off figures therefore
 rest on the ECO's extraction and on the subset that CI runs (constraints,
