@@ -1,0 +1,604 @@
+..
+   -------------------------------------------------------------------------
+   integration.rst : integration notes of Waxwing-KRP for the SoC
+   -------------------------------------------------------------------------
+
+=============================
+Waxwing-KRP Integration Notes
+=============================
+
+Waxwing-KRP is delivered to the total station SoC as one hardened, flat
+sky130hd block named ``waxwing``. It holds four fit engines and 12 SRAM
+macros, runs its core on ``core_clk`` at 100 MHz and takes four recovered
+lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
+stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
+Liberty timing models.
+
+Every figure below is from run 31, as recorded at commit cf5e3b3, unless
+another run is named. Run 31 is the final layout, routed from a clean build
+and followed by the ECO stage. The block is not signed off, and the open items
+are listed in section 9.
+
+1. Outline and Pins
+===================
+
+1.1 Outline
+-----------
+
+The block is an L. Its bounding box has the origin at the southwest corner,
+and its northeast quarter is a notch that is left to the link PHY. The inner
+corner of the notch is the centre of the box. The specification rounds the
+box to 4,278.0 x 2,850.6 um (Waxwing-KRP Block Specification, section 9.1).
+The figures in the table below are those of the abstract and of the flow's
+outline, which agree.
+
+.. table:: Outline
+
+   ============================ ==========================================================
+   Quantity                     Value
+   ============================ ==========================================================
+   bounding box                 4,278.00 x 2,850.56 um
+   notch                        2,139.00 x 1,425.28 um, (2,139.00, 1,425.28) to
+                                (4,278.00, 2,850.56)
+   inner corner                 (2,139.00, 1,425.28)
+   L area                       9.146 mm2
+   core rows                    9.20 um inside the outline east and west, 10.88 um
+                                north and south
+   macros                       at least 40 um from each outline edge that has pins
+   ============================ ==========================================================
+
+The abstract's ``SIZE`` is the bounding box, because a LEF macro is a
+rectangle. The notch holds no pin, obstruction or other shape on any layer
+of the abstract. The L is not described by an ``OVERLAP`` shape, so a
+placer that checks macro overlap by the box will treat the notch as taken.
+In the layout the die is the box, and the notch is closed to cells, wires
+and grid by the rows, a placement blockage and routing obstructions.
+
+1.2 Pins
+--------
+
+Each signal pin stands at the edge where the floorplan put it, with its
+outer side on that edge and the rest of the shape inside the L. Pins on the
+horizontal edges are met2 shapes of 0.14 x 0.49 um, and pins on the vertical
+edges are met3 shapes of 0.80 x 0.30 um. The pitch is 4.14 um. The
+abstract holds 169 signal pins on the south edge, 66 on the west edge, 37
+on the notch's west edge and 37 on its south edge. No signal pin stands on
+the north edge, the east edge or in the notch.
+
+The pin groups are listed below. A position is the centre of the pin along
+its edge, as x on the south edges and as y on the west edges.
+
+.. table:: Pin positions
+
+   ============== ================================================ ============== ====== ======================
+   Group          Ports, in order along the edge                   Edge           Layer  Span (um)
+   ============== ================================================ ============== ====== ======================
+   lane 0         ``lane_rst_n0``, ``lane_data0[15:8]``,           notch west     met3   y 1,445.34 to 1,515.38
+                  ``lane_clk0``, ``lane_data0[7:0]``, going north
+   lane 1         the same for lane 1, going north                 notch west     met3   y 1,532.38 to 1,602.42
+   lane 3         the same for lane 3, going east                  notch south    met2   x 2,159.01 to 2,229.39
+   lane 2         the same for lane 2, going east                  notch south    met2   x 2,245.95 to 2,316.33
+   core clock     ``core_clk``                                     notch south    met2   x 2,147.05
+   test clock     ``test_clk``                                     notch west     met3   y 1,433.10
+   encoder        ``enc_ready``, ``enc_valid``,                    west           met3   y 809.54 to 1,078.82
+                  ``enc_data[63:0]``, going north
+   register port  ``reg_req``, ``reg_write``, ``reg_addr[15:0]``,  south          met2   x 1,791.47 to 2,130.95
+                  ``reg_wdata[31:0]``, ``reg_ack``,
+                  ``reg_rdata[31:0]``, going east
+   core reset     ``core_rst_n``                                   south          met2   x 2,135.09
+   scan           ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,    south          met2   x 2,139.23 to 2,209.61
+                  ``scan_out[7:0]``, going east
+   point          ``pt_ready``, ``pt_valid``, ``pt_last``,         south          met2   x 2,213.75 to 2,486.53
+                  ``pt_data[63:0]``, going east
+   ============== ================================================ ============== ====== ======================
+
+Each lane group begins with its reset on the side nearer the inner corner,
+and its clock stands in the middle of its data. Lanes 0 and 3 begin 20 um
+from the corner, and lanes 1 and 2 follow them after a gap of three
+pitches. The encoder group is centred on the channel between the two rows
+of encoder-history SRAMs. The south group lies between line buffers 1 and
+2, below the inner corner.
+
+2. Supplies
+===========
+
+The block has one supply domain at 1.8 V, with the power net ``VDD`` and
+the ground net ``VSS``. The SRAMs' supply pins (``vccd1``, ``vssd1``) and
+the cells' supply and well pins are joined to these two nets inside the
+block. The grid consists of met1 rails, vertical met4 straps at a pitch of
+27.14 um and horizontal met5 straps at a pitch of 27.2 um, with the met5
+straps running on across each SRAM.
+
+The grid must be fed at the ends of its met5 straps on the outline, where
+the SoC's ring meets them. These strap ends are the supply pins of the
+abstract. Each is a met5 shape of 10 x 1.6 um, the first 10 um of its strap,
+and the straps of ``VSS`` and ``VDD`` alternate every 13.6 um. The edges
+that carry them are listed below. The south edge, the north edge and the
+notch's south edge carry no supply pin.
+
+.. table:: Supply pins
+
+   ============================= ============== ============ ============ =========================
+   Edge                          x (um)         ``VDD``      ``VSS``      y (um)
+   ============================= ============== ============ ============ =========================
+   west edge                     0 to 10        104          104          23.68 to 2,840.48
+   east edge of the south leg    4,268 to 4,278 51           52           23.68 to 1,412.48
+   west edge of the notch        2,129 to 2,139 53           52           1,424.48 to 2,840.48
+   total                                        208          208
+   ============================= ============== ============ ============ =========================
+
+The IR analysis feeds each rail only at these strap ends. The block is one
+flat level and takes the whole drop budget of 3% per rail, which is 54 mV
+at 1.8 V (Waxwing-KRP Block Specification, section 9.4). The budget is
+counted from the strap ends, so none of it is left for the SoC's ring and
+grid up to them.
+
+The latest measured drop is 0.81% (14.7 mV) at a power of 335 mW, from the
+whole sign-off run of run 16, fed at the 208 strap ends of each rail. Run 16
+is an earlier layout at the same outline, made before the closure runs 23
+to 31. The drop and the power of run 31 were not measured, and both will
+be refreshed from a whole sign-off run of the final layout. Each SRAM is
+counted in power and drop at its typical Liberty power plus 5 mW (section 7).
+
+3. Clocks
+=========
+
+3.1 Entry
+---------
+
+Each clock tree is built from a clock mux that selects ``test_clk`` while
+``scan_mode`` is high (Waxwing-KRP Block Specification, sections 3.1 and
+9.4). The clock pins and the muxes stand at the notch's inner corner, from
+which the core tree reaches both legs of the L. The entries are listed
+below.
+
+.. table:: Clock entry
+
+   ============== ============ ================================== ==================================================
+   Clock          SDC period   Pin                                Root
+   ============== ============ ================================== ==================================================
+   ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
+                               8 um east of the corner            sink is nearest, placed at (2,140.9, 1,398.3)
+                                                                  before legalization in run 31
+   ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
+                                                                  1,414.0, before legalization in run 31
+   ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
+   ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
+   ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
+   ``test_clk``   40.000 ns    notch west edge, y 1,433.10,       one port buffer to all five muxes, to the four lane
+                               8 um north of the corner           muxes through a chain of three delay cells
+   ============== ============ ================================== ==================================================
+
+The lane clocks are 100 MHz +/-200 ppm and asynchronous to ``core_clk`` and
+to each other, and the SDC period of 9.998 ns is that of the fastest lane.
+Each lane clock runs from its pin straight to its mux and does not pass the
+delay chain. In mode ``shift`` the chain delays the lane trees towards the
+core tree, so that the lane domains can be timed as one clock with the core.
+In run 31 the flow chose the chain at the clock tree step for an aim of
+3.084 ns at ss and 1.244 ns at ff, and the chain of three cells gave 3.033
+ns and 1.123 ns by the flow's estimate. ``test_clk`` is not used in mode
+``func``.
+
+3.2 Insertion Delay
+-------------------
+
+The insertion delays below were measured by ``make clock-check`` on run
+31's routed layout, with parasitics extracted at each corner and without
+the SDC's 5% OCV derates. A sink's latency is the arrival of the rising edge
+at its clock pin, counted from 0 at the block's clock port. The sinks are
+the clock pins of registers and latches and both clock pins of each SRAM.
+Skew is the latest latency less the earliest.
+
+.. table:: Insertion delay by clock and corner, run 31 (ns)
+
+   ============== ======= ================ ======= ================ ======= ==================
+   Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
+                                                                            skew)
+   ============== ======= ================ ======= ================ ======= ==================
+   ``core_clk``   29,530  4.016 to 4.885   0.869   1.447 to 1.772   0.325   4.5, 0.7
+   ``lane_clk0``  517     1.171 to 1.403   0.232   0.435 to 0.516   0.081   3.5, 0.5
+   ``lane_clk1``  517     1.390 to 1.467   0.077   0.520 to 0.559   0.039   3.5, 0.5
+   ``lane_clk2``  517     1.486 to 1.619   0.134   0.546 to 0.605   0.059   3.5, 0.5
+   ``lane_clk3``  517     1.406 to 1.597   0.191   0.516 to 0.597   0.081   3.5, 0.5
+   ============== ======= ================ ======= ================ ======= ==================
+
+The core tree misses both of its limits at ss and meets them at ff. Its
+sinks are 29,502 registers, 4 lockup latches and the 24 clock pins of the
+SRAMs, which lie between 4.021 and 4.594 ns at ss and between 1.447 and
+1.658 ns at ff. Each lane tree has 516 registers and one lockup latch, which
+is its earliest sink. No figure was measured at tt on run 31, and the
+insertion of ``test_clk`` in mode ``shift`` was not measured on the routed
+layout. These figures will be refreshed from a whole sign-off run of the
+final layout.
+
+4. Port Timing
+==============
+
+The port budgets are the specification's (Waxwing-KRP Interface, section
+2). Each input is driven by a ``sky130_fd_sc_hd__buf_4`` and each output
+is loaded with 20 fF. The block's SDCs add 0.30 ns of setup and 0.05 ns of
+hold uncertainty and derate cell and net delays by 5%, or by 10% on the
+SRAMs.
+
+An input delay is the time after the reference edge at which the SoC's
+signal has arrived (max) or may first change (min). An output delay is the
+time that the SoC needs before the next reference edge (max) or after the
+edge (min), so an output with a 5.0 ns budget is valid 5.0 ns after the
+reference edge. The budgets of mode ``func`` are listed below.
+
+.. table:: Port budgets, mode func (ns)
+
+   ============== ========================================= ============== =========== ===========
+   Group          Ports                                     Clock          Input max,  Output max,
+                                                                           min         min
+   ============== ========================================= ============== =========== ===========
+   lane N         ``lane_dataN[15:0]``                      ``lane_clkN``  4.5, 1.2    none
+                                                            at the pin
+   encoder        in ``enc_valid``, ``enc_data``,           ``core_clk``   5.0, 0.0    5.0, 0.0
+                  out ``enc_ready``
+   point          in ``pt_ready``, out ``pt_valid``,        ``core_clk``   4.0, 0.0    4.0, 0.0
+                  ``pt_last``, ``pt_data``
+   register port  in ``reg_req``, ``reg_write``,            ``core_clk``   5.5, 0.0    5.5, 0.0
+                  ``reg_addr``, ``reg_wdata``, out
+                  ``reg_ack``, ``reg_rdata``
+   scan data      in ``scan_in``, out ``scan_out``          ``core_clk``   5.0, 0.0    5.0, 0.0
+   scan controls  ``scan_mode``, ``scan_en``                held at 0      none        none
+   resets         ``core_rst_n``, ``lane_rst_nN``           none           8.0 ns      none
+                                                                           bound
+   ============== ========================================= ============== =========== ===========
+
+The reset ports are asynchronous and carry no port delay. Each path from a
+reset port to the first or second stage of a reset synchronizer is bounded
+at 8.0 ns with the clock latency left out, and no removal or hold check is
+made on it. ``scan_out`` is undefined in mode ``func`` (section 6), so its
+budget there has no functional meaning.
+
+In mode ``shift`` each port has 10 ns of the 40 ns period outside the
+block each way, on ``test_clk``. The functional clock ports carry no delay
+in this mode, because ``scan_mode`` shuts their inputs at the muxes. The
+budgets are listed below.
+
+.. table:: Port budgets, mode shift (ns)
+
+   ======================================================== ============== =========== ===========
+   Ports                                                    Clock          Input max,  Output max,
+                                                                           min         min
+   ======================================================== ============== =========== ===========
+   ``lane_data*``, ``enc_valid``, ``enc_data``,             ``test_clk``   10.0, 0.0
+   ``pt_ready``, ``reg_req``, ``reg_write``, ``reg_addr``,
+   ``reg_wdata``, ``scan_in``
+   all outputs                                              ``test_clk``               10.0, 0.0
+   ``scan_mode``, ``scan_en``                               held at 1
+   ``core_rst_n``, ``lane_rst_nN``                          held at 1
+   ``core_clk``, ``lane_clkN``                              none
+   ======================================================== ============== =========== ===========
+
+The core budgets of mode ``func`` and all budgets of mode ``shift`` count
+from the mean arrival of the clock at the block's registers, after the
+tree, and not from the clock pin. The stand-alone SDCs write this as a
+reference pin, the clock pin of the register that lies nearest the mean
+arrival at each corner. In run 31 that register is
+``u_motion_comp.u_line_flags.flags[1716]`` in mode ``func`` and
+``u_fit_engine[0].u_engine.g_store[1].u_window_store.difference[4][2]`` in
+mode ``shift``. The mean itself is not recorded in the run records, but it
+lies between the earliest and the latest core latency of section 3.2. For
+the budgets to hold in the SoC, its registers on these interfaces must see
+``core_clk`` close to that internal arrival. The Liberty models include
+the tree in their arcs from the clock port, so a timing run of the SoC with
+the models checks this directly.
+
+The lane budgets count from ``lane_clkN`` at the block's pin. The lane
+tree's insertion then counts against hold at the capture registers, and
+the block repairs that hold on the data side. No port endpoint is among the open timing items of
+run 31 (section 9).
+
+5. Resets
+=========
+
+Each domain has an active-low reset port. A reset is asserted
+asynchronously and released through a two-stage ``reset_sync`` in each
+domain that it clears, so a domain's clock must run for the release to take
+effect there. The reset ports are listed below (Waxwing-KRP Block Specification,
+section 3.2).
+
+.. table:: Reset ports
+
+   ================== ======================================== ==================================== ==========
+   Port               Clears                                   Release                              Minimum
+                                                                                                    low time
+   ================== ======================================== ==================================== ==========
+   ``core_rst_n``     every core register, the configuration,  the core units leave reset at the    8 core_clk
+                      the counters, the line-buffer valid      third rising edge of ``core_clk``    cycles
+                      flags, the encoder history count and     after the port rises, all in the     (80 ns)
+                      the pointers of all four elastic         same cycle
+                      buffers on both sides, but not the
+                      ``TEMPLATE`` taps
+   ``lane_rst_nN``    lane N's capture register, and it stops  on ``lane_clkN``, and the core sees  8 core_clk
+                      the writes of lane N's elastic buffer    the reset within three core cycles   cycles
+                                                               and treats lane N as down until it   (80 ns)
+                                                               sees the release
+   ================== ======================================== ==================================== ==========
+
+Each reset may be asserted alone or together with the others. While the
+core is in reset ``enc_ready``, ``pt_valid`` and ``reg_ack`` are low, so no
+port takes a transfer. A register request that is present when
+``core_rst_n`` rises, or in the first cycle after, is held and then
+acknowledged at the earliest in the fifth cycle after the release. After a
+core reset all lanes are down until alignment words arrive on all four
+lanes. A lane reset alone resets no core register and does not affect the
+register port, and at most the two records that start after its release
+are lost. The ``TEMPLATE`` taps have no reset and must be written before
+the first fit.
+
+In mode ``shift`` the resets are held high for the whole shift, and the
+shift SDC holds them at 1. While ``scan_mode`` is high each ``reset_sync``
+passes its reset port unchanged, so a reset that fell during a shift would
+clear its registers at once. The sequence of section 6 therefore keeps
+all resets high from before ``scan_mode`` rises and asserts each one for
+its minimum low time after ``scan_mode`` falls.
+
+6. Scan Shift
+=============
+
+6.1 Entry and Exit
+------------------
+
+Mode ``shift`` loads and unloads 8 scan chains from ``scan_in[k]`` to
+``scan_out[k]`` on ``test_clk`` at up to 25 MHz. While ``scan_mode`` is high
+every clock root is ``test_clk``, and ``scan_en`` is the clock gates' test
+enable. The mode is entered and left in the order below (Waxwing-KRP
+Interface, section 7).
+
+.. table:: Entry to and exit from mode shift
+
+   ====== ==========================================================================================
+   Step   Action
+   ====== ==========================================================================================
+   1      ``core_rst_n`` and each ``lane_rst_nN`` are high and stay high until step 5.
+   2      With ``test_clk`` low, ``scan_mode`` rises and then ``scan_en`` rises.
+   3      ``test_clk`` runs at up to 25 MHz. ``scan_in`` is sampled and ``scan_out`` changes on its
+          rising edge, within the budgets of section 4.
+   4      With ``test_clk`` low, ``scan_en`` falls and then ``scan_mode`` falls.
+   5      ``core_rst_n`` and each ``lane_rst_nN`` are held low for at least 80 ns before functional
+          use.
+   ====== ==========================================================================================
+
+The clock muxes switch without a glitch guard, so the register state is
+undefined after each change of ``scan_mode``, and step 5 is needed before
+the block is used again. From step 2 until ``core_rst_n`` rises in step 5
+the output registers carry chain data, and ``pt_valid``, ``enc_ready`` and
+``reg_ack`` can be high. The SoC must ignore all outputs over that time
+and hold ``enc_valid`` and ``reg_req`` low. The ``TEMPLATE`` taps keep chain
+data after a shift and must be written again before the next fit.
+
+``scan_mode`` and ``scan_en`` are held constant by case analysis in both
+modes, so their changes are not timed. ``scan_en`` reaches the scan
+registers and clock gates through a buffer tree whose delay was not measured
+on run 31, and the SoC's test controller must leave that tree time to
+settle between each change and the next ``test_clk`` edge. In mode
+``func`` each ``scan_out`` bit is the output of its chain's last register,
+so its value must not be relied on.
+
+6.2 Chains
+----------
+
+The chains are stitched by location after global placement. Each chain
+begins and ends on a core register, and none ends on a synchronizer's first
+stage. Chains 0 to 3 each carry one lane's registers as a middle segment,
+entered through a lockup latch on the core tree and left through one on
+the lane tree, each clocked by the tree of the register before it. The
+latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, open while their clock is
+low, named ``u_scan_lockup_K_N``, and they add no shift cycle. The chains
+of run 31 are listed below from the stitch's chain report.
+
+.. table:: Scan chains, run 31
+
+   ====== ========== ======== ==========================================
+   Chain  Registers  Lockups  Registers by domain, from ``scan_in``
+   ====== ========== ======== ==========================================
+   0      3,945      2        core 1,816, lane 0 516, core 1,613
+   1      3,945      2        core 1,122, lane 1 516, core 2,307
+   2      3,945      2        core 25, lane 2 516, core 3,404
+   3      3,945      2        core 229, lane 3 516, core 3,200
+   4      3,945      0        core 3,945
+   5      3,945      0        core 3,945
+   6      3,945      0        core 3,945
+   7      3,951      0        core 3,951
+   ====== ========== ======== ==========================================
+
+The chains hold 31,566 registers in all. A full load or unload takes as
+many ``test_clk`` cycles as the longest chain, 3,951, which is 158.04 us at
+25 MHz. The chains were last traced and shifted in the simulator on run
+21's netlist, whose 8 chains of 3,935 and 3,937 registers all passed
+(Scan Shift Run, section 4). That check was not run on run 31. Hold in mode
+``shift`` is met at all corners on run 31 by sign-off's subset in
+continuous integration.
+
+7. SRAM Views
+=============
+
+The 12 SRAMs are eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` and four
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (Waxwing-KRP Block
+Specification, section 8). The kit gives them a Liberty view at tt, 1.8 V
+and 25 C only. The flow reads that one view at each corner, together with
+the corner's standard-cell library, so at ss and at ff the SRAMs keep their
+typical timing. To cover the difference, the SDCs derate the SRAMs' cell
+delays by 10% (0.90 early, 1.10 late), twice the 5% of the other cells.
+The 10% is the project's allowance, not a characterized figure.
+
+The flow's copy of the view drops the 0.04 ns transition limit of the
+address and mask pins, which no cell meets, and the SDCs hold those pins to
+the design's limit of 0.5 ns instead. Sign-off lists them as macro pins
+whose view limit is not met. The read data come after the falling edge of
+the clock and are captured in a register beside the macro's pins, which
+leaves about 3.8 ns after the derate (Waxwing-KRP Block Specification,
+section 10).
+
+The following figures rest on the typical view and are therefore
+estimates:
+
+- setup and hold slack on each path with an SRAM pin, at ss and at ff
+- the arcs of the Liberty models that pass an SRAM
+- the power and the IR drop, which count each SRAM at its typical Liberty
+  power plus 5 mW, about 10 mW each in all (Waxwing-KRP Design Review,
+  section 2)
+- the latency of the SRAM clock pins, whose input load comes from the
+  typical view
+
+8. Hand-off Views
+=================
+
+8.1 Views
+---------
+
+The views are written by ``make views`` from the final routed database,
+the output of the ECO stage. The abstract, the stand-alone SDCs and the six
+models are also committed with the block's sources by ``make
+views-update``, and sign-off holds each committed copy equal to the one
+just built. The views are listed below (Waxwing Hand-off Views, section 1).
+
+.. table:: Hand-off views
+
+   ====================================== ========================= ============================================
+   View                                   Corner or mode            Built
+   ====================================== ========================= ============================================
+   ``waxwing.gds``                        none                      from the final GDS with the SRAMs merged,
+                                                                    with a label on each pin shape
+   ``waxwing.v``                          none                      netlist for timing, without fill and tap
+                                                                    cells, equal to the flow's final netlist
+   ``waxwing_power.v``                    none                      netlist with the ``VDD`` and ``VSS`` pins
+                                                                    and all cells
+   ``waxwing_max.spef``                   ss, max RC                extracted from the routed DEF with the
+                                                                    kit's rules, as sign-off extracts
+   ``waxwing_min.spef``                   ff, min RC                as above
+   ``waxwing_nom.spef``                   tt, nominal RC            as above
+   ``waxwing_func.sdc``                   mode ``func``             stand-alone SDC (section 4)
+   ``waxwing_shift.sdc``                  mode ``shift``            stand-alone SDC (section 4)
+   ``waxwing.lef``                        none                      abstract with the pins of section 1.2 and
+                                                                    the supply pins of section 2
+   ``waxwing_func_ss_100C_1v60.lib``      func, ss 1.60 V 100 C     timing model
+   ``waxwing_func_ff_n40C_1v95.lib``      func, ff 1.95 V -40 C     timing model
+   ``waxwing_func_tt_025C_1v80.lib``      func, tt 1.80 V 25 C      timing model
+   ``waxwing_shift_ss_100C_1v60.lib``     shift, ss 1.60 V 100 C    timing model
+   ``waxwing_shift_ff_n40C_1v95.lib``     shift, ff 1.95 V -40 C    timing model
+   ``waxwing_shift_tt_025C_1v80.lib``     shift, tt 1.80 V 25 C     timing model
+   ====================================== ========================= ============================================
+
+Each corner pairs the kit's standard-cell library with the SRAMs' typical
+view and the extraction rules as sign-off pairs them (ss with max RC, ff
+with min RC, tt with nominal RC). The stand-alone SDCs hold each constraint
+of the project's SDCs as the routed layout resolves it, with the objects
+named and the reason above each exception.
+
+In the abstract, li1 and met1 to met4 are obstructed over the whole L,
+clear of each signal pin by the layer's wide-metal spacing. On met5 only
+the straps are obstructed, so the 12 um between two straps is open in the
+abstract.
+
+8.2 Timing Models
+-----------------
+
+Each model is written in a timing session that holds its corner alone, from
+the stand-alone SDC of its mode with the driving cells taken out, because a
+driving cell on a clock port would be counted into every arc. Setup and
+hold at the inputs carry the block's 5% derates. The clock-to-output arcs
+are the delays without derates, for the SoC's derates to act on, so their
+early and late arcs are equal. Clock uncertainty is left to the SoC. The
+arcs from a clock port include the block's clock tree.
+
+8.3 Checks
+----------
+
+``make views`` itself refuses a GDS whose pins lack their labels, a netlist
+that differs from the flow's final one and an abstract with a pin off the
+L's edges or in the notch. These checks passed when the views of run 31
+were built.
+
+``make views-check`` reads each stand-alone SDC back in a fresh timing
+session with the netlist and each corner's SPEF. Its worst setup and hold
+slack, and its slack at every endpoint whose worst path starts or ends at a
+port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
+``func``, 0.8 ns in mode ``shift``). Each model arc must match the timing of
+its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
+these checks refuse a spoiled view.
+
+The check was last run on run 22's layout with the SDCs of commit 305089b.
+The largest difference at a port endpoint was 8 ps, and the largest
+difference of a model arc was 31 ps, the hold of ``enc_valid`` in mode
+``shift`` at ss (Waxwing Hand-off Views, section 4). It was not run on run
+31, because it compares with a sign-off run of the same layout, and none
+has been made. The equality of the committed views with the built ones is
+also checked only in a whole sign-off run.
+
+9. Sign-off Status
+==================
+
+The block is not signed off. Its status stands as at commit cf5e3b3, with
+the final layout of run 31. No whole sign-off run of run 31 has been made,
+and the last whole runs are those of runs 11 and 16. Run 31's timing comes
+from sign-off's subset in continuous integration (constraints, SDC, macros,
+grid, parasitics and slack) and from the project's checks on the layout.
+
+The open items are listed below, each with the figure of the pending list
+of the sign-off configuration.
+
+.. table:: Open items
+
+   ============================== ============================== ====================================== ============
+   Item                           Limit                          Measured                               Run
+   ============================== ============================== ====================================== ============
+   setup at ss, mode func         0 ns                           -0.0096 ns on 3 of 78,096 endpoints,   run 31, CI
+                                                                 engine 0's multiplier product          subset
+                                                                 registers after the ECO's area
+                                                                 recovery (+0.171 ns in run 28)
+   ``core_clk`` insertion and     4.5 ns, 0.7 ns                 4.885 ns, 0.869 ns                     run 31,
+   skew at ss                                                                                           ``make
+                                                                                                        clock-check``
+   clock-pin slew at tt           150 ps                         196 ps on 3,389 register clock pins    run 28
+   pins over the slew limit       none over 0.5 ns               56 at ss, worst 0.86 ns at record      run 28,
+                                                                 bank 1's ``addr1`` pins, and 34 by     run 31 ECO
+                                                                 the ECO's count after it
+   sign-off record                a whole run of the final       none                                   none
+                                  layout
+   ============================== ============================== ====================================== ============
+
+The checks that were not run on run 31 are listed below with the run that
+last made them.
+
+.. table:: Not run on run 31
+
+   ====================================== ====================================== ====================
+   Check                                  Last result                            Run
+   ====================================== ====================================== ====================
+   DRC, LVS, antennas                     clean                                  run 16, whole run
+   static IR drop per rail                0.81% (14.7 mV), limit 3%              run 16, whole run
+   power                                  335 mW                                 run 16, whole run
+   clock-pin slew, electrical slew        see the open items                     run 28
+   scan shift through all chains          8 of 8                                 run 21
+   stand-alone SDCs and models against    8 ps and 31 ps, against 2% of the      run 22
+   sign-off                               period and 50 ps
+   committed views equal to built ones    not checked                            none
+   ====================================== ====================================== ====================
+
+The items that are met are listed below (Waxwing-KRP, section 1).
+
+.. table:: Met
+
+   ====================================== ====================== ===================================
+   Item                                   Limit                  Measured, run
+   ====================================== ====================== ===================================
+   hold, modes func and shift             0 ns                   met, run 31, CI subset
+   router violations                      0                      0, run 31
+   equivalence with the RTL               proved                 proved, run 31
+   utilization over the L                 56%                    55.90%, run 31
+   ``core_clk`` tree at ff, lane trees    section 3.2            met, run 31
+   Gray bus spread and launch             1.5 ns, 8 ns           pass, run 27
+   sustained point rate                   10 cycles per point    10.000, sign-off bench
+   bench runs                             all pass               12 of 12, commit 4ab0c0e
+   line and branch coverage               90%                    100%, 100%, commit 4ab0c0e
+   mutants caught                         26 of 30, 14 of 20     27 of 30, 19 of 20, commit 691065c
+   control outputs known after reset      all                    4 of 4, RTL
+   ====================================== ====================== ===================================
+
+The IR drop, the power, the insertion delays and this status will be
+refreshed from the first whole sign-off run of the final layout.
