@@ -5,11 +5,32 @@
 # pins at least the reserves below. Registers, latches, delay cells, ties,
 # the clock trees and the scan-enable tree keep their sizes, and so do cells
 # on a held net or on one over 150 um long, whose new route could take a
-# detour. A cell on the worst path of an end that met before and fails after
-# the recovery gets its size back, until no such end is left.
+# detour. A cell on the worst path of an end that the recovery took below
+# the setup margin, or below its slack before, gets its size back until no
+# such end is left.
 set setup_reserve 0.5
 set hold_reserve  0.05
 set longest_net   150.0
+
+# Extraction of the recovered layout read setup 14 ps worse than this
+# session's estimate on the changed nets (run 31: +0.004 ns here, -0.010 ns
+# at sign-off), so the recovery keeps the repair's own margin.
+set setup_margin  0.05
+
+# Ends below the margin (setup) or below zero (hold), with their slack
+proc ends_under {setup_margin} {
+    set ends [dict create]
+    foreach scene $::scenes {
+        foreach {side margin} [list max $setup_margin min 0] {
+            foreach path [find_timing_paths -scenes $scene -path_delay $side -slack_max $margin \
+                              -group_path_count 1000000 -endpoint_path_count 1] {
+                dict set ends [list $scene $side [get_full_name [$path pin]]] \
+                    [list [$path pin] [sta::time_sta_ui [$path slack]]]
+            }
+        }
+    }
+    return $ends
+}
 
 set sizes [dict create]
 foreach lib [[ord::get_db] getLibs] {
@@ -36,7 +57,7 @@ foreach net $held_nets {
 }
 set scan_tree [scan_enable_tree $block]
 
-set failing_before [failing_ends]
+set under_before [ends_under $setup_margin]
 set masters_before [dict create]
 set downsized {}
 foreach inst [$block getInsts] {
@@ -80,8 +101,9 @@ repair_timing -hold -hold_margin 0.05 -skip_placing_again
 for {set pass 1} {$pass <= 10} {incr pass} {
     set newly_failing 0
     set restored [dict create]
-    dict for {end pin} [failing_ends] {
-        if {[dict exists $failing_before $end]} continue
+    dict for {end figures} [ends_under $setup_margin] {
+        lassign $figures pin slack
+        if {[dict exists $under_before $end] && $slack >= [lindex [dict get $under_before $end] 1] - 0.001} continue
         incr newly_failing
         lassign $end scene side
         foreach path_end [find_timing_paths -scenes $scene -path_delay $side -to $pin] {
@@ -109,17 +131,17 @@ for {set pass 1} {$pass <= 10} {incr pass} {
             }
         }
     }
-    puts "area recovery check $pass: $newly_failing ends fail that met before, [dict size $restored] cells restored"
+    puts "area recovery check $pass: $newly_failing ends lost slack below the margin, [dict size $restored] cells restored"
     if {$newly_failing == 0 || [dict size $restored] == 0} break
 }
 
 set newly_failing {}
-foreach end [dict keys [failing_ends]] {
-    if {![dict exists $failing_before $end]} {
-        lappend newly_failing $end
+dict for {end figures} [ends_under $setup_margin] {
+    if {![dict exists $under_before $end] || [lindex $figures 1] < [lindex [dict get $under_before $end] 1] - 0.001} {
+        lappend newly_failing [concat $end [lindex $figures 1]]
     }
 }
-puts "ends that fail after the area recovery and met before it: [llength $newly_failing]"
+puts "ends that the area recovery left below the margin or below their slack before it: [llength $newly_failing]"
 foreach end [lrange $newly_failing 0 19] {
     puts "  $end"
 }

@@ -55,20 +55,6 @@ proc violations {scene side} {
                  -group_path_count 1000000 -endpoint_path_count 1]
 }
 
-# Ends that miss setup or hold: "scene side name" and the pin
-proc failing_ends {} {
-    set ends [dict create]
-    foreach scene $::scenes {
-        foreach side {max min} {
-            foreach path [find_timing_paths -scenes $scene -path_delay $side -slack_max 0 \
-                              -group_path_count 1000000 -endpoint_path_count 1] {
-                dict set ends [list $scene $side [get_full_name [$path pin]]] [$path pin]
-            }
-        }
-    }
-    return $ends
-}
-
 proc timing_figures {label} {
     puts "$label: worst slack (ns) and failing endpoints"
     puts [format "  %-10s %8s %6s %8s %6s  %s" scene setup ends hold ends "worst setup end"]
