@@ -81,20 +81,20 @@ placement, not the flow's repaired tree.
 
 .. table:: Core tree by entry and builder option
 
-   ================ ======================================================= ================= ===========
-   Placement        Options                                                 Latency (ns)      Skew (ps)
-   ================ ======================================================= ================= ===========
-   run 22 (south)   none                                                    4.28 to 4.51      234
-   run 23 (corner)  none                                                    5.18 to 5.35      171
-   run 23 (corner)  ``-sink_clustering_size 40``                            4.49 to 4.73      237
-   run 23 (corner)  ``-load_ratio 1.2``                                     3.95 to 4.19      239
-   run 23 (corner)  ``-load_ratio 1.2 -max_sink_slew 0.22``                 4.01 to 4.48      468
-   run 23 (corner)  ``-max_sink_slew 0.22 -sink_clustering_size 40``        4.23 to 4.58      348
-   run 23 (corner)  ``-load_ratio 1.2 -max_sink_slew 0.22 -max_skew 0.45`` 4.32 to 4.85      528
-   run 23 (corner)  ``-max_skew 0.45``                                      5.38 to 5.60      216
-   run 23 (corner)  ``-distance_between_buffers 500``                       5.08 to 5.62      539
-   run 23 (corner)  ``-apply_ndr full``                                     5.18 to 5.35      171
-   ================ ======================================================= ================= ===========
+   =============== ====================================================== ============ =========
+   Placement       Options                                                Latency (ns) Skew (ps)
+   =============== ====================================================== ============ =========
+   run 22 (south)  none                                                   4.28 to 4.51 234
+   run 23 (corner) none                                                   5.18 to 5.35 171
+   run 23 (corner) ``-sink_clustering_size 40``                           4.49 to 4.73 237
+   run 23 (corner) ``-load_ratio 1.2``                                    3.95 to 4.19 239
+   run 23 (corner) ``-load_ratio 1.2 -max_sink_slew 0.22``                4.01 to 4.48 468
+   run 23 (corner) ``-max_sink_slew 0.22 -sink_clustering_size 40``       4.23 to 4.58 348
+   run 23 (corner) ``-load_ratio 1.2 -max_sink_slew 0.22 -max_skew 0.45`` 4.32 to 4.85 528
+   run 23 (corner) ``-max_skew 0.45``                                     5.38 to 5.60 216
+   run 23 (corner) ``-distance_between_buffers 500``                      5.08 to 5.62 539
+   run 23 (corner) ``-apply_ndr full``                                    5.18 to 5.35 171
+   =============== ====================================================== ============ =========
 
 On its own the entry at the corner made the trial's tree 0.9 ns deeper,
 because the fenced engines 0 and 1 now fill the north half of the west leg
@@ -114,3 +114,49 @@ nets of that zigzag carry 480 fF each, over twice their spans. Post-tree
 ``repair_clock_tree`` with a skew bound undid its own round for the core
 clock (run 23's database). The core tree therefore still misses the
 specification's insertion and skew limits.
+
+5. Clock-Pin Slew
+=================
+
+Sign-off bars 150 ps at every register clock pin at tt. On run 31's final
+layout, timed with its extraction and a 150 ps clock-path bound, 3,653
+register clock pins read more, on 202 leaf nets. The leaves are the core
+tree's: one clkbuf_16 drives about 25 registers over 500 to 700 um of wire,
+and 2,774 of those pins also sit behind a leaf buffer whose input edge is
+already slow (0.25 to 0.35 ns at tt), from upper nets of 1 to 2 mm with a
+few buffers on them.
+
+.. code-block:: text
+
+   44 pins  0.16 ns  clknet_leaf_11__000785_     clkinv_16, 44 registers, 719 um, input 0.22 ns
+   26 pins  0.19 ns  clknet_leaf_17__000777_     clkbuf_16, 26 registers, 644 um, input 0.15 ns
+    8 pins  0.34 ns  clknet_9_80__f__000769_     clkbuf_16, 8 leaf buffers, 1,507 um (0.54 ns at ss)
+
+Three attempts have missed the bar:
+
+.. table:: Clock-pin slew attempts
+
+   ======= ================================================================ ==========================================
+   Run     Attempt                                                          Outcome
+   ======= ================================================================ ==========================================
+   23      builder's sink slew aim (``-max_sink_slew 0.22``), with and      leaf slew 323 ps at ss by the builder's
+           without a load ratio and cluster size (section 4)                report; deeper or more skewed trees
+   30      builder's slew bound on the leaves (``-max_slew 0.12``)          deeper tree, 533 ps at a register
+   31      ECO trial: each net over 130 ps at tt keeps its driver for the   dropped, see below
+           near half of its loads, and a copy of the driver on the same
+           input takes the far half
+   ======= ================================================================ ==========================================
+
+The ECO trial ran the first ECO round on run 31's routed layout with the
+split ahead of the repairs. It split 712 of 753 slow nets (the rest were
+gate outputs and single-load nets) and moved each driver to the middle of
+its loads. The repairs that followed read setup at -1.54 ns on 564 ends and
+hold at -3.25 ns, and added 13,050 hold buffers. Legalization with the
+unchanged cells locked then moved 1,370 cells by more than 12 rows, one
+leaf buffer by 702 um, and the placement check stopped the round. Moving
+the leaf drivers into the fenced units, which the locked placement leaves
+full, is the cause of the displacement. A split that keeps the drivers in
+place would add about 10,000 um2 of clock buffers, 0.11% of the L, against
+the 0.1% that utilization leaves (55.90% against 56%). The clock-pin slew
+therefore stays open in ``signoff/pending``, with the figure of the latest
+whole run.

@@ -3,9 +3,9 @@
    final_layout.rst : the layout at the freeze outline (runs 12 to 21)
    -------------------------------------------------------------------------
 
-=========================
+============================
 Layout at the Freeze Outline
-=========================
+============================
 
 1. Outline
 ==========
@@ -47,8 +47,7 @@ gcell's tracks that the route asked for where the flow stopped.
          delay cell, no hold padding from ``scan_en``                          3,442 tracks
    21    read registers found through buffers, global      routed, 0           --
          routes accepted with overflow
-   ===== ================================================= =================== ===========================
-   22    run 21 rebuilt in the build folder after a change  routed, 0            --
+   22    run 21 rebuilt in the build folder after a change routed, 0           --
          of the tools' make include (stages one at a time)
    ===== ================================================= =================== ===========================
 

@@ -32,30 +32,30 @@ The checks and their figures are listed below.
 
 .. table:: Checks of run 11
 
-   ============ ======= =====================================================================
-   Check        Verdict Figures and first failing item
-   ============ ======= =====================================================================
-   lock, design PASS
-   bench        PASS    12 runs, 10.000 cycles per point
-   coverage     PASS    lines and branches 100% with three exclusions
-   mutants      PASS    26 of 30, 18 of 20 in control logic
-   equiv, rtl   PASS    final netlist against the synthesized one and against the RTL
-   size         PASS    111,978 synthesized cells
-   structure    FAIL    53 input bits that the interface ignores were not listed as unread
-   gatesim      FAIL    12 of 24: every run on the final netlist failed on ``scan_out``
-   power, ir    ERROR   the workload run failed on the final netlist for the same reason
-   crossings    FAIL    lane 1's read-pointer first stage fed a lockup latch
-   placement,   PASS    utilization 48.9% of the core box, 0 router violations, 8,393 mm
-   grid, macros,        of signal wire
+   ============= ======= =====================================================================
+   Check         Verdict Figures and first failing item
+   ============= ======= =====================================================================
+   lock, design  PASS
+   bench         PASS    12 runs, 10.000 cycles per point
+   coverage      PASS    lines and branches 100% with three exclusions
+   mutants       PASS    26 of 30, 18 of 20 in control logic
+   equiv, rtl    PASS    final netlist against the synthesized one and against the RTL
+   size          PASS    111,978 synthesized cells
+   structure     FAIL    53 input bits that the interface ignores were not listed as unread
+   gatesim       FAIL    12 of 24: every run on the final netlist failed on ``scan_out``
+   power, ir     ERROR   the workload run failed on the final netlist for the same reason
+   crossings     FAIL    lane 1's read-pointer first stage fed a lockup latch
+   placement,    PASS    utilization 48.9% of the core box, 0 router violations, 8,393 mm
+   grid, macros,         of signal wire
    routing,
    antenna
-   drc, lvs     PASS    0 markers; every pin compared
-   slack        FAIL    setup -0.953 ns (func, ss), hold -1.449 ns (shift, ss)
-   clocks       FAIL    clock slew 676 ps at tt; port registers in shift 1.79 ns from the mean
-   electrical   FAIL    5,444 pins over the slew limit at ss, worst 5.02 ns at scan-enable pins
-   constrained  FAIL    no bound on the lockup latches' paths between the core and lane clocks
-   record       ERROR   no ``runs/signoff.csv`` yet
-   ============ ======= =====================================================================
+   drc, lvs      PASS    0 markers; every pin compared
+   slack         FAIL    setup -0.953 ns (func, ss), hold -1.449 ns (shift, ss)
+   clocks        FAIL    clock slew 676 ps at tt; port registers in shift 1.79 ns from the mean
+   electrical    FAIL    5,444 pins over the slew limit at ss, worst 5.02 ns at scan-enable pins
+   constrained   FAIL    no bound on the lockup latches' paths between the core and lane clocks
+   record        ERROR   no ``runs/signoff.csv`` yet
+   ============= ======= =====================================================================
 
 2. Findings and fixes
 =====================

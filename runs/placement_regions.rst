@@ -119,7 +119,7 @@ legalisation, with 52,693 sites too few in the fences.
    ============================================ ========== ====================== ==========================================
    Variant                                      WNS (ns)   Slew / cap violations  Reason set aside
    ============================================ ========== ====================== ==========================================
-   engines 2, 3 and lanes, 5 um below the banks +0.099     8 / 15                read pins' buffers legalised far away
+   engines 2, 3 and lanes, 5 um below the banks +0.099     8 / 15                 read pins' buffers legalised far away
    as run 7 without the point output fence      -0.259     11 / 0                 point output placed 1,700 um from its ports
    as run 7 with engines 0 and 1 fenced below   -0.110     75 / 17                the timing-driven placer's buffers, which
    their banks                                                                    join no group, were left in the strips
