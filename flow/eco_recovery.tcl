@@ -59,11 +59,16 @@ set scan_tree [scan_enable_tree $block]
 
 set under_before [ends_under $setup_margin]
 set masters_before [dict create]
+
+# Extraction after run 31's recovery read 0.60 to 0.67 ns of slew at ss,
+# over the 0.5 ns limit, where it had stepped o21ai_1 down to o21ai_0 ahead
+# of an xor's input. The repair after it had read them under the limit on
+# its own estimates, so no gate goes down to a size 0.
 set downsized {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     dict set masters_before [$inst getName] $master
-    if {[$inst isDoNotTouch] || ![dict exists $smaller $master]} continue
+    if {[$inst isDoNotTouch] || ![dict exists $smaller $master] || [string match *_0 [dict get $smaller $master]]} continue
     if {[regexp {__(s?e?df|s?dl|conb|diode)} $master]} continue
     if {[cell_class $inst $scan_tree] ne "logic" && [cell_class $inst $scan_tree] ne "repair_buffers"} continue
     set fits 1
@@ -93,7 +98,9 @@ foreach {cell master} $downsized {
 }
 puts "area recovery: [expr {[llength $downsized] / 2}] cells one drive strength down"
 
-repair_design -slew_margin 10 -cap_margin 10
+# Extraction read up to 0.53 ns at ss on nets that this repair, at a 10%
+# margin, had left at the limit after the recovery (trial on run 31).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 0.05 -skip_placing_again
 
 # A downsized cell counts against an end if it lies on the end's worst path
