@@ -751,6 +751,13 @@ inputs. The functional lane clocks do not pass the chain: each runs from
 its pin, at most 170 um from the corner, to its mux, so the lane trees stay
 under 2 ns at ss, and the lane inputs' hold is repaired on the data side.
 
+The tree builder places its buffers outside the fences. Once the tree is
+built, every buffer whose sinks all lie in one fence joins that fence and
+stands in the middle of its sinks, from the leaves up, so that a leaf net
+spans its cluster of registers and not the way out of the fence. Only the
+nets that enter a fence, from a clock gate, a lane mux or a buffer that
+serves more than one fence, remain long.
+
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
 For the IR analysis each rail is fed only at its strap ends on the L's

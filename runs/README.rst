@@ -57,6 +57,13 @@ standard cells, taps and buffers included.
         bounded
    31   run 28 from a clean build, and detailed route  -0.010 s  -0.022 s  met s     passed           0       2.073
         the ECO stage
+   32   recovery kept above the        detailed route  +0.040 e  0.0 e     met e     passed           0       2.074
+        repair's setup margin
+   33   clock leaves into their        detailed route  +0.064 e  0.0 e     met e     passed           0       2.068
+        fences
+   34   every clock level into its     detailed route  +0.024 e  0.0 e     met e     passed           0       2.071
+        fence, recovery rule G
+   35   run 34 from a clean checkout   detailed route  +0.024 e  0.0 e     met e     passed           0       2.071
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -67,7 +74,11 @@ enable flip-flops and the register-port and operand fixes, and run 7 adds
 the fences of the logic regions to it.
 
 From run 9 on the figures marked s are sign-off's, with its extraction, at
-ss for setup and at the worst corner of mode func for hold. The others are
+ss for setup and at the worst corner of mode func for hold. Those marked e
+are the ECO stage's own timing of the final layout on parasitics extracted
+with sign-off's rules (``make eco``), with hold met in both modes at every
+corner. Run 32 is the second ECO round tried on run 31's first round, which
+a clean build then repeated. The others are
 the flow's estimates after the clock tree, with propagated clocks. Run 9's
 setup is set by the lockup latches' paths between the lane and core
 clocks, which run 10 excepts. Runs 12 to 16 use the outline derived at RTL
@@ -103,10 +114,10 @@ The records below give the cause, the fix and the figures of each run.
    ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11)
    ``first_signoff.rst``      the first whole sign-off run, on run 11, and the fixes that followed
    ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 22)
-   ``closure.rst``            placement as planned, clock trees, mode shift, setup and the ECO stage
-                              (runs 23 to 31)
+   ``closure.rst``            placement as planned, clock trees, mode shift, setup, the ECO stage
+                              and the clock leaves in the fences (runs 23 to 35)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows run 31's routed layout with each unit's
+The picture ``layout.png`` shows run 35's routed layout with each unit's
 registers in its own colour, drawn by ``make picture``. ``place.png`` is run
 7's placement, drawn the same way.

@@ -132,7 +132,7 @@ few buffers on them.
    26 pins  0.19 ns  clknet_leaf_17__000777_     clkbuf_16, 26 registers, 644 um, input 0.15 ns
     8 pins  0.34 ns  clknet_9_80__f__000769_     clkbuf_16, 8 leaf buffers, 1,507 um (0.54 ns at ss)
 
-Three attempts have missed the bar:
+Four attempts were made, and the last nearly meets the bar:
 
 .. table:: Clock-pin slew attempts
 
@@ -145,6 +145,8 @@ Three attempts have missed the bar:
    31      ECO trial: each net over 130 ps at tt keeps its driver for the   dropped, see below
            near half of its loads, and a copy of the driver on the same
            input takes the far half
+   33, 34  after the tree, buffers whose sinks lie in one fence join it,    5 pins left at tt; more pins over the
+           beside their sinks (``flow/clock_buffers.tcl``)                  0.5 ns limit at ss
    ======= ================================================================ ==========================================
 
 The ECO trial ran the first ECO round on run 31's routed layout with the
@@ -157,6 +159,13 @@ leaf buffer by 702 um, and the placement check stopped the round. Moving
 the leaf drivers into the fenced units, which the locked placement leaves
 full, is the cause of the displacement. A split that keeps the drivers in
 place would add about 10,000 um2 of clock buffers, 0.11% of the L, against
-the 0.1% that utilization leaves (55.90% against 56%). The clock-pin slew
-therefore stays open in ``signoff/pending``, with the figure of the latest
-whole run.
+the 0.1% that utilization leaves (55.90% against 56%).
+
+The cause was found in the placement instead: the leaf drivers stood
+outside the fences, up to 556 um from the middle of their registers
+(run 31, every one of 1,675 leaf nets with a driver in no group). Runs 33
+and 34 move them in after the tree is built (runs/closure.rst, section 7).
+Five clock pins stay over the bar at tt in run 35, the clock gates' CLK
+pins of engines 0 to 2 (up to 0.24 ns) and the clk0 pins of encoder
+histories 0 and 3, and the clock-pin slew stays open in
+``signoff/pending`` with the figure of the whole run.
