@@ -121,3 +121,8 @@ The records below give the cause, the fix and the figures of each run.
 The picture ``layout.png`` shows run 35's routed layout with each unit's
 registers in its own colour, drawn by ``make picture``. ``place.png`` is run
 7's placement, drawn the same way.
+
+``signoff.csv`` holds the main figures that sign-off recorded in run 35's
+whole run (``make signoff SIGNOFF_FLAGS=--record`` at commit ddbfce5). It is
+written by the ``signoff`` command, and a later whole run compares its own
+figures with it.
