@@ -14,10 +14,18 @@ lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
 stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
 Liberty timing models.
 
-Every figure below is from run 31, as recorded at commit cf5e3b3, unless
-another run is named. Run 31 is the final layout, routed from a clean build
-and followed by the ECO stage. The block is not signed off, and the open items
-are listed in section 9.
+Every figure below is from run 35, as recorded at commit cab725d, unless
+another run is named. Run 35 is the final layout. It was built from a clean
+checkout of commit ddbfce5 by ``make signoff``, which routed it, ran the
+ECO stage, wrote the hand-off views and then made the whole sign-off run
+and the project's own checks on it. Sign-off figures are those of that
+whole sign-off run. The placement step, pins, scan chains and outline are
+unchanged from run 31. Two things changed after it (commits fcab520 and
+609b9cd). Each clock buffer whose sinks all lie in one unit's fence is
+moved into that fence, to the middle of its sinks, after the tree is built.
+The ECO stage's area recovery keeps a 0.05 ns setup margin and takes no
+gate down to size 0. The block is not signed off, and the open items are listed in
+section 9.
 
 1. Outline and Pins
 ===================
@@ -133,12 +141,31 @@ at 1.8 V (Waxwing-KRP Block Specification, section 9.4). The budget is
 counted from the strap ends, so none of it is left for the SoC's ring and
 grid up to them.
 
-The latest measured drop is 0.81% (14.7 mV) at a power of 335 mW, from the
-whole sign-off run of run 16, fed at the 208 strap ends of each rail. Run 16
-is an earlier layout at the same outline, made before the closure runs 23
-to 31. The drop and the power of run 31 were not measured, and both will
-be refreshed from a whole sign-off run of the final layout. Each SRAM is
-counted in power and drop at its typical Liberty power plus 5 mW (section 7).
+The whole sign-off run of run 35 measured the static drop with each rail
+fed only at its 208 strap ends, at the power of the bench's workload
+(247,956 ns in mode ``func`` at tt). Both rails are worst at the same clock
+buffer near (1,992.7, 650.1). The figures are listed below.
+
+.. table:: Power and static IR drop, whole sign-off run of run 35
+
+   ============================ ======================================
+   Quantity                     Value
+   ============================ ======================================
+   power at the workload        320.6 mW
+   internal, switching,         197.5 mW, 62.9 mW, 0.18 mW
+   leakage
+   clock network                52.7 mW
+   SRAM macros                  119.8 mW
+   drop on ``VDD``              0.71% (12.7 mV)
+   drop on ``VSS``              0.72% (13.0 mV)
+   worst rail                   0.72% (12.98 mV), limit 3% (54 mV)
+   ============================ ======================================
+
+Each SRAM is counted in power and drop at its typical Liberty power plus
+5 mW (section 7), so both figures are estimates. The total exceeds the sum
+of internal, switching and leakage power by 60.0 mW, which is that 5 mW
+for each of the 12 SRAMs. The activity comes from a simulation without
+cell delays, which leaves glitch power out.
 
 3. Clocks
 =========
@@ -159,9 +186,9 @@ below.
    ============== ============ ================================== ==================================================
    ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
                                8 um east of the corner            sink is nearest, placed at (2,140.9, 1,398.3)
-                                                                  before legalization in run 31
+                                                                  before legalization in run 35
    ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
-                                                                  1,414.0, before legalization in run 31
+                                                                  1,414.0, before legalization in run 35
    ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
    ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
    ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
@@ -174,42 +201,61 @@ to each other, and the SDC period of 9.998 ns is that of the fastest lane.
 Each lane clock runs from its pin straight to its mux and does not pass the
 delay chain. In mode ``shift`` the chain delays the lane trees towards the
 core tree, so that the lane domains can be timed as one clock with the core.
-In run 31 the flow chose the chain at the clock tree step for an aim of
-3.084 ns at ss and 1.244 ns at ff, and the chain of three cells gave 3.033
-ns and 1.123 ns by the flow's estimate. ``test_clk`` is not used in mode
-``func``.
+In run 35 the flow chose the chain at the clock tree step for an aim of
+3.166 ns at ss and 1.296 ns at ff, the core tree's delay less the lane
+trees' by its estimate, and the chain of three cells gave 3.286 ns and
+1.183 ns. ``test_clk`` is not used in mode ``func``.
 
 3.2 Insertion Delay
 -------------------
 
 The insertion delays below were measured by ``make clock-check`` on run
-31's routed layout, with parasitics extracted at each corner and without
-the SDC's 5% OCV derates. A sink's latency is the arrival of the rising edge
-at its clock pin, counted from 0 at the block's clock port. The sinks are
-the clock pins of registers and latches and both clock pins of each SRAM.
-Skew is the latest latency less the earliest.
+35's routed layout, within ``make signoff``, with parasitics extracted at
+each corner and without the SDC's 5% OCV derates. A sink's latency is the
+arrival of the rising edge at its clock pin, counted from 0 at the block's
+clock port. The sinks are the clock pins of registers and latches and both
+clock pins of each SRAM. Skew is the latest latency less the earliest.
 
-.. table:: Insertion delay by clock and corner, run 31 (ns)
+.. table:: Insertion delay by clock and corner, run 35 (ns)
 
    ============== ======= ================ ======= ================ ======= ==================
    Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
                                                                             skew)
    ============== ======= ================ ======= ================ ======= ==================
-   ``core_clk``   29,530  4.016 to 4.885   0.869   1.447 to 1.772   0.325   4.5, 0.7
-   ``lane_clk0``  517     1.171 to 1.403   0.232   0.435 to 0.516   0.081   3.5, 0.5
-   ``lane_clk1``  517     1.390 to 1.467   0.077   0.520 to 0.559   0.039   3.5, 0.5
-   ``lane_clk2``  517     1.486 to 1.619   0.134   0.546 to 0.605   0.059   3.5, 0.5
-   ``lane_clk3``  517     1.406 to 1.597   0.191   0.516 to 0.597   0.081   3.5, 0.5
+   ``core_clk``   29,530  4.027 to 5.006   0.979   1.450 to 1.807   0.356   4.5, 0.7
+   ``lane_clk0``  517     1.422 to 1.629   0.207   0.511 to 0.593   0.082   3.5, 0.5
+   ``lane_clk1``  517     1.791 to 1.891   0.100   0.628 to 0.681   0.052   3.5, 0.5
+   ``lane_clk2``  517     1.701 to 1.833   0.131   0.604 to 0.664   0.059   3.5, 0.5
+   ``lane_clk3``  517     1.773 to 1.942   0.169   0.621 to 0.692   0.071   3.5, 0.5
    ============== ======= ================ ======= ================ ======= ==================
 
 The core tree misses both of its limits at ss and meets them at ff. Its
 sinks are 29,502 registers, 4 lockup latches and the 24 clock pins of the
-SRAMs, which lie between 4.021 and 4.594 ns at ss and between 1.447 and
-1.658 ns at ff. Each lane tree has 516 registers and one lockup latch, which
-is its earliest sink. No figure was measured at tt on run 31, and the
-insertion of ``test_clk`` in mode ``shift`` was not measured on the routed
-layout. These figures will be refreshed from a whole sign-off run of the
-final layout.
+SRAMs, which lie between 4.027 and 4.809 ns at ss and between 1.450 and
+1.722 ns at ff. The earliest core sink is an SRAM clock pin (encoder
+history 1) and the latest a register of engine 3's template store. The
+16 clock gates take the core clock at their inputs between 2.338 and 3.025
+ns at ss and between 0.838 and 1.096 ns at ff. Each lane tree has 516
+registers and one lockup latch, which is its earliest sink.
+
+``make clock-check`` does not measure tt. The whole sign-off run of run 35
+gives the mean arrival of each clock at its registers at every corner,
+which is listed below, ``test_clk`` in mode ``shift`` and the others in
+mode ``func``. The earliest and latest latencies at tt and those of
+``test_clk`` were not measured.
+
+.. table:: Mean clock arrival at the registers, whole sign-off run of run 35 (ns)
+
+   ============== ======== ======== ========
+   Clock          ss       tt       ff
+   ============== ======== ======== ========
+   ``core_clk``   4.680    2.593    1.717
+   ``lane_clk0``  1.572    0.866    0.581
+   ``lane_clk1``  1.962    1.067    0.712
+   ``lane_clk2``  1.864    1.015    0.675
+   ``lane_clk3``  2.004    1.082    0.716
+   ``test_clk``   5.117    2.814    1.863
+   ============== ======== ======== ========
 
 4. Port Timing
 ==============
@@ -277,20 +323,33 @@ The core budgets of mode ``func`` and all budgets of mode ``shift`` count
 from the mean arrival of the clock at the block's registers, after the
 tree, and not from the clock pin. The stand-alone SDCs write this as a
 reference pin, the clock pin of the register that lies nearest the mean
-arrival at each corner. In run 31 that register is
-``u_motion_comp.u_line_flags.flags[1716]`` in mode ``func`` and
-``u_fit_engine[0].u_engine.g_store[1].u_window_store.difference[4][2]`` in
-mode ``shift``. The mean itself is not recorded in the run records, but it
-lies between the earliest and the latest core latency of section 3.2. For
-the budgets to hold in the SoC, its registers on these interfaces must see
-``core_clk`` close to that internal arrival. The Liberty models include
-the tree in their arcs from the clock port, so a timing run of the SoC with
-the models checks this directly.
+arrival at each corner. In run 35 that register is
+``u_motion_comp.u_line_flags.flags[1834]`` in mode ``func`` and
+``u_fit_engine[0].u_engine.fine_minus[20]`` in mode ``shift``. The means
+are listed in section 3.2 (4.680 ns for ``core_clk`` and 5.117 ns for
+``test_clk`` at ss). For the budgets to hold in the SoC, its registers on
+these interfaces must see ``core_clk`` close to that internal arrival.
+The Liberty models include the tree in their arcs from the clock port, so
+a timing run of the SoC with the models checks this directly.
+
+Sign-off bounds how far the block's own port registers lie from the mean.
+Its largest figures in the whole sign-off run of run 35 are listed below,
+and all passed.
+
+.. table:: Port registers' distance from the mean arrival, whole sign-off run of run 35
+
+   ========== ============= =========== ========= ============== ===============
+   Mode       Clock         Registers   Corner    Largest        Sign-off's bar
+   ========== ============= =========== ========= ============== ===============
+   ``func``   ``core_clk``  226         ss        0.423 ns       0.5 ns
+   ``func``   lane clocks   14 each     ss        0.061 ns       0.5 ns
+   ``shift``  ``test_clk``  282         ss        0.590 ns       1.2 ns
+   ========== ============= =========== ========= ============== ===============
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
 tree's insertion then counts against hold at the capture registers, and
-the block repairs that hold on the data side. No port endpoint is among the open timing items of
-run 31 (section 9).
+the block repairs that hold on the data side. No port endpoint is among
+the open items of run 35 (section 9).
 
 5. Resets
 =========
@@ -374,7 +433,7 @@ data after a shift and must be written again before the next fit.
 ``scan_mode`` and ``scan_en`` are held constant by case analysis in both
 modes, so their changes are not timed. ``scan_en`` reaches the scan
 registers and clock gates through a buffer tree whose delay was not measured
-on run 31, and the SoC's test controller must leave that tree time to
+on run 35, and the SoC's test controller must leave that tree time to
 settle between each change and the next ``test_clk`` edge. In mode
 ``func`` each ``scan_out`` bit is the output of its chain's last register,
 so its value must not be relied on.
@@ -389,9 +448,9 @@ entered through a lockup latch on the core tree and left through one on
 the lane tree, each clocked by the tree of the register before it. The
 latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, open while their clock is
 low, named ``u_scan_lockup_K_N``, and they add no shift cycle. The chains
-of run 31 are listed below from the stitch's chain report.
+of run 35 are listed below from the stitch's chain report.
 
-.. table:: Scan chains, run 31
+.. table:: Scan chains, run 35
 
    ====== ========== ======== ==========================================
    Chain  Registers  Lockups  Registers by domain, from ``scan_in``
@@ -408,11 +467,12 @@ of run 31 are listed below from the stitch's chain report.
 
 The chains hold 31,566 registers in all. A full load or unload takes as
 many ``test_clk`` cycles as the longest chain, 3,951, which is 158.04 us at
-25 MHz. The chains were last traced and shifted in the simulator on run
-21's netlist, whose 8 chains of 3,935 and 3,937 registers all passed
-(Scan Shift Run, section 4). That check was not run on run 31. Hold in mode
-``shift`` is met at all corners on run 31 by sign-off's subset in
-continuous integration.
+25 MHz. ``make scan-shift`` traced the chains of run 35's final netlist,
+found them equal to the stitch's report, and shifted a pattern through
+all 8 in the simulator over 11,989 cycles with every chain passing. Each
+of the 850 reset nets stayed high over the whole shift. Hold in mode
+``shift`` is met at all corners in the whole sign-off run of run 35, with
++0.105 ns at ff as the worst.
 
 7. SRAM Views
 =============
@@ -511,8 +571,9 @@ arcs from a clock port include the block's clock tree.
 
 ``make views`` itself refuses a GDS whose pins lack their labels, a netlist
 that differs from the flow's final one and an abstract with a pin off the
-L's edges or in the notch. These checks passed when the views of run 31
-were built.
+L's edges or in the notch. These checks passed when the views of run 35
+were built, with 311 pins labelled in the GDS and 168,424 instances equal
+to the flow's netlist.
 
 ``make views-check`` reads each stand-alone SDC back in a fresh timing
 session with the netlist and each corner's SPEF. Its worst setup and hold
@@ -522,83 +583,144 @@ port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
 its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
 these checks refuse a spoiled view.
 
-The check was last run on run 22's layout with the SDCs of commit 305089b.
-The largest difference at a port endpoint was 8 ps, and the largest
-difference of a model arc was 31 ps, the hold of ``enc_valid`` in mode
-``shift`` at ss (Waxwing Hand-off Views, section 4). It was not run on run
-31, because it compares with a sign-off run of the same layout, and none
-has been made. The equality of the committed views with the built ones is
-also checked only in a whole sign-off run.
+``make signoff`` ran both against the whole sign-off run of run 35, and
+both passed. The results are listed below.
+
+.. table:: View checks against the whole sign-off run of run 35
+
+   ====================================== ====================== ==========================================
+   Check                                  Limit                  Run 35
+   ====================================== ====================== ==========================================
+   worst setup and hold slack by the      2% of the period       equal to sign-off's at every mode and
+   stand-alone SDCs                                              corner
+   slack at port endpoints by the         2% of the period       8 ps at most (mode ``shift``, ss and ff)
+   stand-alone SDCs
+   model arcs against the port timing     50 ps                  11 ps at most, ``pt_data[10]`` late fall
+                                                                 in mode ``shift`` at ss
+   every spoiled view refused             all                    all (``make views-check-bad``)
+   committed views equal to built ones    equal                  the abstract, both SDCs and the six
+                                                                 models equal (sign-off)
+   ====================================== ====================== ==========================================
 
 9. Sign-off Status
 ==================
 
-The block is not signed off. Its status stands as at commit cf5e3b3, with
-the final layout of run 31. No whole sign-off run of run 31 has been made,
-and the last whole runs are those of runs 11 and 16. Run 31's timing comes
-from sign-off's subset in continuous integration (constraints, SDC, macros,
-grid, parasitics and slack) and from the project's checks on the layout.
+The block is not signed off. The whole sign-off run of run 35, made by
+``make signoff`` from a clean checkout of commit ddbfce5, gave SIGNOFF
+FAIL. The one failed check was ``clocks``, and only on its pending row for
+clock-pin slew, which had become stale. Sign-off measured 127 ps at the
+register clock pins at tt against its bar of 150 ps, and every other item
+of that check passed. The row was removed at commit cab725d. The
+``electrical`` check stayed open on the slew limit at ss. The verdicts of
+the sign-off checks are listed below.
+
+.. table:: Sign-off checks, whole sign-off run of run 35
+
+   ================ ==========================================================================
+   Verdict          Checks
+   ================ ==========================================================================
+   passed (28)      lock, rebuilt, design, size, bench, coverage, structure, antenna, equiv,
+                    gatesim, placement, power, mutants, crossings, grid, macros, parasitics,
+                    slack, corners, ir, exceptions, constrained, sdc, rtl, lvs, routing, drc
+                    (0 violations), goals
+   failed           clocks, on the stale pending row for clock-pin slew alone
+   open             electrical, on slew at ss in both modes
+   not applicable   frozen, levels, faults, record
+   ================ ==========================================================================
+
+``make signoff`` then ran the project's own checks on the final layout,
+each followed by its bad case. Every bad case refused its bad input. The
+results are listed below.
+
+.. table:: Own checks of run 35 in make signoff
+
+   ====================================== ==========================================================
+   Check                                  Result
+   ====================================== ==========================================================
+   routed layout against the floorplan    pass
+   clock trees (section 3.2)              ``core_clk`` at ss over its limits, which is pending, and
+                                          ff and every lane tree pass
+   Gray bus spread and launch             fail on lane 3's read pointer at ss, 1.516 ns against
+                                          1.5 ns, and every other bus and ff pass
+   utilization over the L                 55.87%, limit 56%
+   scan shift (section 6.2)               8 chains traced and shifted over 11,989 cycles, pass
+   control outputs after reset            4 of 4 known over 442 cycles, pass
+   equivalence of the final netlist       proved
+   with the RTL
+   hand-off views (section 8.3)           pass
+   ====================================== ==========================================================
 
 The open items are listed below, each with the figure of the pending list
-of the sign-off configuration.
+of the sign-off configuration at commit cab725d. The Gray bus item was
+added there after the run.
 
 .. table:: Open items
 
-   ============================== ============================== ====================================== ============
-   Item                           Limit                          Measured                               Run
-   ============================== ============================== ====================================== ============
-   setup at ss, mode func         0 ns                           -0.0096 ns on 3 of 78,096 endpoints,   run 31, CI
-                                                                 engine 0's multiplier product          subset
-                                                                 registers after the ECO's area
-                                                                 recovery (+0.171 ns in run 28)
-   ``core_clk`` insertion and     4.5 ns, 0.7 ns                 4.885 ns, 0.869 ns                     run 31,
-   skew at ss                                                                                           ``make
-                                                                                                        clock-check``
-   clock-pin slew at tt           150 ps                         196 ps on 3,389 register clock pins    run 28
-   pins over the slew limit       none over 0.5 ns               56 at ss, worst 0.86 ns at record      run 28,
-                                                                 bank 1's ``addr1`` pins, and 34 by     run 31 ECO
-                                                                 the ECO's count after it
-   sign-off record                a whole run of the final       none                                   none
-                                  layout
-   ============================== ============================== ====================================== ============
+   ============================== ================ ============================================ ====================
+   Item                           Limit            Measured                                     Run
+   ============================== ================ ============================================ ====================
+   pins over the slew limit       none over        113 at ss in each mode, worst 0.758 ns at    run 35, whole
+                                  0.5 ns           the input of engine 3's template clock tree  sign-off run
+                                                   root, on the clock nets from the template
+                                                   clock gates and lane muxes to their trees
+                                                   inside the fences, and on leaf-buffer
+                                                   inputs whose drivers serve more than one
+                                                   fence
+   ``core_clk`` insertion and     4.5 ns, 0.7 ns   5.006 ns, 0.979 ns                           run 35,
+   skew at ss                                                                                   ``make clock-check``
+   Gray bus spread, lane 3's      1.5 ns           1.516 ns                                     run 35,
+   read pointer at ss                                                                           ``make gray-check``
+   ============================== ================ ============================================ ====================
 
-The checks that were not run on run 31 are listed below with the run that
-last made them.
+Some figures were not checked on run 35. They are listed below with the
+reason.
 
-.. table:: Not run on run 31
+.. table:: Not checked on run 35
 
-   ====================================== ====================================== ====================
-   Check                                  Last result                            Run
-   ====================================== ====================================== ====================
-   DRC, LVS, antennas                     clean                                  run 16, whole run
-   static IR drop per rail                0.81% (14.7 mV), limit 3%              run 16, whole run
-   power                                  335 mW                                 run 16, whole run
-   clock-pin slew, electrical slew        see the open items                     run 28
-   scan shift through all chains          8 of 8                                 run 21
-   stand-alone SDCs and models against    8 ps and 31 ps, against 2% of the      run 22
-   sign-off                               period and 50 ps
-   committed views equal to built ones    not checked                            none
-   ====================================== ====================================== ====================
+   ====================================== ==============================================================
+   Figure                                 Reason
+   ====================================== ==============================================================
+   metal density                          not checked by sign-off's DRC
+   DRC and LVS inside the SRAMs           the kit's macros are black boxes to both checks
+   glitch power                           the activity comes from a simulation without cell delays
+   latency extremes at tt, and those of   ``make clock-check`` measures ss and ff, and sign-off gives
+   ``test_clk``                           the mean arrival only (section 3.2)
+   delay of the ``scan_en`` buffer tree   not measured (section 6.1)
+   equivalence in mode ``shift``          the comparisons hold ``scan_en`` at 0, and the chains are
+                                          covered by the scan shift run instead
+   2,715 of 95,486 compare points of      they rest on 20,000 random cycles, and the final netlist's
+   sign-off's RTL comparison              own comparison with the RTL is a proof
+   clock crossings in mode ``shift``      not searched by sign-off, because the mode only shifts
+   ====================================== ==============================================================
 
-The items that are met are listed below (Waxwing-KRP, section 1).
+The items that are met are listed below with the figures of run 35
+(Waxwing-KRP, section 1).
 
 .. table:: Met
 
-   ====================================== ====================== ===================================
-   Item                                   Limit                  Measured, run
-   ====================================== ====================== ===================================
-   hold, modes func and shift             0 ns                   met, run 31, CI subset
-   router violations                      0                      0, run 31
-   equivalence with the RTL               proved                 proved, run 31
-   utilization over the L                 56%                    55.90%, run 31
-   ``core_clk`` tree at ff, lane trees    section 3.2            met, run 31
-   Gray bus spread and launch             1.5 ns, 8 ns           pass, run 27
-   sustained point rate                   10 cycles per point    10.000, sign-off bench
-   bench runs                             all pass               12 of 12, commit 4ab0c0e
-   line and branch coverage               90%                    100%, 100%, commit 4ab0c0e
-   mutants caught                         26 of 30, 14 of 20     27 of 30, 19 of 20, commit 691065c
-   control outputs known after reset      all                    4 of 4, RTL
-   ====================================== ====================== ===================================
-
-The IR drop, the power, the insertion delays and this status will be
-refreshed from the first whole sign-off run of the final layout.
+   ====================================== ================== ============================ ======================
+   Item                                   Limit              Run 35                       Source
+   ====================================== ================== ============================ ======================
+   setup, both modes, every corner        0 ns               +0.024 ns (``func``, ss)     whole sign-off run
+   hold, both modes, every corner         0 ns               +0.105 ns (``shift``, ff)    whole sign-off run
+   clock-pin slew at tt                   150 ps             127 ps                       whole sign-off run
+   router violations, DRC, LVS,           0, 0, clean, 0     0, 0, clean, 0               whole sign-off run
+   antenna nets
+   static IR drop per rail                3% (54 mV)         0.72% (12.98 mV)             whole sign-off run
+   port registers from the mean arrival   sign-off's bars    0.590 ns against 1.2 ns      whole sign-off run
+                                          (section 4)        (``shift``, ss)
+   sustained point rate                   10 cycles per      10.000                       whole sign-off run
+                                          point
+   bench runs                             all pass           20 of 20 items               whole sign-off run
+   bench on both netlists                 all pass           24 of 24                     whole sign-off run
+   line and branch coverage               90%                100%, 100%                   whole sign-off run
+   mutants caught                         85%, 70%           90% (27 of 30), 95% (19 of   whole sign-off run
+                                                             20)
+   equivalence with the RTL               proved             proved                       ``make equivalence``
+   utilization over the L                 56%                55.87%                       ``make utilization``
+   ``core_clk`` tree at ff, lane trees    section 3.2        met                          ``make clock-check``
+   Gray bus spread and launch             1.5 ns, 8 ns       met but for lane 3's read    ``make gray-check``
+                                                             pointer at ss
+   scan shift through all chains          all                8 of 8                       ``make scan-shift``
+   control outputs known after reset      all                4 of 4                       ``make fourstate``
+   ====================================== ================== ============================ ======================
