@@ -269,3 +269,13 @@ ss, against 1.5 ns: its six data paths run 2.50 to 4.02 ns, and the bus
 had passed on run 27's layout. Its cause was not traced in this pass. The
 scan chains were traced and shifted over 11,989 cycles, the four-state
 run passed, and the final netlist was proved equal to the RTL.
+
+``signoff run --release`` then ran on the same build at commit cab725d,
+whose pending list no longer held the stale row. Its last lines were:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 1469 s
+   PASS  clocks       22 of 22 items passed, 2020 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL waxwing (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
