@@ -7,7 +7,8 @@
 # 700 um gave 3,653 register clock pins over 150 ps at tt.
 # A buffer whose registers all lie in one fence joins that fence's group
 # and goes to the middle of its registers, and so does each buffer above
-# whose sinks have all moved so.
+# whose sinks have all moved so, except a tree's first buffer below a clock
+# gate or a clock mux, which goes beside that cell.
 set block [ord::get_db_block]
 
 set moved [dict create]
@@ -50,6 +51,39 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     if {[dict size $moved] == $count} break
 }
 puts "clock buffers: [dict size $moved] joined the fence of their sinks in [expr {$pass - 1}] levels"
+
+# A tree's first buffer below a clock gate or a clock mux stays beside that
+# cell, in its group. Moved into the fence with the rest, it left the gates'
+# and muxes' weak outputs (sdlclkp_4, mux2_2) driving 290 to 670 um of wire,
+# 0.58 to 0.76 ns of slew at ss, over the 0.5 ns limit (run 35); the tree's
+# strong first buffer drives that wire instead.
+set rooted 0
+foreach name [dict keys $moved] {
+    set buffer [$block findInst $name]
+    set input_net ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input_net [$iterm getNet]
+        }
+    }
+    if {$input_net eq "" || [$input_net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [regexp {__clk(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} continue
+    [$buffer getGroup] removeInst $buffer
+    if {[$driver getGroup] ne "NULL"} {
+        [$driver getGroup] addInst $buffer
+    }
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    incr rooted
+    puts "clock buffers: $name beside [$driver getName]"
+}
+puts "clock buffers: $rooted first buffers beside their clock gate or mux"
 
 # Only the moved buffers are legalized, into free sites of their fence.
 # Legalizing all cells with them moved the fences' contents by 12 um on
