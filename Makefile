@@ -204,10 +204,13 @@ clock-trial:
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-# Last repairs on the routed layout in two rounds: slew and load, setup and
+# Last repairs on the routed layout in three rounds: slew and load, setup and
 # hold in both modes at three corners, then an incremental route. Each round
-# starts from parasitics extracted as sign-off extracts them, the second from
-# those of the first round's layout, and only the second recovers area. The
+# starts from parasitics extracted as sign-off extracts them, each later one
+# from those of the round before, and only the second recovers area. The
+# third repairs what the second's estimates missed: in run 35 the recovered
+# layout's extraction read two nets over the slew limit that the second
+# round's repair, on its estimates of the changed nets, had left. The
 # layout it starts from is never built from here. The stream goes through
 # the flow's own final report and merge, as variant eco.
 ECO_INPUT         ?= $(FLOW_RESULTS)/6_final.odb
@@ -244,13 +247,20 @@ $(ECO_DIR)/round1/parasitics/done: $(ECO_DIR)/round1/$(TOP).odb
 $(ECO_DIR)/round2/$(TOP).odb: $(ECO_DIR)/round1/parasitics/done
 	$(call eco_session,flow/eco.tcl,$(ECO_DIR)/round1/$(TOP).odb,$(ECO_DIR)/round1/parasitics,$(@D),1)
 
+$(ECO_DIR)/round2/parasitics/done: $(ECO_DIR)/round2/$(TOP).odb
+	$(call eco_extract,$(ECO_DIR)/round2/$(TOP).def,$(@D))
+	touch $@
+
+$(ECO_DIR)/round3/$(TOP).odb: $(ECO_DIR)/round2/parasitics/done
+	$(call eco_session,flow/eco.tcl,$(ECO_DIR)/round2/$(TOP).odb,$(ECO_DIR)/round2/parasitics,$(@D))
+
 # The stream's pin shapes are drawn as $(FINAL_GDS) has them.
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/round2/$(TOP).odb
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/round3/$(TOP).odb
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_DIR)/round2/$(TOP).odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_DIR)/round2/$(TOP).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_DIR)/round3/$(TOP).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_DIR)/round3/$(TOP).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call eco_stream,$(ECO_WORK))
-	cp $(addprefix $(ECO_DIR)/round2/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO_DIR)/
+	cp $(addprefix $(ECO_DIR)/round3/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO_DIR)/
 	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO_RESULTS)/6_final.gds --output $@
 
 $(ECO_DIR)/after/done: $(ECO_DIR)/$(TOP).gds
@@ -763,7 +773,8 @@ check-routed: $(FINAL_DEF)
 # that check, with DRC and LVS, to the whole run. An unrouted net still
 # fails here: it has no parasitics.
 ROUTE_VIOLATIONS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt \
-                    $(ECO_DIR)/round1/route_drc.rpt $(ECO_DIR)/round2/route_drc.rpt
+                    $(ECO_DIR)/round1/route_drc.rpt $(ECO_DIR)/round2/route_drc.rpt \
+                    $(ECO_DIR)/round3/route_drc.rpt
 
 layout-signoff: $(FINAL_DEF)
 	@for report in $(ROUTE_VIOLATIONS); do \

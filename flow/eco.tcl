@@ -101,6 +101,64 @@ foreach bterm [$block getBTerms] {
 }
 
 # ---------------------------------------------------------------------------
+# Clock nets
+# ---------------------------------------------------------------------------
+# The repair above leaves the clock nets alone. Extraction of run 35 read
+# 0.50 to 0.57 ns at ss on seven core-tree nets whose clkbuf_8 drives 13 to
+# 17 leaf buffers in several units over 550 to 760 um. A clock buffer or
+# inverter whose net reads over 90% of the limit at any scene takes the
+# family's strongest size, ahead of the timing repairs, which then see the
+# new arrivals.
+set slew_limit 0.5
+set upsized_clock_drivers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] != 1} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || $worst <= 0.9 * $slew_limit} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(sky130_fd_sc_hd__clk(buf|inv))_([0-9]+)$} $master -> family kind size] && $size < 16} {
+        replace_cell [sta::find_instance [$driver getName]] ${family}_16
+        incr upsized_clock_drivers
+        puts [format "clock driver %s: %s to %s_16, %.3f ns on %s" [$driver getName] $master $family $worst [$net getName]]
+    } else {
+        puts [format "clock net %s: %.3f ns, driver %s (%s) kept" [$net getName] $worst [$driver getName] $master]
+    }
+}
+puts "clock drivers upsized for slew: $upsized_clock_drivers"
+
+# ---------------------------------------------------------------------------
+# Gray pointer buses
+# ---------------------------------------------------------------------------
+# In mode shift one clock reaches both sides of each lane crossing, and the
+# synchronizers' D pins get hold checks there, which the hold repair meets
+# with delay cells. Run 35's repair put two and three of them on the bits
+# of lane 3's read pointer, up to 3.2 ns at ss on one bit and 1.5 ns on
+# another, and the bus spread 1.52 ns against the specification's 1.5 ns.
+# The repairs here bound every Gray bit's path at 3.0 ns in mode func, with
+# the clock latency left out, so that the hold repair keeps each bit
+# between its hold need and the bound. The SDC's own 8 ns bound is what
+# sign-off times; this one holds only for the repairs.
+set gray_bound 3.0
+set sdc_gray_bound 8.0
+set_mode func
+foreach lane {0 1 2 3} {
+    set rx "u_lane_rx*${lane}*.u_rx"
+    set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks lane_clk$lane] \
+        -to [get_cells $rx.u_ebuf.u_write_pointer_sync.first_stage*]
+    set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks core_clk] \
+        -to [get_cells $rx.u_ebuf.u_read_pointer_sync.first_stage*]
+}
+
+# ---------------------------------------------------------------------------
 # Setup and hold
 # ---------------------------------------------------------------------------
 # Every scene of both modes is repaired at once.
@@ -121,6 +179,17 @@ if {$::env(AREA_RECOVERY)} {
 
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+
+# The SDC's own bound on the Gray buses again, for the figures and the
+# written SDCs.
+set_mode func
+foreach lane {0 1 2 3} {
+    set rx "u_lane_rx*${lane}*.u_rx"
+    set_max_delay $sdc_gray_bound -ignore_clock_latency -from [get_clocks lane_clk$lane] \
+        -to [get_cells $rx.u_ebuf.u_write_pointer_sync.first_stage*]
+    set_max_delay $sdc_gray_bound -ignore_clock_latency -from [get_clocks core_clk] \
+        -to [get_cells $rx.u_ebuf.u_read_pointer_sync.first_stage*]
 }
 
 # ---------------------------------------------------------------------------
