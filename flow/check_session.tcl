@@ -25,6 +25,14 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "read from [file tail $::env(SPEF)]"
 } elseif {[design_is_routed]} {
+    # The kit's nominal cut resistances (ohm a cut), which sign-off and the
+    # ECO stage's extraction set for every corner in place of the
+    # platform's (run 36's core tree at ss: 0.011 ns more insertion with
+    # them).
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} {mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/$corner.spef
