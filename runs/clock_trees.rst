@@ -165,7 +165,9 @@ The cause was found in the placement instead: the leaf drivers stood
 outside the fences, up to 556 um from the middle of their registers
 (run 31, every one of 1,675 leaf nets with a driver in no group). Runs 33
 and 34 move them in after the tree is built (runs/closure.rst, section 7).
-Five clock pins stay over the bar at tt in run 35, the clock gates' CLK
-pins of engines 0 to 2 (up to 0.24 ns) and the clk0 pins of encoder
-histories 0 and 3, and the clock-pin slew stays open in
-``signoff/pending`` with the figure of the whole run.
+Five clock pins stay over the bar at tt in run 35 by the ECO stage's
+timing session, the clock gates' CLK pins of engines 0 to 2 (up to
+0.24 ns) and the clk0 pins of encoder histories 0 and 3. Sign-off's clocks
+check, which reads 127 ps at tt in run 35's whole run against its 150 ps
+bar, passed, and the pending row for clock-pin slew was taken out
+(runs/closure.rst, section 8).
