@@ -64,6 +64,16 @@ standard cells, taps and buffers included.
    34   every clock level into its     detailed route  +0.024 e  0.0 e     met e     passed           0       2.071
         fence, recovery rule G
    35   run 34 from a clean checkout   detailed route  +0.024 e  0.0 e     met e     passed           0       2.071
+   36   first tree buffers by their    detailed route  +0.031 e  0.0 e     met e     passed           0       2.088
+        gates, clock drivers sized,
+        Gray bound, slew reserve
+   37   run 36 without the reserve,    detailed route  +0.066 e  0.0 e     met e     passed           0       2.069
+        a third ECO round
+   38   run 36 without the reserve, no detailed route  +0.004 e  0.0 e     met e     passed           0       2.069
+        steps to size 1 on long nets
+   39   run 37 with a 0.3 ns skew      stopped         --        --        --        --               --      --
+        bound for the tree
+   40   run 37 from a clean checkout   detailed route  +0.065 s  0.0 s     +0.059 s  passed           0       2.069
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -89,7 +99,8 @@ banks 2 and 3. Run 16 is run 15 rebuilt in the project's build folder at
 the Makefile's 8 threads, with the same cells (248,154 placed instances).
 Run 22 is the first landing's flow. From run 23 on the runs are described
 in ``closure.rst``. Run 31's figures are from sign-off's subset in CI, and
-its hold is met in both modes.
+its hold is met in both modes. Run 38's ECO stage ran on 7 threads, beside
+another run, and runs 37 and 38 share run 36's flow.
 
 2. Records
 ==========
@@ -114,15 +125,15 @@ The records below give the cause, the fix and the figures of each run.
    ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11)
    ``first_signoff.rst``      the first whole sign-off run, on run 11, and the fixes that followed
    ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 22)
-   ``closure.rst``            placement as planned, clock trees, mode shift, setup, the ECO stage
-                              and the clock leaves in the fences (runs 23 to 35)
+   ``closure.rst``            placement as planned, clock trees, mode shift, setup, the ECO stage,
+                              the clock leaves in the fences, slew and Gray spread (runs 23 to 40)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows run 35's routed layout with each unit's
+The picture ``layout.png`` shows run 40's routed layout with each unit's
 registers in its own colour, drawn by ``make picture``. ``place.png`` is run
 7's placement, drawn the same way.
 
-``signoff.csv`` holds the main figures that sign-off recorded in run 35's
-whole run (``make signoff SIGNOFF_FLAGS=--record`` at commit ddbfce5). It is
+``signoff.csv`` holds the main figures that sign-off recorded in run 40's
+whole run (``make signoff SIGNOFF_FLAGS=--record`` at commit a7a3869). It is
 written by the ``signoff`` command, and a later whole run compares its own
 figures with it.

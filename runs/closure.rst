@@ -231,8 +231,8 @@ clock muxes to their trees' first buffers, now inside the fences (up to
 core tree at ss grew by 0.12 ns of insertion and 0.11 ns of skew. Run 35
 is the landing's layout.
 
-8. Not Run, and Still Open
-==========================
+8. Run 35's Whole Run
+=====================
 
 Run 35 went through ``make signoff`` from a clean checkout of commit
 ddbfce5: the build, the hand-off views, the whole sign-off run with
@@ -279,3 +279,143 @@ whose pending list no longer held the stale row. Its last lines were:
    PASS  clocks       22 of 22 items passed, 2020 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF FAIL waxwing (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+9. Slew at ss, Gray Spread and the Core Tree (runs 36 to 39)
+============================================================
+
+Run 35's layout was built again from a clean checkout on this pass's
+machine, with the same figures (ECO stage: setup +0.594 ns at ss before the
+repairs, 108 pins over the slew limit). Its extraction was read pin by pin
+at ss with the func SDC. The pins over 0.5 ns fell into three kinds:
+
+.. code-block:: text
+
+   0.76 ns  clkbuf_0__000785_/A       sdlclkp_4 (engine 3 template gate), 1 load, 669 um
+   0.72 ns  clkbuf_0__000782_/A       sdlclkp_4 (engine 0 template gate), 1 load, 650 um
+   0.70 ns  clkbuf_0__000787_/A       mux2_2 (lane 1 clock mux), 1 load, 355 um
+   0.57 ns  clknet_9_34__f__000769_   clkbuf_8, 13 leaf buffers in several units, 762 um
+   0.57 ns  clknet_9_22__f__000769_   clkbuf_8, 17 leaf buffers, 657 um
+   0.56 ns  rebuffer3060/Y            inv_1 (inv_2 before the recovery), 236 um routed
+   0.53 ns  net52376                  buf_1 (buf_2 before the recovery), 2 loads, 109 um
+
+The first kind is the move of section 7: a tree's first buffer had gone
+into the fence with its tree, away from the clock gate or mux that drives
+it. The second is the core tree's upper nets that span units, whose
+drivers stay outside the fences. The third is the recovery's: both cells
+read 0.17 and 0.18 ns before it stepped them down, and the repair after it
+read them under the limit on its estimates.
+
+Lane 3's read-pointer Gray bus was traced the same way. Its six bits run
+from registers that share one clock arrival (4.38 to 4.39 ns), through two
+or three delay cells each, to the synchronizer: 1.5 ns on bit 2
+(two clkdlybuf4s50_1), 3.2 ns on bit 4 (one clkdlybuf4s50_1 and two
+dlygate4sd3_1). The flow's layout has none of these cells; the ECO stage's
+hold repair put them there for mode shift, where one test clock reaches
+both sides and the scan flops' D pins keep their hold checks (the
+Liberty's check on D has no condition on the scan enable). Mode func
+leaves the crossing's hold untimed, and its 8 ns bound left the repair
+free to choose any delay.
+
+The fixes, each in a run of its own on the same placement:
+
+- ``flow/clock_buffers.tcl``: a tree's first buffer below a clock gate or
+  mux stays beside it, in its group (20 buffers in run 36).
+- ``flow/eco.tcl``: a clock buffer or inverter whose net reads over 0.45 ns
+  at any scene takes size 16 before the timing repairs (19 in run 36's
+  first round). The Gray pointer paths get a 3.0 ns bound in mode func
+  during the repairs, so that the hold repair keeps each bit between its
+  hold need and the bound; the SDC's 8 ns bound is set again before the
+  figures and the written SDCs, and sign-off times the SDC's.
+- Run 36 also kept the size of any cell whose output read over 0.2 ns.
+  That cost 10,700 fewer downsized cells and 56.06% of the L, over the
+  56% limit, and it would not have caught the two cells of the third kind.
+  It was dropped. Run 38 tried in its place a rule against steps down to
+  size 1 on over 100 um of wire; it read no slew miss, but setup at ss
+  fell to +0.004 ns on the extraction. Run 37 instead adds a third ECO
+  round, without recovery, from the second round's extraction.
+- Run 39 asked the tree builder for a 0.3 ns skew bound in place of 0.5.
+  The builder's tree came out the same (4.143 to 4.980 ns, 0.837 ns of skew
+  by its own report, which it still takes as passing its bound), and the
+  run was stopped in the ECO stage.
+
+.. table:: Slew, Gray spread and clock tree by run (ECO stage's extraction, ``make clock-check``, ``gray-check`` and ``utilization``)
+
+   ====== ========= ========== ========== ============= ==================== ===========
+   Run    Slew over Setup, ss  Hold,      Widest Gray   Core tree at ss,     Utilization
+          0.5 ns               worst      spread at ss  insertion and skew
+   ====== ========= ========== ========== ============= ==================== ===========
+   35     108 pins  +0.024     +0.105     1.516         5.006, 0.979         55.87%
+   36     0         +0.031     +0.061     0.768         4.781, 0.773         56.06%
+   37     0         +0.066     +0.059     0.767         4.778, 0.770         55.85%
+   38     0         +0.004     +0.061     --            --                   55.85%
+   ====== ========= ========== ========== ============= ==================== ===========
+
+Run 35's row is this pass's rebuild of it; its setup and hold equal run
+35's sign-off figures. Run 36's core tree figures are those of the own
+checks with the kit's cut resistances, which that check
+set from run 37 on (4.770 and 0.765 ns without them). Run 38 ran on 7
+threads and stopped at its figures. Sign-off's slack and electrical checks
+on run 37 (``signoff run --only slack,electrical``): setup +0.065 ns, hold
++0.059 ns, every electrical item passed, and the one failure was the
+pending slew row, under which nothing failed any more; the row was
+removed, and so was the Gray bus row.
+
+The core tree kept 0.278 ns of insertion and 0.070 ns of skew over its
+limits at ss. Its latest sinks are record bank 1's SRAM clock (a clkbuf_4
+leaf of 0.46 ns) and engine 1's template taps, 11 to 14 levels below the
+mux; its earliest are encoder history 0's read registers. By the own
+check's extraction at ss, 5,097 of the 29,530 sinks arrive after 4.5 ns and
+412 more than 0.7 ns after the earliest (4.008 ns). The late sinks lie
+under many branches of a tree that is as deep everywhere, so no local
+repair of a few branches meets 4.5 ns, and a skew repair alone would leave
+the insertion miss standing.
+
+10. Run 40's Whole Run, and Still Open
+======================================
+
+Run 40 is run 37's configuration built by ``make signoff`` from a clean
+checkout of commit a7a3869: the build, the hand-off views, the whole
+sign-off run with ``--record`` and every own check with its bad input.
+Its layout is run 37's (the second ECO round wrote the same DEF, to its
+hash), and its figures are in ``runs/signoff.csv``. The verdict was
+SIGNOFF PASS, with 30 checks passed and frozen, levels, faults and record
+not applicable. Its last lines were:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1486 s
+   PASS  slack        42 of 42 items passed, 1491 s
+   PASS  clocks       22 of 22 items passed, 1991 s
+   PASS  ir           2 of 2 items passed, 2029 s
+   PASS  lvs          11 of 11 items passed, 2306 s
+   PASS  drc          3 of 3 items passed, 3709 s
+   SIGNOFF PASS waxwing: 30 passed; not applicable: frozen, levels, faults, record
+
+.. table:: Run 40's whole sign-off run (commit a7a3869) against run 35's
+
+   ================================ ==================== ==================== ====================
+   Figure                           Limit                Run 35               Run 40
+   ================================ ==================== ==================== ====================
+   setup, worst mode and corner     0 ns                 +0.024 ns            +0.065 ns (func, ss)
+   hold, worst mode and corner      0 ns                 +0.105 ns            +0.059 ns
+   clock-pin slew at tt             150 ps               127 ps               128 ps
+   pins over the slew limit         none over 0.5 ns     113 at ss per mode   none (worst 0.442 ns)
+   port-register skew, core_clk, ss 0.5 ns               --                   0.374 ns
+   DRC, LVS, antennas               0, clean, 0          0, clean, passed     0, clean, passed
+   static IR drop, worst rail       3% (54 mV)           0.72% (12.98 mV)     0.72% (13.03 mV)
+   power at the workload            --                   320.6 mW             321.5 mW
+   utilization over the L           56%                  55.87%               55.85%
+   core tree at ss                  4.5 ns, 0.7 ns       5.006, 0.979 ns      4.778, 0.770 ns
+   widest Gray spread at ss         1.5 ns               1.516 ns             0.767 ns
+   ================================ ==================== ==================== ====================
+
+The last three rows are the own checks' (``make utilization``,
+``clock-check`` and ``gray-check``). Every own check then passed and
+refused its bad input, the clock check with its pending row: the scan
+chains were traced and shifted over 11,989 cycles, the four-state run
+found the 4 control outputs known over 442 cycles after reset, the final
+netlist was proved equal to the RTL, and the hand-off views passed their
+check. ``make signoff`` exited with 0, 1 hour 45 minutes after it started. The core tree's miss is the one item
+left in ``signoff/pending``. Section 9 gives its cause and this pass's two
+attempts, and ``clock_trees.rst`` the earlier ones. ``signoff run
+--release`` was not run on run 40.
