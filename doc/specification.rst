@@ -754,9 +754,12 @@ under 2 ns at ss, and the lane inputs' hold is repaired on the data side.
 The tree builder places its buffers outside the fences. Once the tree is
 built, every buffer whose sinks all lie in one fence joins that fence and
 stands in the middle of its sinks, from the leaves up, so that a leaf net
-spans its cluster of registers and not the way out of the fence. Only the
-nets that enter a fence, from a clock gate, a lane mux or a buffer that
-serves more than one fence, remain long.
+spans its cluster of registers and not the way out of the fence. The first
+buffer below a clock gate or a lane mux stays beside that cell instead,
+so that the tree's strong buffer, and not the gate's or mux's weak output,
+drives the net into the fence. A buffer that serves more than one fence
+stays outside. The ECO stage gives any clock buffer the largest size where
+its net's slew at a corner exceeds 0.45 ns, 90% of the 0.5 ns limit.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
