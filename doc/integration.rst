@@ -14,18 +14,31 @@ lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
 stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
 Liberty timing models.
 
-Every figure below is from run 35, as recorded at commit cab725d, unless
-another run is named. Run 35 is the final layout. It was built from a clean
-checkout of commit ddbfce5 by ``make signoff``, which routed it, ran the
-ECO stage, wrote the hand-off views and then made the whole sign-off run
-and the project's own checks on it. Sign-off figures are those of that
-whole sign-off run. The placement step, pins, scan chains and outline are
-unchanged from run 31. Two things changed after it (commits fcab520 and
-609b9cd). Each clock buffer whose sinks all lie in one unit's fence is
-moved into that fence, to the middle of its sinks, after the tree is built.
-The ECO stage's area recovery keeps a 0.05 ns setup margin and takes no
-gate down to size 0. The block is not signed off, and the open items are listed in
-section 9.
+Every figure below is from run 40 unless another run is named. Run 40 is
+the final layout, the configuration of run 37 built again. It was made by
+``make signoff`` from a clean checkout of commit a7a3869, which built the
+layout through the ECO stage, wrote the hand-off views and then made the
+whole sign-off run and the project's own checks on it. Sign-off figures
+are those of that whole sign-off run.
+
+The placement step, pins, scan chains and outline are unchanged from
+run 35. Three commits changed the flow after it (0622cc6, 955a353 and
+94c339c). The first buffer of a clock tree below a clock gate or clock mux
+is now placed beside that cell instead of in the fence. The ECO stage
+upsizes to size 16 each clock buffer or inverter whose net reads over
+0.45 ns of slew at any scene (19 cells in run 40). During its repairs it
+bounds the Gray pointer paths at 3.0 ns in mode ``func``, and it restores
+the SDC's 8 ns bound, which is the one that sign-off times, before the
+SDCs are written. A third ECO round repairs from the second round's
+extraction without area recovery. The project's own layout checks
+(``make clock-check`` and ``make gray-check``) set the kit's nominal cut
+resistances before they extract, as sign-off does. The hand-off views
+committed with the sources were rebuilt from run 37's layout at commit
+a7a3869, and sign-off found them equal to those of run 40 (section 8.3).
+
+The whole sign-off run of run 40 gave SIGNOFF PASS. The project's own
+clock tree check still misses at ss on the core tree, which is the one
+open item (section 9).
 
 1. Outline and Pins
 ===================
@@ -141,24 +154,24 @@ at 1.8 V (Waxwing-KRP Block Specification, section 9.4). The budget is
 counted from the strap ends, so none of it is left for the SoC's ring and
 grid up to them.
 
-The whole sign-off run of run 35 measured the static drop with each rail
+The whole sign-off run of run 40 measured the static drop with each rail
 fed only at its 208 strap ends, at the power of the bench's workload
 (247,956 ns in mode ``func`` at tt). Both rails are worst at the same clock
 buffer near (1,992.7, 650.1). The figures are listed below.
 
-.. table:: Power and static IR drop, whole sign-off run of run 35
+.. table:: Power and static IR drop, whole sign-off run of run 40
 
    ============================ ======================================
    Quantity                     Value
    ============================ ======================================
-   power at the workload        320.6 mW
-   internal, switching,         197.5 mW, 62.9 mW, 0.18 mW
+   power at the workload        321.5 mW
+   internal, switching,         197.6 mW, 63.7 mW, 0.18 mW
    leakage
-   clock network                52.7 mW
+   clock network                53.6 mW
    SRAM macros                  119.8 mW
-   drop on ``VDD``              0.71% (12.7 mV)
+   drop on ``VDD``              0.71% (12.8 mV)
    drop on ``VSS``              0.72% (13.0 mV)
-   worst rail                   0.72% (12.98 mV), limit 3% (54 mV)
+   worst rail                   0.72% (13.03 mV), limit 3% (54 mV)
    ============================ ======================================
 
 Each SRAM is counted in power and drop at its typical Liberty power plus
@@ -181,80 +194,83 @@ below.
 
 .. table:: Clock entry
 
-   ============== ============ ================================== ==================================================
+   ============== ============ ================================== ====================================================
    Clock          SDC period   Pin                                Root
-   ============== ============ ================================== ==================================================
+   ============== ============ ================================== ====================================================
    ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
                                8 um east of the corner            sink is nearest, placed at (2,140.9, 1,398.3)
-                                                                  before legalization in run 35
+                                                                  before legalization in run 40
    ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
-                                                                  1,414.0, before legalization in run 35
+                                                                  1,414.0, before legalization in run 40
    ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
    ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
    ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
    ``test_clk``   40.000 ns    notch west edge, y 1,433.10,       one port buffer to all five muxes, to the four lane
                                8 um north of the corner           muxes through a chain of three delay cells
-   ============== ============ ================================== ==================================================
+   ============== ============ ================================== ====================================================
 
 The lane clocks are 100 MHz +/-200 ppm and asynchronous to ``core_clk`` and
 to each other, and the SDC period of 9.998 ns is that of the fastest lane.
 Each lane clock runs from its pin straight to its mux and does not pass the
 delay chain. In mode ``shift`` the chain delays the lane trees towards the
 core tree, so that the lane domains can be timed as one clock with the core.
-In run 35 the flow chose the chain at the clock tree step for an aim of
-3.166 ns at ss and 1.296 ns at ff, the core tree's delay less the lane
-trees' by its estimate, and the chain of three cells gave 3.286 ns and
-1.183 ns. ``test_clk`` is not used in mode ``func``.
+In run 40 the flow chose the chain at the clock tree step for an aim of
+3.084 ns at ss and 1.240 ns at ff, the core tree's delay less the lane
+trees' by its estimate, and the chain of three cells gave 3.033 ns and
+1.123 ns. ``test_clk`` is not used in mode ``func``.
 
 3.2 Insertion Delay
 -------------------
 
 The insertion delays below were measured by ``make clock-check`` on run
-35's routed layout, within ``make signoff``, with parasitics extracted at
-each corner and without the SDC's 5% OCV derates. A sink's latency is the
-arrival of the rising edge at its clock pin, counted from 0 at the block's
-clock port. The sinks are the clock pins of registers and latches and both
-clock pins of each SRAM. Skew is the latest latency less the earliest.
+40's routed layout, within ``make signoff``, with parasitics extracted at
+each corner with the kit's nominal cut resistances and without the SDC's
+5% OCV derates. A sink's latency is the arrival of the rising edge at its
+clock pin, counted from 0 at the block's clock port. The sinks are the
+clock pins of registers and latches and both clock pins of each SRAM.
+Skew is the latest latency less the earliest.
 
-.. table:: Insertion delay by clock and corner, run 35 (ns)
+.. table:: Insertion delay by clock and corner, run 40 (ns)
 
    ============== ======= ================ ======= ================ ======= ==================
    Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
                                                                             skew)
    ============== ======= ================ ======= ================ ======= ==================
-   ``core_clk``   29,530  4.027 to 5.006   0.979   1.450 to 1.807   0.356   4.5, 0.7
-   ``lane_clk0``  517     1.422 to 1.629   0.207   0.511 to 0.593   0.082   3.5, 0.5
-   ``lane_clk1``  517     1.791 to 1.891   0.100   0.628 to 0.681   0.052   3.5, 0.5
-   ``lane_clk2``  517     1.701 to 1.833   0.131   0.604 to 0.664   0.059   3.5, 0.5
-   ``lane_clk3``  517     1.773 to 1.942   0.169   0.621 to 0.692   0.071   3.5, 0.5
+   ``core_clk``   29,530  4.008 to 4.778   0.770   1.450 to 1.721   0.271   4.5, 0.7
+   ``lane_clk0``  517     1.285 to 1.500   0.215   0.468 to 0.552   0.084   3.5, 0.5
+   ``lane_clk1``  517     1.429 to 1.529   0.100   0.531 to 0.584   0.053   3.5, 0.5
+   ``lane_clk2``  517     1.466 to 1.602   0.136   0.540 to 0.600   0.060   3.5, 0.5
+   ``lane_clk3``  517     1.460 to 1.638   0.178   0.535 to 0.608   0.074   3.5, 0.5
    ============== ======= ================ ======= ================ ======= ==================
 
-The core tree misses both of its limits at ss and meets them at ff. Its
-sinks are 29,502 registers, 4 lockup latches and the 24 clock pins of the
-SRAMs, which lie between 4.027 and 4.809 ns at ss and between 1.450 and
-1.722 ns at ff. The earliest core sink is an SRAM clock pin (encoder
-history 1) and the latest a register of engine 3's template store. The
-16 clock gates take the core clock at their inputs between 2.338 and 3.025
-ns at ss and between 0.838 and 1.096 ns at ff. Each lane tree has 516
+The core tree misses both of its limits at ss, by 0.278 ns of insertion
+and 0.070 ns of skew, and meets them at ff. Its sinks are 29,502
+registers, 4 lockup latches and the 24 clock pins of the SRAMs. The SRAM
+clock pins lie between 4.023 and 4.778 ns at ss and between 1.450 and
+1.721 ns at ff. At both corners the latest core sink is a clock pin of
+record bank 1's SRAM. The earliest is a read-data register of encoder
+history 0 at ss and a clock pin of encoder history 1's SRAM at ff. The 16
+clock gates take the core clock at their inputs between 2.359 and 3.038
+ns at ss and between 0.847 and 1.099 ns at ff. Each lane tree has 516
 registers and one lockup latch, which is its earliest sink.
 
-``make clock-check`` does not measure tt. The whole sign-off run of run 35
+``make clock-check`` does not measure tt. The whole sign-off run of run 40
 gives the mean arrival of each clock at its registers at every corner,
 which is listed below, ``test_clk`` in mode ``shift`` and the others in
 mode ``func``. The earliest and latest latencies at tt and those of
 ``test_clk`` were not measured.
 
-.. table:: Mean clock arrival at the registers, whole sign-off run of run 35 (ns)
+.. table:: Mean clock arrival at the registers, whole sign-off run of run 40 (ns)
 
    ============== ======== ======== ========
    Clock          ss       tt       ff
    ============== ======== ======== ========
-   ``core_clk``   4.680    2.593    1.717
-   ``lane_clk0``  1.572    0.866    0.581
-   ``lane_clk1``  1.962    1.067    0.712
-   ``lane_clk2``  1.864    1.015    0.675
-   ``lane_clk3``  2.004    1.082    0.716
-   ``test_clk``   5.117    2.814    1.863
+   ``core_clk``   4.561    2.537    1.685
+   ``lane_clk0``  1.433    0.791    0.536
+   ``lane_clk1``  1.545    0.867    0.591
+   ``lane_clk2``  1.602    0.889    0.602
+   ``lane_clk3``  1.600    0.882    0.594
+   ``test_clk``   4.965    2.745    1.822
    ============== ======== ======== ========
 
 4. Port Timing
@@ -323,33 +339,33 @@ The core budgets of mode ``func`` and all budgets of mode ``shift`` count
 from the mean arrival of the clock at the block's registers, after the
 tree, and not from the clock pin. The stand-alone SDCs write this as a
 reference pin, the clock pin of the register that lies nearest the mean
-arrival at each corner. In run 35 that register is
-``u_motion_comp.u_line_flags.flags[1834]`` in mode ``func`` and
-``u_fit_engine[0].u_engine.fine_minus[20]`` in mode ``shift``. The means
-are listed in section 3.2 (4.680 ns for ``core_clk`` and 5.117 ns for
-``test_clk`` at ss). For the budgets to hold in the SoC, its registers on
-these interfaces must see ``core_clk`` close to that internal arrival.
-The Liberty models include the tree in their arcs from the clock port, so
-a timing run of the SoC with the models checks this directly.
+arrival at each corner. In run 40 that register is
+``u_lane_rx[2].u_rx.u_ebuf.fill[3]`` in mode ``func`` and
+``u_lane_deskew.record_column[0]`` in mode ``shift``. The means are listed
+in section 3.2 (4.561 ns for ``core_clk`` and 4.965 ns for ``test_clk`` at
+ss). For the budgets to hold in the SoC, its registers on these interfaces
+must see ``core_clk`` close to that internal arrival. The Liberty models
+include the tree in their arcs from the clock port, so a timing run of the
+SoC with the models checks this directly.
 
 Sign-off bounds how far the block's own port registers lie from the mean.
-Its largest figures in the whole sign-off run of run 35 are listed below,
+Its largest figures in the whole sign-off run of run 40 are listed below,
 and all passed.
 
-.. table:: Port registers' distance from the mean arrival, whole sign-off run of run 35
+.. table:: Port registers' distance from the mean arrival, whole sign-off run of run 40
 
    ========== ============= =========== ========= ============== ===============
    Mode       Clock         Registers   Corner    Largest        Sign-off's bar
    ========== ============= =========== ========= ============== ===============
-   ``func``   ``core_clk``  226         ss        0.423 ns       0.5 ns
-   ``func``   lane clocks   14 each     ss        0.061 ns       0.5 ns
-   ``shift``  ``test_clk``  282         ss        0.590 ns       1.2 ns
+   ``func``   ``core_clk``  226         ss        0.374 ns       0.5 ns
+   ``func``   lane clocks   14 each     ss        0.062 ns       0.5 ns
+   ``shift``  ``test_clk``  282         ss        0.375 ns       1.2 ns
    ========== ============= =========== ========= ============== ===============
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
 tree's insertion then counts against hold at the capture registers, and
 the block repairs that hold on the data side. No port endpoint is among
-the open items of run 35 (section 9).
+the open items of run 40 (section 9).
 
 5. Resets
 =========
@@ -433,7 +449,7 @@ data after a shift and must be written again before the next fit.
 ``scan_mode`` and ``scan_en`` are held constant by case analysis in both
 modes, so their changes are not timed. ``scan_en`` reaches the scan
 registers and clock gates through a buffer tree whose delay was not measured
-on run 35, and the SoC's test controller must leave that tree time to
+on run 40, and the SoC's test controller must leave that tree time to
 settle between each change and the next ``test_clk`` edge. In mode
 ``func`` each ``scan_out`` bit is the output of its chain's last register,
 so its value must not be relied on.
@@ -448,9 +464,9 @@ entered through a lockup latch on the core tree and left through one on
 the lane tree, each clocked by the tree of the register before it. The
 latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, open while their clock is
 low, named ``u_scan_lockup_K_N``, and they add no shift cycle. The chains
-of run 35 are listed below from the stitch's chain report.
+of run 40 are listed below from the stitch's chain report.
 
-.. table:: Scan chains, run 35
+.. table:: Scan chains, run 40
 
    ====== ========== ======== ==========================================
    Chain  Registers  Lockups  Registers by domain, from ``scan_in``
@@ -467,12 +483,12 @@ of run 35 are listed below from the stitch's chain report.
 
 The chains hold 31,566 registers in all. A full load or unload takes as
 many ``test_clk`` cycles as the longest chain, 3,951, which is 158.04 us at
-25 MHz. ``make scan-shift`` traced the chains of run 35's final netlist,
+25 MHz. ``make scan-shift`` traced the chains of run 40's final netlist,
 found them equal to the stitch's report, and shifted a pattern through
 all 8 in the simulator over 11,989 cycles with every chain passing. Each
-of the 850 reset nets stayed high over the whole shift. Hold in mode
-``shift`` is met at all corners in the whole sign-off run of run 35, with
-+0.105 ns at ff as the worst.
+of the 853 reset nets that the shift watched stayed high over the whole
+shift. Hold in mode ``shift`` is met at all corners in the whole sign-off
+run of run 40, with +0.059 ns at ff as the worst.
 
 7. SRAM Views
 =============
@@ -571,8 +587,8 @@ arcs from a clock port include the block's clock tree.
 
 ``make views`` itself refuses a GDS whose pins lack their labels, a netlist
 that differs from the flow's final one and an abstract with a pin off the
-L's edges or in the notch. These checks passed when the views of run 35
-were built, with 311 pins labelled in the GDS and 168,424 instances equal
+L's edges or in the notch. These checks passed when the views of run 40
+were built, with 311 pins labelled in the GDS and 167,725 instances equal
 to the flow's netlist.
 
 ``make views-check`` reads each stand-alone SDC back in a fresh timing
@@ -583,20 +599,20 @@ port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
 its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
 these checks refuse a spoiled view.
 
-``make signoff`` ran both against the whole sign-off run of run 35, and
+``make signoff`` ran both against the whole sign-off run of run 40, and
 both passed. The results are listed below.
 
-.. table:: View checks against the whole sign-off run of run 35
+.. table:: View checks against the whole sign-off run of run 40
 
    ====================================== ====================== ==========================================
-   Check                                  Limit                  Run 35
+   Check                                  Limit                  Run 40
    ====================================== ====================== ==========================================
    worst setup and hold slack by the      2% of the period       equal to sign-off's at every mode and
    stand-alone SDCs                                              corner
-   slack at port endpoints by the         2% of the period       8 ps at most (mode ``shift``, ss and ff)
+   slack at port endpoints by the         2% of the period       7 ps at most (mode ``shift``, ss)
    stand-alone SDCs
-   model arcs against the port timing     50 ps                  11 ps at most, ``pt_data[10]`` late fall
-                                                                 in mode ``shift`` at ss
+   model arcs against the port timing     50 ps                  11 ps at most, ``reg_rdata[24]`` late
+                                                                 fall in mode ``shift`` at ss
    every spoiled view refused             all                    all (``make views-check-bad``)
    committed views equal to built ones    equal                  the abstract, both SDCs and the six
                                                                  models equal (sign-off)
@@ -605,44 +621,54 @@ both passed. The results are listed below.
 9. Sign-off Status
 ==================
 
-The block is not signed off. The whole sign-off run of run 35, made by
-``make signoff`` from a clean checkout of commit ddbfce5, gave SIGNOFF
-FAIL. The one failed check was ``clocks``, and only on its pending row for
-clock-pin slew, which had become stale. Sign-off measured 127 ps at the
-register clock pins at tt against its bar of 150 ps, and every other item
-of that check passed. The row was removed at commit cab725d. The
-``electrical`` check stayed open on the slew limit at ss. The verdicts of
-the sign-off checks are listed below.
+The whole sign-off run of run 40, made by ``make signoff`` from a clean
+checkout of commit a7a3869, gave the verdict PASS. Its last line was:
 
-.. table:: Sign-off checks, whole sign-off run of run 35
+.. code-block:: text
+
+   SIGNOFF PASS waxwing: 30 passed; not applicable: frozen, levels, faults, record
+
+No sign-off check failed or was left open, so the block passes sign-off.
+The run was not a release run. The project's own clock tree check still
+misses at ss, where the core tree reaches 4.778 ns of insertion against
+4.5 ns and 0.770 ns of skew against 0.7 ns (section 3.2), and it passes
+only because that miss is listed as pending. The slew limit at ss, which
+was open in run 35, and the Gray bus spread of lane 3's read pointer,
+which failed its own check in run 35, are both met in run 40. The
+verdicts of the sign-off checks are listed below.
+
+.. table:: Sign-off checks, whole sign-off run of run 40
 
    ================ ==========================================================================
    Verdict          Checks
    ================ ==========================================================================
-   passed (28)      lock, rebuilt, design, size, bench, coverage, structure, antenna, equiv,
-                    gatesim, placement, power, mutants, crossings, grid, macros, parasitics,
-                    slack, corners, ir, exceptions, constrained, sdc, rtl, lvs, routing, drc
-                    (0 violations), goals
-   failed           clocks, on the stale pending row for clock-pin slew alone
-   open             electrical, on slew at ss in both modes
+   passed (30)      lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+                    structure, crossings, placement, macros, grid, routing, antenna, power,
+                    ir, drc (0 violations), lvs, corners, parasitics, slack, clocks,
+                    electrical, sdc, constrained, exceptions, rebuilt, goals
+   failed           none
+   open             none
    not applicable   frozen, levels, faults, record
    ================ ==========================================================================
 
 ``make signoff`` then ran the project's own checks on the final layout,
-each followed by its bad case. Every bad case refused its bad input. The
-results are listed below.
+each followed by its bad case, and exited with 0. Every own check passed,
+the clock tree check only with its pending row, and every bad case refused
+its bad input. The results are listed below.
 
-.. table:: Own checks of run 35 in make signoff
+.. table:: Own checks of run 40 in make signoff
 
    ====================================== ==========================================================
    Check                                  Result
    ====================================== ==========================================================
    routed layout against the floorplan    pass
-   clock trees (section 3.2)              ``core_clk`` at ss over its limits, which is pending, and
-                                          ff and every lane tree pass
-   Gray bus spread and launch             fail on lane 3's read pointer at ss, 1.516 ns against
-                                          1.5 ns, and every other bus and ff pass
-   utilization over the L                 55.87%, limit 56%
+   clock trees (section 3.2)              pass with ``core_clk`` at ss over both limits (4.778 ns,
+                                          0.770 ns) as its pending row, and ff and every lane tree
+                                          within them
+   Gray bus spread and launch             pass, widest spread 0.767 ns against 1.5 ns and latest
+                                          launch 2.139 ns against 8 ns, both on lane 0's write
+                                          pointer at ss
+   utilization over the L                 55.85%, limit 56%
    scan shift (section 6.2)               8 chains traced and shifted over 11,989 cycles, pass
    control outputs after reset            4 of 4 known over 442 cycles, pass
    equivalence of the final netlist       proved
@@ -650,32 +676,24 @@ results are listed below.
    hand-off views (section 8.3)           pass
    ====================================== ==========================================================
 
-The open items are listed below, each with the figure of the pending list
-of the sign-off configuration at commit cab725d. The Gray bus item was
-added there after the run.
+The one open item is listed below with the figures of the pending list of
+the sign-off configuration. It is a miss of the project's own clock tree
+check, and run 37 measured the same figures. Its cause and the attempts to
+close it are recorded in Closure at the Freeze Outline, sections 9 and 10.
 
 .. table:: Open items
 
    ============================== ================ ============================================ ====================
    Item                           Limit            Measured                                     Run
    ============================== ================ ============================================ ====================
-   pins over the slew limit       none over        113 at ss in each mode, worst 0.758 ns at    run 35, whole
-                                  0.5 ns           the input of engine 3's template clock tree  sign-off run
-                                                   root, on the clock nets from the template
-                                                   clock gates and lane muxes to their trees
-                                                   inside the fences, and on leaf-buffer
-                                                   inputs whose drivers serve more than one
-                                                   fence
-   ``core_clk`` insertion and     4.5 ns, 0.7 ns   5.006 ns, 0.979 ns                           run 35,
+   ``core_clk`` insertion and     4.5 ns, 0.7 ns   4.778 ns, 0.770 ns                           run 40,
    skew at ss                                                                                   ``make clock-check``
-   Gray bus spread, lane 3's      1.5 ns           1.516 ns                                     run 35,
-   read pointer at ss                                                                           ``make gray-check``
    ============================== ================ ============================================ ====================
 
-Some figures were not checked on run 35. They are listed below with the
+Some figures were not checked on run 40. They are listed below with the
 reason.
 
-.. table:: Not checked on run 35
+.. table:: Not checked on run 40
 
    ====================================== ==============================================================
    Figure                                 Reason
@@ -686,29 +704,31 @@ reason.
    latency extremes at tt, and those of   ``make clock-check`` measures ss and ff, and sign-off gives
    ``test_clk``                           the mean arrival only (section 3.2)
    delay of the ``scan_en`` buffer tree   not measured (section 6.1)
-   equivalence in mode ``shift``          the comparisons hold ``scan_en`` at 0, and the chains are
-                                          covered by the scan shift run instead
-   2,715 of 95,486 compare points of      they rest on 20,000 random cycles, and the final netlist's
+   equivalence in mode ``shift``          the comparisons hold ``scan_en`` at 0, and the chains were
+                                          traced and shifted by the scan shift run (section 6.2)
+   2,723 of 95,486 compare points of      they rest on 20,000 random cycles, and the final netlist's
    sign-off's RTL comparison              own comparison with the RTL is a proof
    clock crossings in mode ``shift``      not searched by sign-off, because the mode only shifts
    ====================================== ==============================================================
 
-The items that are met are listed below with the figures of run 35
+The items that are met are listed below with the figures of run 40
 (Waxwing-KRP, section 1).
 
 .. table:: Met
 
    ====================================== ================== ============================ ======================
-   Item                                   Limit              Run 35                       Source
+   Item                                   Limit              Run 40                       Source
    ====================================== ================== ============================ ======================
-   setup, both modes, every corner        0 ns               +0.024 ns (``func``, ss)     whole sign-off run
-   hold, both modes, every corner         0 ns               +0.105 ns (``shift``, ff)    whole sign-off run
-   clock-pin slew at tt                   150 ps             127 ps                       whole sign-off run
+   setup, both modes, every corner        0 ns               +0.065 ns (``func``, ss)     whole sign-off run
+   hold, both modes, every corner         0 ns               +0.059 ns (``shift``, ff)    whole sign-off run
+   clock-pin slew at tt                   150 ps             128 ps                       whole sign-off run
+   pins over the slew limit               none over 0.5 ns   none, worst 0.442 ns at an   whole sign-off run
+                                                             SRAM address pin at ss
    router violations, DRC, LVS,           0, 0, clean, 0     0, 0, clean, 0               whole sign-off run
    antenna nets
-   static IR drop per rail                3% (54 mV)         0.72% (12.98 mV)             whole sign-off run
-   port registers from the mean arrival   sign-off's bars    0.590 ns against 1.2 ns      whole sign-off run
-                                          (section 4)        (``shift``, ss)
+   static IR drop per rail                3% (54 mV)         0.72% (13.03 mV)             whole sign-off run
+   port registers from the mean arrival   sign-off's bars    0.374 ns against 0.5 ns      whole sign-off run
+                                          (section 4)        (``core_clk``, ss)
    sustained point rate                   10 cycles per      10.000                       whole sign-off run
                                           point
    bench runs                             all pass           20 of 20 items               whole sign-off run
@@ -717,10 +737,9 @@ The items that are met are listed below with the figures of run 35
    mutants caught                         85%, 70%           90% (27 of 30), 95% (19 of   whole sign-off run
                                                              20)
    equivalence with the RTL               proved             proved                       ``make equivalence``
-   utilization over the L                 56%                55.87%                       ``make utilization``
+   utilization over the L                 56%                55.85%                       ``make utilization``
    ``core_clk`` tree at ff, lane trees    section 3.2        met                          ``make clock-check``
-   Gray bus spread and launch             1.5 ns, 8 ns       met but for lane 3's read    ``make gray-check``
-                                                             pointer at ss
+   Gray bus spread and launch             1.5 ns, 8 ns       0.767 ns, 2.139 ns (ss)      ``make gray-check``
    scan shift through all chains          all                8 of 8                       ``make scan-shift``
    control outputs known after reset      all                4 of 4                       ``make fourstate``
    ====================================== ================== ============================ ======================
