@@ -25,6 +25,9 @@ in mode ``func`` with the committed SDC read after ``clock_tree_built`` is
 set. Parasitics are read from ``SPEF_SLOW`` or ``SPEF_FAST`` when given,
 extracted on a routed layout with the kit's rules for the corner (max RC at
 ss, min RC at ff, as sign-off takes them), and estimated on a placed one.
+Since commit 94c339c the extraction also sets the kit's nominal cut
+resistances, as the ECO stage's extraction does (run 36's core tree at ss:
+0.011 ns more insertion with them).
 Sections 1.1 and 4 give the measurement as it stands since commit 62d0264;
 the figures of section 3 were taken before, with the gate inputs as sinks,
 the SDC's derates and the platform's single extraction model.
