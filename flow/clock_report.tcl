@@ -33,6 +33,41 @@ foreach latch [all_registers -level_sensitive] {
     dict set latches [get_full_name $latch] 1
 }
 
+# The clock path to one sink, stage by stage from the root: each driver's
+# cell, its input and output arrival, the arrival at the next stage's input
+# and its fanout. An inverter's input is followed on the other edge.
+proc clock_path {pin} {
+    set stages {}
+    set edge rise
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set instance [get_cells -of_objects $driver]
+        set cell [string map {sky130_fd_sc_hd__ ""} [get_property $instance ref_name]]
+        set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+        set input ""
+        foreach candidate [get_pins -of_objects $instance -filter "direction == input"] {
+            if {[llength [get_property $candidate clocks]] > 0} {
+                set input $candidate
+                break
+            }
+        }
+        set output_arrival [get_property $driver arrival_max_$edge]
+        set next_arrival [get_property $pin arrival_max_$edge]
+        if {[string match *inv* $cell]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        set input_arrival [expr {$input eq "" ? 0.0 : [get_property $input arrival_max_$edge]}]
+        set stages [linsert $stages 0 [format "    %-12s %6.3f %6.3f %6.3f %4d  %s" \
+            $cell $input_arrival $output_arrival $next_arrival $fanout [get_full_name $instance]]]
+        if {$input eq ""} break
+        set pin $input
+    }
+    return $stages
+}
+
 proc sink_kind {pin} {
     set instance [get_property $pin instance]
     set cell [get_property $instance liberty_cell]
@@ -119,6 +154,19 @@ foreach clock [all_clocks] {
     dict for {kind values} $kinds {
         set sorted [lsort -real $values]
         puts $details [format "  %-9s %6d  %.3f to %.3f" $kind [llength $values] [lindex $sorted 0] [lindex $sorted end]]
+    }
+    set late 0
+    foreach leaf $leaves {
+        if {[lindex $leaf 0] > $insertion_limit} {
+            incr late
+        }
+    }
+    puts $details [format "  after %.1f ns  %d sinks" $insertion_limit $late]
+
+    # Paths to the latest and earliest sinks
+    foreach {label leaf} [list latest $latest earliest $earliest] {
+        puts $details "  path to the $label sink: cell, input, output, next input (ns), fanout, instance"
+        puts $details [join [clock_path [get_pins [lindex $leaf 1]]] "\n"]
     }
 }
 close $details
