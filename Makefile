@@ -771,7 +771,10 @@ check-routed: $(FINAL_DEF)
 # Sign-off's own router check takes 43 minutes alone on this layout (run
 # 22), so CI reads the router's final violation report instead and leaves
 # that check, with DRC and LVS, to the whole run. An unrouted net still
-# fails here: it has no parasitics.
+# fails here: it has no parasitics. The constrained and sdc checks run in
+# the early run on the placed design, whose endpoints and constraint
+# targets the routed one keeps; run here too, they ended CI's layout run
+# 411 s after its slack check.
 ROUTE_VIOLATIONS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/base/5_route_drc.rpt \
                     $(ECO_DIR)/round1/route_drc.rpt $(ECO_DIR)/round2/route_drc.rpt \
                     $(ECO_DIR)/round3/route_drc.rpt
@@ -781,7 +784,7 @@ layout-signoff: $(FINAL_DEF)
 	    test -f $$report || { echo "no router violation report at $$report"; exit 1; }; \
 	    test ! -s $$report || { echo "the router left violations: $$report"; exit 1; }; \
 	done
-	signoff run signoff/$(TOP).toml -j 8 --only constrained,sdc,macros,grid,parasitics,slack --out $(BUILD)/signoff-layout
+	signoff run signoff/$(TOP).toml -j 8 --only macros,grid,parasitics,slack --out $(BUILD)/signoff-layout
 
 # ---------------------------------------------------------------------------
 # Sign-off

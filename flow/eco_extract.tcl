@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco_extract.tcl : parasitics of a routed DEF, three corners
+# eco_extract.tcl : parasitics of a routed DEF, one corner
 # ---------------------------------------------------------------------------
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
@@ -21,17 +21,14 @@ dict for {layer ohms} $cut_resistance {
 }
 
 # Corner  rules
-set extractions {
+set rules [dict get {
     ss  max
     ff  min
     tt  nom
-}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+} $::env(CORNER)]
 
 file mkdir $::env(OUT)
-foreach {corner rules} $extractions {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(OUT)/$corner.spef
-    puts "parasitics: $corner from the $rules rules"
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+write_spef $::env(OUT)/$::env(CORNER).spef
+puts "parasitics: $::env(CORNER) from the $rules rules"
