@@ -201,12 +201,23 @@ endef
 # own extraction read setup 0.18 ns better than sign-off on run 22's layout.
 RCX_EXE ?= openroad
 
+# The three corners are extracted side by side, one session each: 88 s
+# against 210 s one after the other on run 40's second round, with the
+# same SPEFs.
+EXTRACT_THREADS ?= 2
+
 # $(1) DEF, $(2) output folder
 define eco_extract
 	mkdir -p $(2)
-	DEF=$(1) OUT=$(2) LEF_FILES="$(ALL_LEFS)" PDK_ROOT=$(PDK_ROOT) \
-	$(RCX_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_ROOT)/flow/eco_extract.tcl > $(2)/extract.log 2>&1 \
-	    || { tail -20 $(2)/extract.log; exit 1; }
+	pids=""; \
+	for corner in ss ff tt; do \
+	    DEF=$(1) OUT=$(2) CORNER=$$corner LEF_FILES="$(ALL_LEFS)" PDK_ROOT=$(PDK_ROOT) \
+	    $(RCX_EXE) -threads $(EXTRACT_THREADS) -exit $(PROJECT_ROOT)/flow/eco_extract.tcl > $(2)/extract_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0 || { tail -n 20 $(2)/extract_*.log; exit 1; }
 endef
 
 # $(1) script, $(2) database, $(3) folder of its SPEFs, $(4) output folder,
