@@ -100,7 +100,7 @@ outline: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
-FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)
+FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk tools/clock_tree.mk flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)
 
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl

@@ -79,8 +79,9 @@ export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tie_padding.tcl
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/clock_cells.mk
+include $(PROJECT_ROOT)/tools/clock_tree.mk
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup repair changes no clock tree (flow/clock_cells.mk)
+# Setup repair changes no clock tree (the skew bound of the tree's options)
 export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
