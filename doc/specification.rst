@@ -732,8 +732,14 @@ under 0.7 ns of skew. Each lane tree stays inside the corner region, under
 over the clock pins of registers, latches and SRAMs, at one corner at a
 time and without the OCV derates, which the timing budget counts apart.
 
-Every tree is built from its clock mux. The lane muxes stand at the inner
-corner, and the core mux at the point from which the farthest core sink is
+Every tree is built from its clock mux by the tree builder, with clock
+buffers and inverters of size 16 only. The builder's load ratio of 1.2
+lets the upper levels run with slower edges, so that the core tree needs 9
+to 11 levels below its mux where it needed 11 to 14 with sizes 4 and 8 in
+the list, and a bound of 0.25 ns on the sinks' slew at ss holds the clock
+pins under the 150 ps that sign-off allows at tt.
+
+The lane muxes stand at the inner corner, and the core mux at the point from which the farthest core sink is
 nearest in Manhattan distance, found from the sinks after global placement.
 For this floorplan that point is the corner itself, with the farthest sink
 2.8 mm away (run 25), against 4.2 mm to record bank 0's clock pins from the
