@@ -171,3 +171,139 @@ timing session, the clock gates' CLK pins of engines 0 to 2 (up to
 check, which reads 127 ps at tt in run 35's whole run against its 150 ps
 bar, passed, and the pending row for clock-pin slew was taken out
 (runs/closure.rst, section 8).
+
+6. Fewer and Faster Levels (runs 41 to 43)
+==========================================
+
+Run 40's core tree was read stage by stage with the clock check's path
+listing (``make clock-check``, extraction at ss, no derates). Its latest
+sink, record bank 1's clk0, sat 12 stages below the port. Three of them
+were fanout-1 clkbuf_4 stages, and the stages of clkbuf_16 took 0.41 to
+0.49 ns each:
+
+.. code-block:: text
+
+   cell          input output  next  fanout  instance
+   mux2_2        0.038  0.365  0.366    1  u_core_clock_mux.u_mux
+   clkbuf_16     0.366  0.829  0.877    1  clkbuf_0__000769_
+   clkinv_8      0.877  1.187  1.189    3  clkbuf_2_0_0__000769_
+   clkinv_16     1.189  1.442  1.480    2  clkbuf_3_1_0__000769_
+   clkbuf_16     1.480  1.917  1.931    3  clkbuf_4_1__f__000769_
+   clkbuf_16     1.931  2.423  2.449    4  clkbuf_leaf_0__000769_
+   clkbuf_4      2.449  2.803  2.803    1  clkbuf_6_5_0__000769_
+   clkbuf_16     2.803  3.217  3.220    3  clkbuf_7_6_0__000769_
+   clkbuf_4      3.220  3.555  3.555    1  clkbuf_8_9_0__000769_
+   clkbuf_8      3.555  3.885  3.887    2  clkbuf_9_30_0__000769_
+   clkbuf_16     3.887  4.340  4.353    3  clkbuf_10_8__f__000769_
+   clkbuf_4      4.353  4.774  4.778    1  clkbuf_leaf_1052__000769_
+
+Every sink's path was then split into the stages that branch and the
+fanout-1 buffers. Without the fanout-1 buffers, the latest paths were
+those of engine 2's template gate (13 stages, 4.53 ns including the root
+buffer): the gated branches set the depth to which the builder balanced
+the rest, and each ungated branch carried one to four fanout-1 clkbuf_4
+or clkinv_4 stages of 0.23 to 0.35 ns to meet it. The small cells are
+therefore the builder's delay cells, and the depth of the upper tree is
+what the gated branches add to.
+
+Each attempt below rebuilt the trees on run 40's placed database with the
+flow's own clock tree and routing steps (3 or 4 threads, which give the
+same tree as 8), and read the routed layout with the clock check's
+extraction at ss before any ECO. Leaf buffers, path depth and the
+builder's latency are from its log (CTS-0100, CTS-0102, CTS-0901). The
+clock-pin slew is the worst register or SRAM clock pin at tt with the
+kit's nominal extraction.
+
+.. table:: Core tree by builder setting on run 40's placement (routed, before the ECO stage)
+
+   ==== =========================================== ====== ===== ============== ============== ========
+   Tr.  Cells and options                           Leaves Depth Builder (ns)   Routed at ss   Pin slew
+                                                                                (ns)           at tt
+   ==== =========================================== ====== ===== ============== ============== ========
+   A    run 40's: sizes 4 to 16, max skew 0.5       1,654  11-14 4.14 to 4.98   4.927, 0.916   161 ps
+   B    clock inverters only                        1,808  13-18 3.63 to 4.75   stopped        --
+   C    A, clusters of 40 sinks, 200 um             1,346  11-13 3.96 to 5.17   4.851, 0.981   --
+   D    A, clock wire RC of met3 and met4           1,654  11-14 4.14 to 4.98   4.927, 0.916   --
+   E    A, load ratio 1.2                           1,048  9-11  3.74 to 4.91   4.343, 0.887   217 ps
+   F    A, load ratio 1.2, sink slew 0.25 ns        1,339  11-13 3.97 to 4.79   4.586, 0.690   139 ps
+   G    A, clock gates may be copied                1,654  11-14 4.14 to 4.98   4.927, 0.916   --
+   H    A, load ratio 1.0                           1,126  10-13 4.03 to 5.08   4.734, 1.010   --
+   I    A, load ratio 1.2, sink slew 0.30 ns        1,376  10-12 3.68 to 4.75   4.260, 0.728   --
+   J    A, load ratio 1.5, sink slew 0.25 ns        1,339  11-13 3.97 to 4.79   4.586, 0.690   --
+   O    A, load ratio 1.2, sink slew 0.27 ns        2,331  10-13 3.94 to 4.90   4.737, 0.891   --
+   P    A, load ratio 1.2, sink slew 0.23 ns        1,323  11-14 4.08 to 5.33   4.782, 0.873   --
+   N    A, sink slew 0.25 ns                        2,958  11-14 3.94 to 5.33   5.210, 1.400   --
+   K    sizes 8 and 16, sink slew 0.25 ns           1,949  11-14 4.21 to 4.98   4.928, 0.759   --
+   K2   sizes 8 and 16, load ratio 1.2, sink slew   1,510  9-11  3.48 to 4.48   4.097, 0.775   137 ps
+        0.25 ns
+   K3   size 16, load ratio 1.2, sink slew 0.25 ns  1,108  9-11  3.44 to 4.25   3.962, 0.659   135 ps
+   K5   K2's cells and options, max skew 0.3        1,192  10-13 4.02 to 5.00   4.736, 0.851   --
+   K6   K3, sink slew 0.24 ns                       1,110  10-13 3.40 to 4.42   --             --
+   K7   K3, load ratio 1.0                          1,108  9-11  3.44 to 4.25   3.962, 0.659   --
+   ==== =========================================== ====== ===== ============== ============== ========
+
+The four items of the closure plan came out as follows.
+
+- Fewer levels. Larger clusters alone (C) cut the leaves by a fifth but
+  left the depth and made the latest sink later. The load ratio (E) took
+  two levels out, but with the leaves' slew aim doubled (LPN-0154: 325.7
+  ps) 22,122 clock pins read over 150 ps at tt. A sink slew bound held the
+  leaves only together with the load ratio: alone (N) the builder kept
+  its own aim of 162.8 ps and built 2,958 leaves. The bound's effect is
+  not monotonic (O, P, K6), so the one value that met the tt bar was kept,
+  0.25 ns, an aim of 200 ps.
+- Faster levels. A list of inverters only (B) built 13 to 18 levels and
+  overflowed the global route, and the run was stopped. Taking the size-4
+  cells out (K2) and then the size-8 ones (K3) removed the weak delay
+  stages: K3's tree has no fanout-1 buffer on its latest path, four
+  clkinv_16 levels at the top of 0.25 to 0.30 ns each, and four clkbuf_16
+  levels below.
+- The wire model. The builder prices clock trunks by the layers they are
+  routed on, not by the flow's averaged clock wire RC (EST-0326: "Clock
+  trunks are priced by the layers on which they will be routed, not by
+  set_wire_rc -clock"). D, with met3 and met4 values, built the same tree
+  to the wire, so ``flow/layer_rc.tcl`` is unchanged.
+- The root and the delay stages. The fanout-1 clkbuf_4 stages were the
+  builder's balancing delays (above), and they go with the small cells.
+  Copying the clock gates (G) changed nothing. In K3 the SRAM clock pins
+  arrive at 3.40 to 3.85 ns, inside the registers' range. The core mux
+  (mux2_2) now drives a clkinv_16 and takes 0.52 ns. It was not resized,
+  since the tree met its limits without that.
+
+Run 41 built F's settings through the ECO stage (4.589 ns, 0.705 ns at
+ss), run 42 K2's (stopped in the ECO stage when K3's trial read better)
+and run 43 K3's. Run 43's latest path after the ECO stage:
+
+.. code-block:: text
+
+   cell          input output  next  fanout  instance
+   mux2_2        0.037  0.560  0.561    1  u_core_clock_mux.u_mux
+   clkinv_16     0.561  0.852  0.873    1  clkbuf_0__000769_
+   clkinv_16     0.873  1.177  1.192    2  clkbuf_2_0_0__000769_
+   clkinv_16     1.192  1.490  1.509    2  clkbuf_3_0__f__000769_
+   clkinv_16     1.509  1.777  1.792    4  clkbuf_leaf_1__000769_
+   clkbuf_16     1.792  2.256  2.274    2  clkbuf_5_2_0__000769_
+   clkbuf_16     2.274  2.818  2.849    4  clkbuf_6_8_0__000769_
+   clkbuf_16     2.849  3.457  3.483   11  clkbuf_7_28__f__000769_
+   clkbuf_16     3.483  3.956  3.965   20  clkbuf_leaf_291__000769_
+
+.. table:: Run 43 against run 40 (ECO stage's layout, own checks)
+
+   =================================== =============== ================ ================
+   Figure                              Limit           Run 40           Run 43
+   =================================== =============== ================ ================
+   core tree at ss, insertion and skew 4.5 ns, 0.7 ns  4.778, 0.770     3.965, 0.661
+   core tree at ff                     4.5 ns, 0.7 ns  1.721, 0.271     1.467, 0.233
+   lane trees, worst at ss             3.5 ns, 0.5 ns  1.638, 0.215     1.695, 0.134
+   core tree levels below the mux      --              11 to 14         9 to 11
+   clock buffers and inverters         --              1,981            1,329
+   setup at ss, hold (ECO figures)     0 ns            +0.066, +0.059   +0.053, +0.064
+   widest Gray spread at ss            1.5 ns          0.767 ns         1.303 ns
+   utilization over the L              56%             55.85%           55.68%
+   =================================== =============== ================ ================
+
+The widest Gray spread grew to 1.303 ns on lane 0's write pointer, inside
+its limit, and the setup margin at ss is 13 ps smaller. The tree's
+structure, built by the builder from each mux with the buffers moved into
+the fences afterwards, is unchanged; specification section 9.4 now names
+the cells and options.
