@@ -270,6 +270,31 @@ The four items of the closure plan came out as follows.
   (mux2_2) now drives a clkinv_16 and takes 0.52 ns. It was not resized,
   since the tree met its limits without that.
 
+The builder's log for the core tree, run 40 against run 43:
+
+.. code-block:: text
+
+   run 40
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 162.8 ps at the registers (the libraries' pace and -load_ratio; -max_slew sets another) and drive 64 pin(s) at most
+   [WARNING CTS-0912] The tree of core_clk has a skew of 836.7 ps, and routing may add 242.7 ps. That passes -max_skew.
+   [INFO CTS-0018]     Created 1981 clock buffers.
+   [INFO CTS-0100]  Leaf buffers 1654
+   [INFO CTS-0102]  Path depth 11 - 14
+   [INFO CTS-0901]  Latency 4143.4 - 4980.2 ps, skew 836.7 ps, largest slew at a register 321.1 ps, wire 572353 um
+   run 43
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 200.0 ps at the registers (-max_sink_slew, less what routing adds) and drive 64 pin(s) at most
+   [WARNING CTS-0912] The tree of core_clk has a skew of 811.8 ps, and routing may add 195.9 ps. That passes -max_skew.
+   [INFO CTS-0018]     Created 1329 clock buffers.
+   [INFO CTS-0100]  Leaf buffers 1108
+   [INFO CTS-0102]  Path depth 9 - 11
+   [INFO CTS-0901]  Latency 3440.0 - 4251.8 ps, skew 811.8 ps, largest slew at a register 306.7 ps, wire 508198 um
+
+The builder still reports a skew over its 0.5 ns bound and takes it as
+passing (CTS-0912), as in run 39. Its figures are estimates made before
+the buffers join their fences and before routing, and the routed tree of
+run 43 reads 0.661 ns in the clock check; the cause of the gap was not
+traced.
+
 Run 41 built F's settings through the ECO stage (4.589 ns, 0.705 ns at
 ss), run 42 K2's (stopped in the ECO stage when K3's trial read better)
 and run 43 K3's. Run 43's latest path after the ECO stage:
