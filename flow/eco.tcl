@@ -135,6 +135,35 @@ foreach net [$block getNets] {
 }
 puts "clock drivers upsized for slew: $upsized_clock_drivers"
 
+# A scan lockup latch alone on a leaf of the core tree stood 0.05 ns ahead
+# of every register, and it set the tree's skew at ss in run 43 (3.396 ns
+# against 3.444 ns, sign-off's extraction). Such a leaf's clock buffer takes
+# a clock delay cell in its place. A lockup latch holds its data for half a
+# cycle, so the later clock costs it no margin.
+set delayed_latch_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set loads 0
+    set latches 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+            if {[string match sky130_fd_sc_hd__dlxtn_* [[[$iterm getInst] getMaster] getName]]} {
+                incr latches
+            }
+        }
+    }
+    if {$driver eq "" || $loads == 0 || $latches != $loads} continue
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} continue
+    replace_cell [sta::find_instance [$driver getName]] sky130_fd_sc_hd__clkdlybuf4s25_2
+    incr delayed_latch_leaves
+    puts "latch leaf [$driver getName] to clkdlybuf4s25_2 on [$net getName]"
+}
+puts "latch leaves delayed: $delayed_latch_leaves"
+
 # ---------------------------------------------------------------------------
 # Gray pointer buses
 # ---------------------------------------------------------------------------
