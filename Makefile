@@ -373,9 +373,13 @@ fourstate-bad:
 # DATABASE, in one router session for each corner. A figure over its limit
 # fails unless signoff/pending has a row for its check (clock_tree,
 # gray_buses, utilization). SPEF_SLOW and SPEF_FAST replace the extraction.
+# The ECO stage's own layout is read with that stage's extraction, whose
+# timing equals sign-off's: the router's extraction read run 43's core
+# skew at ss 0.067 ns smaller (0.661 against 0.728 ns).
 DATABASE      ?= $(ECO_DIR)/$(TOP).odb
-SPEF_SLOW     ?=
-SPEF_FAST     ?=
+ECO_LAYOUT     = $(filter $(abspath $(ECO_DIR)/$(TOP).odb),$(abspath $(DATABASE)))
+SPEF_SLOW     ?= $(if $(ECO_LAYOUT),$(ECO_DIR)/after/ss.spef)
+SPEF_FAST     ?= $(if $(ECO_LAYOUT),$(ECO_DIR)/after/ff.spef)
 CHECK_THREADS ?= 4
 CHECKS        := $(BUILD)/checks
 LAYOUT_NAME    = $(basename $(notdir $(DATABASE)))
@@ -389,12 +393,14 @@ endef
 .PHONY: clock-check gray-check utilization
 clock-check: $(VIEWS_DIR)/done
 	$(call need_database,$(DATABASE))
+	@for spef in $(SPEF_SLOW) $(SPEF_FAST); do test -f $$spef || { echo "no parasitics at $$spef"; exit 1; }; done
 	$(call layout_figures,flow/clock_report.tcl,$(DATABASE),ss,$(CHECKS)/clock/$(LAYOUT_NAME),$(SPEF_SLOW))
 	$(call layout_figures,flow/clock_report.tcl,$(DATABASE),ff,$(CHECKS)/clock/$(LAYOUT_NAME),$(SPEF_FAST))
 	$(JUDGE) $(CHECKS)/clock/$(LAYOUT_NAME)/ss.tsv $(CHECKS)/clock/$(LAYOUT_NAME)/ff.tsv
 
 gray-check: $(VIEWS_DIR)/done
 	$(call need_database,$(DATABASE))
+	@for spef in $(SPEF_SLOW) $(SPEF_FAST); do test -f $$spef || { echo "no parasitics at $$spef"; exit 1; }; done
 	$(call layout_figures,flow/gray_report.tcl,$(DATABASE),ss,$(CHECKS)/gray/$(LAYOUT_NAME),$(SPEF_SLOW))
 	$(call layout_figures,flow/gray_report.tcl,$(DATABASE),ff,$(CHECKS)/gray/$(LAYOUT_NAME),$(SPEF_FAST))
 	$(JUDGE) $(CHECKS)/gray/$(LAYOUT_NAME)/ss.tsv $(CHECKS)/gray/$(LAYOUT_NAME)/ff.tsv
@@ -805,6 +811,7 @@ signoff: $(FINAL_DEF)
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
