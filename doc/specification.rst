@@ -765,7 +765,9 @@ buffer below a clock gate or a lane mux stays beside that cell instead,
 so that the tree's strong buffer, and not the gate's or mux's weak output,
 drives the net into the fence. A buffer that serves more than one fence
 stays outside. The ECO stage gives any clock buffer the largest size where
-its net's slew at a corner exceeds 0.45 ns, 90% of the 0.5 ns limit.
+its net's slew at a corner exceeds 0.45 ns, 90% of the 0.5 ns limit. A
+clock leaf that drives only scan lockup latches gets a clock delay cell in
+place of its buffer, so that the latches do not set the tree's early end.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.

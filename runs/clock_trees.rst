@@ -332,3 +332,50 @@ its limit, and the setup margin at ss is 13 ps smaller. The tree's
 structure, built by the builder from each mux with the buffers moved into
 the fences afterwards, is unchanged; specification section 9.4 now names
 the cells and options.
+
+7. The Check's Extraction and the Lockup Latches (runs 44 and 45)
+=================================================================
+
+Run 44, ``make signoff`` of run 43's configuration from a clean checkout,
+built the same DEF as run 43. It was stopped during its sign-off run, after
+the slack check had passed, when run 43's core tree was read with the ECO
+stage's extraction in place of the router's. That extraction is the one
+whose timing equals sign-off's (setup +0.053 ns by both), and it read the
+core tree 0.16 ns later and its skew 0.067 ns larger:
+
+.. table:: Run 43's core tree at ss by extraction
+
+   =============================== ============= ========= ======== ==================================
+   Extraction                      Insertion     Skew      Earliest Earliest sink
+   =============================== ============= ========= ======== ==================================
+   the router's (clock check)      3.965         0.661     3.304    ``u_scan_lockup_3_6/GATE_N``
+   the ECO stage's (as sign-off)   4.125         0.728     3.396    ``u_scan_lockup_3_6/GATE_N``
+   =============================== ============= ========= ======== ==================================
+
+By the second the tree missed its skew limit by 0.028 ns, so the clock and
+Gray checks now read the ECO stage's SPEFs whenever they judge that stage's
+own layout, and ``make signoff`` builds them first. The earliest sink was a
+scan lockup latch alone on a clkbuf_16 leaf, 0.048 ns ahead of the
+earliest register (engine 1's ``fine_samples``, 3.444 ns). The ECO stage
+now gives such a leaf a clock delay cell (clkdlybuf4s25_2), which it did
+for the four lockup latches of the core tree and one of lane 3's (run 45,
+the ECO stage alone on run 43's flow). A lockup latch holds its data for
+half a cycle, so the later clock costs it no margin.
+
+.. table:: Run 45 against run 43 (ECO stage's extraction)
+
+   =================================== =============== ================ ================
+   Figure                              Limit           Run 43           Run 45
+   =================================== =============== ================ ================
+   core tree at ss, insertion and skew 4.5 ns, 0.7 ns  4.125, 0.728     4.124, 0.682
+   core tree at ff                     4.5 ns, 0.7 ns  1.552, 0.264     1.552, 0.246
+   worst lane skew at ss               0.5 ns          0.134            0.207
+   setup at ss, hold (ECO figures)     0 ns            +0.053, +0.064   +0.053, +0.057
+   widest Gray spread at ss            1.5 ns          1.306            1.308
+   utilization over the L              56%             55.68%           55.68%
+   =================================== =============== ================ ================
+
+The skew has 0.018 ns to spare. The next earliest sinks are engine 1's
+registers under its peak gate and on two leaves of the ungated tree (3.44
+to 3.46 ns), in the same engine as the latest sink (4.124 ns). No change
+was made there.
