@@ -245,7 +245,7 @@ kit's minimum and maximum rules that sign-off takes. An SRAM pin's latency is
 taken at the clock's rising edge, although the SRAMs give read data after the
 falling edge. No row was added to the pending list for the three misses.
 
-4. Runs at the Freeze Outline
+6. Runs at the Freeze Outline
 =============================
 
 The checks were run on run 21 (commit 9608ecb's flow at the freeze outline),
@@ -272,3 +272,21 @@ corners. Run 16, with the engines' fences at 65%, had measured 5.795 and
 2.239 ns at ss, and run 11 on the trial outline 5.189 and 1.155 ns with
 sign-off's parasitics.
 
+7. Extraction and Path Listing (runs 43 to 46)
+==============================================
+
+The clock and Gray checks extract a routed layout in the router. On run
+43's layout that extraction read the core tree at ss 0.16 ns earlier and
+its skew 0.067 ns smaller than the ECO stage's extraction, whose timing
+equals sign-off's (4.125 and 0.728 ns against 3.965 and 0.661 ns), which
+put the check on the wrong side of the 0.7 ns limit. The cause of the
+difference was not traced. Since commit c01ab47 both checks read the ECO
+stage's SPEFs whenever they judge that stage's own layout, and fail when
+those files are missing; ``make signoff`` builds them first. Other
+layouts, such as the bad inputs, are still extracted in the router.
+
+Since commit 6d9c107 the clock check's report also lists the sinks after
+the insertion limit and, stage by stage, the paths to the latest and the
+earliest sink of each clock (cell, input and output arrival, the next
+stage's input arrival and the fanout). ``runs/clock_trees.rst``, sections 6
+and 7, reads run 40's and run 43's trees from it.
