@@ -74,6 +74,15 @@ standard cells, taps and buffers included.
    39   run 37 with a 0.3 ns skew      stopped         --        --        --        --               --      --
         bound for the tree
    40   run 37 from a clean checkout   detailed route  +0.065 s  0.0 s     +0.059 s  passed           0       2.069
+   41   tree with a load ratio and a   detailed route  --        --        --        passed           0       --
+        sink slew bound
+   42   run 41 with clock cells of     stopped         --        --        --        --               --      --
+        sizes 8 and 16
+   43   run 41 with size-16 clock      detailed route  +0.053 e  0.0 e     +0.064 e  passed           0       2.053
+        cells only
+   44   run 43 from a clean checkout   stopped         +0.053 s  0.0 s     +0.064 s  passed           0       2.053
+   45   lockup latch leaves delayed    detailed route  +0.053 e  0.0 e     +0.057 e  passed           0       2.053
+   46   run 45 from a clean checkout   detailed route  +0.053 s  0.0 s     +0.057 s  passed           0       2.053
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -100,7 +109,13 @@ the Makefile's 8 threads, with the same cells (248,154 placed instances).
 Run 22 is the first landing's flow. From run 23 on the runs are described
 in ``closure.rst``. Run 31's figures are from sign-off's subset in CI, and
 its hold is met in both modes. Run 38's ECO stage ran on 7 threads, beside
-another run, and runs 37 and 38 share run 36's flow.
+another run, and runs 37 and 38 share run 36's flow. Runs 41 to 45 are
+described in ``clock_trees.rst``, sections 6 and 7: run 41 was read with
+the own clock check after ``make final`` only, run 42 was stopped in its
+ECO stage, and run 44, the whole ``make signoff`` of commit 2a2a88e, was
+stopped in its sign-off run after its slack check (run 43's figures are
+from sign-off's slack, electrical and clocks checks on that layout). Run
+46 is the whole ``make signoff`` of commit 65d7120.
 
 2. Records
 ==========
@@ -122,18 +137,20 @@ The records below give the cause, the fix and the figures of each run.
    ``fourstate.rst``          the four-state reset run of the RTL and its bad input
    ``scan_shift.rst``         the chains of the routed netlist traced and shifted, and the bad input
    ``own_checks.rst``         clock insertion and skew, Gray buses and utilization on the layouts
-   ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11)
+   ``clock_trees.rst``        the tree builder's cells and the planned trunk (runs 10, 11), and
+                              the core tree's levels and cells (runs 41 to 45)
    ``first_signoff.rst``      the first whole sign-off run, on run 11, and the fixes that followed
    ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 22)
    ``closure.rst``            placement as planned, clock trees, mode shift, setup, the ECO stage,
                               the clock leaves in the fences, slew and Gray spread (runs 23 to 40)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows run 40's routed layout with each unit's
+The picture ``layout.png`` shows run 46's routed layout with each unit's
 registers in its own colour, drawn by ``make picture``. ``place.png`` is run
 7's placement, drawn the same way.
 
-``signoff.csv`` holds the main figures that sign-off recorded in run 40's
-whole run (``make signoff SIGNOFF_FLAGS=--record`` at commit a7a3869). It is
+``signoff.csv`` holds the main figures that sign-off recorded in run 46's
+whole run (``make signoff SIGNOFF_FLAGS="--record --release"`` at commit
+65d7120). It is
 written by the ``signoff`` command, and a later whole run compares its own
 figures with it.

@@ -1,15 +1,15 @@
 name,figure,value
 waxwing,bench_cycles_per_point,10
-waxwing,cell_area_um2,1.97384e+06
+waxwing,cell_area_um2,1.95789e+06
 waxwing,core_area_um2,1.20496e+07
 waxwing,die_area_um2,1.21947e+07
 waxwing,excepted_endpoints,304
 waxwing,exceptions,21
-waxwing,hold_slack_ns,0.059386
+waxwing,hold_slack_ns,0.057045
 waxwing,max_delays_ns,8
 waxwing,period_ns,10
-waxwing,power_mw,321.476
-waxwing,setup_slack_ns,0.065444
+waxwing,power_mw,318.985
+waxwing,setup_slack_ns,0.05301
 waxwing,synth_cells,113079
 waxwing,timed_endpoints,163150
-waxwing,wire_length_um,7.91588e+06
+waxwing,wire_length_um,7.89488e+06
