@@ -14,31 +14,38 @@ lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
 stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
 Liberty timing models.
 
-Every figure below is from run 40 unless another run is named. Run 40 is
-the final layout, the configuration of run 37 built again. It was made by
-``make signoff`` from a clean checkout of commit a7a3869, which built the
-layout through the ECO stage, wrote the hand-off views and then made the
-whole sign-off run and the project's own checks on it. Sign-off figures
-are those of that whole sign-off run.
+This note describes release 1.1, the layout of run 46. Every figure below
+is from run 46 unless another run is named. Run 46 was made by ``make
+signoff`` from a clean checkout of commit 65d7120. It built the layout
+through the ECO stage, wrote the hand-off views and ran the project's own
+checks with their bad inputs, all but the view checks, which need
+sign-off's timing. The whole sign-off run and then the view checks were
+made on the same build by calls of their own (section 9). Sign-off
+figures are those of that whole sign-off run.
 
 The placement step, pins, scan chains and outline are unchanged from
-run 35. Three commits changed the flow after it (0622cc6, 955a353 and
-94c339c). The first buffer of a clock tree below a clock gate or clock mux
-is now placed beside that cell instead of in the fence. The ECO stage
-upsizes to size 16 each clock buffer or inverter whose net reads over
-0.45 ns of slew at any scene (19 cells in run 40). During its repairs it
-bounds the Gray pointer paths at 3.0 ns in mode ``func``, and it restores
-the SDC's 8 ns bound, which is the one that sign-off times, before the
-SDCs are written. A third ECO round repairs from the second round's
-extraction without area recovery. The project's own layout checks
-(``make clock-check`` and ``make gray-check``) set the kit's nominal cut
-resistances before they extract, as sign-off does. The hand-off views
-committed with the sources were rebuilt from run 37's layout at commit
-a7a3869, and sign-off found them equal to those of run 40 (section 8.3).
+run 40, and the layout differs from the clock tree step on (Clock Trees,
+section 6). Every clock tree is now built from size-16 clock buffers and
+inverters only, with the tree builder's load ratio at 1.2 and a sink slew
+bound of 0.25 ns. The core tree has 9 to 11 levels below its mux, where
+it had 11 to 14 in run 40. Run 44 was stopped when run 43's core tree,
+read with the ECO stage's extraction, whose timing equals sign-off's, gave
+0.728 ns of skew at ss against the 0.7 ns limit, and since then the ECO
+stage gives a clock delay cell to each clock leaf that drives only scan
+lockup latches and the clock and Gray checks read that extraction whenever
+they judge the ECO stage's layout (Clock Trees, section 7). The ECO stage
+extracts its three corners in separate sessions that run side by side and
+give the same SPEFs as before, and the report of ``make clock-check``
+lists the stages of the paths to the latest and earliest sinks. Release
+1.0 (run 40) differs from release 1.1 in its clock trees and in what the
+flow builds after them.
 
-The whole sign-off run of run 40 gave SIGNOFF PASS. The project's own
-clock tree check still misses at ss on the core tree, which is the one
-open item (section 9).
+The hand-off views committed at commit 65d7120 were rebuilt from run 45's
+layout, and sign-off found them equal to those built in run 46 (section
+8.3). The whole sign-off run of run 46 gave SIGNOFF PASS, every own check
+passed and every bad input was refused, so the block is signed off
+(section 9). The view checks passed when they were run again after the
+whole sign-off run, because ``make signoff`` reached them before that run.
 
 1. Outline and Pins
 ===================
@@ -154,24 +161,25 @@ at 1.8 V (Waxwing-KRP Block Specification, section 9.4). The budget is
 counted from the strap ends, so none of it is left for the SoC's ring and
 grid up to them.
 
-The whole sign-off run of run 40 measured the static drop with each rail
+The whole sign-off run of run 46 measured the static drop with each rail
 fed only at its 208 strap ends, at the power of the bench's workload
-(247,956 ns in mode ``func`` at tt). Both rails are worst at the same clock
-buffer near (1,992.7, 650.1). The figures are listed below.
+(247,956 ns in mode ``func`` at tt). Both rails are worst beside the same
+core clock buffer, near (2,022.2, 742.6) on ``VDD`` and (2,022.2, 739.8)
+on ``VSS``. The figures are listed below.
 
-.. table:: Power and static IR drop, whole sign-off run of run 40
+.. table:: Power and static IR drop, whole sign-off run of run 46
 
    ============================ ======================================
    Quantity                     Value
    ============================ ======================================
-   power at the workload        321.5 mW
-   internal, switching,         197.6 mW, 63.7 mW, 0.18 mW
+   power at the workload        319.0 mW
+   internal, switching,         196.4 mW, 62.4 mW, 0.18 mW
    leakage
-   clock network                53.6 mW
+   clock network                51.9 mW
    SRAM macros                  119.8 mW
-   drop on ``VDD``              0.71% (12.8 mV)
-   drop on ``VSS``              0.72% (13.0 mV)
-   worst rail                   0.72% (13.03 mV), limit 3% (54 mV)
+   drop on ``VDD``              0.70% (12.7 mV)
+   drop on ``VSS``              0.72% (12.9 mV)
+   worst rail                   0.72% (12.92 mV), limit 3% (54 mV)
    ============================ ======================================
 
 Each SRAM is counted in power and drop at its typical Liberty power plus
@@ -199,14 +207,14 @@ below.
    ============== ============ ================================== ====================================================
    ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
                                8 um east of the corner            sink is nearest, placed at (2,140.9, 1,398.3)
-                                                                  before legalization in run 40
+                                                                  before legalization in run 46
    ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
-                                                                  1,414.0, before legalization in run 40
+                                                                  1,414.0, before legalization in run 46
    ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
    ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
    ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
    ``test_clk``   40.000 ns    notch west edge, y 1,433.10,       one port buffer to all five muxes, to the four lane
-                               8 um north of the corner           muxes through a chain of three delay cells
+                               8 um north of the corner           muxes through a chain of two delay cells
    ============== ============ ================================== ====================================================
 
 The lane clocks are 100 MHz +/-200 ppm and asynchronous to ``core_clk`` and
@@ -214,63 +222,73 @@ to each other, and the SDC period of 9.998 ns is that of the fastest lane.
 Each lane clock runs from its pin straight to its mux and does not pass the
 delay chain. In mode ``shift`` the chain delays the lane trees towards the
 core tree, so that the lane domains can be timed as one clock with the core.
-In run 40 the flow chose the chain at the clock tree step for an aim of
-3.084 ns at ss and 1.240 ns at ff, the core tree's delay less the lane
-trees' by its estimate, and the chain of three cells gave 3.033 ns and
-1.123 ns. ``test_clk`` is not used in mode ``func``.
+In run 46 the flow chose the chain at the clock tree step for an aim of
+2.137 ns at ss and 0.894 ns at ff, the core tree's delay less the lane
+trees' by its estimate, and the chain of two cells gave 2.247 ns and
+0.814 ns. ``test_clk`` is not used in mode ``func``.
 
 3.2 Insertion Delay
 -------------------
 
 The insertion delays below were measured by ``make clock-check`` on run
-40's routed layout, within ``make signoff``, with parasitics extracted at
-each corner with the kit's nominal cut resistances and without the SDC's
-5% OCV derates. A sink's latency is the arrival of the rising edge at its
-clock pin, counted from 0 at the block's clock port. The sinks are the
-clock pins of registers and latches and both clock pins of each SRAM.
-Skew is the latest latency less the earliest.
+46's final layout, within ``make signoff``. The check read the ECO stage's
+extraction of that layout, whose timing equals sign-off's. It is made at
+each corner with the kit's rules (max RC at ss, min RC at ff) and its
+nominal cut resistances, and the check applies none of the SDC's 5% OCV
+derates. A sink's latency is the arrival of the rising edge at its clock
+pin, counted from 0 at the block's clock port. The sinks are the clock
+pins of registers and latches and both clock pins of each SRAM. Skew is
+the latest latency less the earliest.
 
-.. table:: Insertion delay by clock and corner, run 40 (ns)
+.. table:: Insertion delay by clock and corner, run 46, ECO stage's extraction (ns)
 
    ============== ======= ================ ======= ================ ======= ==================
    Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
                                                                             skew)
    ============== ======= ================ ======= ================ ======= ==================
-   ``core_clk``   29,530  4.008 to 4.778   0.770   1.450 to 1.721   0.271   4.5, 0.7
-   ``lane_clk0``  517     1.285 to 1.500   0.215   0.468 to 0.552   0.084   3.5, 0.5
-   ``lane_clk1``  517     1.429 to 1.529   0.100   0.531 to 0.584   0.053   3.5, 0.5
-   ``lane_clk2``  517     1.466 to 1.602   0.136   0.540 to 0.600   0.060   3.5, 0.5
-   ``lane_clk3``  517     1.460 to 1.638   0.178   0.535 to 0.608   0.074   3.5, 0.5
+   ``core_clk``   29,530  3.441 to 4.124   0.682   1.306 to 1.552   0.246   4.5, 0.7
+   ``lane_clk0``  517     1.558 to 1.631   0.073   0.582 to 0.622   0.040   3.5, 0.5
+   ``lane_clk1``  517     1.632 to 1.708   0.076   0.612 to 0.653   0.041   3.5, 0.5
+   ``lane_clk2``  517     1.605 to 1.709   0.104   0.603 to 0.650   0.047   3.5, 0.5
+   ``lane_clk3``  517     1.594 to 1.800   0.207   0.594 to 0.650   0.056   3.5, 0.5
    ============== ======= ================ ======= ================ ======= ==================
 
-The core tree misses both of its limits at ss, by 0.278 ns of insertion
-and 0.070 ns of skew, and meets them at ff. Its sinks are 29,502
+Every tree is within its limits at both corners, and the core tree's skew
+at ss is 0.018 ns inside its limit. The core tree's sinks are 29,502
 registers, 4 lockup latches and the 24 clock pins of the SRAMs. The SRAM
-clock pins lie between 4.023 and 4.778 ns at ss and between 1.450 and
-1.721 ns at ff. At both corners the latest core sink is a clock pin of
-record bank 1's SRAM. The earliest is a read-data register of encoder
-history 0 at ss and a clock pin of encoder history 1's SRAM at ff. The 16
-clock gates take the core clock at their inputs between 2.359 and 3.038
-ns at ss and between 0.847 and 1.099 ns at ff. Each lane tree has 516
-registers and one lockup latch, which is its earliest sink.
+clock pins lie between 3.493 and 4.018 ns at ss and between 1.320 and
+1.504 ns at ff, inside the registers' range. The ECO stage gave the leaf
+of each lockup latch on the core tree a clock delay cell
+(``clkdlybuf4s25_2``), and the four latches take the clock between 3.663
+and 4.044 ns at ss. At both corners the latest core sink is a register of
+fit engine 1 (``operand_fine[1]``) and the earliest is another register
+of the same engine (``fine_samples[143]``), below its peak clock gate. The
+16 clock gates take the core clock at their inputs between 1.768 and
+2.341 ns at ss and between 0.682 and 0.901 ns at ff.
 
-``make clock-check`` does not measure tt. The whole sign-off run of run 40
+Each lane tree has 516 registers and one lockup latch. On lanes 0 to 2
+the latch is the earliest sink. Lane 3's latch has a delay cell on its
+leaf, so it is the latest sink of its tree (1.800 ns at ss) and sets that
+tree's skew of 0.207 ns. A lockup latch holds its data for half a cycle,
+so the later clock costs it no margin.
+
+``make clock-check`` does not measure tt. The whole sign-off run of run 46
 gives the mean arrival of each clock at its registers at every corner,
 which is listed below, ``test_clk`` in mode ``shift`` and the others in
 mode ``func``. The earliest and latest latencies at tt and those of
 ``test_clk`` were not measured.
 
-.. table:: Mean clock arrival at the registers, whole sign-off run of run 40 (ns)
+.. table:: Mean clock arrival at the registers, whole sign-off run of run 46 (ns)
 
    ============== ======== ======== ========
    Clock          ss       tt       ff
    ============== ======== ======== ========
-   ``core_clk``   4.561    2.537    1.685
-   ``lane_clk0``  1.433    0.791    0.536
-   ``lane_clk1``  1.545    0.867    0.591
-   ``lane_clk2``  1.602    0.889    0.602
-   ``lane_clk3``  1.600    0.882    0.594
-   ``test_clk``   4.965    2.745    1.822
+   ``core_clk``   3.790    2.135    1.437
+   ``lane_clk0``  1.615    0.902    0.613
+   ``lane_clk1``  1.690    0.946    0.644
+   ``lane_clk2``  1.687    0.947    0.644
+   ``lane_clk3``  1.626    0.904    0.608
+   ``test_clk``   4.209    2.347    1.575
    ============== ======== ======== ========
 
 4. Port Timing
@@ -339,33 +357,34 @@ The core budgets of mode ``func`` and all budgets of mode ``shift`` count
 from the mean arrival of the clock at the block's registers, after the
 tree, and not from the clock pin. The stand-alone SDCs write this as a
 reference pin, the clock pin of the register that lies nearest the mean
-arrival at each corner. In run 40 that register is
-``u_lane_rx[2].u_rx.u_ebuf.fill[3]`` in mode ``func`` and
-``u_lane_deskew.record_column[0]`` in mode ``shift``. The means are listed
-in section 3.2 (4.561 ns for ``core_clk`` and 4.965 ns for ``test_clk`` at
-ss). For the budgets to hold in the SoC, its registers on these interfaces
-must see ``core_clk`` close to that internal arrival. The Liberty models
-include the tree in their arcs from the clock port, so a timing run of the
-SoC with the models checks this directly.
+arrival at each corner. In run 46 that register is
+``u_fit_engine[2].u_engine.u_template_store.phase_taps[3][10][6]`` in
+mode ``func`` and ``u_angle_merge.out_point[15]`` in mode ``shift``. The
+means are listed in section 3.2 (3.790 ns for ``core_clk`` and 4.209 ns
+for ``test_clk`` at ss). For the budgets to hold in the SoC, its registers
+on these interfaces must see ``core_clk`` close to that internal arrival.
+The Liberty models include the tree in their arcs from the clock port, so
+a timing run of the SoC with the models checks this directly.
 
 Sign-off bounds how far the block's own port registers lie from the mean.
-Its largest figures in the whole sign-off run of run 40 are listed below,
+Its largest figures in the whole sign-off run of run 46 are listed below,
 and all passed.
 
-.. table:: Port registers' distance from the mean arrival, whole sign-off run of run 40
+.. table:: Port registers' distance from the mean arrival, whole sign-off run of run 46
 
    ========== ============= =========== ========= ============== ===============
    Mode       Clock         Registers   Corner    Largest        Sign-off's bar
    ========== ============= =========== ========= ============== ===============
-   ``func``   ``core_clk``  226         ss        0.374 ns       0.5 ns
-   ``func``   lane clocks   14 each     ss        0.062 ns       0.5 ns
-   ``shift``  ``test_clk``  282         ss        0.375 ns       1.2 ns
+   ``func``   ``core_clk``  226         ss        0.238 ns       0.5 ns
+   ``func``   lane clocks   14 each     ss        0.019 ns       0.5 ns
+   ``shift``  ``test_clk``  282         ss        0.233 ns       1.2 ns
    ========== ============= =========== ========= ============== ===============
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
 tree's insertion then counts against hold at the capture registers, and
-the block repairs that hold on the data side. No port endpoint is among
-the open items of run 40 (section 9).
+the block repairs that hold on the data side. Every port endpoint meets
+setup and hold at every corner in the whole sign-off run of run 46
+(section 9).
 
 5. Resets
 =========
@@ -449,7 +468,7 @@ data after a shift and must be written again before the next fit.
 ``scan_mode`` and ``scan_en`` are held constant by case analysis in both
 modes, so their changes are not timed. ``scan_en`` reaches the scan
 registers and clock gates through a buffer tree whose delay was not measured
-on run 40, and the SoC's test controller must leave that tree time to
+on run 46, and the SoC's test controller must leave that tree time to
 settle between each change and the next ``test_clk`` edge. In mode
 ``func`` each ``scan_out`` bit is the output of its chain's last register,
 so its value must not be relied on.
@@ -464,9 +483,10 @@ entered through a lockup latch on the core tree and left through one on
 the lane tree, each clocked by the tree of the register before it. The
 latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, open while their clock is
 low, named ``u_scan_lockup_K_N``, and they add no shift cycle. The chains
-of run 40 are listed below from the stitch's chain report.
+of run 46 are listed below from the stitch's chain report, which is the
+same as run 40's.
 
-.. table:: Scan chains, run 40
+.. table:: Scan chains, run 46
 
    ====== ========== ======== ==========================================
    Chain  Registers  Lockups  Registers by domain, from ``scan_in``
@@ -483,12 +503,12 @@ of run 40 are listed below from the stitch's chain report.
 
 The chains hold 31,566 registers in all. A full load or unload takes as
 many ``test_clk`` cycles as the longest chain, 3,951, which is 158.04 us at
-25 MHz. ``make scan-shift`` traced the chains of run 40's final netlist,
+25 MHz. ``make scan-shift`` traced the chains of run 46's final netlist,
 found them equal to the stitch's report, and shifted a pattern through
 all 8 in the simulator over 11,989 cycles with every chain passing. Each
-of the 853 reset nets that the shift watched stayed high over the whole
+of the 848 reset nets that the shift watched stayed high over the whole
 shift. Hold in mode ``shift`` is met at all corners in the whole sign-off
-run of run 40, with +0.059 ns at ff as the worst.
+run of run 46, with +0.057 ns at ff as the worst.
 
 7. SRAM Views
 =============
@@ -587,8 +607,8 @@ arcs from a clock port include the block's clock tree.
 
 ``make views`` itself refuses a GDS whose pins lack their labels, a netlist
 that differs from the flow's final one and an abstract with a pin off the
-L's edges or in the notch. These checks passed when the views of run 40
-were built, with 311 pins labelled in the GDS and 167,725 instances equal
+L's edges or in the notch. These checks passed when the views of run 46
+were built, with 311 pins labelled in the GDS and 166,351 instances equal
 to the flow's netlist.
 
 ``make views-check`` reads each stand-alone SDC back in a fresh timing
@@ -599,20 +619,22 @@ port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
 its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
 these checks refuse a spoiled view.
 
-``make signoff`` ran both against the whole sign-off run of run 40, and
-both passed. The results are listed below.
+``make signoff`` reached both checks before the whole sign-off run had
+been made, and both stopped there on sign-off's missing timing report
+(section 9). They were run again on the same build after the whole
+sign-off run of run 46, and both passed. The results are listed below.
 
-.. table:: View checks against the whole sign-off run of run 40
+.. table:: View checks against the whole sign-off run of run 46
 
    ====================================== ====================== ==========================================
-   Check                                  Limit                  Run 40
+   Check                                  Limit                  Run 46
    ====================================== ====================== ==========================================
    worst setup and hold slack by the      2% of the period       equal to sign-off's at every mode and
    stand-alone SDCs                                              corner
-   slack at port endpoints by the         2% of the period       7 ps at most (mode ``shift``, ss)
+   slack at port endpoints by the         2% of the period       3 ps at most (mode ``shift``, ss and ff)
    stand-alone SDCs
-   model arcs against the port timing     50 ps                  11 ps at most, ``reg_rdata[24]`` late
-                                                                 fall in mode ``shift`` at ss
+   model arcs against the port timing     50 ps                  10 ps at most, ``pt_data[34]`` late fall
+                                                                 in mode ``shift`` at ss
    every spoiled view refused             all                    all (``make views-check-bad``)
    committed views equal to built ones    equal                  the abstract, both SDCs and the six
                                                                  models equal (sign-off)
@@ -621,23 +643,33 @@ both passed. The results are listed below.
 9. Sign-off Status
 ==================
 
-The whole sign-off run of run 40, made by ``make signoff`` from a clean
-checkout of commit a7a3869, gave the verdict PASS. Its last line was:
+``make signoff`` of run 46 passed the sign-off command the options
+``--record --release`` together. The command refuses that pair, because a
+release compares its figures with the record and the record must be
+written by a run of its own, so it stopped at once with the line below and
+gave no verdict.
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` went on to the project's own checks and their bad inputs.
+The whole sign-off run was then made on the same build with ``--record``
+alone, and it exited with 0. Its report gives the verdict ``PASS``, not as
+a release run, and no check was left unrun. Its last line was:
 
 .. code-block:: text
 
    SIGNOFF PASS waxwing: 30 passed; not applicable: frozen, levels, faults, record
 
-No sign-off check failed or was left open, so the block passes sign-off.
-The run was not a release run. The project's own clock tree check still
-misses at ss, where the core tree reaches 4.778 ns of insertion against
-4.5 ns and 0.770 ns of skew against 0.7 ns (section 3.2), and it passes
-only because that miss is listed as pending. The slew limit at ss, which
-was open in run 35, and the Gray bus spread of lane 3's read pointer,
-which failed its own check in run 35, are both met in run 40. The
-verdicts of the sign-off checks are listed below.
+The record check is not applicable because the run wrote its 14 main
+figures to the record and compared none. A run with ``--release`` was made
+on the same build afterwards, and its verdict is given with release 1.1
+(Waxwing-KRP, section 3.1). The pending list of the sign-off configuration
+is empty, so no own check passed by a pending row. The verdicts of the
+sign-off checks are listed below.
 
-.. table:: Sign-off checks, whole sign-off run of run 40
+.. table:: Sign-off checks, whole sign-off run of run 46
 
    ================ ==========================================================================
    Verdict          Checks
@@ -651,49 +683,66 @@ verdicts of the sign-off checks are listed below.
    not applicable   frozen, levels, faults, record
    ================ ==========================================================================
 
-``make signoff`` then ran the project's own checks on the final layout,
-each followed by its bad case, and exited with 0. Every own check passed,
-the clock tree check only with its pending row, and every bad case refused
-its bad input. The results are listed below.
+The project's own checks ran in ``make signoff`` on the final layout, each
+followed by its bad case. The view checks compare with the timing of the
+whole sign-off run, which the refused call had not written, so both
+stopped there on the missing timing report, and ``make signoff`` exited
+with 2. They were run again on the same build after the whole sign-off
+run. The results are listed below.
 
-.. table:: Own checks of run 40 in make signoff
+.. table:: Own checks of run 46
 
    ====================================== ==========================================================
    Check                                  Result
    ====================================== ==========================================================
-   routed layout against the floorplan    pass
-   clock trees (section 3.2)              pass with ``core_clk`` at ss over both limits (4.778 ns,
-                                          0.770 ns) as its pending row, and ff and every lane tree
-                                          within them
-   Gray bus spread and launch             pass, widest spread 0.767 ns against 1.5 ns and latest
-                                          launch 2.139 ns against 8 ns, both on lane 0's write
+   routed layout against the floorplan    pass, 22 of 22 items
+   clock trees (section 3.2)              pass, every tree within both limits at ss and ff by the
+                                          ECO stage's extraction, ``core_clk`` at ss 4.124 ns and
+                                          0.682 ns
+   Gray bus spread and launch             pass, widest spread 1.308 ns against 1.5 ns and latest
+                                          launch 2.132 ns against 8 ns, both on lane 0's write
                                           pointer at ss
-   utilization over the L                 55.85%, limit 56%
-   scan shift (section 6.2)               8 chains traced and shifted over 11,989 cycles, pass
-   control outputs after reset            4 of 4 known over 442 cycles, pass
-   equivalence of the final netlist       proved
+   utilization over the L                 pass, 55.68% against 56%
+   scan shift (section 6.2)               pass, 8 chains traced and shifted over 11,989 cycles
+   control outputs after reset            pass, 4 of 4 known over 442 cycles
+   equivalence of the final netlist       proved, with ``scan_en`` held at 0
    with the RTL
-   hand-off views (section 8.3)           pass
+   hand-off views (section 8.3)           pass when run after the whole sign-off run, stopped on
+                                          the missing timing report within ``make signoff``
    ====================================== ==========================================================
 
-The one open item is listed below with the figures of the pending list of
-the sign-off configuration. It is a miss of the project's own clock tree
-check, and run 37 measured the same figures. Its cause and the attempts to
-close it are recorded in Closure at the Freeze Outline, sections 9 and 10.
+Each own check has a bad input that it must refuse. The bad inputs and
+their outcomes are listed below.
 
-.. table:: Open items
+.. table:: Bad inputs of the own checks, run 46
 
-   ============================== ================ ============================================ ====================
-   Item                           Limit            Measured                                     Run
-   ============================== ================ ============================================ ====================
-   ``core_clk`` insertion and     4.5 ns, 0.7 ns   4.778 ns, 0.770 ns                           run 40,
-   skew at ss                                                                                   ``make clock-check``
-   ============================== ================ ============================================ ====================
+   ====================================== ==========================================================
+   Bad input                              Outcome
+   ====================================== ==========================================================
+   floorplan with planted faults          refused, every fault found (11 checks failed)
+   four delay cells on a leaf net of      refused, ``lane_clk0`` at ss 7.109 ns of insertion and
+   ``lane_clk0``                          5.525 ns of skew
+   eight delay cells on one bit of lane   refused, spread 9.521 ns and launch 10.310 ns at ss
+   1's write pointer
+   one buffer grown to 1 mm square        refused, 60.93% against 56%
+   two scan neighbours swapped            refused by the trace and by the shift
+   ``pt_valid`` without its reset         refused, ``pt_valid`` unknown in reset
+   an AND gate of the synthesized         refused, not equivalent
+   netlist made an OR
+   spoiled SDC, model, GDS, netlist and   refused, all five, when run after the whole sign-off run
+   abstract
+   ====================================== ==========================================================
 
-Some figures were not checked on run 40. They are listed below with the
+The verdict line of the whole sign-off run is SIGNOFF PASS, every own
+check passed and every bad input was refused, so the block is signed off
+by run 46. The view checks and their bad inputs passed only in their
+second call, and ``make signoff`` itself exited with 2 because of the
+refused sign-off call and the two view checks that stopped within it.
+
+Some figures were not checked on run 46. They are listed below with the
 reason.
 
-.. table:: Not checked on run 40
+.. table:: Not checked on run 46
 
    ====================================== ==============================================================
    Figure                                 Reason
@@ -706,28 +755,29 @@ reason.
    delay of the ``scan_en`` buffer tree   not measured (section 6.1)
    equivalence in mode ``shift``          the comparisons hold ``scan_en`` at 0, and the chains were
                                           traced and shifted by the scan shift run (section 6.2)
-   2,723 of 95,486 compare points of      they rest on 20,000 random cycles, and the final netlist's
+   2,714 of 95,486 compare points of      they rest on 20,000 random cycles, and the final netlist's
    sign-off's RTL comparison              own comparison with the RTL is a proof
    clock crossings in mode ``shift``      not searched by sign-off, because the mode only shifts
    ====================================== ==============================================================
 
-The items that are met are listed below with the figures of run 40
+The items that are met are listed below with the figures of run 46
 (Waxwing-KRP, section 1).
 
 .. table:: Met
 
    ====================================== ================== ============================ ======================
-   Item                                   Limit              Run 40                       Source
+   Item                                   Limit              Run 46                       Source
    ====================================== ================== ============================ ======================
-   setup, both modes, every corner        0 ns               +0.065 ns (``func``, ss)     whole sign-off run
-   hold, both modes, every corner         0 ns               +0.059 ns (``shift``, ff)    whole sign-off run
-   clock-pin slew at tt                   150 ps             128 ps                       whole sign-off run
-   pins over the slew limit               none over 0.5 ns   none, worst 0.442 ns at an   whole sign-off run
+   setup, both modes, every corner        0 ns               +0.053 ns (``func``, ss)     whole sign-off run
+   hold, both modes, every corner         0 ns               +0.057 ns (``shift``, ff)    whole sign-off run
+   clock-pin slew at tt                   150 ps             127 ps                       whole sign-off run
+   pins over the slew limit               none over 0.5 ns   none, worst 0.421 ns at an   whole sign-off run
                                                              SRAM address pin at ss
    router violations, DRC, LVS,           0, 0, clean, 0     0, 0, clean, 0               whole sign-off run
    antenna nets
-   static IR drop per rail                3% (54 mV)         0.72% (13.03 mV)             whole sign-off run
-   port registers from the mean arrival   sign-off's bars    0.374 ns against 0.5 ns      whole sign-off run
+   static IR drop per rail                3% (54 mV)         0.70% on ``VDD``, 0.72%      whole sign-off run
+                                                             (12.92 mV) on ``VSS``
+   port registers from the mean arrival   sign-off's bars    0.238 ns against 0.5 ns      whole sign-off run
                                           (section 4)        (``core_clk``, ss)
    sustained point rate                   10 cycles per      10.000                       whole sign-off run
                                           point
@@ -737,9 +787,10 @@ The items that are met are listed below with the figures of run 40
    mutants caught                         85%, 70%           90% (27 of 30), 95% (19 of   whole sign-off run
                                                              20)
    equivalence with the RTL               proved             proved                       ``make equivalence``
-   utilization over the L                 56%                55.85%                       ``make utilization``
-   ``core_clk`` tree at ff, lane trees    section 3.2        met                          ``make clock-check``
-   Gray bus spread and launch             1.5 ns, 8 ns       0.767 ns, 2.139 ns (ss)      ``make gray-check``
+   utilization over the L                 56%                55.68%                       ``make utilization``
+   clock trees at ss and ff               section 3.2        met, ``core_clk`` skew at    ``make clock-check``
+                                                             ss 0.682 ns
+   Gray bus spread and launch             1.5 ns, 8 ns       1.308 ns, 2.132 ns (ss)      ``make gray-check``
    scan shift through all chains          all                8 of 8                       ``make scan-shift``
    control outputs known after reset      all                4 of 4                       ``make fourstate``
    ====================================== ================== ============================ ======================

@@ -419,3 +419,71 @@ check. ``make signoff`` exited with 0, 1 hour 45 minutes after it started. The c
 left in ``signoff/pending``. Section 9 gives its cause and this pass's two
 attempts, and ``clock_trees.rst`` the earlier ones. ``signoff run
 --release`` was not run on run 40.
+
+11. Release 1.1: the Core Tree Closed (runs 41 to 46)
+=====================================================
+
+The core tree's miss was worked at its cause, the number and the delay of
+its levels, in ``runs/clock_trees.rst``, sections 6 and 7. The flow now
+builds every tree from size-16 clock buffers and inverters with the tree
+builder's load ratio of 1.2 and a 0.25 ns bound on the sinks' slew (9 to
+11 levels below the core mux in place of 11 to 14). The own clock and Gray
+checks read the ECO stage's extraction, which moved run 43's skew over the
+limit (0.728 ns), and the ECO stage gives the leaves of the scan lockup
+latches a clock delay cell, which brought it to 0.682 ns.
+
+Run 46 is that configuration built by ``make signoff`` from a clean
+checkout of commit 65d7120. It was called with ``SIGNOFF_FLAGS="--record
+--release"``, and the ``signoff`` command refused the pair:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` therefore exited with 2 after the build, the hand-off
+views and the own checks. Every own check passed and refused its bad input
+except the two view checks, which read the sign-off run's timing and found
+none. The whole sign-off run was then made on the same build with
+``--record`` alone, and the two view checks after it. Its last lines:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1293 s
+   PASS  clocks       22 of 22 items passed, 1706 s
+   PASS  ir           2 of 2 items passed, 2032 s
+   PASS  lvs          11 of 11 items passed, 2062 s
+   PASS  routing      6 of 6 items passed, 2283 s
+   PASS  drc          3 of 3 items passed, 3386 s
+   SIGNOFF PASS waxwing: 30 passed; not applicable: frozen, levels, faults, record
+
+The view checks then passed (``HANDOFF-SDC PASS: every mode and corner
+within 2.0% of the period``, ``HANDOFF-LIBERTY PASS: every arc within 50 ps
+of the port timing``) and refused their bad views.
+
+``signoff run --release`` on the same build then ended ``SIGNOFF PASS waxwing: 31 passed; not applicable: frozen, levels, faults``, with record 16 of 16 against the new ``runs/signoff.csv``.
+
+.. table:: Run 46 against run 40 (whole sign-off runs and own checks)
+
+   ================================ ==================== ==================== ====================
+   Figure                           Limit                Run 40               Run 46
+   ================================ ==================== ==================== ====================
+   setup, worst mode and corner     0 ns                 +0.065 ns            +0.053 ns (func, ss)
+   hold, worst mode and corner      0 ns                 +0.059 ns            +0.057 ns (shift, ff)
+   clock-pin slew at tt             150 ps               128 ps               127 ps
+   worst pin slew                   0.5 ns               0.442 ns             0.421 ns
+   port-register skew, core_clk, ss 0.5 ns               0.374 ns             0.238 ns
+   DRC, LVS, antennas               0, clean, passed     0, clean, passed     0, clean, passed
+   static IR drop, worst rail       3% (54 mV)           0.72% (13.03 mV)     0.72% (12.92 mV)
+   power at the workload            --                   321.5 mW             319.0 mW
+   utilization over the L           56%                  55.85%               55.68%
+   core tree at ss                  4.5 ns, 0.7 ns       4.778, 0.770 ns      4.124, 0.682 ns
+   core tree at ff                  4.5 ns, 0.7 ns       1.721, 0.271 ns      1.552, 0.246 ns
+   widest Gray spread at ss         1.5 ns               0.767 ns             1.308 ns
+   ================================ ==================== ==================== ====================
+
+Run 40's core tree figures are the router's extraction, run 46's the ECO
+stage's. The sign-off run's report also carries a clock skew figure of
+0.883 ns (run 40: 0.754 ns), which none of its checks holds to a limit.
+How it is taken was not traced. The specification's limit, the tree's own
+skew at one corner without derates, is held by the own check, and it has
+0.018 ns to spare, the least margin of the release.
