@@ -283,7 +283,7 @@ put the check on the wrong side of the 0.7 ns limit. The cause of the
 difference was not traced. Since commit c01ab47 both checks read the ECO
 stage's SPEFs whenever they judge that stage's own layout, and fail when
 those files are missing; ``make signoff`` builds them first. Other
-layouts, such as the bad inputs, are still extracted in the router.
+layouts are still extracted in the router, and the bad inputs, whose edited nets lose their wires, are timed on estimates.
 
 Since commit 6d9c107 the clock check's report also lists the sinks after
 the insertion limit and, stage by stage, the paths to the latest and the
