@@ -168,10 +168,37 @@ The fields of ``STATUS`` are listed below.
    [3:0]     lane_up            RO       lane N is out of reset, as the core sees it
    [4]       aligned            RO       deskew is in the aligned state
    [11:8]    overflow           RO       lane N lost a word; cleared by a reset of the lane or core
-   [15:12]   underflow          RO       lane N ran empty while aligned; cleared by a core reset
+   [15:12]   underflow          W1C      lane N ran empty while aligned; cleared by a core reset, and
+                                         from release 1.2 also by a write of 1 (RO in release 1.1)
    [16]      template_error     W1C      a template write was ignored
    [17]      engines_idle       RO       no window is held in any record bank or engine
    ========= ================== ======== ===========================================================
+
+After a core reset ``STATUS[31:4]`` reads 0x0002000 (``engines_idle`` 1 and
+every flag 0).
+
+Writing 1 to a W1C bit clears it at the rising edge that raises ``reg_ack``,
+and writing 0 leaves it unchanged. If the event that sets the bit occurs in
+the write's decode cycle, the set wins and the bit reads 1 afterwards.
+
+In release 1.1 the ``underflow`` bits ignore writes and are cleared only by a
+core reset. From release 1.2 a write of 1 to bit 12+N clears lane N's
+``underflow`` bit, so software can clear the record of a lane that it has
+recovered by a lane reset without resetting the core. The bit is set in every
+cycle in which lane N is empty while deskew is aligned, so it reads 1 again
+after a clear as long as the lane stays empty. An underflow follows the
+lane's words through the elastic buffer's synchronizers, so at the ports its
+cycle is known only to within about three core cycles. For a clearing write
+that falls within that window of an underflow either outcome can be seen. A
+lane reset never sets the bit.
+
+Software that clears ``template_error`` should write 0x00010000, because from
+release 1.2 a write of all ones also clears the ``underflow`` bits. The two
+releases return the same ``ID`` and cannot be told apart at the ports. The
+other bits of ``STATUS`` behave the same in both releases. ``overflow``
+stays cleared by a reset of the lane or the core only, because it is held in
+the lane's clock domain and a clear from the register port would need a
+further crossing.
 
 5. Templates
 ============
@@ -210,6 +237,12 @@ resource is given below.
    counter read while it counts                count of the cycles before the decode cycle (section 3.3)  
    counter event in the acknowledge cycle      counted; seen by the next read
    ``STATUS`` W1C write while an error occurs  the new error wins: the bit reads 1 afterwards
+   ``STATUS`` write of 1 to bit 12+N while     release 1.2: the underflow wins, the bit reads 1 afterwards.
+   lane N underflows                           Release 1.1: the write is ignored, the bit reads 1
+   ``STATUS`` write during a core reset        not acknowledged while the core is in reset; a request still
+                                               held when the core leaves reset is then taken (section 3.3)
+   ``STATUS`` write of 1 to bit 12+N during    release 1.2: taken, and the bit reads 0 afterwards, since a
+   a lane reset of lane N or in hunt           down lane or the hunt state never sets it
    register access in the first cycle after    held until the core leaves reset, then completed normally
    ``core_rst_n`` rises                        (section 3.3)
    register access during a lane reset         completed normally; ``lane_up`` shows the lane down

@@ -192,7 +192,7 @@ taps have no reset and keep their values through a core reset. It also clears th
 pointers and pointer synchronizers of all four elastic buffers on both sides
 at once (on the lane side through a ``reset_sync`` clocked by that lane), so no
 live synchronizer samples a pointer jump. After ``core_rst_n`` every lane is
-down until alignment words arrive on all four lanes (section 4.2).
+without groups until alignment words arrive on all four lanes (section 4.2).
 
 ``lane_rst_nN`` alone clears lane N's capture register and stops the writes
 of its elastic buffer. It does not clear the buffer's pointers, so the
@@ -318,8 +318,22 @@ In the aligned state, in every cycle:
 5. Otherwise nothing is popped.
 
 The state also returns to hunt, and the record in progress ends, when any
-lane goes down. A lane's underflow flag is set when its core-side fill is 0 in
-the aligned state. It is sticky until a core reset.
+lane goes down. A lane's underflow flag is set at the end of every cycle in
+which the state is aligned and that lane's core-side fill, as it stands at the
+start of the cycle, is 0. In the aligned state a fill reaches 0 only through
+rule 1, when a lane's clock stops or runs slower than its idle and reserved
+words are popped. A lane that goes down takes the state to hunt in the cycle
+in which the core first sees it down, one cycle before its fill reads 0, so
+a lane reset never sets its flag.
+
+In release 1.1 the flag is sticky until a core reset. From release 1.2 a
+write of 1 to its ``STATUS`` bit also clears it, at the rising edge that
+raises ``reg_ack``. If the flag is set at that same edge, because the fill was
+0 in the aligned state in the write's decode cycle, the set wins and the flag
+reads 1 afterwards. The flag is set in every such cycle, so a clear has no
+lasting effect while the lane stays empty in the aligned state. The clear
+comes from the register bank's decode, in the core domain like the flag, and
+a lane reset leaves the flag as it is.
 
 Because a group is read only when every lane holds at least the start level,
 the read side follows the slowest lane, and the detector, the window
