@@ -13,78 +13,121 @@ of sign-off's. Any miss, missing run or unread line fails.
 """
 
 import argparse
+import os
 import re
 import sys
 
 ROLES = {("max", "setup"), ("max", "output setup"), ("min", "hold"), ("min", "output hold")}
 
 
+def fail(message):
+    sys.exit(f"handoff_slack.py: {message}")
+
+
+def open_input(path, what):
+    try:
+        return open(path)
+    except FileNotFoundError:
+        fail(f"{what} {path} is missing")
+    except OSError as error:
+        fail(f"cannot read {what} {path}: {error.strerror}")
+
+
 def read_signoff(path):
     worst = {}
     endpoints = {}
-    with open(path) as handle:
+    with open_input(path, "sign-off timing") as handle:
         for row in handle:
             fields = row.rstrip("\n").split("\t")
-            if fields[0] == "worst":
-                worst[fields[1]] = float(fields[2])
-            elif fields[0] == "slack" and (fields[1], fields[2]) in ROLES:
-                side, _, port, slack, endpoint = fields[1:6]
-                start = fields[6] if len(fields) > 6 else ""
-                if port == "1" or (start and "/" not in start):
-                    endpoints[(side, endpoint)] = float(slack)
+            try:
+                if fields[0] == "worst":
+                    worst[fields[1]] = float(fields[2])
+                elif fields[0] == "slack" and (fields[1], fields[2]) in ROLES:
+                    side, _, port, slack, endpoint = fields[1:6]
+                    start = fields[6] if len(fields) > 6 else ""
+                    if port == "1" or (start and "/" not in start):
+                        endpoints[(side, endpoint)] = float(slack)
+            except (IndexError, ValueError):
+                fail(f"unread line in {path}: {row.strip()[:120]}")
     if set(worst) != {"max", "min"}:
-        sys.exit(f"handoff_slack.py: {path} lacks the worst setup or hold slack")
+        fail(f"{path} lacks the worst setup or hold slack")
     return worst, endpoints
 
 
 def read_figures(path):
     worst = {}
     endpoints = {}
-    with open(path) as handle:
+    with open_input(path, "read-back figures") as handle:
         for row in handle:
             fields = row.rstrip("\n").split("\t")
-            if fields[0] == "worst" and len(fields) == 3:
-                worst[fields[1]] = float(fields[2])
-            elif fields[0] == "endpoint" and len(fields) == 4:
-                endpoints[(fields[1], fields[2])] = float(fields[3])
-            else:
-                sys.exit(f"handoff_slack.py: unread line in {path}: {row.strip()}")
+            try:
+                if fields[0] == "worst" and len(fields) == 3:
+                    worst[fields[1]] = float(fields[2])
+                    continue
+                if fields[0] == "endpoint" and len(fields) == 4:
+                    endpoints[(fields[1], fields[2])] = float(fields[3])
+                    continue
+            except ValueError:
+                pass
+            fail(f"unread line in {path}: {row.strip()[:120]}")
     return worst, endpoints
 
 
 def list_endpoints(args):
     _, endpoints = read_signoff(args.signoff)
-    with open(args.output, "w") as handle:
-        for side, name in sorted(endpoints):
-            handle.write(f"{side}\t{name}\n")
+    try:
+        with open(args.output, "w") as handle:
+            for side, name in sorted(endpoints):
+                handle.write(f"{side}\t{name}\n")
+    except OSError as error:
+        fail(f"cannot write {args.output}: {error.strerror}")
     print(f"handoff_slack.py: {len(endpoints)} port endpoints in {args.signoff}")
 
 
 def first_period(path):
-    with open(path) as handle:
+    with open_input(path, "stand-alone SDC") as handle:
         for row in handle:
             match = re.match(r"create_clock .*-period (\S+)", row)
             if match:
-                return float(match.group(1))
-    sys.exit(f"handoff_slack.py: no clock in {path}")
+                try:
+                    return float(match.group(1))
+                except ValueError:
+                    fail(f"unread clock period in {path}: {row.strip()[:120]}")
+    fail(f"no clock in {path}")
 
 
 def compare(args):
-    periods = {mode: first_period(path) for mode, path in (item.split("=", 1) for item in args.sdc)}
+    sdcs = {}
+    for item in args.sdc:
+        mode, separator, path = item.partition("=")
+        if not separator or not path:
+            fail(f"--sdc {item} is not MODE=FILE")
+        sdcs[mode] = path
+    unlisted = [mode for mode in args.modes if mode not in sdcs]
+    if unlisted:
+        fail(f"no --sdc for mode {unlisted[0]}")
+
+    # All inputs first, so that a missing run stops before the table
+    inputs = [(path, "stand-alone SDC") for path in sdcs.values()]
+    for mode in args.modes:
+        for corner in args.corners:
+            inputs.append((f"{args.signoff}/timing/{mode}/{corner}/sta.tsv", "sign-off timing"))
+            inputs.append((f"{args.figures}/{mode}_{corner}.tsv", "read-back figures"))
+    missing = [(path, what) for path, what in inputs if not os.path.isfile(path)]
+    if missing:
+        path, what = missing[0]
+        more = f" (and {len(missing) - 1} more missing inputs)" if len(missing) > 1 else ""
+        fail(f"{what} {path} is missing{more}")
+
+    periods = {mode: first_period(path) for mode, path in sdcs.items()}
     failed = False
     print(f"{'mode':6} {'corner':13} {'side':5} {'sign-off':>9} {'SDC':>9} {'diff':>7} {'limit':>6}"
           f"  {'ends':>5} {'worst end diff':>14}")
     for mode in args.modes:
         limit = periods[mode] * args.percent / 100
         for corner in args.corners:
-            base = f"{args.signoff}/timing/{mode}/{corner}/sta.tsv"
-            try:
-                signoff_worst, signoff_ends = read_signoff(base)
-                worst, ends = read_figures(f"{args.figures}/{mode}_{corner}.tsv")
-            except OSError as error:
-                print(f"FAIL {mode} {corner}: {error}")
-                failed = True
-                continue
+            signoff_worst, signoff_ends = read_signoff(f"{args.signoff}/timing/{mode}/{corner}/sta.tsv")
+            worst, ends = read_figures(f"{args.figures}/{mode}_{corner}.tsv")
             for side in ("max", "min"):
                 if side not in worst:
                     print(f"FAIL {mode} {corner} {side}: no worst slack")
@@ -124,7 +167,10 @@ def main():
     judge.add_argument("--sdc", nargs="+", required=True, help="MODE=stand-alone SDC, whose first clock sets the period")
     judge.add_argument("--percent", type=float, default=2.0)
     args = parser.parse_args()
-    list_endpoints(args) if args.command == "endpoints" else compare(args)
+    try:
+        list_endpoints(args) if args.command == "endpoints" else compare(args)
+    except OSError as error:
+        fail(f"cannot read {error.filename}: {error.strerror}")
 
 
 if __name__ == "__main__":
