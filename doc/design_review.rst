@@ -109,7 +109,60 @@ through a shift. The review found the rest of the changed sections
 consistent, among them the macro rows, the distances from the corner and
 the core port budgets.
 
-2. Points Kept As Stated
+2. Release 1.2 Change
+=====================
+
+The change of release 1.2, which makes the ``STATUS`` underflow bits
+write-one-to-clear, was reviewed before its patch was written against the
+requirements and the changed sections alone: the register port, the
+``STATUS`` fields, the meeting requests, the resets and the deskew. Each
+finding below was shown with a cycle-by-cycle case, and the documents carry
+its fix. No finding changed the logic of the patch.
+
+.. table:: Release 1.2 review findings
+
+   ===== ===== ====================================================== ====================================================== ==========================================
+   ID    Sev.  Failing case                                           Fix                                                    Test or run
+   ===== ===== ====================================================== ====================================================== ==========================================
+   E1    med.  The change stated that a ``STATUS`` write during a     The meeting-requests table says that such a write is   ``test=core_reset``: a clearing write
+               core reset is not taken, while the register port       not acknowledged while the core is in reset, and that  presented in the first cycle after the
+               holds such a request and takes it once the core        a request still held then is taken at the normal       release, acknowledged no earlier than the
+               leaves reset, at the earliest in the fifth cycle.      time. (Interface, sections 3.3 and 6.)                 fifth cycle
+   E2    med.  An underflow follows a lane's words through the        The interface states the window of about three core    ``test=registers``: clearing writes swept
+               elastic buffer's synchronizers, so a clearing write    cycles within which either outcome can be seen, and    across the underflow of one lane
+               near it may meet it or not, and the documents did not  the specification gives the exact rule in the core
+               say how a fill reaches 0 in the aligned state.         domain and how the fill reaches 0. (Interface,
+                                                                      section 4; specification, section 4.2.)
+   E3    med.  The flag read as an event in one document and as a     Both documents say that the flag is set in every       ``test=registers``: a clear while the lane
+               level in the other. A clear while the lane is still    cycle in which the lane is empty while aligned, so a   stays empty reads 1
+               empty and aligned reads 0 by one reading and 1 by the  clear has no lasting effect until it refills.
+               other.
+   E4    low   "In the same cycle" could mean the acknowledge cycle,  The specification names the write's decode cycle and   ``test=registers``; the ECO's faults
+               which gives a design in which the clear wins and an    the edge that raises ``reg_ack``.                      ``underflow_clear_wins``
+               underflow of the decode cycle is lost.
+   E5    med.  Whether a lane reset sets its own underflow flag was   A lane that goes down takes deskew to hunt one cycle   ``test=lane_reset``: no flag after each
+               not stated, and it decides what software sees in the   before its fill reads 0, so a lane reset never sets    lane reset; a clearing write during a lane
+               recovery that the change is for.                       the flag. (Specification, section 4.2.)                reset
+   E6    med.  Software of release 1.1 that clears                    The interface asks for a write of 0x00010000 and says  ``test=registers``: 0x00010000 leaves the
+               ``template_error`` with a write of all ones also       that the releases return the same ``ID``.              underflow bits, 0xFFFFFFFF clears them
+               clears the underflow bits in release 1.2, and                                                                 and leaves ``overflow``
+               software cannot tell the releases apart.
+   E7    med.  ``STATUS`` had no stated reset value, and "every lane  The interface gives ``STATUS[31:4]`` after a core       ``test=registers``: ``STATUS`` read after
+               is down" after a core reset read as ``lane_up`` low.   reset, and the specification says that the lanes       reset
+                                                                      deliver no groups until they are aligned. (Interface,
+                                                                      section 4; specification, section 3.2.)
+   E8    low   The meeting-requests table lacked the underflow        Rows for a clearing write against an underflow, a      document build with warnings as errors
+               cases.                                                 write during a core reset and a write during a lane
+                                                                      reset or hunt. (Interface, section 6.)
+   ===== ===== ====================================================== ====================================================== ==========================================
+
+The review also noted that the clear path runs from the register bank at
+the south edge to the deskew below the notch, and that a register stage
+added there by the ECO would move the clear by a cycle. The ECO adds none:
+the clear is combinational from the register bank's decode, and the path's
+timing at ss is part of sign-off's slack check of release 1.2.
+
+3. Points Kept As Stated
 ========================
 
 Each SRAM is counted in the IR analysis at its typical Liberty power plus
