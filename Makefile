@@ -272,6 +272,95 @@ $(ECO_DIR)/after/done: $(ECO_DIR)/$(TOP).gds
 eco: $(ECO_DIR)/after/done
 
 # ---------------------------------------------------------------------------
+# Functional ECO of release 1.2: sources
+# ---------------------------------------------------------------------------
+# Release 1.1's RTL, model and bench stay as they are. The patches in eco/
+# are applied to copies, which synthesis, the benches and eco/design.json
+# read.
+ECO1_DIR       := $(BUILD)/eco1
+ECO1_SOURCES   := $(ECO1_DIR)/sources
+ECO1_PATCHES   := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL_FILES))
+
+$(ECO1_SOURCES)/inputs.stamp: FORCE
+	$(call stamp,$(ECO1_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv))
+
+$(ECO1_SOURCES)/done: $(ECO1_SOURCES)/inputs.stamp
+	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/model $(ECO1_SOURCES)/tb
+	cp -r rtl model tb $(ECO1_SOURCES)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco1-sources eco1-model-test eco1-units
+eco1-sources: $(ECO1_SOURCES)/done
+
+eco1-model-test: $(ECO1_SOURCES)/done
+	cd $(ECO1_SOURCES) && $(PYTHON) model/test_model.py
+
+# The underflow flag's timing against a clear, at the deskew's own ports,
+# which the top-level bench sees only through the lane synchronizers.
+eco1-units: $(ECO1_SOURCES)/done
+	ECO1_RTL=$(ECO1_SOURCES)/rtl BUILD_DIR=$(ECO1_DIR)/units sh eco/tests/run_underflow_flag.sh
+
+# ---------------------------------------------------------------------------
+# Functional ECO of release 1.2: layout
+# ---------------------------------------------------------------------------
+# The changed RTL is synthesized with release 1.1's settings. The input
+# cones of the registers in eco/registers.txt are copied from that netlist
+# into release 1.1's final layout, which is never built from here, dead
+# gates are swept, and the new cells are placed, repaired and routed with
+# every start cell locked. The stream, extraction and figures follow as in
+# the ECO stage above, in $(ECO1_DIR).
+ECO1_SYNTH_DIR     := $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_LAYOUT_DIR    := $(ECO1_DIR)/layout
+ECO1_WORK          := $(ECO1_DIR)/flow
+ECO1_RESULTS       := $(ECO1_WORK)/results/sky130hd/$(TOP)/eco
+ECO1_SCRIPTS       := eco/registers.txt flow/eco_cones.py flow/eco_functional.tcl flow/eco_session.tcl \
+                      flow/pre_global_route.tcl flow/tie_padding.tcl flow/layer_rc.tcl \
+                      $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
+
+$(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_SOURCES)/done FORCE
+	$(call stamp,$(ECO1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/macro_views.py,$(PARAMETERS))
+
+$(ECO1_SYNTH_NETLIST): RTL_FILES = $(ECO1_RTL_FILES)
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp $(VIEWS_DIR)/done
+	$(call synthesize,$(ECO1_SYNTH_DIR),$(PARAMETERS))
+	$(PYTHON) tools/cell_count.py $(ECO1_SYNTH_DIR) --label "release 1.2"
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_DIR)/layout.stamp: $(ECO1_SYNTH_NETLIST) FORCE | $(ECO_DIR)/after/done
+	$(call stamp,$(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).v \
+	    $(foreach corner,ss ff tt,$(ECO_DIR)/after/$(corner).spef) $(ECO1_SCRIPTS))
+
+$(ECO1_LAYOUT_DIR)/$(TOP).odb: export ECO_EDITS = $(ECO1_LAYOUT_DIR)/edits.tcl
+$(ECO1_LAYOUT_DIR)/$(TOP).odb: $(ECO1_DIR)/layout.stamp
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO1_SYNTH_NETLIST) --layout $(ECO_DIR)/$(TOP).v \
+	    --registers eco/registers.txt --liberty $(SLOW_LIB_FILES) --prefix eco1 \
+	    --output $(ECO1_LAYOUT_DIR)/edits.tcl --report $(ECO1_LAYOUT_DIR)/cones.txt
+	head -n 12 $(ECO1_LAYOUT_DIR)/cones.txt
+	$(call eco_session,flow/eco_functional.tcl,$(ECO_DIR)/$(TOP).odb,$(ECO_DIR)/after,$(@D))
+
+$(ECO1_DIR)/$(TOP).gds: $(ECO1_LAYOUT_DIR)/$(TOP).odb
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO1_LAYOUT_DIR)/$(TOP).odb $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_LAYOUT_DIR)/$(TOP).sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(call eco_stream,$(ECO1_WORK))
+	cp $(addprefix $(ECO1_LAYOUT_DIR)/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO1_DIR)/
+	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO1_RESULTS)/6_final.gds --output $@
+
+$(ECO1_DIR)/after/done: $(ECO1_DIR)/$(TOP).gds
+	$(call eco_extract,$(ECO1_DIR)/$(TOP).def,$(@D))
+	$(call eco_session,flow/eco_figures.tcl,$(ECO1_DIR)/$(TOP).odb,$(@D),$(@D))
+	touch $@
+
+.PHONY: eco1
+eco1: $(ECO1_DIR)/after/done
+
+# ---------------------------------------------------------------------------
 # Final layout
 # ---------------------------------------------------------------------------
 # The ECO stage's layout is the final one; the flow's routed database is
@@ -284,6 +373,44 @@ $(FINAL_DEF): $(ECO_DIR)/$(TOP).gds
 	cp $(ECO_DIR)/$(TOP).gds $(FINAL_GDS)
 
 $(FINAL_DIR)/$(TOP).v: $(FINAL_DEF) ;
+
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# The own checks, the hand-off views and make signoff read the layout of
+# RELEASE: 1.2, the functional ECO, by default, or 1.1, the flow's layout
+# as it was signed off, with its own RTL and sign-off configuration. CI's
+# layout checks read release 1.1's, since CI does not run the functional
+# ECO.
+RELEASE ?= 1.2
+
+ifeq ($(RELEASE),1.1)
+SIGNOFF_NAME          := $(TOP)
+RELEASE_DIR           := $(ECO_DIR)
+RELEASE_DEF           := $(FINAL_DEF)
+RELEASE_GDS           := $(FINAL_GDS)
+RELEASE_NETLIST       := $(FINAL_DIR)/$(TOP).v
+CHECK_RTL_FILES       := $(RTL_FILES)
+CHECK_SYNTH_DIR       := $(SYNTH_DIR)
+HANDOFF_DIR           := $(BUILD)/handoff
+HANDOFF_COMMITTED_DIR := handoff
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_NAME          := $(TOP)_eco1
+RELEASE_DIR           := $(ECO1_DIR)
+RELEASE_DEF           := $(ECO1_DIR)/$(TOP).def
+RELEASE_GDS           := $(ECO1_DIR)/$(TOP).gds
+RELEASE_NETLIST       := $(ECO1_DIR)/$(TOP).v
+CHECK_RTL_FILES       := $(ECO1_RTL_FILES)
+CHECK_SYNTH_DIR       := $(ECO1_SYNTH_DIR)
+HANDOFF_DIR           := $(ECO1_DIR)/handoff
+HANDOFF_COMMITTED_DIR := handoff/eco1
+else
+$(error RELEASE must be 1.1 or 1.2)
+endif
+SIGNOFF_CONFIG      := signoff/$(SIGNOFF_NAME).toml
+CHECK_SYNTH_NETLIST := $(CHECK_SYNTH_DIR)/$(TOP).v
+
+$(ECO1_DIR)/$(TOP).def $(ECO1_DIR)/$(TOP).v: $(ECO1_DIR)/$(TOP).gds ;
 
 # ---------------------------------------------------------------------------
 # Checks of the layout
@@ -350,18 +477,20 @@ FOURSTATE_BENCH   := tests/fourstate/waxwing_fourstate_tb.sv
 FOURSTATE_THREADS ?= 2
 
 .PHONY: fourstate fourstate-bad
-fourstate:
-	$(call four_state_run,$(FOURSTATE_DIR)/rtl,$(RTL_FILES) $(FOURSTATE_BENCH))
+fourstate: $(if $(filter 1.2,$(RELEASE)),$(ECO1_SOURCES)/done)
+	$(call four_state_run,$(FOURSTATE_DIR)/rtl,$(CHECK_RTL_FILES) $(FOURSTATE_BENCH))
 
 # The same bench must refuse a point output whose pt_valid has no reset. Only
 # the bench's own failure counts, not a build error or a time-out.
 FOURSTATE_BAD_FILE := $(FOURSTATE_DIR)/bad/point_out.sv
 
-fourstate-bad:
+CHECK_POINT_OUT := $(filter %/point_out.sv rtl/point_out.sv,$(CHECK_RTL_FILES))
+
+fourstate-bad: $(if $(filter 1.2,$(RELEASE)),$(ECO1_SOURCES)/done)
 	mkdir -p $(FOURSTATE_DIR)/bad
-	patch -s -o $(FOURSTATE_BAD_FILE) rtl/point_out.sv tests/fourstate/point_out_no_reset.patch
+	patch -s -o $(FOURSTATE_BAD_FILE) $(CHECK_POINT_OUT) tests/fourstate/point_out_no_reset.patch
 	@status=0; \
-	$(call four_state_run,$(FOURSTATE_DIR)/bad,$(patsubst rtl/point_out.sv,$(FOURSTATE_BAD_FILE),$(RTL_FILES)) $(FOURSTATE_BENCH)) \
+	$(call four_state_run,$(FOURSTATE_DIR)/bad,$(patsubst $(CHECK_POINT_OUT),$(FOURSTATE_BAD_FILE),$(CHECK_RTL_FILES)) $(FOURSTATE_BENCH)) \
 	    || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "FOURSTATE-BAD PASS the bench refused pt_valid without reset"; \
 	else echo "FOURSTATE-BAD FAIL the bench did not refuse pt_valid without reset"; exit 1; fi
@@ -376,10 +505,11 @@ fourstate-bad:
 # The ECO stage's own layout is read with that stage's extraction, whose
 # timing equals sign-off's: the router's extraction read run 43's core
 # skew at ss 0.067 ns smaller (0.661 against 0.728 ns).
-DATABASE      ?= $(ECO_DIR)/$(TOP).odb
-ECO_LAYOUT     = $(filter $(abspath $(ECO_DIR)/$(TOP).odb),$(abspath $(DATABASE)))
-SPEF_SLOW     ?= $(if $(ECO_LAYOUT),$(ECO_DIR)/after/ss.spef)
-SPEF_FAST     ?= $(if $(ECO_LAYOUT),$(ECO_DIR)/after/ff.spef)
+DATABASE      ?= $(RELEASE_DIR)/$(TOP).odb
+ECO_LAYOUT     = $(firstword $(foreach folder,$(ECO_DIR) $(ECO1_DIR),\
+                     $(if $(filter $(abspath $(folder)/$(TOP).odb),$(abspath $(DATABASE))),$(folder))))
+SPEF_SLOW     ?= $(if $(ECO_LAYOUT),$(ECO_LAYOUT)/after/ss.spef)
+SPEF_FAST     ?= $(if $(ECO_LAYOUT),$(ECO_LAYOUT)/after/ff.spef)
 CHECK_THREADS ?= 4
 CHECKS        := $(BUILD)/checks
 LAYOUT_NAME    = $(basename $(notdir $(DATABASE)))
@@ -458,7 +588,7 @@ utilization-bad: $(VIEWS_DIR)/done
 # shift in the simulator against the reported lengths. A missing netlist or
 # report fails; neither is built from here.
 SCAN_DIR     := $(BUILD)/scan
-SCAN_NETLIST ?= $(BUILD)/final/$(TOP).v
+SCAN_NETLIST ?= $(RELEASE_NETLIST)
 SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.tsv
 SCAN_THREADS ?= 3
 SCAN_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -510,21 +640,26 @@ coverage:
 # ---------------------------------------------------------------------------
 # The flow's last netlist against the RTL, or NETLIST=path. The stages of
 # the synthesis guide the proof.
-NETLIST         ?= $(FINAL_DIR)/$(TOP).v
+NETLIST         ?= $(RELEASE_NETLIST)
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 
 .PHONY: equivalence equivalence-synth equivalence-bad
-equivalence: $(NETLIST) $(SYNTH_NETLIST)
+# The release's RTL and synthesis stages guide the proof; private, so that
+# no prerequisite is built with them.
+equivalence equivalence-synth equivalence-bad: private RTL_FILES = $(CHECK_RTL_FILES)
+equivalence equivalence-synth equivalence-bad: private SYNTH_DIR = $(CHECK_SYNTH_DIR)
+
+equivalence: $(NETLIST) $(CHECK_SYNTH_NETLIST)
 	$(call prove_equivalence,$(NETLIST),$(EQUIVALENCE_DIR)/netlist,0)
 
-equivalence-synth: $(SYNTH_NETLIST)
-	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/synth,0)
+equivalence-synth: $(CHECK_SYNTH_NETLIST)
+	$(call prove_equivalence,$(CHECK_SYNTH_NETLIST),$(EQUIVALENCE_DIR)/synth,0)
 
 # The same proof must find the synthesized netlist unequal once the and2
 # nearest an output port is made an or2.
-equivalence-bad: $(SYNTH_NETLIST)
-	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/bad,1,and2 or2)
+equivalence-bad: $(CHECK_SYNTH_NETLIST)
+	$(call prove_equivalence,$(CHECK_SYNTH_NETLIST),$(EQUIVALENCE_DIR)/bad,1,and2 or2)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -534,13 +669,12 @@ equivalence-bad: $(SYNTH_NETLIST)
 # abstract and a timing model of each mode at each corner. The database and
 # its files can name an ECO stage's output instead; none is built from here.
 # HANDOFF_SDC_DIR can name a folder that holds the SDCs of a signed-off run.
-HANDOFF_DATABASE ?= $(ECO_DIR)/$(TOP).odb
-HANDOFF_DEF      ?= $(FINAL_DEF)
-HANDOFF_GDS      ?= $(FINAL_GDS)
-HANDOFF_VERILOG  ?= $(FINAL_DIR)/$(TOP).v
+HANDOFF_DATABASE ?= $(RELEASE_DIR)/$(TOP).odb
+HANDOFF_DEF      ?= $(RELEASE_DEF)
+HANDOFF_GDS      ?= $(RELEASE_GDS)
+HANDOFF_VERILOG  ?= $(RELEASE_NETLIST)
 HANDOFF_THREADS  ?= 4
 HANDOFF_SDC_DIR  ?= constraints
-HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
@@ -568,8 +702,8 @@ HANDOFF_COMMITTED := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 views: $(HANDOFF_VIEWS)
 
 views-update: $(HANDOFF_COMMITTED)
-	mkdir -p handoff
-	cp $(HANDOFF_COMMITTED) handoff/
+	mkdir -p $(HANDOFF_COMMITTED_DIR)
+	cp $(HANDOFF_COMMITTED) $(HANDOFF_COMMITTED_DIR)/
 
 # The layout's files count by their content. A missing one fails here.
 $(HANDOFF_WORK)/layout.stamp: FORCE
@@ -753,10 +887,14 @@ views-check-bad: $(HANDOFF_VIEWS)
 .PHONY: ci ci-sources ci-layout check-routed layout-signoff
 ci:
 	$(MAKE) model-test
+	$(MAKE) eco1-model-test
 	$(MAKE) --output-sync=target -j 2 ci-sources ci-layout
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
+	$(MAKE) eco1-sources
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-eco1-function
+	$(MAKE) eco1-units
 	$(MAKE) fourstate
 	$(MAKE) fourstate-bad
 
@@ -767,11 +905,11 @@ LAYOUT_CHECKS := check-floorplan check-routed check-floorplan-bad early layout-s
 ci-layout:
 	$(MAKE) final
 	$(MAKE) place
-	$(MAKE) --output-sync=target -j 4 -k $(LAYOUT_CHECKS)
+	$(MAKE) --output-sync=target -j 4 -k $(LAYOUT_CHECKS) RELEASE=1.1
 
 # Floorplan and scan targets on the routed design
-check-routed: $(FINAL_DEF)
-	$(PYTHON) flow/check_floorplan.py --def $(FINAL_DEF) --lefs $(ALL_LEFS) \
+check-routed: $(RELEASE_DEF)
+	$(PYTHON) flow/check_floorplan.py --def $(RELEASE_DEF) --lefs $(ALL_LEFS) \
 	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl
 
 # Sign-off's own router check takes 43 minutes alone on this layout (run
@@ -795,24 +933,27 @@ layout-signoff: $(FINAL_DEF)
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# From a clean checkout to GDS, then the whole sign-off run and every own
-# check with its bad input. Every step runs, and any failure fails the
-# target at the end.
+# From a clean checkout to GDS, release 1.1's layout and for release 1.2 its
+# functional ECO, then the whole sign-off run of the release's configuration
+# and every own check with its bad input on the release's layout. Every step
+# runs, and any failure fails the target at the end. RELEASE=1.1 signs off
+# release 1.1 on its own layout.
 OWN_CHECKS := check-routed clock-check gray-check utilization scan-shift fourstate equivalence \
               check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad \
-              equivalence-bad views-check views-check-bad
+              equivalence-bad views-check views-check-bad $(if $(filter 1.2,$(RELEASE)),eco1-units)
 
 .PHONY: signoff
 # The hand-off views are built first, since the whole run compares the
-# committed ones with them. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# committed ones with them, and the extraction of the layout, which the
+# clock and Gray checks read. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF)
+signoff: $(RELEASE_DEF)
 	status=0; \
+	$(MAKE) $(RELEASE_DIR)/after/done || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP) || { echo "make signoff: $$check failed"; status=1; }; \
+	    $(MAKE) $$check HANDOFF_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
