@@ -137,9 +137,10 @@ its fix. No finding changed the logic of the patch.
                level in the other. A clear while the lane is still    cycle in which the lane is empty while aligned, so a   stays empty reads 1
                empty and aligned reads 0 by one reading and 1 by the  clear has no lasting effect until it refills.
                other.
-   E4    low   "In the same cycle" could mean the acknowledge cycle,  The specification names the write's decode cycle and   ``test=registers``; the ECO's faults
-               which gives a design in which the clear wins and an    the edge that raises ``reg_ack``.                      ``underflow_clear_wins``
-               underflow of the decode cycle is lost.
+   E4    low   "In the same cycle" could mean the acknowledge cycle,  The specification names the write's decode cycle and   the deskew unit bench (``eco/tests``),
+               which gives a design in which the clear wins and an    the edge that raises ``reg_ack``.                      which refuses the fault
+               underflow of the decode cycle is lost.                                                                        ``underflow_clear_wins``; the top-level
+                                                                                                                             bench cannot see one cycle
    E5    med.  Whether a lane reset sets its own underflow flag was   A lane that goes down takes deskew to hunt one cycle   ``test=lane_reset``: no flag after each
                not stated, and it decides what software sees in the   before its fill reads 0, so a lane reset never sets    lane reset; a clearing write during a lane
                recovery that the change is for.                       the flag. (Specification, section 4.2.)                reset

@@ -14,7 +14,10 @@ lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
 stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
 Liberty timing models.
 
-This note describes release 1.1, the layout of run 46. Every figure below
+Release 1.2 is release 1.1 with one functional ECO, which makes the
+``STATUS`` underflow bits write-one-to-clear. What it changes for the SoC
+is given in section 10, and everything else below holds for both releases.
+The body of this note describes release 1.1, the layout of run 46. Every figure below
 is from run 46 unless another run is named. Run 46 was made by ``make
 signoff`` from a clean checkout of commit 65d7120. It built the layout
 through the ECO stage, wrote the hand-off views and ran the project's own
@@ -794,3 +797,75 @@ The items that are met are listed below with the figures of run 46
    scan shift through all chains          all                8 of 8                       ``make scan-shift``
    control outputs known after reset      all                4 of 4                       ``make fourstate``
    ====================================== ================== ============================ ======================
+
+10. Release 1.2
+===============
+
+10.1 Register Behaviour
+-----------------------
+
+In release 1.2 a write of 1 to ``STATUS`` bit 12+N clears lane N's
+underflow flag, which release 1.1 cleared only by a core reset. A write of
+0 leaves it, and an underflow in the write's decode cycle wins. The flag is
+set again in every cycle in which the lane stays empty while deskew is
+aligned, and the port-level window of about three core cycles in which a
+clear and an underflow may meet either way is stated in the interface,
+section 4. ``overflow`` is still cleared only by a reset of the lane or
+core. Software that clears ``template_error`` should write 0x00010000,
+because a write of all ones now also clears the underflow flags, and the
+two releases return the same ``ID``. Ports, pins, timing budgets, modes,
+scan chains and resets are unchanged.
+
+10.2 Cells and Nets
+-------------------
+
+The ECO was made on release 1.1's routed layout (Waxwing-KRP Runs,
+functional ECO of release 1.2). The input cones of the four underflow flags
+(``u_lane_deskew.underflow[3:0]``) were copied from a synthesis of the
+patched RTL: 46 gates, beside 18 gates of the cones that equal cells already
+in the layout. The repair added 23 buffers on the new nets from the
+register bank at the south edge to the deskew below the notch, 69 cells in
+all. The last gate of each old cone (``_132662_``, ``_118860_``,
+``_107028_``, ``_132663_``) lost its loads and was removed. No start cell
+moved or changed size, and no clock cell changed. 131 nets were routed
+again: the new nets, the nets that gained or lost a pin, and those of the
+new cells' neighbours that the router moved. Sign-off's frozen check holds
+ports, pins, pin order, outline, placement and clock tree equal to release
+1.1's.
+
+10.3 Figures
+------------
+
+The figures that the ECO moved are listed below. Release 1.1's are from
+run 46 and release 1.2's from RUN_12, as the source column names.
+
+FIGURES_12
+
+10.4 Sign-off's Clock Skew Figure
+---------------------------------
+
+Sign-off's report carries one ``clock_skew_ns`` figure, 0.883 ns in run 46,
+which no check holds to a limit. It is the largest spread of any clock in
+any mode and corner, with each register and latch taken at the clock edge
+that opens it, as the mean of its early and late arrival. In run 46 it
+belongs to ``test_clk`` in mode ``shift`` at ss: the latest sink is the lane
+3 lockup latch ``u_scan_lockup_3_7`` on the falling edge of its clock, at
+4.738 ns, and the earliest a fit engine register at 3.855 ns. The falling
+edge reaches that latch 0.277 ns after the rising edge, because the lane 3
+clock mux and the test clock's delay cells are slower to fall. The 5% OCV
+derates cancel in the mean and move the figure by less than 1 ps, and the
+extraction is the same as the own clock check's.
+
+The specification's skew (section 9.4) is the spread of the rising edge
+over every register and latch clock pin of one tree, which is how the tree
+is built and balanced, and the own check measures it so: 0.682 ns for
+``core_clk`` at ss in run 46. Taken on the rising edge in mode ``shift``,
+``test_clk`` spreads by 0.683 ns over the same sinks, and no limit of the
+specification applies to ``test_clk``. Taken at each latch's opening edge,
+as sign-off takes it, ``core_clk`` in mode ``func`` spreads by 0.773 ns at
+ss, set by the lockup latch ``u_scan_lockup_2_4``, whose falling edge
+arrives 0.171 ns after its rising edge. The lockup latches carry scan data
+only, so this figure bounds no functional path. It is listed among the
+weaknesses, since a reading of the skew at each sink's opening edge would
+put the core tree 0.073 ns over its limit.
+

@@ -865,6 +865,16 @@ below.
                          clamps, two triggers in one sample group
    ===================== ==================================================================================
 
+In release 1.2 the bench is extended in place, so the runs stay the same.
+``registers`` underflows each lane in mid-traffic by stopping its clock
+behind idle words, clears the flags by each write of the change, sweeps a
+clearing write across an underflow, clears a lane during its reset, and
+keeps an overflow through a write of all ones. ``core_reset`` presents a
+clearing write during a core reset and in the first cycle after it. The
+exact cycle of an underflow is hidden behind the lane synchronizers, so a
+unit bench of ``lane_deskew`` (``eco/tests``) checks the flag cycle by cycle
+against its fill and clear inputs, the set-wins rule included.
+
 12. Sizing
 ==========
 

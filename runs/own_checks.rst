@@ -290,3 +290,12 @@ the insertion limit and, stage by stage, the paths to the latest and the
 earliest sink of each clock (cell, input and output arrival, the next
 stage's input arrival and the fanout). ``runs/clock_trees.rst``, sections 6
 and 7, reads run 40's and run 43's trees from it.
+
+The view checks read sign-off's timing of the same layout. Since commit
+df40226 a missing or unreadable timing file, figure file or SDC stops them
+with one line that names the file, for example
+``handoff_slack.py: sign-off timing /nonexistent/timing/func/ss_100C_1v60/sta.tsv is missing``,
+and exit 1, where they stopped with a Python traceback before. A partial
+sign-off run with some corners missing now stops the comparison instead of
+printing a failing row for each missing corner.
+

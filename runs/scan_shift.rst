@@ -175,7 +175,25 @@ threads. The simulator's peak memory was 0.8 GB.
 by their own check (exit 1). A missing input, a build error, a crash or a
 time-out (1,200 s) fails both targets.
 
-5. Unchecked
+5. Watched Reset Nets
+=====================
+
+The bench watches every net on a scan flop's reset or set pin and the
+output of every reset bypass gate, and fails if one of them changes during
+the shift. Their count follows the reset buffer trees, which the repairs
+rebuild from layout to layout: it was 853 in run 40 and 848 in run 46 with
+identical chains. In both runs the trace found the same 6,746 reset and set
+pins, 29 bypass muxes, 4 bypass AND gates and 38 sources. Matched by the
+reset pins that each net drives, 836 nets are the same in both runs (32 of
+them renamed), 17 are only in run 40 and 12 only in run 46. The difference
+lies in the repair and hold buffers under seven bypass muxes, for example a
+hold buffer under ``u_unit_reset[4].u_stage`` that run 46 no longer has. The
+stable figures to compare between runs are the pin and gate counts of the
+trace's ``resets`` line. The bad input of ``make scan-shift-bad`` breaks a
+chain and never moves a watched reset net, so the reset watch has not been
+seen to fail on a bad input.
+
+6. Unchecked
 ============
 
 No capture cycle was run, so the functional paths into the registers are not
