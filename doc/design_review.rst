@@ -142,8 +142,8 @@ its fix. No finding changed the logic of the patch.
                underflow of the decode cycle is lost.                                                                        ``underflow_clear_wins``; the top-level
                                                                                                                              bench cannot see one cycle
    E5    med.  Whether a lane reset sets its own underflow flag was   A lane that goes down takes deskew to hunt one cycle   ``test=lane_reset``: no flag after each
-               not stated, and it decides what software sees in the   before its fill reads 0, so a lane reset never sets    lane reset; a clearing write during a lane
-               recovery that the change is for.                       the flag. (Specification, section 4.2.)                reset
+               not stated, and it decides what software sees in the   before its fill reads 0, so a lane reset never sets    lane reset; ``test=registers``: a
+               recovery that the change is for.                       the flag. (Specification, section 4.2.)                clearing write during a lane reset
    E6    med.  Software of release 1.1 that clears                    The interface asks for a write of 0x00010000 and says  ``test=registers``: 0x00010000 leaves the
                ``template_error`` with a write of all ones also       that the releases return the same ``ID``.              underflow bits, 0xFFFFFFFF clears them
                clears the underflow bits in release 1.2, and                                                                 and leaves ``overflow``
