@@ -331,7 +331,8 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp $(VIEWS_DIR)/done
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
-$(ECO1_DIR)/layout.stamp: $(ECO1_SYNTH_NETLIST) FORCE | $(ECO_DIR)/after/done
+# Release 1.1's final DEF is the start of sign-off's frozen check.
+$(ECO1_DIR)/layout.stamp: $(ECO1_SYNTH_NETLIST) FORCE | $(ECO_DIR)/after/done $(FINAL_DEF)
 	$(call stamp,$(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).v \
 	    $(foreach corner,ss ff tt,$(ECO_DIR)/after/$(corner).spef) $(ECO1_SCRIPTS))
 
