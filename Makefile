@@ -437,8 +437,8 @@ early: $(PLACED_DEF)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: picture
-picture: $(FINAL_DEF)
-	$(PICTURE_PYTHON) flow/placement_picture.py --def $(FINAL_DEF) --lefs $(ALL_LEFS) --png $(BUILD)/layout.png
+picture: $(RELEASE_DEF)
+	$(PICTURE_PYTHON) flow/placement_picture.py --def $(RELEASE_DEF) --lefs $(ALL_LEFS) --png $(BUILD)/layout.png
 
 .PHONY: clean
 clean:
