@@ -13,3 +13,17 @@ waxwing,setup_slack_ns,0.05301
 waxwing,synth_cells,113079
 waxwing,timed_endpoints,163150
 waxwing,wire_length_um,7.89488e+06
+waxwing_eco1,bench_cycles_per_point,10
+waxwing_eco1,cell_area_um2,1.95833e+06
+waxwing_eco1,core_area_um2,1.20496e+07
+waxwing_eco1,die_area_um2,1.21947e+07
+waxwing_eco1,excepted_endpoints,304
+waxwing_eco1,exceptions,21
+waxwing_eco1,hold_slack_ns,0.058061
+waxwing_eco1,max_delays_ns,8
+waxwing_eco1,period_ns,10
+waxwing_eco1,power_mw,319.294
+waxwing_eco1,setup_slack_ns,0.052651
+waxwing_eco1,synth_cells,112682
+waxwing_eco1,timed_endpoints,163150
+waxwing_eco1,wire_length_um,7.90501e+06
