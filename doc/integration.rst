@@ -827,19 +827,45 @@ in the layout. The repair added 23 buffers on the new nets from the
 register bank at the south edge to the deskew below the notch, 69 cells in
 all. The last gate of each old cone (``_132662_``, ``_118860_``,
 ``_107028_``, ``_132663_``) lost its loads and was removed. No start cell
-moved or changed size, and no clock cell changed. 131 nets were routed
-again: the new nets, the nets that gained or lost a pin, and those of the
-new cells' neighbours that the router moved. Sign-off's frozen check holds
-ports, pins, pin order, outline, placement and clock tree equal to release
-1.1's.
+moved or changed size, and no clock cell changed. The ECO script routed 131
+nets again, the new ones and those that gained or lost a pin, and the
+router moved the wires of some neighbours too. Sign-off's frozen check
+counted 165 nets rerouted and holds ports, pins, pin order, outline,
+placement and clock tree equal to release 1.1's.
 
 10.3 Figures
 ------------
 
 The figures that the ECO moved are listed below. Release 1.1's are from
-run 46 and release 1.2's from RUN_12, as the source column names.
+run 46 and release 1.2's from run 49, ``make signoff`` of commit efb4439 in a clean clone
+(Waxwing-KRP, section 3.1). Every other figure of section 9 holds for both.
 
-FIGURES_12
+.. table:: Figures of release 1.1 and release 1.2
+
+   ====================================== ================== ================== ======================
+   Item                                   Run 46             Run 49             Source
+   ====================================== ================== ================== ======================
+   setup, both modes, every corner        +0.053 ns          +0.053 ns          whole sign-off run
+   hold, both modes, every corner         +0.057 ns          +0.058 ns          whole sign-off run
+   static IR drop, ``VDD`` and ``VSS``    0.70%, 0.72%       0.70%, 0.72%       whole sign-off run
+   power at the workload                  319.0 mW           319.3 mW           whole sign-off run
+   clock-pin slew at tt                   127 ps             127 ps             whole sign-off run
+   worst pin slew                         0.421 ns           0.421 ns           whole sign-off run
+   synthesized cells                      113,079            112,682            whole sign-off run
+   rtl compare points on random cycles    2,714 of 95,486    2,718 of 95,486    whole sign-off run
+   ``core_clk`` insertion, skew at ss     4.124, 0.682 ns    4.126, 0.683 ns    ``make clock-check``
+   ``core_clk`` insertion, skew at ff     1.552, 0.246 ns    1.552, 0.246 ns    ``make clock-check``
+   widest Gray spread, latest launch      1.308, 2.132 ns    1.305, 2.132 ns    ``make gray-check``
+   utilization over the L                 55.68%             55.68%             ``make utilization``
+   ====================================== ================== ================== ======================
+
+The hand-off views of release 1.2 are in ``handoff/eco1/``. Their pins,
+outline and obstructions equal release 1.1's. The SDCs name another
+reference register for the port delays, because the register nearest the
+mean clock arrival changed with the new extraction, and the timing models
+moved by a few picoseconds. Run 49's whole sign-off run gave SIGNOFF PASS
+with 32 checks passed, levels and record not applicable, and every own
+check passed on the ECO's layout with its bad input refused.
 
 10.4 Sign-off's Clock Skew Figure
 ---------------------------------

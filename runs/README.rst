@@ -83,6 +83,11 @@ standard cells, taps and buffers included.
    44   run 43 from a clean checkout   stopped         +0.053 s  0.0 s     +0.064 s  passed           0       2.053
    45   lockup latch leaves delayed    detailed route  +0.053 e  0.0 e     +0.057 e  passed           0       2.053
    46   run 45 from a clean checkout   detailed route  +0.053 s  0.0 s     +0.057 s  passed           0       2.053
+   47   release 1.2 ECO, start nets    ECO route       +0.052 e  0.0 e     +0.058 e  passed           0       2.053
+        held
+   48   release 1.2 ECO, changed nets  ECO route       +0.052 e  0.0 e     +0.058 e  passed           0       2.053
+        free for repair
+   49   run 48 from a clean checkout   ECO route       +0.053 s  0.0 s     +0.058 s  passed           0       2.053
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -143,14 +148,16 @@ The records below give the cause, the fix and the figures of each run.
    ``final_layout.rst``       the layout at the freeze outline and its sign-off (runs 12 to 22)
    ``closure.rst``            placement as planned, clock trees, mode shift, setup, the ECO stage,
                               the clock leaves in the fences, slew and Gray spread (runs 23 to 40)
+   ``eco_release_1_2.rst``    release 1.2's functional ECO on release 1.1's layout (runs 47 to 49)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows run 46's routed layout with each unit's
-registers in its own colour, drawn by ``make picture``. ``place.png`` is run
-7's placement, drawn the same way.
+The picture ``layout.png`` shows release 1.2's routed layout (run 48,
+equal to run 49's) with each unit's registers in its own colour, drawn by
+``make picture``. ``place.png`` is run 7's placement, drawn the same way.
 
-``signoff.csv`` holds the main figures that sign-off recorded in run 46's
-whole run (``make signoff SIGNOFF_FLAGS="--record --release"`` at commit
-65d7120). It is
-written by the ``signoff`` command, and a later whole run compares its own
-figures with it.
+``signoff.csv`` holds the main figures that sign-off recorded, under the
+configuration's name: ``waxwing`` from run 46's whole run (release 1.1, at
+commit 65d7120) and ``waxwing_eco1`` from run 49's (release 1.2, ``make
+signoff SIGNOFF_FLAGS=--record`` at commit efb4439). It is written by the
+``signoff`` command, and a later whole run of each configuration compares
+its own figures with its rows.
