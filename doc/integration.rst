@@ -668,7 +668,7 @@ a release run, and no check was left unrun. Its last line was:
 The record check is not applicable because the run wrote its 14 main
 figures to the record and compared none. A run with ``--release`` was made
 on the same build afterwards, and its verdict is given with release 1.1
-(Waxwing-KRP, section 3.1). The pending list of the sign-off configuration
+(Waxwing-KRP, section 3.2). The pending list of the sign-off configuration
 is empty, so no own check passed by a pending row. The verdicts of the
 sign-off checks are listed below.
 
