@@ -865,7 +865,9 @@ reference register for the port delays, because the register nearest the
 mean clock arrival changed with the new extraction, and the timing models
 moved by a few picoseconds. Run 49's whole sign-off run gave SIGNOFF PASS
 with 32 checks passed, levels and record not applicable, and every own
-check passed on the ECO's layout with its bad input refused.
+check passed on the ECO's layout with its bad input refused. ``signoff run
+--release`` on the same build gave SIGNOFF PASS with 33 checks passed
+(record 16 of 16).
 
 10.4 Sign-off's Clock Skew Figure
 ---------------------------------

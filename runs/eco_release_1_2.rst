@@ -153,7 +153,7 @@ checks gave core_clk 4.126 and 0.683 ns at ss, a widest Gray spread of
 control outputs known after reset and the final netlist proved equal to
 the patched RTL, and each refused its bad input.
 
-``signoff run --release`` was started on the same build after run 49, and its verdict was not yet in when this was written.
+``signoff run --release`` on the same build then gave SIGNOFF PASS with 33 checks passed (record 16 of 16 against ``runs/signoff.csv``) and levels not applicable.
 
 6. Not Done
 ===========
