@@ -33,14 +33,14 @@ are named by their plusargs (``test=NAME``).
                shift a window that advances one column per point.     column, and a valid flag per column and line parity
                                                                       decides which neighbors vote. The last echo of a
                                                                       column is the next line's neighbor. (Section 5.6.)
-   R4    high  One window store per engine gives 44 to 47 cycles per  Two window stores per engine; the next window is read   ``test=backpressure`` (full bank, one
+   R4    high  One window store per engine gives 44 to 47 cycles per  Two window stores per engine; the next window is read  ``test=backpressure`` (full bank, one
                echo and drops about 1 echo in 9 at the rated load.    while the current one is fitted. (Section 5.5.)        result per 32 cycles), ``test=workload``
-   R5    high  An encoder interval of 1,000 cycles makes every point  A point waits only until its age reaches AGE_LIMIT,     ``test=encoder_limits`` (intervals 500
+   R5    high  An encoder interval of 1,000 cycles makes every point  A point waits only until its age reaches AGE_LIMIT,    ``test=encoder_limits`` (intervals 500
                wait about 890 cycles, and 89 queued points overflow   held at 400 cycles, and is then extrapolated and       and 1,000 cycles), ``test=sustained``
                the record banks.                                      flagged at full rate. (Section 6.3.)
    R6    med.  One divider shared by both axes takes 16 cycles per    One radix-4 divider per axis. (Section 6.2.)           ``test=workload``, ``test=sustained``
                point.
-   R7    med.  An overloaded workload must drop echoes, so it cannot  ``workload`` overloads and checks delivered plus        ``test=workload``, ``test=sustained``
+   R7    med.  An overloaded workload must drop echoes, so it cannot  ``workload`` overloads and checks delivered plus       ``test=workload``, ``test=sustained``
                also check that none is lost.                          dropped equals offered; ``sustained`` runs at the
                                                                       rated load and checks zero loss.
    R8    med.  A second echo 24 to 31 samples after the first is      Merge only while the second pulse lies within the      ``test=merge`` (separations 1 to 40)
@@ -54,7 +54,7 @@ are named by their plusargs (``test=NAME``).
    R10   high  Record banks turned to face west do not fit the south  No quarter turns. Record banks 2 and 3 stand along     floorplan check in CI, ``signoff run
                leg, and a quarter turn lays the macros' met4 stripes  the notch's south edge, mirrored so that their read    --early`` on the placed design, trial
                parallel to the met5 straps.                           side faces the engines.                                placement run in runs/
-   R11   med.  In shift, lane chains on short lane trees reach their  Lane registers form middle segments of core chains      sign-off timing in mode shift
+   R11   med.  In shift, lane chains on short lane trees reach their  Lane registers form middle segments of core chains     sign-off timing in mode shift
                scan-port registers 1.3 to 1.5 ns before core chains.  behind lockup latches. (Section 3.3.)                  (runs/first_full_pass.rst) and
                                                                                                                              ``make scan-shift``
    S1    high  Shot timestamps that count sample groups drift from    Shots and encoder samples are stamped from one         ``test=sustained`` with a -200 ppm lane,
@@ -148,7 +148,7 @@ its fix. No finding changed the logic of the patch.
                ``template_error`` with a write of all ones also       that the releases return the same ``ID``.              underflow bits, 0xFFFFFFFF clears them
                clears the underflow bits in release 1.2, and                                                                 and leaves ``overflow``
                software cannot tell the releases apart.
-   E7    med.  ``STATUS`` had no stated reset value, and "every lane  The interface gives ``STATUS[31:4]`` after a core       ``test=registers``: ``STATUS`` read after
+   E7    med.  ``STATUS`` had no stated reset value, and "every lane  The interface gives ``STATUS[31:4]`` after a core      ``test=registers``: ``STATUS`` read after
                is down" after a core reset read as ``lane_up`` low.   reset, and the specification says that the lanes       reset
                                                                       deliver no groups until they are aligned. (Interface,
                                                                       section 4; specification, section 3.2.)
