@@ -240,6 +240,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--top", default="waxwing")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", default="",
+                        help="registers whose names start with it are spares, outside the chains")
     arguments = parser.parse_args()
 
     for path in [arguments.netlist, arguments.chains] + arguments.models:
@@ -263,6 +265,7 @@ def main():
     lockups = []
     gates = []
     srams = []
+    spares = []
     for name, (master, _) in netlist.instances.items():
         if SCAN_FLOP.match(master):
             scan_flops.append(name)
@@ -270,6 +273,8 @@ def main():
             lockups.append(name)
         elif CLOCK_GATE.match(master):
             gates.append(name)
+        elif PLAIN_SEQUENTIAL.match(master) and arguments.spare_prefix and name.startswith(arguments.spare_prefix):
+            spares.append(name)
         elif PLAIN_SEQUENTIAL.match(master):
             faults.append("%s (%s) is a register or latch outside the chains" % (name, master))
         elif master.startswith("sky130_sram_"):
@@ -466,6 +471,8 @@ def main():
             counts["reset_stage release"], counts["sync_2ff first stage"]))
     say("shifted through: %d registers behind %d of %d clock gates" % (gated_registers, len(used_gates), len(gates)))
     say("scan registers %d, lockup latches %d, SRAM macros %d" % (len(scan_flops), len(lockups), len(srams)))
+    if arguments.spare_prefix:
+        say("spare registers outside the chains, by the prefix %s: %d" % (arguments.spare_prefix, len(spares)))
 
     # Traced chains
     with open(os.path.join(arguments.out, "chains.tsv"), "w") as handle:
