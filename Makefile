@@ -362,6 +362,50 @@ $(ECO1_DIR)/after/done: $(ECO1_DIR)/$(TOP).gds
 eco1: $(ECO1_DIR)/after/done
 
 # ---------------------------------------------------------------------------
+# Spare-cell ECO of release 1.3
+# ---------------------------------------------------------------------------
+# Spare islands go into release 1.2's routed layout, which is never built
+# from here, on free sites only: no cell moves and no design net changes.
+# Only the tie nets are routed, and the log lists every design net whose
+# wires the router changed. A clock net among them fails the stage.
+ECO2_DIR        := $(BUILD)/eco2
+ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
+ECO2_WORK       := $(ECO2_DIR)/flow
+ECO2_RESULTS    := $(ECO2_WORK)/results/sky130hd/$(TOP)/eco
+ECO2_SCRIPTS    := flow/spare_plan.py flow/utilization.py flow/check_floorplan.py flow/eco_spares.tcl \
+                   flow/eco_session.tcl flow/eco_wire_changes.py flow/pre_global_route.tcl flow/tie_padding.tcl \
+                   flow/layer_rc.tcl $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
+
+$(ECO2_DIR)/layout.stamp: FORCE | $(ECO1_DIR)/after/done
+	$(call stamp,$(ECO1_DIR)/$(TOP).odb $(ECO1_DIR)/$(TOP).def \
+	    $(foreach corner,ss ff tt,$(ECO1_DIR)/after/$(corner).spef) $(ECO2_SCRIPTS))
+
+$(ECO2_LAYOUT_DIR)/$(TOP).odb: export ECO_EDITS = $(ECO2_LAYOUT_DIR)/spares.tcl
+$(ECO2_LAYOUT_DIR)/$(TOP).odb: $(ECO2_DIR)/layout.stamp
+	mkdir -p $(@D)
+	$(PYTHON) flow/spare_plan.py --def $(ECO1_DIR)/$(TOP).def --lefs $(ALL_LEFS) \
+	    --tcl $(ECO2_LAYOUT_DIR)/spares.tcl --report $(ECO2_LAYOUT_DIR)/plan.txt
+	$(call eco_session,flow/eco_spares.tcl,$(ECO1_DIR)/$(TOP).odb,$(ECO1_DIR)/after,$(@D))
+	$(PYTHON) flow/eco_wire_changes.py --start $(ECO1_DIR)/$(TOP).def --final $(@D)/$(TOP).def \
+	    --report $(@D)/wire_changes.txt --no-clock-change
+
+$(ECO2_DIR)/$(TOP).gds: $(ECO2_LAYOUT_DIR)/$(TOP).odb
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO2_LAYOUT_DIR)/$(TOP).odb $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_LAYOUT_DIR)/$(TOP).sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(call eco_stream,$(ECO2_WORK))
+	cp $(addprefix $(ECO2_LAYOUT_DIR)/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO2_DIR)/
+	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO2_RESULTS)/6_final.gds --output $@
+
+$(ECO2_DIR)/after/done: $(ECO2_DIR)/$(TOP).gds
+	$(call eco_extract,$(ECO2_DIR)/$(TOP).def,$(@D))
+	$(call eco_session,flow/eco_figures.tcl,$(ECO2_DIR)/$(TOP).odb,$(@D),$(@D))
+	touch $@
+
+.PHONY: eco2
+eco2: $(ECO2_DIR)/after/done
+
+# ---------------------------------------------------------------------------
 # Final layout
 # ---------------------------------------------------------------------------
 # The ECO stage's layout is the final one; the flow's routed database is
@@ -379,11 +423,11 @@ $(FINAL_DIR)/$(TOP).v: $(FINAL_DEF) ;
 # Release
 # ---------------------------------------------------------------------------
 # The own checks, the hand-off views and make signoff read the layout of
-# RELEASE: 1.2, the functional ECO, by default, or 1.1, the flow's layout
-# as it was signed off, with its own RTL and sign-off configuration. CI's
-# layout checks read release 1.1's, since CI does not run the functional
-# ECO.
-RELEASE ?= 1.2
+# RELEASE: 1.3, the spare-cell ECO, by default, 1.2, the functional ECO, or
+# 1.1, the flow's layout as it was signed off, each with its own RTL and
+# sign-off configuration. Release 1.3 has release 1.2's RTL. CI's layout
+# checks read release 1.1's, since CI runs neither ECO's layout.
+RELEASE ?= 1.3
 
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME          := $(TOP)
@@ -405,13 +449,25 @@ CHECK_RTL_FILES       := $(ECO1_RTL_FILES)
 CHECK_SYNTH_DIR       := $(ECO1_SYNTH_DIR)
 HANDOFF_DIR           := $(ECO1_DIR)/handoff
 HANDOFF_COMMITTED_DIR := handoff/eco1
+else ifeq ($(RELEASE),1.3)
+SIGNOFF_NAME          := $(TOP)_eco2
+RELEASE_DIR           := $(ECO2_DIR)
+RELEASE_DEF           := $(ECO2_DIR)/$(TOP).def
+RELEASE_GDS           := $(ECO2_DIR)/$(TOP).gds
+RELEASE_NETLIST       := $(ECO2_DIR)/$(TOP).v
+CHECK_RTL_FILES       := $(ECO1_RTL_FILES)
+CHECK_SYNTH_DIR       := $(ECO1_SYNTH_DIR)
+HANDOFF_DIR           := $(ECO2_DIR)/handoff
+HANDOFF_COMMITTED_DIR := handoff/eco2
 else
-$(error RELEASE must be 1.1 or 1.2)
+$(error RELEASE must be 1.1, 1.2 or 1.3)
 endif
+PATCHED_RELEASE := $(filter 1.2 1.3,$(RELEASE))
 SIGNOFF_CONFIG      := signoff/$(SIGNOFF_NAME).toml
 CHECK_SYNTH_NETLIST := $(CHECK_SYNTH_DIR)/$(TOP).v
 
 $(ECO1_DIR)/$(TOP).def $(ECO1_DIR)/$(TOP).v: $(ECO1_DIR)/$(TOP).gds ;
+$(ECO2_DIR)/$(TOP).def $(ECO2_DIR)/$(TOP).v: $(ECO2_DIR)/$(TOP).gds ;
 
 # ---------------------------------------------------------------------------
 # Checks of the layout
@@ -462,6 +518,37 @@ units:
 	BUILD_DIR=$(BUILD)/units/lane_rx sh tests/units/run_lane_rx.sh
 	BUILD_DIR=$(BUILD)/units/echo_detect sh tests/units/run_echo_detect.sh
 	BUILD_DIR=$(BUILD)/units/angle_merge sh tests/units/run_angle_merge.sh
+	$(MAKE) lane-timing
+
+# The shot timestamp's cycle and the words that a lane writes after its
+# clock restarts, exactly. The bench must refuse two copies of the RTL: a
+# detector that stamps the shot in the pop cycle, and a lane without its
+# write stage, which holds one word over a clock stop. Only the bench's own
+# failure counts.
+LANE_TIMING_BAD := $(BUILD)/units/lane_timing_bad
+
+.PHONY: lane-timing lane-timing-bad
+lane-timing:
+	BUILD_DIR=$(BUILD)/units/lane_timing sh tests/units/run_lane_timing.sh
+
+lane-timing-bad:
+	rm -rf $(LANE_TIMING_BAD)
+	mkdir -p $(LANE_TIMING_BAD)
+	cp -r rtl $(LANE_TIMING_BAD)/stamp_early
+	sed -i 's/record_time        <= time_now;/record_time        <= time_now - 1;/' $(LANE_TIMING_BAD)/stamp_early/echo_detect.sv
+	grep -q 'record_time        <= time_now - 1;' $(LANE_TIMING_BAD)/stamp_early/echo_detect.sv
+	cp -r rtl $(LANE_TIMING_BAD)/one_held
+	sed -i 's/\.capture_word     (capture_word),/.capture_word     ({lane_data[15:14], lane_data[11:0]}),/' $(LANE_TIMING_BAD)/one_held/lane_rx.sv
+	grep -q 'capture_word     ({lane_data' $(LANE_TIMING_BAD)/one_held/lane_rx.sv
+	@status=0; \
+	verdict=$$(LANE_TIMING_RTL=$(LANE_TIMING_BAD)/stamp_early BUILD_DIR=$(LANE_TIMING_BAD)/stamp_early_run sh tests/units/run_lane_timing.sh); \
+	result=$$?; echo "stamp_early: $$verdict"; \
+	case "$$result:$$verdict" in "1:LANE-TIMING FAIL "*"shot timestamp"*) ;; *) status=1 ;; esac; \
+	verdict=$$(LANE_TIMING_RTL=$(LANE_TIMING_BAD)/one_held BUILD_DIR=$(LANE_TIMING_BAD)/one_held_run sh tests/units/run_lane_timing.sh); \
+	result=$$?; echo "one_held: $$verdict"; \
+	case "$$result:$$verdict" in "1:LANE-TIMING FAIL "*"restart edge"*) ;; *) status=1 ;; esac; \
+	if [ $$status -eq 0 ]; then echo "LANE-TIMING-BAD PASS both bad inputs refused"; \
+	else echo "LANE-TIMING-BAD FAIL a bad input was not refused by its own check"; exit 1; fi
 
 # Sign-off of sources and bench: lock, design, bench and mutants.
 .PHONY: function
@@ -478,7 +565,7 @@ FOURSTATE_BENCH   := tests/fourstate/waxwing_fourstate_tb.sv
 FOURSTATE_THREADS ?= 2
 
 .PHONY: fourstate fourstate-bad
-fourstate: $(if $(filter 1.2,$(RELEASE)),$(ECO1_SOURCES)/done)
+fourstate: $(if $(PATCHED_RELEASE),$(ECO1_SOURCES)/done)
 	$(call four_state_run,$(FOURSTATE_DIR)/rtl,$(CHECK_RTL_FILES) $(FOURSTATE_BENCH))
 
 # The same bench must refuse a point output whose pt_valid has no reset. Only
@@ -487,7 +574,7 @@ FOURSTATE_BAD_FILE := $(FOURSTATE_DIR)/bad/point_out.sv
 
 CHECK_POINT_OUT := $(filter %/point_out.sv rtl/point_out.sv,$(CHECK_RTL_FILES))
 
-fourstate-bad: $(if $(filter 1.2,$(RELEASE)),$(ECO1_SOURCES)/done)
+fourstate-bad: $(if $(PATCHED_RELEASE),$(ECO1_SOURCES)/done)
 	mkdir -p $(FOURSTATE_DIR)/bad
 	patch -s -o $(FOURSTATE_BAD_FILE) $(CHECK_POINT_OUT) tests/fourstate/point_out_no_reset.patch
 	@status=0; \
@@ -507,7 +594,7 @@ fourstate-bad: $(if $(filter 1.2,$(RELEASE)),$(ECO1_SOURCES)/done)
 # timing equals sign-off's: the router's extraction read run 43's core
 # skew at ss 0.067 ns smaller (0.661 against 0.728 ns).
 DATABASE      ?= $(RELEASE_DIR)/$(TOP).odb
-ECO_LAYOUT     = $(firstword $(foreach folder,$(ECO_DIR) $(ECO1_DIR),\
+ECO_LAYOUT     = $(firstword $(foreach folder,$(ECO_DIR) $(ECO1_DIR) $(ECO2_DIR),\
                      $(if $(filter $(abspath $(folder)/$(TOP).odb),$(abspath $(DATABASE))),$(folder))))
 SPEF_SLOW     ?= $(if $(ECO_LAYOUT),$(ECO_LAYOUT)/after/ss.spef)
 SPEF_FAST     ?= $(if $(ECO_LAYOUT),$(ECO_LAYOUT)/after/ff.spef)
@@ -582,6 +669,39 @@ utilization-bad: $(VIEWS_DIR)/done
 	$(PYTHON) flow/judge_figures.py --expect-over utilization:pct $(UTILIZATION_BAD)/bad.tsv
 
 # ---------------------------------------------------------------------------
+# Spare islands
+# ---------------------------------------------------------------------------
+# Release 1.3's islands on its routed DEF: each island's mix, the reach of
+# every design cell, the tie-off, no spare pin on a design net and no
+# register outside the chains without the spare prefix. The bad DEF has one
+# island short of a NAND2, one spare flop renamed, one spare input on a
+# design net and the islands of the southwest corner removed, and each of
+# those figures must fail.
+SPARE_CHECK_DIR := $(CHECKS)/spares
+SPARE_DEF       ?= $(ECO2_DIR)/$(TOP).def
+
+.PHONY: spare-check spare-check-bad
+spare-check: $(VIEWS_DIR)/done
+	$(call need_database,$(SPARE_DEF))
+	mkdir -p $(SPARE_CHECK_DIR)/good
+	rm -f $(SPARE_CHECK_DIR)/good/figures.tsv
+	$(PYTHON) flow/spare_check.py --def $(SPARE_DEF) --lefs $(ALL_LEFS) --figures $(SPARE_CHECK_DIR)/good/figures.tsv \
+	    --map $(SPARE_CHECK_DIR)/good/spare_islands.tsv
+	$(JUDGE) $(SPARE_CHECK_DIR)/good/figures.tsv
+
+spare-check-bad: $(VIEWS_DIR)/done
+	$(call need_database,$(SPARE_DEF))
+	mkdir -p $(SPARE_CHECK_DIR)/bad
+	rm -f $(SPARE_CHECK_DIR)/bad/figures.tsv
+	$(PYTHON) tests/layout_bad/spare_damage.py --def $(SPARE_DEF) --output $(SPARE_CHECK_DIR)/bad/damaged.def
+	$(PYTHON) flow/spare_check.py --def $(SPARE_CHECK_DIR)/bad/damaged.def --lefs $(ALL_LEFS) \
+	    --figures $(SPARE_CHECK_DIR)/bad/figures.tsv
+	rm -f $(SPARE_CHECK_DIR)/bad/damaged.def
+	$(PYTHON) flow/judge_figures.py --expect-over spare:incomplete_islands --expect-over spare:cells_out_of_reach \
+	    --expect-over spare:pins_on_design_nets --expect-over spare:registers_outside_chains_unnamed \
+	    --expect-over spare:untied_inputs $(SPARE_CHECK_DIR)/bad/figures.tsv
+
+# ---------------------------------------------------------------------------
 # Scan shift
 # ---------------------------------------------------------------------------
 # Every chain of the routed netlist is traced from scan_in to scan_out and
@@ -594,7 +714,8 @@ SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.tsv
 SCAN_THREADS ?= 3
 SCAN_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                 $(foreach macro,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(macro).v)
-SCAN_TRACE    = $(PYTHON) tests/scan/trace_chains.py --chains $(SCAN_CHAINS) --models $(SCAN_MODELS)
+SCAN_TRACE    = $(PYTHON) tests/scan/trace_chains.py --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) \
+                $(if $(filter 1.3,$(RELEASE)),--spare-prefix spare_)
 
 define need_scan_inputs
 	@test -f $(SCAN_NETLIST) || { echo "no routed netlist at $(SCAN_NETLIST)"; exit 1; }
@@ -607,10 +728,14 @@ scan-shift:
 	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/good
 	$(call scan_shift_run,$(SCAN_DIR)/good,$(SCAN_NETLIST))
 
-# The trace and the shift must each refuse a copy of the netlist in which two
-# neighbours of chain 2 have swapped scan inputs, so that one register drops
-# out. Only their own failure counts, not a crash or a time-out.
-SCAN_BAD_NETLIST := $(SCAN_DIR)/bad/$(TOP).v
+# The trace and the shift must each refuse two copies of the netlist. In the
+# first, two neighbours of chain 2 have swapped scan inputs, so that one
+# register drops out. In the second, one reset bypass mux has its select tied
+# low, so that its synchronizer's pattern bits reach a reset pin in the
+# shift, and the bench must report a watched reset net that moved. Only their
+# own failure counts, not a crash or a time-out.
+SCAN_BAD_NETLIST  := $(SCAN_DIR)/bad/$(TOP).v
+SCAN_HELD_NETLIST := $(SCAN_DIR)/held/$(TOP).v
 
 scan-shift-bad:
 	$(need_scan_inputs)
@@ -622,6 +747,15 @@ scan-shift-bad:
 	$(call scan_shift_run,$(SCAN_DIR)/bad,$(SCAN_BAD_NETLIST)) || simulation=$$?; \
 	if [ $$trace -eq 1 ] && [ $$simulation -eq 1 ]; then echo "SCAN-SHIFT-BAD PASS the trace and the shift refused the swapped neighbours"; \
 	else echo "SCAN-SHIFT-BAD FAIL trace exit $$trace, shift exit $$simulation, 1 expected of each"; exit 1; fi
+	mkdir -p $(SCAN_DIR)/held
+	$(PYTHON) tests/scan/hold_reset_bypass.py --netlist $(SCAN_NETLIST) --output $(SCAN_HELD_NETLIST)
+	@trace=0; simulation=0; watch=silent; \
+	$(SCAN_TRACE) --netlist $(SCAN_HELD_NETLIST) --out $(SCAN_DIR)/held > $(SCAN_DIR)/held/trace.log || trace=$$?; \
+	grep -E '^(FAIL|SCAN-TRACE)' $(SCAN_DIR)/held/trace.log; \
+	$(call scan_shift_run,$(SCAN_DIR)/held,$(SCAN_HELD_NETLIST)) || simulation=$$?; \
+	grep -qE '^SCAN-SHIFT reset nets moved [1-9]' $(SCAN_DIR)/held/sim.log && watch=fired; \
+	if [ $$trace -eq 1 ] && [ $$simulation -eq 1 ] && [ $$watch = fired ]; then echo "SCAN-SHIFT-BAD PASS the trace and the reset watch refused the held reset bypass"; \
+	else echo "SCAN-SHIFT-BAD FAIL trace exit $$trace, shift exit $$simulation, reset watch $$watch, 1 expected of each and a moved reset net"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Bench in the simulator, and coverage
@@ -696,8 +830,12 @@ HANDOFF_LEF    := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v \
                   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_MODELS)
 
+# Release 1.3's island map, for the next metal-only change
+SPARE_MAP := $(if $(filter 1.3,$(RELEASE)),$(HANDOFF_DIR)/spare_islands.tsv)
+HANDOFF_VIEWS += $(SPARE_MAP)
+
 # The committed views, each with a header that names its generator
-HANDOFF_COMMITTED := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
+HANDOFF_COMMITTED := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_MODELS) $(SPARE_MAP)
 
 .PHONY: views views-update views-check views-check-bad
 views: $(HANDOFF_VIEWS)
@@ -723,6 +861,11 @@ $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v &: $(HANDOFF_WORK)/layout.
 	    LIB_FILES="$(call handoff_libs,tt_025C_1v80)" NETLIST=$(HANDOFF_DIR)/$(TOP).v \
 	    POWER_NETLIST=$(HANDOFF_DIR)/$(TOP)_power.v)
 	$(PYTHON) flow/handoff_netlist.py --netlist $(HANDOFF_DIR)/$(TOP).v --flow $(HANDOFF_VERILOG)
+
+$(HANDOFF_DIR)/spare_islands.tsv: $(HANDOFF_WORK)/layout.stamp flow/spare_check.py flow/spare_plan.py $(VIEWS_DIR)/done
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) flow/spare_check.py --def $(HANDOFF_DEF) --lefs $(ALL_LEFS) --figures $(HANDOFF_WORK)/spare_figures.tsv \
+	    --map $@
 
 # Parasitics, extracted from the DEF as sign-off reads it
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/layout.stamp flow/handoff_spef.tcl $(VIEWS_DIR)/done
@@ -896,6 +1039,7 @@ ci-sources:
 	$(MAKE) eco1-sources
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-eco1-function
 	$(MAKE) eco1-units
+	signoff run signoff/$(TOP)_eco2.toml --only lock --out $(BUILD)/signoff-eco2-lock
 	$(MAKE) fourstate
 	$(MAKE) fourstate-bad
 
@@ -911,7 +1055,8 @@ ci-layout:
 # Floorplan and scan targets on the routed design
 check-routed: $(RELEASE_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(RELEASE_DEF) --lefs $(ALL_LEFS) \
-	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl
+	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl \
+	    $(if $(filter 1.3,$(RELEASE)),--spare-prefix spare_)
 
 # Sign-off's own router check takes 43 minutes alone on this layout (run
 # 22), so CI reads the router's final violation report instead and leaves
@@ -941,7 +1086,9 @@ layout-signoff: $(FINAL_DEF)
 # release 1.1 on its own layout.
 OWN_CHECKS := check-routed clock-check gray-check utilization scan-shift fourstate equivalence \
               check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad \
-              equivalence-bad views-check views-check-bad $(if $(filter 1.2,$(RELEASE)),eco1-units)
+              equivalence-bad views-check views-check-bad lane-timing lane-timing-bad \
+              $(if $(PATCHED_RELEASE),eco1-units) \
+              $(if $(filter 1.3,$(RELEASE)),spare-check spare-check-bad)
 
 .PHONY: signoff
 # The hand-off views are built first, since the whole run compares the

@@ -195,7 +195,8 @@ live synchronizer samples a pointer jump. After ``core_rst_n`` every lane is
 without groups until alignment words arrive on all four lanes (section 4.2).
 
 ``lane_rst_nN`` alone clears lane N's capture register and stops the writes
-of its elastic buffer. It does not clear the buffer's pointers, so the
+of its elastic buffer after the one word that its write stage holds
+(section 4.1). It does not clear the buffer's pointers, so the
 pointer that crosses to the core never jumps, and no core register is reset
 by it. The core sees the lane reset through a ``sync_2ff``, within three core
 cycles. From then on, until it sees the release, it treats lane N as down: it
@@ -245,12 +246,12 @@ outside mode shift its value is not defined.
 4.1 Elastic buffer
 ------------------
 
-Each lane has a capture register at its pins, clocked by the lane clock, and
-a 32-entry elastic buffer of 14-bit words (kind and payload). The write and
-read pointers are 6-bit counts that cross as Gray codes through ``sync_2ff``
-wrappers. The write side sees its fill as the write pointer minus the
-synchronized read pointer, and the core side sees its fill as the
-synchronized write pointer minus the read pointer.
+Each lane has a capture register at its pins and a write stage behind it,
+both clocked by the lane clock, and a 32-entry elastic buffer of 14-bit
+words (kind and payload). The write and read pointers are 6-bit counts that
+cross as Gray codes through ``sync_2ff`` wrappers. The write side sees its
+fill as the write pointer minus the synchronized read pointer, and the core
+side sees its fill as the synchronized write pointer minus the read pointer.
 
 The write side writes every captured word, except that an idle or reserved
 word is deleted while the write side's fill is above 16 (the centre). A word
@@ -261,6 +262,16 @@ and is cleared only by a reset of the lane or of the core.
 The core side reads through a multiplexer selected by its read pointer. The
 buffer words are therefore a qualified crossing, held stable while the
 synchronized write pointer that admits them passes its synchronizer.
+
+A word is captured at one lane clock edge and written into the buffer from
+the write stage at the next, so the two words captured last are held on the
+lane side and are not yet visible to the core. When a lane clock stops,
+those two words stay held. The first two edges after the clock restarts
+write them in the order in which they arrived, and the third edge writes the
+first word captured after the restart. A lane reset clears the capture
+register but not the write stage, so the word held there is written at the
+first lane clock edge after the reset is asserted, and no word is written
+from the second edge on until the release (section 3.2).
 
 4.2 Deskew
 ----------
@@ -344,11 +355,13 @@ positions and the record lengths count sample groups, never cycles.
 
 ``time_counter`` counts core cycles in 32 bits, from 0 in the first cycle
 after the core's internal reset is released, and wraps. It stamps the shot
-and the encoder samples alike. The shot timestamp is the counter's value in
-the cycle in which the record's alignment words are popped. An encoder sample
-is stamped with the counter's value in the cycle in which it is accepted. All
-comparisons of two times use their difference modulo 2^32 as a signed
-number.
+and the encoder samples. The shot timestamp is the counter's value in the
+cycle after the one in which the record's alignment words are popped, which
+is the cycle in which the detector receives the record start. The offset is
+the same for every record, so the timestamps keep the order of the records.
+An encoder sample is stamped with the counter's value in the cycle in which
+it is accepted. All comparisons of two times use their difference modulo
+2^32 as a signed number.
 
 4.4 Buffer depth
 ----------------
@@ -372,7 +385,9 @@ The sum is about 18 words. A lane above the centre (16) deletes its idle
 words, and the PHY pads a fast lane at least once per record, so the fill
 stays below about 20 of the 32 entries, and the hunt limit of 24 lies between
 that and the depth. The bench's 40,000-cycle runs at +/-200 ppm with six
-words of skew saw a largest core-side fill of 19.
+words of skew saw a largest core-side fill of 19. The write stage (section
+4.1) holds its word outside the buffer and delays the words of every lane by
+one lane cycle alike, so it adds nothing to the sum.
 
 5. Echo Detection and Fit
 =========================
@@ -788,6 +803,98 @@ straps, with met5 straps across every SRAM. Signals route on met1 to met4.
 For the IR analysis each rail is fed only at its strap ends on the L's
 outline. The drop limit is 3% of 1.8 V, which is 54 mV.
 
+9.5 Spare cells
+---------------
+
+From release 1.3 the layout carries islands of spare cells, so that a later
+fix can be made in the metal layers alone. Each island holds the cells that
+a fix of a few gates and up to two flops needs in the control paths of this
+design. The kinds of change that the mix is drawn from are listed below.
+
+.. table:: Spare mix
+
+   ============================ ============================================================= ===================
+   Change                       Example                                                       Spares
+   ============================ ============================================================= ===================
+   register bank decode         one more address or strobe term in a write enable             NAND2 (2), NOR2,
+                                                                                              inverters (2)
+   deskew and lane-state flags  a flag that a set and a clear update, as release 1.2's        AO21, inverter,
+                                underflow flag (flag and not clear, or set)                   resettable flop
+   point output handshake       a valid qualified by a hold or a ready, or one more stage     OA21, MUX2, flop
+   motion compensator decision  a select between two candidates or a compare term             MUX2, NAND2, NOR2
+   long or late net             a load moved off a long net, or a wire of a few hundred um    buffer
+   ============================ ============================================================= ===================
+
+Every island therefore holds two inverters, two NAND2, one NOR2, one AO21,
+one OA21, one MUX2, one buffer, two flops with an asynchronous active-low
+reset (dfrtp) and one tie cell (conb_1), 12 cells and 121.4 um2. The tie cell
+gives a constant 1 as well as the 0 that ties the island. An exclusive OR is
+left out, since the OA21 with a NAND2 forms one (A or B, and not both).
+Gates of three or more inputs are left out, since two of the island's
+gates form each. Latches, clock gates and scan flops are left out. A clock
+gate off the built trees would unbalance them, which a metal-only change
+cannot repair, and a scan flop would need its chain stitched again. A fix
+that uses a spare flop leaves that flop outside the scan chains.
+
+Each spare must drive a few hundred um of wire. Its output must stay under
+the 0.5 ns maximum transition at ss with an input slew of 0.2 ns. The load at
+that limit is read from the slow corner's Liberty, and the wire length from
+the flow's signal wire capacitance of 0.18 fF/um, after 5 fF of pins.
+
+.. table:: Spare drive at ss
+
+   ============ ========== ========== =============================================
+   Cell         Load (fF)  Wire (um)  Note
+   ============ ========== ========== =============================================
+   inv_2        68.8       351        inv_1: 40.0 fF, 193 um
+   nand2_2      59.7       301
+   nor2_4       47.6       235        nor2_2: 26.9 fF, 121 um
+   a21o_2       63.9       324        in place of a21oi_2: 23.8 fF, 104 um
+   o21a_2       59.4       300        in place of o21ai_2: 24.1 fF, 105 um
+   mux2_2       60.1       303
+   buf_2        64.4       327
+   dfrtp_2      65.1       331
+   ============ ========== ========== =============================================
+
+The AOI21 and OAI21 of drive 2 reach only about 100 um, because of their
+series stacks, so the islands take the AND-OR and OR-AND cells with an
+output stage instead, and an island's inverter gives the inversion where a
+fix needs it. The NOR2 is taken at drive 4 for the same reason.
+
+The count starts from 1% of the design's 166,423 placed standard cells
+(taps, fill and spares aside), 1,664 cells or 139 islands of 12. Every
+design cell must lie within 250 um, Manhattan, of the centre of an island,
+taken as the centre of the box of its cells. The fences' cells are dense,
+and their share of the 139 islands covers them several times over. The
+channels hold 10,433 cells, 6% of the design, in thin lines along the
+macros and the die's edges (the south edge, the record banks' channels and
+the notch), and the reach alone needs about 50 islands there where their
+share is 9. The channels therefore keep the islands that the reach needs,
+the fences share the rest of the 139 in proportion to their cells, and
+islands are added where the reach still falls short. The plan aims at
+240 um to leave room for the packing. The result is 155 islands and 1,860
+spare cells, 1.1% of the design's cells and 18,812 um2, which raise the
+utilization over the L from 55.68% to 55.89%, under the 56% limit.
+
+Within each fence and within the channels, k-means on the cells' places
+sets the islands' centres. An island's cells take the free sites nearest
+its centre, inside its fence or outside every fence in the channels, at
+least 5 um from any clock-tree cell and 10 um from any Gray pointer wire,
+and never under a clock wire or via on li1 or met1, since the clock nets
+are held fixed when the tie nets are routed. No start cell moves. Each
+tie cell keeps one free site on either side, as the flow's tie cells do.
+
+Every input of a spare is tied to its island's tie net, driven by the tie
+cell's LO output, so the gates hold constant outputs and the flops hold
+reset with clock and data low. Outputs stay open, and no spare touches a
+net of the design. Cells are named ``spare_NNN_KIND`` and tie nets
+``spare_NNN_tie_lo``, with NNN the island's number and KIND one of
+``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2``, ``ao21``,
+``oa21``, ``mux2``, ``buf``, ``flop_0``, ``flop_1`` and ``tie``. A
+metal-only change cuts a spare's input from the tie net and wires it into
+the fix. The island map in the hand-off views gives each island's place,
+unit and cells.
+
 10. Timing Budgets
 ==================
 
@@ -873,7 +980,16 @@ keeps an overflow through a write of all ones. ``core_reset`` presents a
 clearing write during a core reset and in the first cycle after it. The
 exact cycle of an underflow is hidden behind the lane synchronizers, so a
 unit bench of ``lane_deskew`` (``eco/tests``) checks the flag cycle by cycle
-against its fill and clear inputs, the set-wins rule included.
+against its fill and clear inputs, the set-wins rule included. A model of
+each lane's buffer makes the fills follow the deskew's own pops, and the
+bench also takes two lanes down while aligned and clears a flag during the
+flush that follows.
+
+A unit bench of the lane receive, the deskew, the time counter and the
+detector (``tests/units``) pins the shot timestamp to the cycle after the
+alignment pop (section 4.3) and the order in which a lane writes its two
+held words and the next word after its clock stops and restarts (section
+4.1), and the single write that follows a lane reset.
 
 12. Sizing
 ==========

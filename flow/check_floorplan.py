@@ -380,11 +380,15 @@ def check_pins(report, die, notch, pins, macros):
     report.check("pins.sides", not faults, f"{len(pins)} ports by interface" + (f"; {faults[:6]}" if faults else ""))
 
 
-def check_scan(report, components, nets, masters, ports):
-    plain = sorted(name for name, part in components.items() if PLAIN_FLOP.fullmatch(part["master"]))
+def check_scan(report, components, nets, masters, ports, spare_prefix=""):
+    flops = sorted(name for name, part in components.items() if PLAIN_FLOP.fullmatch(part["master"]))
+    spares = [name for name in flops if spare_prefix and name.startswith(spare_prefix)]
+    plain = [name for name in flops if not (spare_prefix and name.startswith(spare_prefix))]
     scan = [name for name, part in components.items() if SCAN_FLOP.fullmatch(part["master"])]
     report.check("scan.flops", not plain and scan,
-                 f"{len(scan)} scan flip-flops, {len(plain)} plain" + (f", first {plain[0]}" if plain else ""))
+                 f"{len(scan)} scan flip-flops, {len(plain)} plain"
+                 + (f", {len(spares)} spare by the prefix {spare_prefix}" if spare_prefix else "")
+                 + (f", first {plain[0]}" if plain else ""))
 
     pin_net = {}
     drivers = {}
@@ -597,6 +601,8 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--route-layers", default=None)
+    parser.add_argument("--spare-prefix", default="",
+                        help="plain flops whose names start with it are spares, outside the chains")
     args = parser.parse_args()
 
     try:
@@ -628,7 +634,7 @@ def main():
     macros = check_macros(report, die, notch, components, masters)
     if macros:
         check_pins(report, die, notch, pins, macros)
-    check_scan(report, components, nets, masters, ports)
+    check_scan(report, components, nets, masters, ports, args.spare_prefix)
     check_chains(report, components, nets, masters, ports)
     check_layers(report, config, route_layers, pdn, nets)
 
