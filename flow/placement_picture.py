@@ -29,6 +29,7 @@ UNITS = (
     ("motion compensator", r"u_motion_comp", 0xF032E6),
     ("register bank", r"u_reg_bank", 0xDCBEFF),
     ("point output", r"u_point_out", 0xAAFFC3),
+    ("spare islands", r"spare_", 0xFFFFFF),
 )
 OTHER = 0x2A2A2A
 MACRO = 0xC8C8C8
@@ -77,9 +78,11 @@ def main():
         if "tap" in part["master"]:
             continue
         label = next((label for label, pattern in patterns if pattern.match(name)), "other")
-        # Cells are drawn 2 um wide at least, so that single cells show.
-        grow = max(0.0, (2.0 - (shape.right - shape.left)) / 2)
-        top.shapes(layers[label]).insert(shape.enlarged(grow, 1.0))
+        # Cells are drawn 2 um wide at least, so that single cells show, and
+        # spares 12 um, so that each island shows as a dot.
+        least = 12.0 if label == "spare islands" else 2.0
+        grow = max(0.0, (least - (shape.right - shape.left)) / 2)
+        top.shapes(layers[label]).insert(shape.enlarged(grow, least / 2 if label == "spare islands" else 1.0))
 
     # Legend in the notch, one swatch and name for each unit drawn
     layers["legend"] = layout.layer(4, 0)
