@@ -876,6 +876,28 @@ islands are added where the reach still falls short. The plan aims at
 spare cells, 1.1% of the design's cells and 18,812 um2, which raise the
 utilization over the L from 55.68% to 55.89%, under the 56% limit.
 
+The islands of each unit are listed below. One island for a channel cell
+between engines 2 and 3, where the channel has no free site, stands in
+engine 3's fence.
+
+.. table:: Islands by unit
+
+   ======================== ========== ========= ==========
+   Unit                     Cells      Share     Islands
+   ======================== ========== ========= ==========
+   engines 0 to 3, each     24,625 to  14 to 15  14 to 15
+                            25,445
+   motion compensator       19,114     11        11
+   angle merge              15,849     9         9
+   echo detector            9,253      5         5
+   lanes and deskew         8,544      5         5
+   point output             2,930      2         2
+   channels                 10,433     50        65
+   ======================== ========== ========= ==========
+
+The share is that of the plan's second pass, in which the channels keep
+the 50 islands that the first pass needed for the reach.
+
 Within each fence and within the channels, k-means on the cells' places
 sets the islands' centres. An island's cells take the free sites nearest
 its centre, inside its fence or outside every fence in the channels, at

@@ -299,3 +299,46 @@ and exit 1, where they stopped with a Python traceback before. A partial
 sign-off run with some corners missing now stops the comparison instead of
 printing a failing row for each missing corner.
 
+
+8. Spare Islands and Lane Timing (release 1.3)
+==============================================
+
+``make spare-check`` reads release 1.3's routed DEF and writes the figures
+below. Spares are found by the prefix ``spare_`` alone, grouped into
+islands by their number, and an island counts only when it holds exactly
+the mix of the specification, section 9.5. The reach is measured from the
+centre of every design cell (standard cells less taps, fill and spares) to
+the nearest complete island's centre. Every register or latch that is not
+a scan flop, a lockup latch or a clock gate must carry the prefix, and the
+scan trace and the floorplan check take the same prefix for the registers
+that they leave outside the chains.
+
+.. table:: Spare check on run 54's layout
+
+   ========================================= ============ ========
+   Figure                                    Run 54       Limit
+   ========================================= ============ ========
+   islands, spare cells                      155, 1,860   --
+   incomplete islands                        0            0
+   worst reach                               236.9 um     250 um
+   design cells out of reach                 0            0
+   spare inputs not on the island's tie net  0            0
+   spare pins on design nets                 0            0
+   spare outputs connected                   0            0
+   registers outside the chains, unnamed     0            0
+   tie net half perimeter, median and widest 34.3, 120.6  --
+   ========================================= ============ ========
+
+``make spare-check-bad`` damages a copy of the DEF with
+``tests/layout_bad/spare_damage.py``: island 000 loses a NAND2, the first
+flop of island 001 loses the prefix, an inverter input of island 002 moves
+to a design net, and the islands in the die's southwest corner (003, 024
+and 027 in run 54) are removed. On run 54's layout it read 2 incomplete
+islands, 166 design cells out of reach (worst 553.5 um), 1 untied input,
+23 spare pins on design nets (the renamed flop counts as a design cell on
+its island's tie net) and 1 unnamed register, and the target passed.
+
+``make lane-timing`` runs the unit bench of the shot timestamp's cycle and
+the words written after a lane clock restart, and ``make lane-timing-bad``
+gives it a detector that stamps the shot in the pop cycle and a lane
+without its write stage. Both copies failed the bench by its own message.

@@ -189,9 +189,27 @@ them renamed), 17 are only in run 40 and 12 only in run 46. The difference
 lies in the repair and hold buffers under seven bypass muxes, for example a
 hold buffer under ``u_unit_reset[4].u_stage`` that run 46 no longer has. The
 stable figures to compare between runs are the pin and gate counts of the
-trace's ``resets`` line. The bad input of ``make scan-shift-bad`` breaks a
-chain and never moves a watched reset net, so the reset watch has not been
-seen to fail on a bad input.
+trace's ``resets`` line.
+
+From release 1.3, ``make scan-shift-bad`` has a second bad input that moves
+a watched reset net. ``tests/scan/hold_reset_bypass.py`` ties the select of
+the bypass mux ``u_lane_rx[1].u_rx.u_overflow_reset_sync.u_bypass_mux`` to
+0, its value with ``scan_mode`` low, so that in mode shift the
+synchronizer's register, which is chain 1's element 1613, drives the reset
+of lane 1's overflow flag with its pattern bits. The target passes only if
+the trace and the bench each exit 1 and the bench's own reset line reports
+a net that moved. On release 1.2's netlist (run 49's build) the trace
+named the mux (``is not selected by scan_mode``) and the bench reported::
+
+    SCAN-SHIFT reset nets moved 4053 times and were low or unknown in 7914 samples: 816=0
+
+Chain 1 fails too, because each reset pulse clears the flag register in
+the chain, so the bench's verdict alone cannot tell the watch from a chain
+fault and the target reads the watch's own line. A mux whose reset register
+comes ahead of its own synchronizer in the same chain would leave the net
+unknown without moving (lane 0's overflow mux does), and the target then
+fails with "reset watch silent". The case was checked to fail so with that
+mux. The chosen mux depends on the stitch order of the layout.
 
 6. Unchecked
 ============
