@@ -15,8 +15,10 @@ stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
 Liberty timing models.
 
 Release 1.2 is release 1.1 with one functional ECO, which makes the
-``STATUS`` underflow bits write-one-to-clear. What it changes for the SoC
-is given in section 10, and everything else below holds for both releases.
+``STATUS`` underflow bits write-one-to-clear, and release 1.3 is release
+1.2 with spare cells for metal-only changes. What they change for the SoC
+is given in sections 10 and 11, and everything else below holds for all
+three releases.
 The body of this note describes release 1.1, the layout of run 46. Every figure below
 is from run 46 unless another run is named. Run 46 was made by ``make
 signoff`` from a clean checkout of commit 65d7120. It built the layout
@@ -668,7 +670,7 @@ a release run, and no check was left unrun. Its last line was:
 The record check is not applicable because the run wrote its 14 main
 figures to the record and compared none. A run with ``--release`` was made
 on the same build afterwards, and its verdict is given with release 1.1
-(Waxwing-KRP, section 3.2). The pending list of the sign-off configuration
+(Waxwing-KRP, section 3.3). The pending list of the sign-off configuration
 is empty, so no own check passed by a pending row. The verdicts of the
 sign-off checks are listed below.
 
@@ -838,7 +840,7 @@ placement and clock tree equal to release 1.1's.
 
 The figures that the ECO moved are listed below. Release 1.1's are from
 run 46 and release 1.2's from run 49, ``make signoff`` of commit efb4439 in a clean clone
-(Waxwing-KRP, section 3.1). Every other figure of section 9 holds for both.
+(Waxwing-KRP, section 3.2). Every other figure of section 9 holds for both.
 
 .. table:: Figures of release 1.1 and release 1.2
 
@@ -897,3 +899,78 @@ only, so this figure bounds no functional path. It is listed among the
 weaknesses, since a reading of the skew at each sink's opening edge would
 put the core tree 0.073 ns over its limit.
 
+
+11. Release 1.3
+===============
+
+11.1 What Changed
+-----------------
+
+Release 1.3 is release 1.2 with 155 islands of spare cells in its routed
+layout, ready for a later change in the metal layers alone. Ports, pins,
+pin order, outline, placement of every start cell, clock trees, netlist
+connections, function, modes, scan chains, resets and SDCs are unchanged.
+The timing models moved by up to 17.6 ps (section 11.3).
+The islands' cells, their placement and the rules of their use are given
+in the specification, section 9.5. The island map,
+``handoff/eco2/spare_islands.tsv``, lists each island's centre, box, unit,
+tie net and cells for whoever makes the next change.
+
+Each island holds two inv_2, two nand2_2, one nor2_4, one a21o_2, one
+o21a_2, one mux2_2, one buf_2, two dfrtp_2 and one conb_1, named
+``spare_NNN_KIND``. Every input is tied low by the island's own tie cell
+on the net ``spare_NNN_tie_lo``, so the flops hold reset with clock and
+data low, and every output is open. The spare flops are not on a scan
+chain and are no clock sinks. A fix that uses one leaves it outside the
+chains.
+
+11.2 Cost
+---------
+
+The spares add 1,860 cells and 18,812 um2 of cell area, which raises the
+utilization over the L from 55.68% to 55.89% (``make utilization``). Their
+leakage, from the kit's Liberty averages, is 8.8 nW at tt and 12.5 uW at
+ss, 100 C. Their outputs never switch, so they add no dynamic power. The
+tie nets are 155 short nets inside the islands, with a median half
+perimeter of 34 um. To route them, the router moved the wires of 640
+neighbouring nets, none of them a clock net.
+
+11.3 Figures
+------------
+
+The figures of release 1.3 are listed below beside release 1.2's. Release
+1.2's are from run 49 and release 1.3's from run 55, ``make signoff`` of
+commit b4da19d (Waxwing-KRP, section 3.1). Every other figure of sections 9
+and 10 holds.
+
+.. table:: Figures of release 1.2 and release 1.3
+
+   ====================================== ================== ================== ======================
+   Item                                   Run 49             Run 55             Source
+   ====================================== ================== ================== ======================
+   setup, both modes, every corner        +0.053 ns          +0.050 ns          whole sign-off run
+   hold, both modes, every corner         +0.058 ns          +0.057 ns          whole sign-off run
+   static IR drop, ``VDD`` and ``VSS``    0.70%, 0.72%       0.70%, 0.72%       whole sign-off run
+   power at the workload                  319.3 mW           319.3 mW           whole sign-off run
+   clock-pin slew at tt                   127 ps             127 ps             whole sign-off run
+   worst pin slew                         0.421 ns           0.421 ns           whole sign-off run
+   ``core_clk`` insertion, skew at ss     4.126, 0.683 ns    4.127, 0.683 ns    ``make clock-check``
+   ``core_clk`` insertion, skew at ff     1.552, 0.246 ns    1.553, 0.246 ns    ``make clock-check``
+   worst lane insertion, skew at ss       1.800, 0.207 ns    1.802, 0.207 ns    ``make clock-check``
+   widest Gray spread, latest launch      1.305, 2.132 ns    1.305, 2.132 ns    ``make gray-check``
+   utilization over the L                 55.68%             55.89%             ``make utilization``
+   ====================================== ================== ================== ======================
+
+The worst setup path lost 2.6 ps, because one of its nets was among the
+neighbours that the router moved and its launch clock arrives 1 ps later
+through coupling to the new wires (Waxwing-KRP Runs, spare-cell ECO,
+section 5). The core tree's insertion rose by 1 ps for the same reason. No
+clock cell, sink or wire changed. The hand-off views of release 1.3 are in
+``handoff/eco2/``, and those of releases 1.2 and 1.1 stay in
+``handoff/eco1/`` and ``handoff/``. Their pins and outline equal release
+1.2's and the SDCs are unchanged. The abstract's antenna figures of one
+pin changed, and the timing models' area grew by the spares' 18,812 um2.
+Their arcs moved by up to 17.6 ps at ss (5.7 ps at ff), on the
+clock-to-output of ``enc_ready``, two of whose nets were among the moved
+neighbours, so the SoC should time release 1.3 with its own models; the
+port budgets of section 4 still hold.

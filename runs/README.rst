@@ -88,6 +88,13 @@ standard cells, taps and buffers included.
    48   release 1.2 ECO, changed nets  ECO route       +0.052 e  0.0 e     +0.058 e  passed           0       2.053
         free for repair
    49   run 48 from a clean checkout   ECO route       +0.053 s  0.0 s     +0.058 s  passed           0       2.053
+   50   release 1.3 spares, every net  ECO route       --        --        --        passed           0       2.072
+        plain
+   51   clock nets held                stopped         --        --        --        --               --      --
+   52   off clock wires, via boxes     stopped         --        --        --        passed           35,791  2.072
+   53   exact vias, second plain route ECO route       --        --        --        passed           0       2.072
+   54   rule spacing kept              ECO route       +0.050 e  0.0 e     +0.057 e  passed           0       2.072
+   55   run 54 from a clean checkout   ECO route       +0.050 s  0.0 s     +0.057 s  passed           0       2.072
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -120,7 +127,13 @@ the own clock check after ``make final`` only, run 42 was stopped in its
 ECO stage, and run 44, the whole ``make signoff`` of commit 2a2a88e, was
 stopped in its sign-off run after its slack check (run 43's figures are
 from sign-off's slack, electrical and clocks checks on that layout). Run
-46 is the whole ``make signoff`` of commit 65d7120.
+46 is the whole ``make signoff`` of commit 65d7120. Runs 47 to 49 are
+release 1.2's functional ECO and runs 50 to 55 release 1.3's spare-cell
+ECO, each described in its record. Runs 50 to 54 were built in the
+development build, where run 52's router count is the held route's, which
+reads the held clock vias twice, and its layout was not kept. Run 54's
+slack is the ECO stage's own timing of its extraction. Run 55 is the whole
+``make signoff`` of commit b4da19d in a fresh clone.
 
 2. Records
 ==========
@@ -149,6 +162,7 @@ The records below give the cause, the fix and the figures of each run.
    ``closure.rst``            placement as planned, clock trees, mode shift, setup, the ECO stage,
                               the clock leaves in the fences, slew and Gray spread (runs 23 to 40)
    ``eco_release_1_2.rst``    release 1.2's functional ECO on release 1.1's layout (runs 47 to 49)
+   ``eco_release_1_3.rst``    release 1.3's spare-cell ECO on release 1.2's layout (runs 50 to 55)
    ========================== ======================================================================
 
 The picture ``layout.png`` shows release 1.2's routed layout (run 48,

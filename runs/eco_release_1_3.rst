@@ -102,3 +102,70 @@ before run 50: 1,860 cells added, none removed, moved or resized, and at
 most 1,550 nets rerouted, ten neighbours for each island's tie net. The
 frozen check does not count fill, so the fill removed for the islands needs
 no entry of its own.
+
+5. Timing Moved by the Neighbours
+=================================
+
+The worst setup path at ss lost 2.6 ps (0.0524 to 0.0498 ns in the ECO
+stage's timing of the two layouts, from ``operand_fine[3]`` to
+``u_correlator.product_low[14][19]`` of fit engine 1). Of the 23 nets on
+that path only ``_045480_``, driven by an inv_4, is among the 640 nets that
+the router moved. Its load rose from 39.1 to 39.5 fF, which cost 1.1 ps at
+its driver and 2.0 ps at the next stage through the slower slew, and the
+launch clock arrives 1.0 ps later through coupling to the new wires. The
+capture clock arrives later by about as much, so the slack moved by 2.6 ps
+where the data arrival moved by 4.7 ps. Hold moved by 1 ps.
+
+The output ``enc_ready`` moved most. Its path from
+``u_angle_merge.enc_ready`` runs along the south edge, where the channel
+islands stand, and two of its nets, ``net76852`` and ``net12669``, are among
+the moved neighbours. Their loads rose by 2.0 and 0.4 fF, which cost 7.4
+and 8.1 ps over the stages that they drive, and the launch clock arrives
+3.1 ps later, so the port's arrival at ss is 17.7 ps later (slack 0.370 to
+0.352 ns against its output delay in the ECO stage's timing, 2.372 to
+2.363 ns at tt). The func timing model at ss therefore gives
+``enc_ready`` a clock-to-output up to 17.6 ps longer, at ff 5.7 ps and at
+tt 9.3 ps. No other port arc moved by as much, and every other figure of
+sign-off and of the own checks moved by 2 ps or less.
+
+6. Sign-off (Run 55)
+====================
+
+Run 55 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit b4da19d, started with 80 GB of disk free. It built release 1.1's
+layout through its ECO stage in 18 min, the functional ECO in 5 min, the
+spare-cell ECO in 5 min and the hand-off views in 6 min, with no stop, and
+the spare-cell ECO's DEF and netlist equal run 54's byte for byte, so the
+committed views were rebuilt equal (rebuilt, 10 of 10). The sign-off run
+was then stopped by the build machine's out-of-memory killer 33 min in,
+after 25 checks had passed, while DRC, LVS, the rtl check and the router
+check ran side by side::
+
+    Out of memory: Killed process 12286 (python3) ... anon-rss:24464092kB
+    Killed
+
+``make signoff`` went on to the own checks, which all passed and refused
+their bad inputs, and exited with 2 after 1 h 32 min. The build folder held
+30 GB. ``make signoff SIGNOFF_FLAGS="--record -j 8"`` was then run in the
+same clone on the same build, which it did not rebuild, with the sign-off
+run on 8 cores in place of all 15. Its sign-off run ended with::
+
+    PASS  drc          3 of 3 items passed, 4252 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS waxwing_eco2: 31 passed; not applicable: levels, faults, record
+
+Every own check then passed on release 1.3's layout and refused its bad
+input, among them ``make spare-check`` (figures as in section 8 of the own
+checks' record), the scan shift through all 8 chains over 11,989 cycles
+with the 310 spare flops outside the chains by their prefix, the four-state
+run, the proof of the final netlist against release 1.2's patched RTL, the
+view checks, the lane timing bench and the deskew flag's unit bench, and
+``make signoff`` exited with 0 after 1 h 32 min. The build folder held 30
+GB. ``signoff run --release`` on the same build had not ended when this was written.
+
+The goals read 1,860 cells added, none removed, moved or resized, and 793
+nets rerouted. Sign-off's figures against release 1.2's are given in the
+integration notes, section 11.3.

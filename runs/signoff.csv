@@ -27,3 +27,17 @@ waxwing_eco1,setup_slack_ns,0.052651
 waxwing_eco1,synth_cells,112682
 waxwing_eco1,timed_endpoints,163150
 waxwing_eco1,wire_length_um,7.90501e+06
+waxwing_eco2,bench_cycles_per_point,10
+waxwing_eco2,cell_area_um2,1.97714e+06
+waxwing_eco2,core_area_um2,1.20496e+07
+waxwing_eco2,die_area_um2,1.21947e+07
+waxwing_eco2,excepted_endpoints,304
+waxwing_eco2,exceptions,21
+waxwing_eco2,hold_slack_ns,0.057342
+waxwing_eco2,max_delays_ns,8
+waxwing_eco2,period_ns,10
+waxwing_eco2,power_mw,319.307
+waxwing_eco2,setup_slack_ns,0.050031
+waxwing_eco2,synth_cells,112682
+waxwing_eco2,timed_endpoints,163150
+waxwing_eco2,wire_length_um,7.91586e+06
