@@ -164,7 +164,7 @@ with the 310 spare flops outside the chains by their prefix, the four-state
 run, the proof of the final netlist against release 1.2's patched RTL, the
 view checks, the lane timing bench and the deskew flag's unit bench, and
 ``make signoff`` exited with 0 after 1 h 32 min. The build folder held 30
-GB. ``signoff run --release`` on the same build had not ended when this was written.
+GB. ``signoff run --release -j 8`` on the same build then gave SIGNOFF PASS with 32 checks passed (record 16 of 16; levels and faults not applicable).
 
 The goals read 1,860 cells added, none removed, moved or resized, and 793
 nets rerouted. Sign-off's figures against release 1.2's are given in the
