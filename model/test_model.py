@@ -379,6 +379,19 @@ def test_register_clamps():
     assert config.read(wm.REG_ID) == 0x574B5250
 
 
+
+# Seen failing with the clear applied after the set in the decode cycle.
+def test_status_write_one_to_clear():
+    overflow = 0x5 << 8
+    flags = wm.status_flags(overflow, underflow=0b0011, template_error=True)
+    assert flags == overflow | 0x3000 | wm.STATUS_TEMPLATE_ERROR
+    assert wm.status_flags(flags, write=0) == flags
+    assert wm.status_flags(flags, write=0x2000) == overflow | 0x1000 | wm.STATUS_TEMPLATE_ERROR
+    assert wm.status_flags(flags, write=0x00010000) == overflow | 0x3000
+    assert wm.status_flags(flags, write=0xFFFFFFFF) == overflow
+    assert wm.status_flags(flags, write=0x1000, underflow=0b0001) == flags
+    assert wm.status_flags(0, write=0x1000, underflow=0b0010) == 0x2000
+
 if __name__ == "__main__":
     failures = 0
     for name, check in sorted(globals().items()):

@@ -65,6 +65,10 @@ REG_TEMPLATE     = 0x0400
 
 ID_VALUE = 0x574B5250
 
+STATUS_UNDERFLOW      = 0xF << 12
+STATUS_TEMPLATE_ERROR = 1 << 16
+STATUS_W1C            = STATUS_UNDERFLOW | STATUS_TEMPLATE_ERROR
+
 
 def template_address(template, tap):
     return REG_TEMPLATE + 4 * (TEMPLATE_TAPS * template + tap)
@@ -133,6 +137,17 @@ class Config:
 
     def phase(self, p):
         return self.templates[1 + p]
+
+
+def status_flags(flags, write=None, underflow=0, template_error=False):
+    """The STATUS flags after one cycle. A write of 1 clears a W1C bit, and
+    a flag set in the write's decode cycle wins over the clear."""
+    if write is not None:
+        flags &= ~(write & STATUS_W1C)
+    flags |= (underflow & 0xF) << 12
+    if template_error:
+        flags |= STATUS_TEMPLATE_ERROR
+    return flags
 
 
 # ---------------------------------------------------------------------------

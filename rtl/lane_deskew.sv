@@ -19,6 +19,7 @@ module lane_deskew (
   output logic             aligned,
   output logic             align_error,
   output logic [3:0]       underflow,
+  input  logic [3:0]       underflow_clear,
   output logic             flush
 );
 
@@ -284,9 +285,7 @@ module lane_deskew (
       record_abort <= leave_aligned;
       group_valid  <= take_group;
       align_error  <= aligned && !lane_lost && alignment_lost;
-      if (aligned) begin
-        underflow <= underflow | lane_empty;
-      end
+      underflow    <= (underflow & ~underflow_clear) | ({4{aligned}} & lane_empty);
     end
   end
 

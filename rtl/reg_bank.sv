@@ -29,6 +29,7 @@ module reg_bank (
   input  logic        aligned,
   input  logic [3:0]  overflow,
   input  logic [3:0]  underflow,
+  output logic [3:0]  underflow_clear,
   input  logic        engines_idle,
 
   input  logic        echo_opened,
@@ -209,6 +210,13 @@ module reg_bank (
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Underflow clear
+  // ---------------------------------------------------------------------------
+  // The flags stay in lane_deskew, which gives a set in the same cycle
+  // precedence over this clear.
+  assign underflow_clear = {4{write_status}} & request_data[15:12];
 
   // ---------------------------------------------------------------------------
   // Event counters

@@ -121,6 +121,7 @@ module waxwing
   logic [3:0]                    lane_up;
   logic [3:0]                    lane_overflow;
   logic [3:0]                    lane_underflow;
+  logic [3:0]                    underflow_clear;
   logic                          lane_flush;
 
   for (genvar n = 0; n < 4; n++) begin : u_lane_rx
@@ -151,22 +152,23 @@ module waxwing
   logic                          align_error;
 
   lane_deskew u_lane_deskew (
-    .clock         (core_clock),
-    .reset_n       (unit_reset_n[RESET_DESKEW]),
-    .head_word     (lane_head),
-    .fill          (lane_fill),
-    .lane_up       (lane_up),
-    .pop           (lane_pop),
-    .record_start  (record_start),
-    .record_column (record_column),
-    .record_line   (record_line),
-    .record_abort  (record_abort),
-    .group_valid   (group_valid),
-    .group_samples (group_samples),
-    .aligned       (aligned),
-    .align_error   (align_error),
-    .underflow     (lane_underflow),
-    .flush         (lane_flush)
+    .clock           (core_clock),
+    .reset_n         (unit_reset_n[RESET_DESKEW]),
+    .head_word       (lane_head),
+    .fill            (lane_fill),
+    .lane_up         (lane_up),
+    .pop             (lane_pop),
+    .record_start    (record_start),
+    .record_column   (record_column),
+    .record_line     (record_line),
+    .record_abort    (record_abort),
+    .group_valid     (group_valid),
+    .group_samples   (group_samples),
+    .aligned         (aligned),
+    .align_error     (align_error),
+    .underflow       (lane_underflow),
+    .underflow_clear (underflow_clear),
+    .flush           (lane_flush)
   );
 
   // ---------------------------------------------------------------------------
@@ -220,6 +222,7 @@ module waxwing
     .aligned            (aligned),
     .overflow           (lane_overflow),
     .underflow          (lane_underflow),
+    .underflow_clear    (underflow_clear),
     .engines_idle       (engines_idle),
     .echo_opened        (echo_opened),
     .echo_dropped       (echo_dropped),

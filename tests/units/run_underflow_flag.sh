@@ -2,12 +2,12 @@
 # ---------------------------------------------------------------------------
 # run_underflow_flag.sh : deskew underflow flag testbench run
 # ---------------------------------------------------------------------------
-# Usage: eco/tests/run_underflow_flag.sh, from the repository root.
+# Usage: tests/units/run_underflow_flag.sh, from the repository root.
 # Exits 1 if the run fails and 2 if the build fails.
 
 set -u
-rtl=${ECO1_RTL:-build/eco1/sources/rtl}
-build=${BUILD_DIR:-build/eco1/units}
+rtl=${RTL_DIR:-rtl}
+build=${BUILD_DIR:-build/units/underflow_flag}
 case $build in
   /*) ;;
   *) build=$(pwd)/$build ;;
@@ -16,7 +16,7 @@ esac
 mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
   --top-module underflow_flag_tb -Mdir "$build/obj_underflow_flag" \
-  "$rtl/lane_deskew.sv" eco/tests/underflow_flag_tb.sv > "$build/underflow_flag_build.log" 2>&1 || {
+  "$rtl/lane_deskew.sv" tests/units/underflow_flag_tb.sv > "$build/underflow_flag_build.log" 2>&1 || {
   echo "UNDERFLOW-FLAG FAIL build failed, see $build/underflow_flag_build.log"
   exit 2
 }
