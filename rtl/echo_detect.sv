@@ -35,16 +35,17 @@ module echo_detect
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  // A bank takes a window while at most one group of its earlier windows is
-  // unwritten (9 groups of room), which holds at one window per 32 cycles. That
-  // group is written within 4 cycles, before the new window's sixth group can
+  // A bank takes a window while at most one stored group of its earlier
+  // windows is unwritten, which holds at one window per 32 cycles. That group
+  // is written within 4 cycles, before the new window's sixth group can
   // arrive, so 8 groups of storage suffice: two heads and a 6-entry tail.
+  // Groups that complete a window with BASELINE take no storage and are not
+  // counted, so a window cut by its record's end never refuses the next.
   localparam int ENGINE_BITS    = (NUM_ENGINES > 1) ? $clog2(NUM_ENGINES) : 1;
-  localparam int QUEUE_GROUPS   = 9;
   localparam int HEAD_GROUPS    = 2;
   localparam int TAIL_GROUPS    = WINDOW_GROUPS - HEAD_GROUPS;
   localparam int TAIL_BITS      = $clog2(TAIL_GROUPS);
-  localparam int ROOM_LIMIT     = QUEUE_GROUPS - WINDOW_GROUPS;
+  localparam int ROOM_LIMIT     = 1;
   localparam int MERGE_AGE      = 6;
 
   typedef logic [LANES-1:0][SAMPLE_BITS-1:0] group_t;
@@ -282,12 +283,13 @@ module echo_detect
     logic [TAIL_BITS-1:0]   tail_write;
     logic [TAIL_BITS-1:0]   tail_read;
 
-    logic [3:0]             reserved;
+    logic [3:0]             stored;
     logic [4:0]             slots_used;
     logic [3:0]             slot;
     logic [4:0]             word;
 
     logic                   filling;
+    logic                   room;
     logic                   accept_here;
     logic                   capture;
     logic                   merge_here;
@@ -296,8 +298,9 @@ module echo_detect
     // Capture side
     assign filling     = entry_valid[fill_entry] & ~entry_done[fill_entry];
     assign bank_ready[e] = (slots_used != 5'(BANK_SLOTS))
-                         & (reserved <= 4'(ROOM_LIMIT))
-                         & ~filling;
+                         & ~filling
+                         & ~entry_valid[~fill_entry]
+                         & room;
     assign accept_here = accept & (turn == ENGINE_BITS'(e));
     assign capture     = group_taken & filling;
     assign merge_here  = group_taken & merged_old & recent_accepted & (recent_engine == ENGINE_BITS'(e));
@@ -320,6 +323,11 @@ module echo_detect
     assign emit        = entry_valid[drain_entry] & (present | entry_done[drain_entry]);
     assign group_done  = emit & (drain_lane == 2'd3);
     assign window_done = emit & (word == 5'd31);
+
+    // The one unwritten group that may stay must lie in the tail, since the
+    // new window's first two groups overwrite the heads at once.
+    assign room = (stored == 4'd0)
+                | ((stored <= 4'(ROOM_LIMIT)) & (drain_group >= 3'd2));
 
     always_comb begin
       case (drain_group)
@@ -441,12 +449,13 @@ module echo_detect
     // Room and slot accounting
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        reserved   <= '0;
+        stored     <= '0;
         slots_used <= '0;
         slot       <= '0;
         word       <= '0;
       end else begin
-        reserved   <= reserved + (accept_here ? 4'(WINDOW_GROUPS) : 4'd0) - {3'd0, group_done};
+        stored     <= stored + (accept_here ? {2'd0, history_count} + 4'd1 : 4'd0) + {3'd0, capture}
+                    - {3'd0, group_done & present};
         slots_used <= slots_used + {4'd0, accept_here} - {4'd0, slot_released[e]};
         if (emit) begin
           word <= word + 5'd1;
