@@ -422,7 +422,7 @@ Each reset may be asserted alone or together with the others. While the
 core is in reset ``enc_ready``, ``pt_valid`` and ``reg_ack`` are low, so no
 port takes a transfer. A register request that is present when
 ``core_rst_n`` rises, or in the first cycle after, is held and then
-acknowledged at the earliest in the fifth cycle after the release. After a
+acknowledged in the fifth cycle after the release. After a
 core reset all lanes are down until alignment words arrive on all four
 lanes. A lane reset alone resets no core register and does not affect the
 register port, and at most the two records that start after its release

@@ -80,18 +80,20 @@ an input may change up to 10 ns after that edge, and an output is valid
 ------------------
 
 A sample moves in a cycle in which ``enc_valid`` and ``enc_ready`` are both
-high. ``enc_ready`` is high whenever the core is out of reset and
-``scan_mode`` is low, so the stream
-never waits in normal operation. A sample offered while the core is in reset
-is not taken and must be held until ``enc_ready`` rises.
+high. ``enc_ready`` rises at the fourth rising edge of ``core_clk`` after
+``core_rst_n`` rises, one cycle after the core units leave reset, and stays
+high while ``scan_mode`` is low until the next core reset, so the stream
+never waits in normal operation. A sample offered before ``enc_ready`` rises
+is not taken and must be held until it does.
 
 3.2 Point stream
 ----------------
 
 A beat moves in a cycle in which ``pt_valid`` and ``pt_ready`` are both high.
 Beat 0 of a point always precedes its beat 1, and the two beats of a point
-are never separated by a beat of another point. While ``pt_ready`` is low,
-``pt_valid``, ``pt_last`` and ``pt_data`` hold their values. The receiver may
+are never separated by a beat of another point. Once ``pt_valid`` is high,
+``pt_valid``, ``pt_last`` and ``pt_data`` hold their values until the beat
+moves. The receiver may
 hold ``pt_ready`` low for any time. Backpressure then fills the 8-point
 queue, stalls the processing pipeline and finally the record banks, after
 which the detector drops new windows and counts them in ``DROPPED``. No point
@@ -113,14 +115,19 @@ A write takes effect at the rising edge that raises ``reg_ack``. A read
 returns the register as it stood in the cycle before the acknowledge cycle,
 which is the cycle in which the block decodes the request. A counter read
 therefore includes every event of the cycles before that one and none of
-that cycle or later ones. ``POINTS`` is the exception: a point is counted
-in the cycle after its beat 1 moves, so a read includes the points whose
-beat 1 moved at least two cycles before the decode cycle.
+that cycle or later ones. ``POINTS``, ``RECORDS`` and ``ALIGN_ERRORS`` are
+the exception. ``POINTS`` counts a point in the cycle after its beat 1 moves.
+``RECORDS`` counts a record in the cycle after its alignment words are
+popped, which is its shot timestamp cycle, and ``ALIGN_ERRORS`` counts an
+alignment loss in the cycle after it. A read therefore includes those events
+at least two cycles before the decode cycle. ``STATUS.aligned``, which the
+pop sets, already reads 1 in the cycle in which ``RECORDS`` has not yet
+counted the record.
 
 While the core is in reset ``reg_ack`` stays low and requests are not
 decoded. A request that is present when ``core_rst_n`` rises, or in the first
 cycle after, is held until the core leaves reset and is then acknowledged
-normally, at the earliest in the fifth cycle after the release. Lane resets do not
+normally, in the fifth cycle after the release. Lane resets do not
 affect the register port.
 
 4. Registers
@@ -156,7 +163,8 @@ acknowledged like any other.
 
 The counters are 32 bits wide and wrap. A write of 0 to ``N_CAND`` stores 1
 and a write above 8 stores 8. A write above 400 to ``AGE_LIMIT`` stores 400.
-Reads return the stored value.
+The clamps apply to the field, after the bits above it are dropped, so a
+write of 0x10 to ``N_CAND`` stores 1. Reads return the stored value.
 
 The fields of ``STATUS`` are listed below.
 
@@ -227,7 +235,10 @@ resource is given below.
    =========================================== ===============================================================
    template write during a fit                 ignored, ``template_error`` set (section 5)
    ``CONTROL``, ``BASELINE``, ``THRESHOLD``    taken at the next record start; the record in progress
-   written mid-record                          keeps the values it started with
+   written mid-record                          keeps the values it started with. A write applies to a record
+                                               if its acknowledge cycle is no later than the record's shot
+                                               timestamp cycle, the cycle after its alignment words are
+                                               popped. A later write applies from the next record.
    ``N_CAND``, ``R_AMB``, ``TOLERANCE``        each point uses one consistent set, taken when it enters the
    written mid-line                            motion compensator; points already inside keep the old set.
                                                Which point is the first with the new set is free, but every

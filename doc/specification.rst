@@ -75,7 +75,9 @@ equal on all four lanes. Sample i of the record (i = 0 to 4S - 1) is carried
 by lane i mod 4 as that lane's sample word number i div 4. The four samples of
 one word position form a sample group, so group g holds samples 4g to 4g + 3.
 
-Every lane carries the digitizer's words at the same average rate. Each lane
+Every lane carries the digitizer's words at the same average rate. The
+digitizer delivers at most one word per 10.002 ns on each lane, the period
+of a lane clock at -200 ppm. Each lane
 clock runs up to 200 ppm fast or slow, and the PHY fills the difference with
 idle words: at least one on each lane in every record, at any position after
 the alignment word, and as many as its clock needs between records, so that a
@@ -193,6 +195,8 @@ pointers and pointer synchronizers of all four elastic buffers on both sides
 at once (on the lane side through a ``reset_sync`` clocked by that lane), so no
 live synchronizer samples a pointer jump. After ``core_rst_n`` every lane is
 without groups until alignment words arrive on all four lanes (section 4.2).
+After ``core_rst_n``, at most the two records that start after the release
+are lost.
 
 ``lane_rst_nN`` alone clears lane N's capture register and stops the writes
 of its elastic buffer after the one word that its write stage holds
@@ -429,6 +433,13 @@ for the whole window. Otherwise the window is dropped, the drop counter
 counts it and the turn does not advance. Results are collected in the same
 order, so points leave in echo order.
 
+The detector's write queue of a bank holds 8 sample groups and two windows.
+A bank has room for a window when the window before it has arrived whole,
+no other window waits behind that one, and at most one sample group of it,
+from its third group on, remains to be written. Groups that complete a
+window with ``BASELINE`` take no room in the queue and are not counted, so a
+window that runs past its record's end never refuses the next one.
+
 Each record bank has 16 slots of 32 words. Word j of a slot holds sample j of
 the window in bits [11:0] and window information in bits [31:12], packed from
 bit 31 down in the order that the table lists the fields.
@@ -557,7 +568,8 @@ posted write of a decision lie outside the loop.
 6.1 Encoder history
 -------------------
 
-``enc_ready`` is high whenever the core is out of reset. Each accepted sample
+``enc_ready`` rises at the fourth rising edge of ``core_clk`` after
+``core_rst_n`` rises, one cycle after the core units leave reset. Each accepted sample
 is stamped (section 4.3) and written to its axis's history, a ring of the 256
 newest samples of that axis, held in two macros (angle and timestamp).
 
@@ -577,7 +589,7 @@ newest samples of that axis, held in two macros (angle and timestamp).
 
 Each point is tagged with both angles at its shot timestamp ts. The age limit
 A is ``AGE_LIMIT`` as it stands when the point enters the angle merge. Per
-axis, a sample is newer than the shot if its stamp t > ts. A sample with
+axis, a sample is newer than the shot if its stamp t > ts. A newer sample with
 t - ts >= A is ignored for that point in every case below, as if it had not
 been received. The point waits until a newer sample exists or the
 current time minus ts reaches A, whichever comes first, so the result depends
@@ -625,8 +637,9 @@ extrapolated at full rate otherwise.
 
 ``point_out`` holds up to 8 points. It offers beat 0 and then beat 1 of the
 oldest point with ``pt_valid`` high. A beat moves in a cycle with
-``pt_valid`` and ``pt_ready`` both high. While ``pt_ready`` is low the beat
-and ``pt_valid`` hold. Backpressure stalls the motion compensator, then the
+``pt_valid`` and ``pt_ready`` both high. Once ``pt_valid`` is high,
+``pt_valid``, ``pt_last`` and ``pt_data`` hold their values until the beat
+moves. Backpressure stalls the motion compensator, then the
 angle merge, the collector and the engines, and a full record bank makes the
 detector drop windows.
 
