@@ -359,7 +359,13 @@ def test_bank_words():
     assert words[3] == (0x7FE << 20) | 3
     assert words[4] == (0x123 << 20) | 4
     assert words[5] == 5
+    assert words[6] == 6
     assert words[31] == (1 << 31) | 31
+    marked = wm.bank_words(window, 0xFEDCBA98, 0x1_8A5C, 0xFFFF)
+    assert marked[5] == (0x8A5C << 16) | 5
+    assert marked[6] == (0xFFFF << 16) | 6
+    assert marked[7] == 7
+    assert marked[:5] == words[:5] and marked[31] == words[31]
 
 
 # Seen failing with N_CAND written as 7 in place of 9.

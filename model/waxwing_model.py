@@ -337,8 +337,9 @@ def detect(record, baseline, threshold, run, record_index=0):
     return windows, triggers
 
 
-def bank_words(window, timestamp):
-    """The 32 record-bank words of a window, sample in [11:0], window information in [31:12]."""
+def bank_words(window, timestamp, horizontal_mark=0, vertical_mark=0):
+    """The 32 record-bank words of a window, sample in [11:0], window information in [31:12].
+    The marks count each axis's encoder samples stamped at or before the shot, modulo 2^16."""
     information = [0] * WINDOW_SAMPLES
     timestamp &= 0xFFFFFFFF
     information[0] = timestamp & 0xFFFFF
@@ -346,6 +347,8 @@ def bank_words(window, timestamp):
     information[2] = (((window.line >> 8) & 0xF) << 16) | ((window.column & 0x3FF) << 6)
     information[3] = (window.start_group & 0xFFF) << 8
     information[4] = (window.baseline & 0xFFF) << 8
+    information[5] = (horizontal_mark & 0xFFFF) << 4
+    information[6] = (vertical_mark & 0xFFFF) << 4
     information[31] = int(window.merged) << 19
     return [(information[j] << 12) | (window.samples[j] & 0xFFF) for j in range(WINDOW_SAMPLES)]
 

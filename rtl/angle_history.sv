@@ -20,6 +20,8 @@ module angle_history (
 
   // Point under search
   input  logic        start,
+  input  logic        recent,
+  input  logic [15:0] mark,
   input  logic        retire,
   input  logic [31:0] shot_time,
   input  logic [15:0] age_limit,
@@ -47,14 +49,17 @@ module angle_history (
   // ---------------------------------------------------------------------------
   // The cursor is the oldest retained sample not yet found at or before the
   // shot times seen so far. behind counts the retained samples before it,
-  // unread those from it to the newest written one.
+  // unread those from it to the newest written one. cursor_index counts
+  // samples since reset, in step with the detector's marks.
   logic        full;
+  logic [15:0] cursor_index;
   logic [7:0]  cursor;
   logic [8:0]  behind;
   logic [8:0]  unread;
   logic        searching;
   logic        pending;
   logic        arriving;
+  logic        jumped;
   logic        settling;
   angle_case_t found_case;
 
@@ -85,23 +90,43 @@ module angle_history (
   assign conclude = found || waited;
 
   // ---------------------------------------------------------------------------
+  // Jump at search start
+  // ---------------------------------------------------------------------------
+  // The samples before the mark are stamped at or before the shot, so the
+  // walk may start at p - 1 (index mark - 2) and still load far, near and
+  // next as if it had stepped there. The indices wrap at 2^16, so the jump is
+  // made only for a recent shot, and never past the next sample to be written.
+  logic [15:0] target;
+  logic [15:0] distance;
+  logic        jump;
+  logic [8:0]  jump_size;
+
+  assign cursor    = cursor_index[7:0];
+  assign target    = mark - 16'd2;
+  assign distance  = target - cursor_index;
+  assign jump      = start && recent && !distance[15] && (distance != 16'd0)
+                  && (distance[15:9] == 7'd0) && (distance[8:0] <= unread);
+  assign jump_size = jump ? distance[8:0] : 9'd0;
+
+  // ---------------------------------------------------------------------------
   // Ring occupancy
   // ---------------------------------------------------------------------------
   // A write to a full ring drops the oldest sample. When that sample is the
   // cursor itself, the cursor slips forward and only the read of the dropped
   // sample is cancelled, so the walk keeps pace with an encoder that writes
   // in every cycle. A datum arriving in the slip cycle is the oldest sample
-  // and is never cancelled, because it either advances or ends the walk.
-  logic       drop;
-  logic       slip;
-  logic       skip;
-  logic [7:0] cursor_next;
-  logic [7:0] write_address_next;
+  // and is never cancelled, because it either advances or ends the walk. A
+  // jump leaves the dropped sample behind the new cursor, so nothing slips.
+  logic        drop;
+  logic        slip;
+  logic        skip;
+  logic [15:0] cursor_next;
+  logic [7:0]  write_address_next;
 
   assign drop               = angle_write_enable && full;
-  assign slip               = drop && (behind == 9'd0) && !advance;
-  assign skip               = drop && (behind == 9'd0) && !arriving && !pending;
-  assign cursor_next        = cursor + 8'(advance) + 8'(slip);
+  assign slip               = drop && (behind == 9'd0) && !advance && !jump;
+  assign skip               = drop && (behind == 9'd0) && !arriving && !pending && !jump;
+  assign cursor_next        = cursor_index + 16'(jump_size) + 16'(advance) + 16'(slip);
   assign write_address_next = angle_write_address + 8'(angle_write_enable);
 
   // ---------------------------------------------------------------------------
@@ -111,6 +136,7 @@ module angle_history (
   // A read is held back in a cycle in which its address is written. The next
   // read address skips the dropped sample when no read of it is outstanding.
   logic [1:0] in_flight;
+  logic [8:0] unread_left;
   logic       more;
   logic [7:0] read_address_next;
   logic       clash;
@@ -118,8 +144,9 @@ module angle_history (
   logic       issue;
 
   assign in_flight         = 2'(angle_read_enable) + 2'(pending) + 2'(arriving);
-  assign more              = {7'd0, in_flight} < unread;
-  assign read_address_next = angle_read_address + 8'(angle_read_enable) + 8'(skip);
+  assign unread_left       = unread - jump_size;
+  assign more              = {7'd0, in_flight} < unread_left;
+  assign read_address_next = angle_read_address + 8'(jump_size) + 8'(angle_read_enable) + 8'(skip);
   assign clash             = sample_valid && (read_address_next == write_address_next);
   assign walking           = start || (searching && !conclude);
   assign issue             = walking && more && !found && !clash;
@@ -144,8 +171,8 @@ module angle_history (
       time_write_address  <= write_address_next;
       angle_read_enable   <= issue;
       time_read_enable    <= issue;
-      angle_read_address  <= found ? cursor_next : read_address_next;
-      time_read_address   <= found ? cursor_next : read_address_next;
+      angle_read_address  <= found ? cursor_next[7:0] : read_address_next;
+      time_read_address   <= found ? cursor_next[7:0] : read_address_next;
     end
   end
 
@@ -154,30 +181,36 @@ module angle_history (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      full      <= 1'b0;
-      cursor    <= '0;
-      behind    <= '0;
-      unread    <= '0;
-      searching <= 1'b0;
-      pending   <= 1'b0;
-      arriving  <= 1'b0;
+      full         <= 1'b0;
+      cursor_index <= '0;
+      behind       <= '0;
+      unread       <= '0;
+      searching    <= 1'b0;
+      pending      <= 1'b0;
+      arriving     <= 1'b0;
+      jumped       <= 1'b0;
     end else begin
-      full      <= full || (angle_write_enable && (angle_write_address == 8'hFF));
-      cursor    <= cursor_next;
-      behind    <= behind + 9'(advance) - 9'(drop && !slip);
-      unread    <= unread - 9'(advance) + 9'(angle_write_enable && !slip);
-      searching <= walking;
-      pending   <= angle_read_enable && !found;
-      arriving  <= pending && !found && !slip;
+      full         <= full || (angle_write_enable && (angle_write_address == 8'hFF));
+      cursor_index <= cursor_next;
+      behind       <= behind + jump_size + 9'(advance) - 9'(drop && !slip);
+      unread       <= unread_left - 9'(advance) + 9'(angle_write_enable && !slip);
+      searching    <= walking;
+      pending      <= angle_read_enable && !found;
+      arriving     <= pending && !found && !slip;
+      jumped       <= jump || (jumped && !arriving && !conclude);
     end
   end
 
   // Reads in flight are of consecutive samples from the cursor, so a datum
-  // always belongs to the cursor. The check waits for a known state, since a
-  // bench may run the block before its first reset.
+  // always belongs to the cursor. A search starts with no read in flight,
+  // which the jump relies on, and the first datum after a jump is at or
+  // before the shot. The checks wait for a known state, since a bench may run
+  // the block before its first reset.
   always @(posedge clock) begin
     read_order : assert (!reset_n || $isunknown({angle_read_address, cursor, pending, arriving})
                          || angle_read_address == cursor + 8'(pending) + 8'(arriving));
+    start_quiet : assert (!reset_n || !start || $isunknown(in_flight) || in_flight == 2'd0);
+    jump_order : assert (!reset_n || $isunknown({jumped, arriving, newer}) || !(jumped && arriving && newer));
   end
 
   // ---------------------------------------------------------------------------

@@ -8,10 +8,12 @@ module angle_merge (
   input  logic                       in_valid,
   output logic                       in_ready,
   input  waxwing_pkg::fit_result_t   in_result,
+  input  waxwing_pkg::history_mark_t in_mark,
 
   input  logic                       enc_valid,
   input  logic [63:0]                enc_data,
   output logic                       enc_ready,
+  output waxwing_pkg::history_mark_t sample_count,
 
   output logic                       h_angle_write_enable,
   output logic [7:0]                 h_angle_write_address,
@@ -51,7 +53,8 @@ module angle_merge (
 
   import waxwing_pkg::*;
 
-  localparam int AXES = 2;
+  localparam int          AXES         = 2;
+  localparam logic [31:0] RECENT_LIMIT = 32'd16384;
 
   // ---------------------------------------------------------------------------
   // Encoder capture
@@ -92,6 +95,18 @@ module angle_merge (
         write_angle <= capture_angle;
         write_time  <= capture_time;
       end
+    end
+  end
+
+  // Samples taken per axis, for the detector's marks
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sample_count <= '0;
+    end else if (encoder_take) begin
+      if (enc_data[63])
+        sample_count.vertical <= sample_count.vertical + 1'b1;
+      else
+        sample_count.horizontal <= sample_count.horizontal + 1'b1;
     end
   end
 
@@ -162,6 +177,16 @@ module angle_merge (
   // ---------------------------------------------------------------------------
   // Axis histories (0 horizontal, 1 vertical)
   // ---------------------------------------------------------------------------
+  // The histories decide a jump in the load cycle, from the offered point
+  // rather than search_point. Fewer than 2^14 samples arrive within 2^14
+  // cycles of a shot, so a recent point's marks are within reach of the
+  // 16-bit sample indices.
+  logic [31:0] shot_age;
+  logic        recent;
+
+  assign shot_age = time_now - in_result.timestamp;
+  assign recent   = shot_age < RECENT_LIMIT;
+
   logic [AXES-1:0][1:0]  search_status;
   logic [AXES-1:0][31:0] search_base;
   logic [AXES-1:0][31:0] search_step;
@@ -183,6 +208,8 @@ module angle_merge (
     .time_read_address   (h_time_read_address),
     .time_read_data      (h_time_read_data),
     .start               (load),
+    .recent              (recent),
+    .mark                (in_mark.horizontal),
     .retire              (search_move),
     .shot_time           (search_point.timestamp),
     .age_limit           (search_age_limit),
@@ -210,6 +237,8 @@ module angle_merge (
     .time_read_address   (v_time_read_address),
     .time_read_data      (v_time_read_data),
     .start               (load),
+    .recent              (recent),
+    .mark                (in_mark.vertical),
     .retire              (search_move),
     .shot_time           (search_point.timestamp),
     .age_limit           (search_age_limit),

@@ -16,6 +16,7 @@ module echo_detect
   input  logic                         group_valid,
   input  logic [3:0][11:0]             group_samples,
   input  logic [31:0]                  time_now,
+  input  history_mark_t                sample_count,
 
   input  logic                         run,
   input  logic [11:0]                  baseline,
@@ -120,6 +121,20 @@ module echo_detect
     end
   end
 
+  // The sample count one cycle after record start holds exactly the samples
+  // stamped at or before record_time. No group is taken in that cycle,
+  // because a group never comes with the record start, so every window of
+  // the record gets this mark.
+  history_mark_t          record_mark;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      record_mark <= '0;
+    end else if (start_held) begin
+      record_mark <= sample_count;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Record state
   // ---------------------------------------------------------------------------
@@ -139,6 +154,10 @@ module echo_detect
 
   assign group_taken = group_held_valid & in_record;
   assign record_end  = start_held | abort_held;
+
+  always @(posedge clock) begin
+    mark_order : assert (!reset_n || $isunknown({start_held, group_taken}) || !(start_held && group_taken));
+  end
 
   // ---------------------------------------------------------------------------
   // Triggers and merge rule
@@ -270,6 +289,7 @@ module echo_detect
     logic [1:0]             entry_done;
     logic [1:0]             entry_merged;
     logic [1:0][11:0]       entry_baseline;
+    history_mark_t [1:0]    entry_mark;
     logic                   fill_entry;
     logic                   drain_entry;
 
@@ -345,6 +365,8 @@ module echo_detect
         5'd2:    info = {info_line[11:8], info_column, 6'd0};
         5'd3:    info = {info_start, 8'd0};
         5'd4:    info = {entry_baseline[drain_entry], 8'd0};
+        5'd5:    info = {entry_mark[drain_entry].horizontal, 4'd0};
+        5'd6:    info = {entry_mark[drain_entry].vertical, 4'd0};
         5'd31:   info = {entry_merged[drain_entry], 19'd0};
         default: info = '0;
       endcase
@@ -390,9 +412,13 @@ module echo_detect
       end
     end
 
+    // The baseline and the marks are kept per entry, because a window cut
+    // short by its record's end may still be drained through words 4 to 7
+    // when the next window is taken.
     always_ff @(posedge clock) begin
       if (accept_here) begin
         entry_baseline[~fill_entry] <= record_baseline;
+        entry_mark[~fill_entry]     <= record_mark;
         info_time                   <= record_time;
         info_line                   <= record_line_held;
         info_column                 <= record_column_held;

@@ -12,10 +12,12 @@ module fit_collect
   input  logic [NUM_ENGINES-1:0] result_valid,
   output logic [NUM_ENGINES-1:0] result_ready,
   input  fit_result_t            result [NUM_ENGINES],
+  input  history_mark_t          result_mark [NUM_ENGINES],
 
   output logic                   out_valid,
   input  logic                   out_ready,
-  output fit_result_t            out_result
+  output fit_result_t            out_result,
+  output history_mark_t          out_mark
 );
 
   localparam int ENGINE_BITS = (NUM_ENGINES > 1) ? $clog2(NUM_ENGINES) : 1;
@@ -29,6 +31,8 @@ module fit_collect
   logic                   spare_valid;
   fit_result_t            spare;
   fit_result_t            selected;
+  history_mark_t          spare_mark;
+  history_mark_t          selected_mark;
   logic                   take;
   logic                   pop;
 
@@ -38,9 +42,10 @@ module fit_collect
     end
   end
 
-  assign selected = result[turn];
-  assign take     = result_valid[turn] & ~spare_valid;
-  assign pop      = out_valid & out_ready;
+  assign selected      = result[turn];
+  assign selected_mark = result_mark[turn];
+  assign take          = result_valid[turn] & ~spare_valid;
+  assign pop           = out_valid & out_ready;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -71,11 +76,14 @@ module fit_collect
     if (!out_valid || pop) begin
       if (spare_valid) begin
         out_result <= spare;
+        out_mark   <= spare_mark;
       end else if (take) begin
         out_result <= selected;
+        out_mark   <= selected_mark;
       end
     end else if (take) begin
-      spare <= selected;
+      spare      <= selected;
+      spare_mark <= selected_mark;
     end
   end
 

@@ -2,23 +2,26 @@
 // fit_engine.sv : waveform fit engine with two window stores
 // ---------------------------------------------------------------------------
 module fit_engine (
-  input  logic                     clock,
-  input  logic                     reset_n,
-  input  logic                     scan_en,
-  input  logic                     window_written,
-  output logic                     bank_read_enable,
-  output logic [8:0]               bank_read_address,
-  input  logic [31:0]              bank_read_data,
-  output logic                     slot_released,
-  input  logic                     template_write,
-  input  logic [3:0]               template_select,
-  input  logic [3:0]               template_tap,
-  input  logic [11:0]              template_value,
-  output logic                     result_valid,
-  input  logic                     result_ready,
-  output waxwing_pkg::fit_result_t result,
-  output logic                     idle
+  input  logic                       clock,
+  input  logic                       reset_n,
+  input  logic                       scan_en,
+  input  logic                       window_written,
+  output logic                       bank_read_enable,
+  output logic [8:0]                 bank_read_address,
+  input  logic [31:0]                bank_read_data,
+  output logic                       slot_released,
+  input  logic                       template_write,
+  input  logic [3:0]                 template_select,
+  input  logic [3:0]                 template_tap,
+  input  logic [11:0]                template_value,
+  output logic                       result_valid,
+  input  logic                       result_ready,
+  output waxwing_pkg::fit_result_t   result,
+  output waxwing_pkg::history_mark_t result_mark,
+  output logic                       idle
 );
+
+  import waxwing_pkg::*;
 
   // ---------------------------------------------------------------------------
   // Constants
@@ -134,6 +137,7 @@ module fit_engine (
   logic [1:0][9:0]        store_column;
   logic [1:0][11:0]       store_start_group;
   logic [1:0]             store_merged;
+  history_mark_t [1:0]    store_mark;
   logic                   coarse_shift;
 
   for (genvar s = 0; s < 2; s++) begin : g_store
@@ -150,7 +154,8 @@ module fit_engine (
       .line        (store_line[s]),
       .column      (store_column[s]),
       .start_group (store_start_group[s]),
-      .merged      (store_merged[s])
+      .merged      (store_merged[s]),
+      .mark        (store_mark[s])
     );
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -369,6 +374,7 @@ module fit_engine (
   logic [9:0]         interp_column;
   logic [11:0]        interp_start_group;
   logic               interp_merged;
+  history_mark_t      interp_mark;
   logic [4:0]         interp_lag;
   logic               plus_below_minus;
   logic [28:0]        curvature;
@@ -390,6 +396,7 @@ module fit_engine (
       interp_column      <= store_column[fit_select];
       interp_start_group <= store_start_group[fit_select];
       interp_merged      <= store_merged[fit_select];
+      interp_mark        <= store_mark[fit_select];
       interp_lag         <= best_lag;
     end
     if (divider_start) begin
@@ -488,6 +495,7 @@ module fit_engine (
       result.range     <= position[22] ? '0 : {2'b00, position[21:0]};
       result.intensity <= intensity;
       result.merged    <= interp_merged;
+      result_mark      <= interp_mark;
     end
   end
 

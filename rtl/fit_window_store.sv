@@ -2,19 +2,20 @@
 // fit_window_store.sv : shifting window store with window information
 // ---------------------------------------------------------------------------
 module fit_window_store (
-  input  logic              clock,
-  input  logic              scan_en,
-  input  logic              load,
-  input  logic [4:0]        load_word,
-  input  logic [31:0]       load_data,
-  input  logic              advance,
-  output logic [15:0][12:0] operand,
-  output logic [15:0][12:0] capture,
-  output logic [31:0]       timestamp,
-  output logic [11:0]       line,
-  output logic [9:0]        column,
-  output logic [11:0]       start_group,
-  output logic              merged
+  input  logic                       clock,
+  input  logic                       scan_en,
+  input  logic                       load,
+  input  logic [4:0]                 load_word,
+  input  logic [31:0]                load_data,
+  input  logic                       advance,
+  output logic [15:0][12:0]          operand,
+  output logic [15:0][12:0]          capture,
+  output logic [31:0]                timestamp,
+  output logic [11:0]                line,
+  output logic [9:0]                 column,
+  output logic [11:0]                start_group,
+  output logic                       merged,
+  output waxwing_pkg::history_mark_t mark
 );
 
   // ---------------------------------------------------------------------------
@@ -88,6 +89,12 @@ module fit_window_store (
         end
         5'd4: begin
           baseline <= load_data[31:20];
+        end
+        5'd5: begin
+          mark.horizontal <= load_data[31:16];
+        end
+        5'd6: begin
+          mark.vertical <= load_data[31:16];
         end
         5'd31: begin
           merged <= load_data[31];

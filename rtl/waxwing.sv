@@ -244,6 +244,7 @@ module waxwing
   logic [NUM_ENGINES-1:0][31:0]  bank_read_data;
   logic [NUM_ENGINES-1:0]        window_written;
   logic [NUM_ENGINES-1:0]        slot_released;
+  history_mark_t                 sample_count;
 
   echo_detect #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -257,6 +258,7 @@ module waxwing
     .group_valid        (group_valid),
     .group_samples      (group_samples),
     .time_now           (time_now),
+    .sample_count       (sample_count),
     .run                (run),
     .baseline           (baseline),
     .threshold          (threshold),
@@ -288,6 +290,7 @@ module waxwing
   logic [NUM_ENGINES-1:0]        result_valid;
   logic [NUM_ENGINES-1:0]        result_ready;
   fit_result_t                   result [NUM_ENGINES];
+  history_mark_t                 result_mark [NUM_ENGINES];
   logic [NUM_ENGINES-1:0]        engine_idle;
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : u_fit_engine
@@ -307,6 +310,7 @@ module waxwing
       .result_valid      (result_valid[e]),
       .result_ready      (result_ready[e]),
       .result            (result[e]),
+      .result_mark       (result_mark[e]),
       .idle              (engine_idle[e])
     );
   end
@@ -316,6 +320,7 @@ module waxwing
   logic                          collect_valid;
   logic                          collect_ready;
   fit_result_t                   collect_result;
+  history_mark_t                 collect_mark;
 
   fit_collect #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -325,9 +330,11 @@ module waxwing
     .result_valid (result_valid),
     .result_ready (result_ready),
     .result       (result),
+    .result_mark  (result_mark),
     .out_valid    (collect_valid),
     .out_ready    (collect_ready),
-    .out_result   (collect_result)
+    .out_result   (collect_result),
+    .out_mark     (collect_mark)
   );
 
   // ---------------------------------------------------------------------------
@@ -350,9 +357,11 @@ module waxwing
     .in_valid              (collect_valid),
     .in_ready              (collect_ready),
     .in_result             (collect_result),
+    .in_mark               (collect_mark),
     .enc_valid             (enc_valid),
     .enc_data              (enc_data),
     .enc_ready             (enc_ready),
+    .sample_count          (sample_count),
     .h_angle_write_enable  (history_write_enable[0]),
     .h_angle_write_address (history_write_address[0]),
     .h_angle_write_data    (history_write_data[0]),

@@ -24,6 +24,7 @@ package waxwing_pkg;
   localparam int TIME_BITS        = 32;
   localparam int ANGLE_BITS       = 24;
   localparam int AGE_LIMIT_MAX    = 400;
+  localparam int MARK_BITS        = 16;
 
   // ---------------------------------------------------------------------------
   // Lane word kinds (lane_dataN[15:14])
@@ -51,6 +52,14 @@ package waxwing_pkg;
     logic [INTENSITY_BITS-1:0] intensity;
     logic                      merged;
   } fit_result_t;
+
+  // ---------------------------------------------------------------------------
+  // History marks, encoder samples per axis up to a shot
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [MARK_BITS-1:0]      horizontal;
+    logic [MARK_BITS-1:0]      vertical;
+  } history_mark_t;
 
   // ---------------------------------------------------------------------------
   // Tagged point, angle merge to motion compensator

@@ -30,6 +30,8 @@ module angle_merge_tb;
   logic              in_valid = 1'b0;
   logic              in_ready;
   fit_result_t       in_result;
+  history_mark_t     in_mark = '0;
+  history_mark_t     sample_count;
   logic              enc_valid = 1'b0;
   logic [63:0]       enc_data = '0;
   logic              enc_ready;
@@ -49,9 +51,11 @@ module angle_merge_tb;
     .in_valid              (in_valid),
     .in_ready              (in_ready),
     .in_result             (in_result),
+    .in_mark               (in_mark),
     .enc_valid             (enc_valid),
     .enc_data              (enc_data),
     .enc_ready             (enc_ready),
+    .sample_count          (sample_count),
     .h_angle_write_enable  (ram_write_enable[0]),
     .h_angle_write_address (ram_write_address[0]),
     .h_angle_write_data    (ram_write_data[0]),
@@ -167,6 +171,29 @@ module angle_merge_tb;
         enc_valid <= 1'b0;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Marks of the offered point and the block's sample counts
+  // ---------------------------------------------------------------------------
+  // At the falling edge the history holds every sample taken before this
+  // cycle, and a sample taken in this cycle is on the encoder port, so the
+  // marks are exact for every shot up to the present time. A later shot gets
+  // the samples so far, which is what a detector could have counted.
+  function automatic logic [15:0] mark_of(input int axis, input logic [31:0] ts);
+    int count;
+    count = samples_at_or_before(axis, ts);
+    if (enc_valid && enc_ready && enc_data[63] == 1'(axis) && $signed(time_now - ts) <= 0)
+      count++;
+    return 16'(count);
+  endfunction
+
+  always @(negedge clock) begin
+    in_mark.horizontal = mark_of(0, in_result.timestamp);
+    in_mark.vertical   = mark_of(1, in_result.timestamp);
+    if (reset_n && sample_count !== {16'(history_time[0].size()), 16'(history_time[1].size())})
+      fail($sformatf("sample counts %0d and %0d, history holds %0d and %0d", sample_count.horizontal,
+                     sample_count.vertical, history_time[0].size(), history_time[1].size()));
   end
 
   // ---------------------------------------------------------------------------
@@ -452,6 +479,100 @@ module angle_merge_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Search cycles per point at saturation
+  // ---------------------------------------------------------------------------
+  // A point's cost runs from its load to the next load. It is counted only
+  // while the input is valid in every cycle and the output is always ready,
+  // and is split by whether the point is the first of its shot time.
+  logic [31:0] loaded_ts;
+  logic [31:0] before_ts;
+  int          loaded_cycle = -1;
+  bit          loaded_first;
+  bit          saturated = 1'b0;
+  int          first_peak = 0;
+  int          first_sum = 0;
+  int          first_count = 0;
+  int          same_peak = 0;
+  int          same_sum = 0;
+  int          same_count = 0;
+
+  always @(posedge clock) begin
+    if (!in_valid || ready_mode != 0)
+      saturated = 1'b0;
+    if (in_valid && in_ready) begin
+      if (loaded_cycle >= 0 && saturated) begin
+        if (loaded_first) begin
+          first_sum += cycle - loaded_cycle;
+          first_count++;
+          if (cycle - loaded_cycle > first_peak)
+            first_peak = cycle - loaded_cycle;
+        end else begin
+          same_sum += cycle - loaded_cycle;
+          same_count++;
+          if (cycle - loaded_cycle > same_peak)
+            same_peak = cycle - loaded_cycle;
+        end
+      end
+      loaded_first = loaded_cycle < 0 || in_result.timestamp != loaded_ts;
+      loaded_ts    = in_result.timestamp;
+      loaded_cycle = cycle;
+      saturated    = 1'b1;
+    end
+  end
+
+  // Jumps and their special cycles, from the histories' own signals
+  int jumps = 0;
+  int jumps_on_write = 0;
+  int jumps_on_drop = 0;
+  int jumps_for_slip = 0;
+  int starts_behind = 0;
+  int starts_old = 0;
+
+  task automatic count_start(input logic jump, input logic recent, input logic write, input logic drop,
+                             input logic [8:0] behind);
+    if (jump) begin
+      jumps++;
+      jumps_on_write += int'(write);
+      jumps_on_drop  += int'(drop);
+      jumps_for_slip += int'(drop && behind == 9'd0);
+    end else if (recent) begin
+      starts_behind++;
+    end else begin
+      starts_old++;
+    end
+  endtask
+
+  always @(posedge clock) begin
+    if (reset_n && in_valid && in_ready) begin
+      count_start(dut.u_history_h.jump, dut.u_history_h.recent, dut.u_history_h.angle_write_enable,
+                  dut.u_history_h.drop, dut.u_history_h.behind);
+      count_start(dut.u_history_v.jump, dut.u_history_v.recent, dut.u_history_v.angle_write_enable,
+                  dut.u_history_v.drop, dut.u_history_v.behind);
+    end
+  end
+
+  function automatic void report_jumps(input string name);
+    $display("scenario %-12s jumps %0d (on a write %0d, on a drop %0d, in place of a slip %0d), without %0d recent and %0d old",
+             name, jumps, jumps_on_write, jumps_on_drop, jumps_for_slip, starts_behind, starts_old);
+  endfunction
+
+  function automatic void clear_counts();
+    first_peak     = 0;
+    first_sum      = 0;
+    first_count    = 0;
+    same_peak      = 0;
+    same_sum       = 0;
+    same_count     = 0;
+    loaded_cycle   = -1;
+    jumps          = 0;
+    jumps_on_write = 0;
+    jumps_on_drop  = 0;
+    jumps_for_slip = 0;
+    starts_behind  = 0;
+    starts_old     = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Scenario helpers
   // ---------------------------------------------------------------------------
   task automatic settle();
@@ -486,6 +607,7 @@ module angle_merge_tb;
     gap_sum     = 0;
     gap_count   = 0;
     backlog_peak = 0;
+    clear_counts();
     wait_cycles(8);
     reset_n = 1'b1;
     settle();
@@ -770,6 +892,90 @@ module angle_merge_tb;
     ready_mode = 0;
   endtask
 
+  // Records of `spacing` cycles (groups plus 4) against an encoder with one
+  // sample per axis every `interval` cycles. The points of a shot time are
+  // offered together, at most 41 and one more than 10 cycles per point
+  // allow, so the input stays valid through them. They are offered well after
+  // the age limit, so no point waits for a sample, and every one is
+  // interpolated.
+  task automatic scenario_new_shot(input int interval, input int spacing, input int records);
+    int    start;
+    int    per_record;
+    int    span;
+    string name;
+    name = $sformatf("shot_%0d_%0d", interval, spacing);
+    restart(32'h0500_0000 + 32'(spacing));
+    age_limit  = 16'd400;
+    start      = cycle;
+    per_record = spacing / 10 + 1 > 41 ? 41 : spacing / 10 + 1;
+    span       = 600 + spacing * records;
+    add_samples(0, start + 1, interval, span / interval, 32'h1100_0000, 32'h0003_0000);
+    add_samples(1, start + 1 + interval / 2, interval, span / interval, 32'h2200_0000, -32'h0001_8000);
+    for (int record = 0; record < records; record++)
+      for (int index = 0; index < per_record; index++)
+        add_shot(time_at(start + 100 + spacing * record), start + 550 + spacing * record, 2, 2);
+    drain(name);
+    report_jumps(name);
+    $display("scenario %-12s cycles per point at saturation: new shot time mean %0d.%02d peak %0d (%0d points), same shot time mean %0d.%02d peak %0d (%0d points)",
+             name, first_count > 0 ? first_sum / first_count : 0, first_count > 0 ? (first_sum * 100 / first_count) % 100 : 0,
+             first_peak, first_count, same_count > 0 ? same_sum / same_count : 0,
+             same_count > 0 ? (same_sum * 100 / same_count) % 100 : 0, same_peak, same_count);
+    if (first_count < records / 2 || same_count == 0)
+      fail($sformatf("%s: only %0d new and %0d same shot times measured at saturation", name, first_count, same_count));
+    if (first_peak > 10)
+      fail($sformatf("%s: a point of a new shot time took %0d cycles", name, first_peak));
+    if (same_peak > 10)
+      fail($sformatf("%s: a point of the same shot time took %0d cycles", name, same_peak));
+    clear_counts();
+  endtask
+
+  // The horizontal axis takes a sample every other cycle, so that more than
+  // 256 samples lie between shots and half of all jumps meet a ring write and
+  // a drop. The pauses between shots let the cursor fall to the oldest sample
+  // and slip, so that jumps also replace a slip.
+  task automatic scenario_ring_jump();
+    int start;
+    int shot_cycle;
+    restart(32'h0600_0000);
+    age_limit = 16'd400;
+    start     = cycle;
+    add_samples(0, start + 2, 2, 15000, 32'h0100_0000, 32'h0000_1000);
+    add_samples(1, start + 3, 4, 7500, 32'h0200_0000, -32'h0000_2000);
+    shot_cycle = start + 700;
+    for (int index = 0; index < 120; index++) begin
+      add_shot(time_at(shot_cycle), shot_cycle + 30 + ($urandom % 400));
+      if (index % 3 == 2)
+        shot_cycle += 600 + ($urandom % 100);
+    end
+    drain("ring_jump");
+    report_jumps("ring_jump");
+    if (jumps_on_write == 0 || jumps_on_drop == 0 || jumps_for_slip == 0)
+      fail("ring_jump: a jump on a write, on a drop or in place of a slip was never seen");
+    clear_counts();
+  endtask
+
+  // Shots older than 2^14 cycles do not jump. The first is offered once the
+  // horizontal sample index has run 2^16 past its mark, where its distance
+  // taken modulo 2^16 would lead a jump into the ring. The second is 40
+  // cycles inside the guard and jumps on both axes.
+  task automatic scenario_wrap_guard();
+    int start;
+    int mark;
+    restart(32'h0700_0000);
+    age_limit = 16'd400;
+    start     = cycle;
+    add_samples(0, start + 10, 1, 65536 + 400, 32'h0400_0000, 32'h0000_0100);
+    add_samples(1, start + 66000, 100, 260, 32'h0500_0000, 32'h0000_0300);
+    mark = 91;
+    add_shot(time_at(start + 100), start + 10 + mark - 2 + 65536 + 128, 0, -1);
+    add_shot(time_at(start + 72050), start + 72050 + 16384 - 40, 4, 2);
+    drain("wrap_guard");
+    report_jumps("wrap_guard");
+    if (starts_old != 2 || jumps != 2)
+      fail($sformatf("wrap_guard: %0d old starts and %0d jumps, expected 2 and 2", starts_old, jumps));
+    clear_counts();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
@@ -801,6 +1007,19 @@ module angle_merge_tb;
       scenario_intervals("interval_mix", 500, 1000);
     end
     if (name == "all" || name == "backpressure") scenario_backpressure();
+    if (name == "all" || name == "new_shot") begin
+      scenario_new_shot(8, 404, 30);
+      scenario_new_shot(8, 12, 100);
+      scenario_new_shot(8, 44, 60);
+      scenario_new_shot(8, 1004, 12);
+      scenario_new_shot(8, 2052, 12);
+      scenario_new_shot(8, 4099, 12);
+      scenario_new_shot(9, 404, 12);
+      scenario_new_shot(13, 2004, 8);
+      scenario_new_shot(100, 404, 12);
+    end
+    if (name == "all" || name == "ring_jump")    scenario_ring_jump();
+    if (name == "all" || name == "wrap_guard")   scenario_wrap_guard();
 
     $display("cases by axis (none, oldest, interpolated, extrapolated, saturated, single):");
     for (int axis = 0; axis < 2; axis++)

@@ -6,7 +6,6 @@
 module echo_detect_tb;
 
   localparam int ENGINES       = 4;
-  localparam int QUEUE_GROUPS  = 9;
   localparam int SLOTS         = 16;
   localparam int MAX_CYCLES    = 400000;
 
@@ -45,6 +44,7 @@ module echo_detect_tb;
   logic                     echo_opened;
   logic                     echo_dropped;
   logic [1:0]               echo_merged;
+  waxwing_pkg::history_mark_t sample_count = '0;
 
   echo_detect #(.NUM_ENGINES(ENGINES)) dut (.*);
 
@@ -68,6 +68,10 @@ module echo_detect_tb;
   int          records_sent = 0;
   int          records_seen = 0;
   logic [31:0] record_stamp [int];
+  logic [31:0] record_mark [int];
+  int          record_groups [int];
+  int          record_end_cycle [int];
+  int          group_cycle [int][int];
 
   function automatic void model_record(input logic [11:0] samples [$], input bit record_run,
                                        input logic [11:0] record_base, input logic [11:0] record_threshold,
@@ -114,6 +118,25 @@ module echo_detect_tb;
       expected_windows.push_back(record_windows[n]);
       model_windows++;
     end
+    record_groups[record] = samples.size() / 4;
+  endfunction
+
+  // Groups of a window taken from its record, the rest being BASELINE
+  function automatic int stored_groups(input window_t window);
+    int left;
+    left = record_groups[window.record] - window.start;
+    return left < 8 ? left : 8;
+  endfunction
+
+  // The window has all its groups in the detector by the given cycle: its
+  // last group or its record's end was seen two cycles earlier.
+  function automatic bit window_complete(input window_t window, input int at_cycle);
+    int last;
+    last = window.start + 7;
+    if (last < record_groups[window.record] && group_cycle[window.record].exists(last)
+        && group_cycle[window.record][last] + 2 <= at_cycle)
+      return 1'b1;
+    return record_end_cycle.exists(window.record) && record_end_cycle[window.record] + 2 <= at_cycle;
   endfunction
 
   function automatic logic [31:0] expected_word(input window_t window, input int j);
@@ -126,6 +149,8 @@ module echo_detect_tb;
       2:       info = {window.line[11:8], window.column, 6'd0};
       3:       info = {12'(window.start), 8'd0};
       4:       info = {window.base, 8'd0};
+      5:       info = {record_mark[window.record][31:16], 4'd0};
+      6:       info = {record_mark[window.record][15:0], 4'd0};
       31:      info = {window.merged, 19'd0};
       default: info = '0;
     endcase
@@ -156,6 +181,13 @@ module echo_detect_tb;
   int          checked_count = 0;
   int          snapshot_words [int][ENGINES];
   int          snapshot_releases [int][ENGINES];
+  int          snapshot_stored [int][ENGINES];
+  int          stored_words [ENGINES];
+  int          groups_taken [ENGINES];
+  window_t     last_window [ENGINES];
+  int          groups_seen = 0;
+  int          encoder_percent [2] = '{50, 25};
+  logic [15:0] samples_through [2] = '{16'hFFC0, 16'h0010};
 
   initial begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -163,6 +195,8 @@ module echo_detect_tb;
       write_word[e]     = 0;
       read_slot[e]      = 0;
       words_written[e]  = 0;
+      stored_words[e]   = 0;
+      groups_taken[e]   = 0;
       releases[e]       = 0;
       accepted[e]       = 0;
       engine_free_at[e] = 0;
@@ -186,10 +220,32 @@ module echo_detect_tb;
     if (reset_n) begin
       automatic logic [ENGINES-1:0] release_next = '0;
 
-      // The record stamp is the time in the record start cycle
+      // Encoder samples stamped in the cycle that ends, counted per axis as
+      // the angle merge counts them
+      for (int axis = 0; axis < 2; axis++) begin
+        if (($urandom % 100) < encoder_percent[axis]) begin
+          samples_through[axis]++;
+        end
+      end
+      sample_count <= {samples_through[0], samples_through[1]};
+
+      // The record stamp is the time in the record start cycle, and its marks
+      // count the samples stamped up to that time
+      if (record_abort && records_seen > 0 && !record_end_cycle.exists(records_seen - 1)) begin
+        record_end_cycle[records_seen - 1] = cycle;
+      end
       if (record_start) begin
+        if (records_seen > 0 && !record_end_cycle.exists(records_seen - 1)) begin
+          record_end_cycle[records_seen - 1] = cycle;
+        end
         record_stamp[records_seen] = time_now;
+        record_mark[records_seen]  = {samples_through[0], samples_through[1]};
         records_seen++;
+        groups_seen = 0;
+      end
+      if (group_valid && records_seen > 0) begin
+        group_cycle[records_seen - 1][groups_seen] = cycle;
+        groups_seen++;
       end
 
       // Event pulses, decided in the previous cycle
@@ -201,21 +257,31 @@ module echo_detect_tb;
       if (echo_opened) begin
         automatic window_t window;
         automatic int      used;
-        automatic int      reserved;
+        automatic int      queued;
+        automatic int      stored;
+        automatic int      drain_group;
+        automatic bit      complete;
         automatic bit      expect_accept;
         opened_count++;
         if (expected_windows.size() == 0) begin
           $error("cycle %0d: window opened that the model does not have", cycle);
           errors++;
         end else begin
+          // The bank takes a window with a free slot, at most one earlier
+          // window not fully written, that one with all its groups in, and at
+          // most one of its stored groups unwritten, that one in the tail.
           window        = expected_windows.pop_front();
           used          = accepted[turn] - snapshot_releases[cycle - 2][turn];
-          reserved      = 8 * accepted[turn] - snapshot_words[cycle - 1][turn] / 4;
-          expect_accept = (used < SLOTS) && (reserved <= QUEUE_GROUPS - 8);
+          queued        = accepted[turn] - snapshot_words[cycle - 1][turn] / 32;
+          stored        = groups_taken[turn] - snapshot_stored[cycle - 1][turn] / 4;
+          drain_group   = (snapshot_words[cycle - 1][turn] % 32) / 4;
+          complete      = queued == 0 || window_complete(last_window[turn], cycle - 1);
+          expect_accept = (used < SLOTS) && (queued <= 1) && complete
+                       && (stored == 0 || (stored <= 1 && drain_group >= 2));
           if (expect_accept == echo_dropped) begin
-            $error("cycle %0d: engine %0d %s, expected %s (slots used %0d, groups outstanding %0d)",
+            $error("cycle %0d: engine %0d %s, expected %s (slots used %0d, windows queued %0d, complete %0d, stored groups unwritten %0d, drain group %0d)",
                    cycle, turn, echo_dropped ? "dropped" : "accepted",
-                   expect_accept ? "accept" : "drop", used, reserved);
+                   expect_accept ? "accept" : "drop", used, queued, complete, stored, drain_group);
             errors++;
           end
           if (echo_dropped) begin
@@ -223,6 +289,8 @@ module echo_detect_tb;
           end else begin
             bank_expected[turn].push_back(window);
             accepted[turn]++;
+            groups_taken[turn] += stored_groups(window);
+            last_window[turn]   = window;
             turn = (turn + 1) % ENGINES;
           end
         end
@@ -275,6 +343,9 @@ module echo_detect_tb;
           bank_memory[e][bank_write_address[e]] = bank_write_data[e];
           written_mask[e][slot][word] = 1'b1;
           words_written[e]++;
+          if (bank_expected[e].size() > 0 && word < 4 * stored_groups(bank_expected[e][0])) begin
+            stored_words[e]++;
+          end
           write_word[e] = (word + 1) % 32;
           if (word == 31) begin
             write_slot[e] = (slot + 1) % SLOTS;
@@ -293,11 +364,13 @@ module echo_detect_tb;
         end
         snapshot_words[cycle][e]    = words_written[e];
         snapshot_releases[cycle][e] = releases[e];
+        snapshot_stored[cycle][e]   = stored_words[e];
       end
       slot_released <= release_next;
       if (snapshot_words.exists(cycle - 8)) begin
         snapshot_words.delete(cycle - 8);
         snapshot_releases.delete(cycle - 8);
+        snapshot_stored.delete(cycle - 8);
       end
     end
   end

@@ -46,6 +46,7 @@ module fit_engine_tb;
   logic        result_valid;
   logic        result_ready    = 1'b0;
   fit_result_t result;
+  history_mark_t result_mark;
   logic        idle;
 
   fit_engine dut (
@@ -64,6 +65,7 @@ module fit_engine_tb;
     .result_valid      (result_valid),
     .result_ready      (result_ready),
     .result            (result),
+    .result_mark       (result_mark),
     .idle              (idle)
   );
 
@@ -83,13 +85,15 @@ module fit_engine_tb;
     logic [11:0] line;
     logic [9:0]  column;
     logic        merged;
+    history_mark_t mark;
   } window_t;
 
   int coarse_template [16];
   int phase_template  [8][16];
 
-  window_t     window_queue   [$];
-  fit_result_t expected_queue [$];
+  window_t       window_queue   [$];
+  fit_result_t   expected_queue [$];
+  history_mark_t expected_marks [$];
 
   // Coverage of the interesting cases, counted by the reference
   int seen_phase     [8];
@@ -204,6 +208,8 @@ module fit_engine_tb;
       2:       information = {window.line[11:8], window.column, 6'd0};
       3:       information = {12'(window.start_group), 8'd0};
       4:       information = {12'(window.baseline), 8'd0};
+      5:       information = {window.mark.horizontal, 4'd0};
+      6:       information = {window.mark.vertical, 4'd0};
       31:      information = {window.merged, 19'd0};
       default: information = '0;
     endcase
@@ -232,6 +238,7 @@ module fit_engine_tb;
   task automatic finish_window();
     slot_full[write_slot] = 1'b1;
     expected_queue.push_back(reference_fit(write_window));
+    expected_marks.push_back(write_window.mark);
     window_written <= 1'b1;
     windows_written++;
     write_slot = (write_slot + 1) % 16;
@@ -305,6 +312,7 @@ module fit_engine_tb;
   int          transfer_cycle [$];
   logic        held_valid     = 1'b0;
   fit_result_t held_result;
+  history_mark_t held_mark;
 
   always @(posedge clock) begin
     if (reset_n) begin
@@ -312,18 +320,25 @@ module fit_engine_tb;
         report_error($sformatf("idle is %b with %0d windows outstanding", idle, outstanding));
       end
 
-      if (held_valid && (result_valid !== 1'b1 || result !== held_result)) begin
+      if (held_valid && (result_valid !== 1'b1 || result !== held_result || result_mark !== held_mark)) begin
         report_error("result changed while result_ready was low");
       end
       held_valid  = result_valid && !result_ready;
       held_result = result;
+      held_mark   = result_mark;
 
       if (result_valid && result_ready) begin
         if (expected_queue.size() == 0) begin
           report_error("result without a window");
         end else begin
-          fit_result_t expected;
-          expected = expected_queue.pop_front();
+          fit_result_t   expected;
+          history_mark_t expected_mark;
+          expected      = expected_queue.pop_front();
+          expected_mark = expected_marks.pop_front();
+          if (result_mark !== expected_mark) begin
+            report_error($sformatf("result %0d: marks %h and %h, expected %h and %h", results_taken,
+                   result_mark.horizontal, result_mark.vertical, expected_mark.horizontal, expected_mark.vertical));
+          end
           if (result !== expected) begin
             report_error($sformatf("result %0d: range %0d intensity %0d time %h line %0d column %0d merged %b, expected range %0d intensity %0d time %h line %0d column %0d merged %b",
                    results_taken, result.range, result.intensity, result.timestamp, result.line,
@@ -393,6 +408,7 @@ module fit_engine_tb;
     window.line        = 12'($urandom());
     window.column      = 10'($urandom());
     window.merged      = 1'($urandom());
+    window.mark        = $urandom();
     for (int j = 0; j < 32; j++) window.samples[j] = window.baseline;
     return window;
   endfunction

@@ -54,6 +54,7 @@ module reg_bank_tb;
   logic        aligned = 1'b0;
   logic [3:0]  overflow = '0;
   logic [3:0]  underflow = '0;
+  logic [3:0]  underflow_clear;
   logic        engines_idle = 1'b1;
   logic        echo_opened = 1'b0;
   logic        echo_dropped = 1'b0;

@@ -6,8 +6,11 @@
 # Exits 1 unless the run ends in BENCH PASS.
 
 set -u
-root=$(pwd)
 build=${BUILD_DIR:-build/units/angle_merge}
+case $build in
+  /*) ;;
+  *) build=$(pwd)/$build ;;
+esac
 scenario=${1:-all}
 
 mkdir -p "$build"
@@ -20,7 +23,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal \
 }
 
 log=$build/$scenario.log
-"$root/$build/obj/Vangle_merge_tb" +test=$scenario > "$log" 2>&1
+"$build/obj/Vangle_merge_tb" +test=$scenario > "$log" 2>&1
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
 echo "angle_merge $scenario: ${verdict:-no verdict}"
 case "$verdict" in
