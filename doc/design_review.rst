@@ -137,7 +137,7 @@ its fix. No finding changed the logic of the patch.
                level in the other. A clear while the lane is still    cycle in which the lane is empty while aligned, so a   stays empty reads 1
                empty and aligned reads 0 by one reading and 1 by the  clear has no lasting effect until it refills.
                other.
-   E4    low   "In the same cycle" could mean the acknowledge cycle,  The specification names the write's decode cycle and   the deskew unit bench (``eco/tests``),
+   E4    low   "In the same cycle" could mean the acknowledge cycle,  The specification names the write's decode cycle and   the deskew unit bench (``tests/units``),
                which gives a design in which the clear wins and an    the edge that raises ``reg_ack``.                      which refuses the fault
                underflow of the decode cycle is lost.                                                                        ``underflow_clear_wins``; the top-level
                                                                                                                              bench cannot see one cycle
@@ -163,7 +163,59 @@ added there by the ECO would move the clear by a cycle. The ECO adds none:
 the clear is combinational from the register bank's decode, and the path's
 timing at ss is part of sign-off's slack check of release 1.2.
 
-3. Points Kept As Stated
+3. Release 1.4 Change
+=====================
+
+Two faults of release 1.3 lost windows below the rated load. They are
+listed first. The plan's change for them, the sample marks and the jumping
+search (specification, sections 5.2, 6.1 and 6.3) and the bank queue's room
+rule (section 5.2), was then reviewed against the requirements and the
+changed sections alone, with no look at the RTL. The review's findings
+follow. None of them changed the RTL: each was either handled by the
+design already, which the text did not say, or a figure of the text.
+
+.. table:: Release 1.4 findings
+
+   ===== ===== ====================================================== ====================================================== ==========================================
+   ID    Sev.  Failing case                                           Fix                                                    Test or run
+   ===== ===== ====================================================== ====================================================== ==========================================
+   F1    high  The search walked the ring only while a point was      Each window carries both axes' sample counts at its    ``test=encoder_limits`` (150 records of
+               searched, one sample a cycle, so the first point of a  shot, and the search jumps to p - 1 by them: 8 cycles  400 groups, encoder every 8 cycles, no
+               new shot after a 400-group record with the encoder at  for a new shot. (Sections 5.2, 6.1.)                   drop), ``test=workload`` (figure at
+               8 cycles took 56 cycles, and windows were dropped at                                                          saturation), the angle merge unit bench
+               one echo per 10.3 cycles.                                                                                     (``new_shot``)
+   F2    high  At NUM_ENGINES = 1 a window cut by its record's end    The queue counts only stored sample groups, and the    ``make single-engine``, which refuses a
+               kept its BASELINE groups counted as unwritten until    ``BASELINE`` groups take no room. (Section 5.2.)       copy of the RTL with the old count (``make
+               the next record's alignment, so that record's first                                                           single-engine-bad``)
+               window was dropped with the bank and engine idle.
+   N1    high  A sample taken in the shot's own cycle has t = ts and  The count is taken in the cycle after the record       ``test=encoder_limits``: shots at every
+               is p, so a count that left it out would name p, not m, start, when it holds every sample stamped up to ts,    phase of an 8-cycle encoder, each angle
+               and the jump's reads would be one sample short.        and the walk compares each stamp with ts after the     checked against the bench's own merge
+                                                                      jump as before. (Section 6.1.)
+   N2    med.  Counts of 0 and 1 after a reset would point p - 1 at   A jump needs a positive distance no larger than the    ``test=core_reset``, ``test=reset_sweep``
+               index 65,535 and ring address 255, never written.      written samples from the cursor, so it never reaches
+                                                                      an unwritten address. (Section 6.1.)
+   N3    high  A search position left behind by 39,903 samples with   The cursor moves on with the ring when its sample is   the angle merge unit bench (``ring_jump``,
+               no point would read a recycled address as if it were   dropped, so it never lies behind the oldest retained   ``wrap_guard``)
+               older than the shot.                                   sample; a walk without a jump reads at most 256.
+                                                                      (Section 6.1.)
+   N4    med.  With AGE_LIMIT at or below the encoder interval, p - 1 Section 6.3 now says fewer than 255 samples after p.   the angle merge unit bench (``ring_jump``)
+               leaves the ring after 255 samples follow p, so "fewer  No read is issued of an address written in the same
+               than 256" did not make the result independent of       cycle, nor of an unwritten one. (Sections 6.3, 8.)
+               arrival time.
+   N5    med.  The 800-cycle latency and the 1,200-group limit did    Recomputed from 63 windows in the banks, 8 in the      none; a figure of the text
+               not follow from 63 windows ahead in the banks.         engines and about 100 cycles more: about 1,000 cycles,
+                                                                      1,000 groups at 8 cycles, every record length at 21
+                                                                      cycles. (Section 6.3.)
+   N6    med.  "From its third group on" could be read to admit a     The room rule is three checkable conditions, and the   ``make single-engine``; the detector unit
+               window while three sample groups of a cut window are   write order and what is held with each window are      bench's room model
+               still to be written, and "never refuses" was wrong for stated. (Section 5.2.)
+               those.
+   N7    low   A later point of the same shot with a lower AGE_LIMIT  The search keeps p - 1, p and m with their stamps and  ``test=registers`` (AGE_LIMIT written
+               needs p - 1, which lies behind the cursor.             angles. (Section 6.1.)                                 while points wait)
+   ===== ===== ====================================================== ====================================================== ==========================================
+
+4. Points Kept As Stated
 ========================
 
 Each SRAM is counted in the IR analysis at its typical Liberty power plus

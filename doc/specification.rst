@@ -433,12 +433,22 @@ for the whole window. Otherwise the window is dropped, the drop counter
 counts it and the turn does not advance. Results are collected in the same
 order, so points leave in echo order.
 
-The detector's write queue of a bank holds 8 sample groups and two windows.
-A bank has room for a window when the window before it has arrived whole,
-no other window waits behind that one, and at most one sample group of it,
-from its third group on, remains to be written. Groups that complete a
-window with ``BASELINE`` take no room in the queue and are not counted, so a
-window that runs past its record's end never refuses the next one.
+The detector's write queue of a bank holds 8 sample groups of at most two
+windows, and writes each window whole, its sample groups and then the
+groups that complete it with ``BASELINE``, before the next. The
+``BASELINE`` value and the marks (words 5 and 6) are held with each queued
+window. A bank has room for a new window when all three of these hold:
+
+1. every sample group of the previous window has arrived, or its record
+   has ended;
+2. no window waits behind the one being written;
+3. at most one sample group of that window remains to be written, and it
+   is neither of its first two groups.
+
+The remaining group is written within 4 cycles, before the new window's
+sixth group can arrive, so the queue never holds more than 8 groups. The
+``BASELINE`` groups take no room in the queue, so they never refuse the
+next window, although they take write cycles ahead of it.
 
 Each record bank has 16 slots of 32 words. Word j of a slot holds sample j of
 the window in bits [11:0] and window information in bits [31:12], packed from
@@ -454,6 +464,8 @@ bit 31 down in the order that the table lists the fields.
    2         line [11:8], column [9:0], zero [5:0]
    3         start group [11:0], zero [7:0]
    4         record's BASELINE [11:0], zero [7:0]
+   5         horizontal mark [15:0], zero [3:0]
+   6         vertical mark [15:0], zero [3:0]
    31        merged flag in bit 31, zero below
    others    zero
    ========= ========================================================
@@ -584,6 +596,38 @@ newest samples of that axis, held in two macros (angle and timestamp).
    ``u_encoder_history[3]``  vertical timestamp
    ======================== ===================
 
+The angle merge counts the samples of each axis from reset in 16 bits, and
+sample n of an axis is written at ring address n mod 256. The detector takes
+both counts in the cycle after each record start, when they hold exactly the
+samples stamped at or before the record's shot timestamp, and writes them
+into every window of that record as its marks (bank words 5 and 6). A mark
+is therefore the index of the first sample stamped after the shot. The
+marks are kept with each window entry of a bank queue, the fit engines carry
+them to their results and the collector passes them on, beside the fit
+result and in its order.
+
+Each axis keeps a cursor, the oldest retained sample not yet found at or
+before the shot times searched so far, and walks it forward by one sample
+per ring read, one read per cycle, comparing each stamp with ts. When the
+ring drops the cursor's sample, the cursor moves on with it, so it never
+lies behind the oldest retained sample. The search keeps the stamps and
+angles of the two samples behind the cursor and of the first newer sample
+that it read (p - 1, p and m), so that a later point of the same shot,
+whose age limit may differ, needs no sample behind the cursor. In a point's load cycle the cursor jumps
+to the sample with index M - 2, where M is the point's mark, which is
+p - 1 of section 6.2. It jumps when the distance D = M - 2 - cursor index,
+taken as a signed 16-bit number, is above 0 and no larger than the number
+of written samples from the cursor on, and the shot is recent: the current
+time less ts is below 16,384 cycles, so that fewer than 16,384 samples have
+arrived since the mark and D is exact. The walk then reads p - 1, p and m as
+before. Otherwise the walk goes on from the cursor, which gives the same
+result more slowly, reading at most the 256 retained samples; that happens
+only for a point that waited 16,384 cycles or more behind output
+backpressure, or when p - 1 has left the ring. A point of a new shot spends 8 cycles in the search
+stage and a point of the same shot 9, set by the divider, at every encoder
+interval and record length, so the angle merge keeps one point per 10
+cycles.
+
 6.2 Interpolation
 -----------------
 
@@ -620,10 +664,18 @@ ts - t(p) >= t(p) - t(p-1). A radix-4 divider per axis computes f in 8 cycles.
 -------------
 
 The history holds the 256 newest samples of each axis. A point's result is
-independent of its arrival time as long as fewer than 256 samples of one axis
-arrive between the shot and the point's angle computation. At one point per
-10 cycles and the latencies below that holds for every encoder interval of 8
-cycles or more, which covers every encoder that the SoC connects.
+independent of its arrival time as long as fewer than 255 samples of one axis
+arrive after p before the point's search starts, so that p - 1 is still
+retained. With ``pt_ready`` high, a window has at most 63 windows ahead of
+it in the record banks and 8 in the engines' window stores, and the
+collector, the angle merge and the fit add about 100 cycles, so its point
+is searched at most about 1,000 cycles after the window's last sample,
+which lies up to the record length in groups after the shot. The condition
+therefore holds for every record length at encoder intervals of 21 cycles
+or more, and at 8 cycles for records of up to about 1,000 groups. A later
+echo of a longer record at a faster encoder, or a point held longer by
+output backpressure, can find p overwritten, and is then flagged stale as
+the table in section 6.2 gives.
 
 ``AGE_LIMIT`` is held at 400 cycles at most. A point that waits holds all
 later points behind it, so at one point per 10 cycles about 40 points queue
@@ -1007,14 +1059,13 @@ below.
                          clamps, two triggers in one sample group
    ===================== ==================================================================================
 
-In release 1.2 the bench is extended in place, so the runs stay the same.
 ``registers`` underflows each lane in mid-traffic by stopping its clock
 behind idle words, clears the flags by each write of the change, sweeps a
 clearing write across an underflow, clears a lane during its reset, and
 keeps an overflow through a write of all ones. ``core_reset`` presents a
 clearing write during a core reset and in the first cycle after it. The
 exact cycle of an underflow is hidden behind the lane synchronizers, so a
-unit bench of ``lane_deskew`` (``eco/tests``) checks the flag cycle by cycle
+unit bench of ``lane_deskew`` (``tests/units``) checks the flag cycle by cycle
 against its fill and clear inputs, the set-wins rule included. A model of
 each lane's buffer makes the fills follow the deskew's own pops, and the
 bench also takes two lanes down while aligned and clears a flag during the
