@@ -437,6 +437,19 @@ module waxwing_tb;
                            records_file[r][39:16] + i, r, expected_record[records_file[r][39:16] + i]));
   endtask
 
+  // A later segment of a run takes another case, loaded once the traffic of
+  // the one before has stopped.
+  task automatic switch_case(input string name);
+    case_name = name;
+    case_dir  = {"tests/cases/", name};
+    load_case();
+    parse_records();
+    if (cycle + 3 * longint'(lane_length[0]) + 200000 > watchdog_cycles)
+      watchdog_cycles = cycle + 3 * longint'(lane_length[0]) + 200000;
+    $display("case %s: %0d records, %0d lane words, %0d encoder samples, %0d expected points",
+             case_name, record_count, lane_length[0], encoder_length, expected_length);
+  endtask
+
   // =========================================================================
   // Register shadow
   // =========================================================================
@@ -1407,6 +1420,7 @@ module waxwing_tb;
   int     resolved_seen;
   logic [63:0] beat0;
   longint      shot_cycle [RECORD_DEPTH];
+  longint      delay_max;
 
   function automatic void epoch_clear();
     history_count[0] = 0;
@@ -1432,6 +1446,7 @@ module waxwing_tb;
     for (int s = 0; s < 4; s++)
       status_seen[s] = 0;
     resolved_seen = 0;
+    delay_max     = 0;
     for (int r = 0; r < record_count; r++)
       shot_cycle[r] = -1;
     own_clear();
@@ -1578,6 +1593,8 @@ module waxwing_tb;
       resolved_seen++;
     status_seen[first[3:2]]++;
 
+    if (delivered - shot > delay_max)
+      delay_max = delivered - shot;
     delivery_cycle[delivered_total % POINT_DEPTH] = delivered;
     delivered_total++;
     delivered_epoch++;
@@ -2076,15 +2093,10 @@ module waxwing_tb;
     end
   endtask
 
-  task automatic run_workload();
-    int  first;
-    int  last;
-    real per_point;
-    set_lane_ppm(150, -200, 50, -100);
-    ready_mode = READY_ALWAYS;
-    run_segment(MATCH_SUBSET, COUNTS_EXACT);
-    drop_watch();
-    finish_segment(32'd0);
+  // cycles per point delivered between the first and the last drop
+  task automatic backlog_rate(output real per_point, output int points);
+    int first;
+    int last;
     if (drop_first_cycle < 0)
       fail("workload never dropped a window, so the output was never backlogged");
     if (delivered_total > POINT_DEPTH)
@@ -2097,11 +2109,40 @@ module waxwing_tb;
       if (delivery_cycle[i] <= drop_last_cycle)
         last = i;
     end
-    if (first < 0 || last - first < 1000)
-      fail($sformatf("output backlogged over %0d points only", last - first));
-    per_point = real'(delivery_cycle[last] - delivery_cycle[first]) / real'(last - first);
-    $display("backlog from cycle %0d to %0d, %0d points", delivery_cycle[first], delivery_cycle[last], last - first);
-    $display("FIGURE cycles_per_point %0.3f", per_point);
+    points = last - first;
+    if (first < 0 || points < 1000)
+      fail($sformatf("output backlogged over %0d points only", points));
+    per_point = real'(delivery_cycle[last] - delivery_cycle[first]) / real'(points);
+    $display("backlog from cycle %0d to %0d, %0d points", delivery_cycle[first], delivery_cycle[last], points);
+  endtask
+
+  // The second segment takes 400-group records and an encoder sample of
+  // each axis every 8 cycles, so that a record change and hundreds of cycles
+  // between shot times fall inside the backlog.
+  task automatic run_workload();
+    real per_point [2];
+    int  points [2];
+    set_lane_ppm(150, -200, 50, -100);
+    ready_mode = READY_ALWAYS;
+    run_segment(MATCH_SUBSET, COUNTS_EXACT);
+    drop_watch();
+    finish_segment(32'd0);
+    backlog_rate(per_point[0], points[0]);
+    stop_traffic();
+
+    segment = 1;
+    switch_case("workload_long");
+    set_lane_ppm(-200, 100, 200, -60);
+    run_segment(MATCH_SUBSET, COUNTS_EXACT);
+    drop_watch();
+    finish_segment(32'd0);
+    backlog_rate(per_point[1], points[1]);
+
+    $display("short records, encoder every 97 and 211 cycles: %0.3f cycles per point over %0d points",
+             per_point[0], points[0]);
+    $display("400-group records, encoder every 8 cycles: %0.3f cycles per point over %0d points",
+             per_point[1], points[1]);
+    $display("FIGURE cycles_per_point %0.3f", (per_point[1] > per_point[0]) ? per_point[1] : per_point[0]);
   endtask
 
   // -------------------------------------------------------------------------
@@ -3117,6 +3158,102 @@ module waxwing_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // encoder_limits: slow encoders, then the fastest at rated load
+  // -------------------------------------------------------------------------
+
+  // DROPPED is polled while traffic arrives, so a loss stops the run near
+  // its cause rather than at the next point out of order.
+  task automatic no_drop_watch();
+    logic [31:0] dropped;
+    while (!lanes_done()) begin
+      ticks(32);
+      reg_read_from(ADDR_DROPPED, dropped);
+      if (dropped != 0)
+        fail($sformatf("DROPPED %0d by cycle %0d, during record %0d of %0d, below the rated load (longest delay from shot to point %0d cycles)",
+                       dropped, cycle - traffic_cycle0, lane_record[0] - 1, record_count, delay_max));
+    end
+  endtask
+
+  // The run covers the encoder intervals that the specification supports,
+  // so its second segment takes the shortest, 8 cycles per axis, at just
+  // below the rated load, for long enough that a slow record change fills
+  // the record banks.
+  task automatic run_encoder_limits();
+    run_clean(READY_ALWAYS, 200, -200, 0, 100);
+    stop_traffic();
+
+    segment = 1;
+    switch_case("encoder_fast");
+    set_lane_ppm(-200, 150, 200, -50);
+    run_segment(MATCH_STRICT, COUNTS_EXACT);
+    no_drop_watch();
+    finish_segment(32'd0);
+    $display("encoder every 8 cycles: %0d points, longest delay from shot to point %0d cycles",
+             delivered_total, delay_max);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // single_engine: record pairs for a design built with one engine
+  // -------------------------------------------------------------------------
+
+  function automatic int idle_before(input int n, input int r);
+    int count;
+    count = 0;
+    for (int i = record_word[n][r] - 1; i >= 0 && lane_word(n, i)[15:14] != 2'b00 &&
+                                        lane_word(n, i)[15:14] != 2'b10; i--)
+      count++;
+    return count;
+  endfunction
+
+  // Records 2i and 2i + 1 form pair i, and the last record only ends the
+  // last pair. The window of A runs past its record, so it completes only
+  // at B's alignment words. Nothing here depends on the number of engines.
+  task automatic run_single_engine();
+    int pairs;
+    int lost;
+    int past;
+    int trigger;
+    int gap;
+    bit first_missing;
+    bit second_missing;
+    set_lane_ppm(120, -200, 200, -80);
+    ready_mode = READY_ALWAYS;
+    run_segment(MATCH_SUBSET, COUNTS_EXACT);
+    finish_segment(32'd0);
+    pairs = (record_count - 1) / 2;
+    lost  = 0;
+    for (int i = 0; i < pairs; i++) begin
+      first_missing  = 1'b0;
+      second_missing = 1'b0;
+      for (int e = 0; e < expected_length; e++)
+        if (!expected_taken[e] && expected_record[e] == 2 * i)
+          first_missing = 1'b1;
+        else if (!expected_taken[e] && expected_record[e] == 2 * i + 1)
+          second_missing = 1'b1;
+      cut_load(2 * i);
+      cut_detect();
+      if (cut_windows != 1)
+        fail($sformatf("single_engine case: record %0d opens %0d windows, not one", 2 * i, cut_windows));
+      past = cut_window_start[0] + 8 - cut_groups;
+      cut_load(2 * i + 1);
+      cut_detect();
+      if (cut_windows != 1)
+        fail($sformatf("single_engine case: record %0d opens %0d windows, not one", 2 * i + 1, cut_windows));
+      trigger = cut_window_trigger[0] / 4;
+      gap = idle_before(0, 2 * i + 1);
+      if (first_missing || second_missing) begin
+        lost++;
+        $display("pair %0d (A's window %0d groups past its record, %0d idle words, B's trigger in group %0d): %0s lost",
+                 i, past, gap, trigger, (first_missing && second_missing) ? "both windows" :
+                 first_missing ? "A's window" : "B's window");
+      end
+    end
+    $display("%0d of %0d pairs lost a window, DROPPED %0d", lost, pairs, final_dropped);
+    if (lost != 0 || final_dropped != 0)
+      fail($sformatf("%0d of %0d pairs lost a window, DROPPED %0d", lost, pairs, final_dropped));
+  endtask
+
+  // -------------------------------------------------------------------------
   // scan_lines: line changes, with two holds of the point port after which
   // points meet their previous-line neighbors 10 cycles apart
   // -------------------------------------------------------------------------
@@ -3325,11 +3462,12 @@ module waxwing_tb;
       "core_reset":     run_core_reset();
       "reset_sweep":    run_reset_sweep();
       "registers":      run_registers();
-      "encoder_limits": run_clean(READY_ALWAYS, 200, -200, 0, 100);
+      "encoder_limits": run_encoder_limits();
       "scan_lines":     run_scan_lines();
       "merge":          run_clean(READY_RANDOM, 110, -170, 200, -20);
       "backpressure":   run_backpressure();
       "limits":         run_limits();
+      "single_engine":  run_single_engine();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -102,6 +102,7 @@ class Lanes:
     spread:  bool = False
     gap:     int = 0
     fillers: bool = False
+    before:  tuple = ()
 
 
 def filler_word(rng, fillers):
@@ -118,8 +119,11 @@ def filler_word(rng, fillers):
 def lane_streams(records, layout, rng):
     lanes = [[wm.IDLE_WORD] * skew for skew in layout.skew]
     starts = []
-    for record in records:
-        gap = rng.randint(0, layout.gap) if layout.gap else 0
+    for index, record in enumerate(records):
+        if layout.before:
+            gap = layout.before[index]
+        else:
+            gap = rng.randint(0, layout.gap) if layout.gap else 0
         for lane in range(wm.LANES):
             lanes[lane] += [filler_word(rng, layout.fillers) for _ in range(gap)]
         starts.append(len(lanes[0]))
@@ -233,6 +237,13 @@ def build_case(name, seed, rng, shots, baseline, n_cand, r_amb, tolerance, layou
     """Synthesizes the records, lays out the lane streams and runs them through the model."""
     records = [synthesize(shot, baseline, rng) for shot in shots]
     records.append(terminator(baseline, rng, line=shots[-1].line))
+    return records_case(name, seed, rng, records, baseline, n_cand, r_amb, tolerance, layout, encoder,
+                        threshold, ppm)
+
+
+def records_case(name, seed, rng, records, baseline, n_cand, r_amb, tolerance, layout, encoder,
+                 threshold=THRESHOLD, ppm=()):
+    """Lays out the lane streams of finished records and runs them through the model."""
     for index, record in enumerate(records):
         record.sequence = index % 4
     lane_rng = random.Random(seed + 1)
@@ -378,6 +389,113 @@ def encoder_limits():
                       limited_encoder)
     check_resolution(case, shots, 0.99)
     case.notes.append("no encoder sample before cycle 1500, horizontal gap 8000 to 11500")
+    return case
+
+
+# ---------------------------------------------------------------------------
+# Long records with an encoder sample of each axis every 8 cycles
+# ---------------------------------------------------------------------------
+
+TRIANGLE       = (500, 1000, 1500, 1500, 1000, 500)
+LONG_GROUPS    = 400
+FAST_BASELINE  = 100
+FAST_THRESHOLD = 120
+
+
+def fast_encoder(last, rng):
+    return encoder_stream(encoder_axis(0, 0, 8, last, rng), encoder_axis(1, 4, 8, last, rng))
+
+
+def triangle_record(column, line, groups, pulse_groups, rng):
+    """Noise from 60 to 200, and a triangular pulse that triggers in each group listed."""
+    samples = [rng.randint(60, 200) for _ in range(4 * groups)]
+    for group in pulse_groups:
+        first = 4 * group + rng.randrange(4)
+        for offset, height in enumerate(TRIANGLE):
+            samples[first + offset] += height
+    return wm.Record(column=column, line=line, samples=samples)
+
+
+def long_records(count, pulse_groups, rng):
+    records = [triangle_record(index % 1024, index // 1024, LONG_GROUPS, pulse_groups, rng)
+               for index in range(count)]
+    records.append(terminator(FAST_BASELINE, rng, line=records[-1].line))
+    return records
+
+
+# 39 echoes in every record of about 403 cycles, one per 10.34 cycles, just
+# below the rated load. A record change that cost the angle merge more than
+# about 13 cycles would let the backlog grow past the record banks within
+# the 150 records.
+def encoder_fast():
+    rng = random.Random(1212)
+    records = long_records(150, range(8, 389, 10), rng)
+    case = records_case("encoder_fast", 1212, rng, records, FAST_BASELINE, 8, 1024, 300,
+                        Lanes(skew=(0, 3, 1, 2), spread=True, gap=1), fast_encoder, threshold=FAST_THRESHOLD)
+    assert case.result.echoes == 150 * 39 and case.result.merged == 0
+    return case
+
+
+# 56 echoes in every record, one per 7.2 cycles, so that the output stays
+# backlogged from the sixth record on. R_AMB is wide, so that every point
+# takes k = 0 whichever windows are dropped.
+def workload_long():
+    rng = random.Random(1313)
+    records = long_records(40, range(8, 394, 7), rng)
+    case = records_case("workload_long", 1313, rng, records, FAST_BASELINE, 8, R_AMB_WIDE, TOLERANCE,
+                        Lanes(skew=(2, 0, 3, 1), spread=True, gap=1), fast_encoder, threshold=FAST_THRESHOLD)
+    assert_single_k(case)
+    assert case.result.merged == 0
+    return case
+
+
+# ---------------------------------------------------------------------------
+# single_engine
+# ---------------------------------------------------------------------------
+
+# Sample 4g + 2 is the first above BASELINE + THRESHOLD, so the pulse
+# triggers in group g.
+SINGLE_PULSE   = (220, 800, 1600, 2000, 1600, 800, 220)
+SINGLE_GROUPS  = 20
+SINGLE_SETTLE  = 64
+
+
+def single_record(column, trigger_group):
+    samples = [FAST_BASELINE] * (4 * SINGLE_GROUPS)
+    for offset, value in enumerate(SINGLE_PULSE):
+        if 4 * trigger_group + 1 + offset < len(samples):
+            samples[4 * trigger_group + 1 + offset] = value
+    return wm.Record(column=column, line=0, samples=samples)
+
+
+def single_pairs():
+    """(idle words, groups of A's window past its record, B's trigger group) of each pair."""
+    pairs = [(gap, past, trigger) for gap in (30, 300, 3000, 10000) for past in (1, 3, 5) for trigger in (0, 2, 4)]
+    pairs += [(30, past, trigger) for past in (2, 4) for trigger in (0, 2, 4)]
+    return pairs
+
+
+# Record A's window runs past A's end and completes only when B's alignment
+# words arrive, so its last groups are written while B's first groups come
+# in. With one engine both windows go to the same record bank.
+def single_engine():
+    rng = random.Random(1414)
+    records = []
+    before = []
+    for number, (gap, past, trigger) in enumerate(single_pairs()):
+        records.append(single_record(2 * number, SINGLE_GROUPS - 6 + past))
+        records.append(single_record(2 * number + 1, trigger))
+        before += [SINGLE_SETTLE if number else 0, gap]
+    records.append(terminator(FAST_BASELINE, rng, column=1023))
+    before.append(SINGLE_SETTLE)
+    case = records_case("single_engine", 1414, rng, records, FAST_BASELINE, 1, 0, 0,
+                        Lanes(skew=(0, 2, 1, 3), spread=True, before=tuple(before)), standard_encoder(150, 330),
+                        threshold=FAST_THRESHOLD)
+    for number, (gap, past, trigger) in enumerate(single_pairs()):
+        first, second = case.result.windows[2 * number:2 * number + 2]
+        assert first.start_group + wm.WINDOW_GROUPS - SINGLE_GROUPS == past
+        assert second.triggers[0] // wm.LANES == trigger
+    case.notes.append(f"{len(single_pairs())} pairs, idle gaps of 30 to 10,000 words")
     return case
 
 
@@ -644,7 +762,7 @@ def summary(case):
 
 
 BUILDERS = [workload, sustained, ebuf, lane_reset, core_reset, reset_sweep, registers,
-            encoder_limits, scan_lines, merge, backpressure]
+            encoder_limits, scan_lines, merge, backpressure, encoder_fast, workload_long, single_engine]
 
 
 def main(names):
