@@ -1041,8 +1041,10 @@ below.
    ===================== ==================================================================================
    Run                   Purpose
    ===================== ==================================================================================
-   ``workload``          echoes offered faster than one per 10 cycles; ``FIGURE cycles_per_point`` while
-                         the output is backlogged over at least 1,000 points; delivered plus dropped equals
+   ``workload``          echoes offered faster than one per 10 cycles; ``FIGURE cycles_per_point``, the
+                         larger of two segments, each with the output backlogged over at least 1,000
+                         points: 16-group records with the encoder every 97 and 211 cycles, and 400-group
+                         records with the encoder every 8 cycles per axis; delivered plus dropped equals
                          offered; the activity for power
    ``sustained``         one echo per 10 cycles with zero loss; encoder intervals inside the limit
    ``ebuf``              40,000 cycles at +/-200 ppm with up to six words of skew, in three setups
@@ -1051,7 +1053,9 @@ below.
    ``reset_sweep``       every reset at its minimum length, alone and together, from a random start and in
                          each cycle of a lane-to-core transfer
    ``registers``         accesses that meet on one address or resource
-   ``encoder_limits``    encoder intervals beyond the interpolation limit, stale shots
+   ``encoder_limits``    encoder intervals beyond the interpolation limit, stale shots; then 150 records
+                         of 400 groups at one echo per 10.34 cycles with the encoder every 8 cycles per
+                         axis, with no window dropped
    ``scan_lines``        sparse, dropped and two-echo scan lines, skipped lines, the first line after reset
    ``merge``             two-echo records at every separation from 1 to 40 samples
    ``backpressure``      point-port backpressure and a full record bank
@@ -1070,6 +1074,12 @@ against its fill and clear inputs, the set-wins rule included. A model of
 each lane's buffer makes the fills follow the deskew's own pops, and the
 bench also takes two lanes down while aligned and clears a flag during the
 flush that follows.
+
+The top-level bench also has a run at ``NUM_ENGINES`` = 1
+(``single_engine``), made on a copy of the RTL with that count, since
+sign-off's bench sets no parameter: 42 record pairs whose first window runs
+1 to 5 groups past its record's end, followed after 30 to 10,000 idle words
+by a record that triggers in group 0, 2 or 4. No window may be dropped.
 
 A unit bench of the lane receive, the deskew, the time counter and the
 detector (``tests/units``) pins the shot timestamp to the cycle after the
