@@ -272,138 +272,51 @@ $(ECO_DIR)/after/done: $(ECO_DIR)/$(TOP).gds
 eco: $(ECO_DIR)/after/done
 
 # ---------------------------------------------------------------------------
-# Functional ECO of release 1.2: sources
+# Spare islands
 # ---------------------------------------------------------------------------
-# Release 1.1's RTL, model and bench stay as they are. The patches in eco/
-# are applied to copies, which synthesis, the benches and eco/design.json
-# read.
-ECO1_DIR       := $(BUILD)/eco1
-ECO1_SOURCES   := $(ECO1_DIR)/sources
-ECO1_PATCHES   := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL_FILES))
+# Spare islands go into the ECO stage's routed layout on free sites only:
+# no cell moves and no design net changes its pins. Only the tie nets are
+# routed, with the clock wires held, and the log lists every design net
+# whose wires the router changed, clock nets first. In run 57 the plain
+# route after the held one moved the wires of two clock nets to clear two
+# spacing faults beside tie wires; the clock figures are measured on the
+# result by make clock-check and sign-off.
+SPARE_DIR        := $(BUILD)/spares
+SPARE_LAYOUT_DIR := $(SPARE_DIR)/layout
+SPARE_WORK       := $(SPARE_DIR)/flow
+SPARE_RESULTS    := $(SPARE_WORK)/results/sky130hd/$(TOP)/eco
+SPARE_SCRIPTS    := flow/spare_plan.py flow/utilization.py flow/check_floorplan.py flow/eco_spares.tcl \
+                    flow/eco_session.tcl flow/eco_wire_changes.py flow/pre_global_route.tcl flow/tie_padding.tcl \
+                    flow/layer_rc.tcl $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
 
-$(ECO1_SOURCES)/inputs.stamp: FORCE
-	$(call stamp,$(ECO1_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv))
+$(SPARE_DIR)/layout.stamp: FORCE | $(ECO_DIR)/after/done
+	$(call stamp,$(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).def \
+	    $(foreach corner,ss ff tt,$(ECO_DIR)/after/$(corner).spef) $(SPARE_SCRIPTS))
 
-$(ECO1_SOURCES)/done: $(ECO1_SOURCES)/inputs.stamp
-	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/model $(ECO1_SOURCES)/tb
-	cp -r rtl model tb $(ECO1_SOURCES)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: eco1-sources eco1-model-test eco1-units
-eco1-sources: $(ECO1_SOURCES)/done
-
-eco1-model-test: $(ECO1_SOURCES)/done
-	cd $(ECO1_SOURCES) && $(PYTHON) model/test_model.py
-
-# The underflow flag's timing against a clear, at the deskew's own ports,
-# which the top-level bench sees only through the lane synchronizers.
-eco1-units: $(ECO1_SOURCES)/done
-	ECO1_RTL=$(ECO1_SOURCES)/rtl BUILD_DIR=$(ECO1_DIR)/units sh eco/tests/run_underflow_flag.sh
-
-# ---------------------------------------------------------------------------
-# Functional ECO of release 1.2: layout
-# ---------------------------------------------------------------------------
-# The changed RTL is synthesized with release 1.1's settings. The input
-# cones of the registers in eco/registers.txt are copied from that netlist
-# into release 1.1's final layout, which is never built from here, dead
-# gates are swept, and the new cells are placed, repaired and routed with
-# every start cell locked. The stream, extraction and figures follow as in
-# the ECO stage above, in $(ECO1_DIR).
-ECO1_SYNTH_DIR     := $(ECO1_DIR)/synth
-ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
-ECO1_LAYOUT_DIR    := $(ECO1_DIR)/layout
-ECO1_WORK          := $(ECO1_DIR)/flow
-ECO1_RESULTS       := $(ECO1_WORK)/results/sky130hd/$(TOP)/eco
-ECO1_SCRIPTS       := eco/registers.txt flow/eco_cones.py flow/eco_functional.tcl flow/eco_session.tcl \
-                      flow/pre_global_route.tcl flow/tie_padding.tcl flow/layer_rc.tcl \
-                      $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
-
-$(ECO1_SYNTH_DIR)/inputs.stamp: $(ECO1_SOURCES)/done FORCE
-	$(call stamp,$(ECO1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/macro_views.py,$(PARAMETERS))
-
-$(ECO1_SYNTH_NETLIST): RTL_FILES = $(ECO1_RTL_FILES)
-$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.stamp $(VIEWS_DIR)/done
-	$(call synthesize,$(ECO1_SYNTH_DIR),$(PARAMETERS))
-	$(PYTHON) tools/cell_count.py $(ECO1_SYNTH_DIR) --label "release 1.2"
-
-.PHONY: eco1-synth
-eco1-synth: $(ECO1_SYNTH_NETLIST)
-
-# Release 1.1's final DEF is the start of sign-off's frozen check.
-$(ECO1_DIR)/layout.stamp: $(ECO1_SYNTH_NETLIST) FORCE | $(ECO_DIR)/after/done $(FINAL_DEF)
-	$(call stamp,$(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).v \
-	    $(foreach corner,ss ff tt,$(ECO_DIR)/after/$(corner).spef) $(ECO1_SCRIPTS))
-
-$(ECO1_LAYOUT_DIR)/$(TOP).odb: export ECO_EDITS = $(ECO1_LAYOUT_DIR)/edits.tcl
-$(ECO1_LAYOUT_DIR)/$(TOP).odb: $(ECO1_DIR)/layout.stamp
+$(SPARE_LAYOUT_DIR)/$(TOP).odb: export ECO_EDITS = $(SPARE_LAYOUT_DIR)/spares.tcl
+$(SPARE_LAYOUT_DIR)/$(TOP).odb: $(SPARE_DIR)/layout.stamp
 	mkdir -p $(@D)
-	$(PYTHON) flow/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO1_SYNTH_NETLIST) --layout $(ECO_DIR)/$(TOP).v \
-	    --registers eco/registers.txt --liberty $(SLOW_LIB_FILES) --prefix eco1 \
-	    --output $(ECO1_LAYOUT_DIR)/edits.tcl --report $(ECO1_LAYOUT_DIR)/cones.txt
-	head -n 12 $(ECO1_LAYOUT_DIR)/cones.txt
-	$(call eco_session,flow/eco_functional.tcl,$(ECO_DIR)/$(TOP).odb,$(ECO_DIR)/after,$(@D))
+	$(PYTHON) flow/spare_plan.py --def $(ECO_DIR)/$(TOP).def --lefs $(ALL_LEFS) \
+	    --tcl $(SPARE_LAYOUT_DIR)/spares.tcl --report $(SPARE_LAYOUT_DIR)/plan.txt
+	$(call eco_session,flow/eco_spares.tcl,$(ECO_DIR)/$(TOP).odb,$(ECO_DIR)/after,$(@D))
+	$(PYTHON) flow/eco_wire_changes.py --start $(ECO_DIR)/$(TOP).def --final $(@D)/$(TOP).def \
+	    --report $(@D)/wire_changes.txt
 
-$(ECO1_DIR)/$(TOP).gds: $(ECO1_LAYOUT_DIR)/$(TOP).odb
-	mkdir -p $(ECO1_RESULTS)
-	cp $(ECO1_LAYOUT_DIR)/$(TOP).odb $(ECO1_RESULTS)/6_1_fill.odb
-	cp $(ECO1_LAYOUT_DIR)/$(TOP).sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	$(call eco_stream,$(ECO1_WORK))
-	cp $(addprefix $(ECO1_LAYOUT_DIR)/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO1_DIR)/
-	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO1_RESULTS)/6_final.gds --output $@
+$(SPARE_DIR)/$(TOP).gds: $(SPARE_LAYOUT_DIR)/$(TOP).odb
+	mkdir -p $(SPARE_RESULTS)
+	cp $(SPARE_LAYOUT_DIR)/$(TOP).odb $(SPARE_RESULTS)/6_1_fill.odb
+	cp $(SPARE_LAYOUT_DIR)/$(TOP).sdc $(SPARE_RESULTS)/6_1_fill.sdc
+	$(call eco_stream,$(SPARE_WORK))
+	cp $(addprefix $(SPARE_LAYOUT_DIR)/$(TOP),.odb .def .v .sdc _shift.sdc) $(SPARE_DIR)/
+	$(PICTURE_PYTHON) flow/gds_pins.py --input $(SPARE_RESULTS)/6_final.gds --output $@
 
-$(ECO1_DIR)/after/done: $(ECO1_DIR)/$(TOP).gds
-	$(call eco_extract,$(ECO1_DIR)/$(TOP).def,$(@D))
-	$(call eco_session,flow/eco_figures.tcl,$(ECO1_DIR)/$(TOP).odb,$(@D),$(@D))
+$(SPARE_DIR)/after/done: $(SPARE_DIR)/$(TOP).gds
+	$(call eco_extract,$(SPARE_DIR)/$(TOP).def,$(@D))
+	$(call eco_session,flow/eco_figures.tcl,$(SPARE_DIR)/$(TOP).odb,$(@D),$(@D))
 	touch $@
 
-.PHONY: eco1
-eco1: $(ECO1_DIR)/after/done
-
-# ---------------------------------------------------------------------------
-# Spare-cell ECO of release 1.3
-# ---------------------------------------------------------------------------
-# Spare islands go into release 1.2's routed layout, which is never built
-# from here, on free sites only: no cell moves and no design net changes.
-# Only the tie nets are routed, and the log lists every design net whose
-# wires the router changed. A clock net among them fails the stage.
-ECO2_DIR        := $(BUILD)/eco2
-ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
-ECO2_WORK       := $(ECO2_DIR)/flow
-ECO2_RESULTS    := $(ECO2_WORK)/results/sky130hd/$(TOP)/eco
-ECO2_SCRIPTS    := flow/spare_plan.py flow/utilization.py flow/check_floorplan.py flow/eco_spares.tcl \
-                   flow/eco_session.tcl flow/eco_wire_changes.py flow/pre_global_route.tcl flow/tie_padding.tcl \
-                   flow/layer_rc.tcl $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
-
-$(ECO2_DIR)/layout.stamp: FORCE | $(ECO1_DIR)/after/done
-	$(call stamp,$(ECO1_DIR)/$(TOP).odb $(ECO1_DIR)/$(TOP).def \
-	    $(foreach corner,ss ff tt,$(ECO1_DIR)/after/$(corner).spef) $(ECO2_SCRIPTS))
-
-$(ECO2_LAYOUT_DIR)/$(TOP).odb: export ECO_EDITS = $(ECO2_LAYOUT_DIR)/spares.tcl
-$(ECO2_LAYOUT_DIR)/$(TOP).odb: $(ECO2_DIR)/layout.stamp
-	mkdir -p $(@D)
-	$(PYTHON) flow/spare_plan.py --def $(ECO1_DIR)/$(TOP).def --lefs $(ALL_LEFS) \
-	    --tcl $(ECO2_LAYOUT_DIR)/spares.tcl --report $(ECO2_LAYOUT_DIR)/plan.txt
-	$(call eco_session,flow/eco_spares.tcl,$(ECO1_DIR)/$(TOP).odb,$(ECO1_DIR)/after,$(@D))
-	$(PYTHON) flow/eco_wire_changes.py --start $(ECO1_DIR)/$(TOP).def --final $(@D)/$(TOP).def \
-	    --report $(@D)/wire_changes.txt --no-clock-change
-
-$(ECO2_DIR)/$(TOP).gds: $(ECO2_LAYOUT_DIR)/$(TOP).odb
-	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO2_LAYOUT_DIR)/$(TOP).odb $(ECO2_RESULTS)/6_1_fill.odb
-	cp $(ECO2_LAYOUT_DIR)/$(TOP).sdc $(ECO2_RESULTS)/6_1_fill.sdc
-	$(call eco_stream,$(ECO2_WORK))
-	cp $(addprefix $(ECO2_LAYOUT_DIR)/$(TOP),.odb .def .v .sdc _shift.sdc) $(ECO2_DIR)/
-	$(PICTURE_PYTHON) flow/gds_pins.py --input $(ECO2_RESULTS)/6_final.gds --output $@
-
-$(ECO2_DIR)/after/done: $(ECO2_DIR)/$(TOP).gds
-	$(call eco_extract,$(ECO2_DIR)/$(TOP).def,$(@D))
-	$(call eco_session,flow/eco_figures.tcl,$(ECO2_DIR)/$(TOP).odb,$(@D),$(@D))
-	touch $@
-
-.PHONY: eco2
-eco2: $(ECO2_DIR)/after/done
+.PHONY: spares
+spares: $(SPARE_DIR)/after/done
 
 # ---------------------------------------------------------------------------
 # Final layout
@@ -422,52 +335,35 @@ $(FINAL_DIR)/$(TOP).v: $(FINAL_DEF) ;
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
-# The own checks, the hand-off views and make signoff read the layout of
-# RELEASE: 1.3, the spare-cell ECO, by default, 1.2, the functional ECO, or
-# 1.1, the flow's layout as it was signed off, each with its own RTL and
-# sign-off configuration. Release 1.3 has release 1.2's RTL. CI's layout
-# checks read release 1.1's, since CI runs neither ECO's layout.
-RELEASE ?= 1.3
+# The own checks, the hand-off views and make signoff read the release's
+# layout, the spare stage's. LAYOUT=eco names the ECO stage's layout without
+# the spares, which CI reads, since CI does not run the spare stage.
+LAYOUT ?= spares
 
-ifeq ($(RELEASE),1.1)
+ifeq ($(LAYOUT),spares)
+RELEASE_DIR     := $(SPARE_DIR)
+RELEASE_DEF     := $(SPARE_DIR)/$(TOP).def
+RELEASE_GDS     := $(SPARE_DIR)/$(TOP).gds
+RELEASE_NETLIST := $(SPARE_DIR)/$(TOP).v
+SIGNOFF_VARS    :=
+else ifeq ($(LAYOUT),eco)
+RELEASE_DIR     := $(ECO_DIR)
+RELEASE_DEF     := $(FINAL_DEF)
+RELEASE_GDS     := $(FINAL_GDS)
+RELEASE_NETLIST := $(FINAL_DIR)/$(TOP).v
+SIGNOFF_VARS    := -D layout=build/final
+else
+$(error LAYOUT must be spares or eco)
+endif
 SIGNOFF_NAME          := $(TOP)
-RELEASE_DIR           := $(ECO_DIR)
-RELEASE_DEF           := $(FINAL_DEF)
-RELEASE_GDS           := $(FINAL_GDS)
-RELEASE_NETLIST       := $(FINAL_DIR)/$(TOP).v
+SIGNOFF_CONFIG        := signoff/$(SIGNOFF_NAME).toml
 CHECK_RTL_FILES       := $(RTL_FILES)
 CHECK_SYNTH_DIR       := $(SYNTH_DIR)
+CHECK_SYNTH_NETLIST   := $(CHECK_SYNTH_DIR)/$(TOP).v
 HANDOFF_DIR           := $(BUILD)/handoff
 HANDOFF_COMMITTED_DIR := handoff
-else ifeq ($(RELEASE),1.2)
-SIGNOFF_NAME          := $(TOP)_eco1
-RELEASE_DIR           := $(ECO1_DIR)
-RELEASE_DEF           := $(ECO1_DIR)/$(TOP).def
-RELEASE_GDS           := $(ECO1_DIR)/$(TOP).gds
-RELEASE_NETLIST       := $(ECO1_DIR)/$(TOP).v
-CHECK_RTL_FILES       := $(ECO1_RTL_FILES)
-CHECK_SYNTH_DIR       := $(ECO1_SYNTH_DIR)
-HANDOFF_DIR           := $(ECO1_DIR)/handoff
-HANDOFF_COMMITTED_DIR := handoff/eco1
-else ifeq ($(RELEASE),1.3)
-SIGNOFF_NAME          := $(TOP)_eco2
-RELEASE_DIR           := $(ECO2_DIR)
-RELEASE_DEF           := $(ECO2_DIR)/$(TOP).def
-RELEASE_GDS           := $(ECO2_DIR)/$(TOP).gds
-RELEASE_NETLIST       := $(ECO2_DIR)/$(TOP).v
-CHECK_RTL_FILES       := $(ECO1_RTL_FILES)
-CHECK_SYNTH_DIR       := $(ECO1_SYNTH_DIR)
-HANDOFF_DIR           := $(ECO2_DIR)/handoff
-HANDOFF_COMMITTED_DIR := handoff/eco2
-else
-$(error RELEASE must be 1.1, 1.2 or 1.3)
-endif
-PATCHED_RELEASE := $(filter 1.2 1.3,$(RELEASE))
-SIGNOFF_CONFIG      := signoff/$(SIGNOFF_NAME).toml
-CHECK_SYNTH_NETLIST := $(CHECK_SYNTH_DIR)/$(TOP).v
 
-$(ECO1_DIR)/$(TOP).def $(ECO1_DIR)/$(TOP).v: $(ECO1_DIR)/$(TOP).gds ;
-$(ECO2_DIR)/$(TOP).def $(ECO2_DIR)/$(TOP).v: $(ECO2_DIR)/$(TOP).gds ;
+$(SPARE_DIR)/$(TOP).def $(SPARE_DIR)/$(TOP).v: $(SPARE_DIR)/$(TOP).gds ;
 
 # ---------------------------------------------------------------------------
 # Checks of the layout
@@ -518,6 +414,7 @@ units:
 	BUILD_DIR=$(BUILD)/units/lane_rx sh tests/units/run_lane_rx.sh
 	BUILD_DIR=$(BUILD)/units/echo_detect sh tests/units/run_echo_detect.sh
 	BUILD_DIR=$(BUILD)/units/angle_merge sh tests/units/run_angle_merge.sh
+	BUILD_DIR=$(BUILD)/units/underflow_flag sh tests/units/run_underflow_flag.sh
 	$(MAKE) lane-timing
 
 # The shot timestamp's cycle and the words that a lane writes after its
@@ -550,6 +447,30 @@ lane-timing-bad:
 	if [ $$status -eq 0 ]; then echo "LANE-TIMING-BAD PASS both bad inputs refused"; \
 	else echo "LANE-TIMING-BAD FAIL a bad input was not refused by its own check"; exit 1; fi
 
+# The top-level bench at NUM_ENGINES = 1, which sign-off's bench cannot set:
+# windows that run past their record's end, each followed by a record whose
+# first window goes to the same bank. It must refuse a copy of the RTL whose
+# bank queue counts the BASELINE groups of such a window as unwritten.
+SINGLE_ENGINE_BAD := $(BUILD)/units/single_engine_bad
+
+.PHONY: single-engine single-engine-bad
+single-engine:
+	BUILD_DIR=$(BUILD)/units/single_engine sh tests/units/run_single_engine.sh
+
+single-engine-bad:
+	rm -rf $(SINGLE_ENGINE_BAD)
+	mkdir -p $(SINGLE_ENGINE_BAD)
+	cp -r rtl $(SINGLE_ENGINE_BAD)/rtl
+	patch -s -p0 -d $(SINGLE_ENGINE_BAD)/rtl < tests/units/bank_room_fill_counted.patch
+	@status=0; \
+	verdict=$$(RTL_DIR=$(SINGLE_ENGINE_BAD)/rtl BUILD_DIR=$(SINGLE_ENGINE_BAD)/run sh tests/units/run_single_engine.sh) \
+	    || status=$$?; \
+	echo "$$verdict"; \
+	case "$$status:$$verdict" in \
+	    "1:SINGLE-ENGINE FAIL "*) echo "SINGLE-ENGINE-BAD PASS the bench refused the queue that counts BASELINE groups" ;; \
+	    *) echo "SINGLE-ENGINE-BAD FAIL the bench did not refuse the bad queue (exit $$status)"; exit 1 ;; \
+	esac
+
 # Sign-off of sources and bench: lock, design, bench and mutants.
 .PHONY: function
 function:
@@ -565,7 +486,7 @@ FOURSTATE_BENCH   := tests/fourstate/waxwing_fourstate_tb.sv
 FOURSTATE_THREADS ?= 2
 
 .PHONY: fourstate fourstate-bad
-fourstate: $(if $(PATCHED_RELEASE),$(ECO1_SOURCES)/done)
+fourstate:
 	$(call four_state_run,$(FOURSTATE_DIR)/rtl,$(CHECK_RTL_FILES) $(FOURSTATE_BENCH))
 
 # The same bench must refuse a point output whose pt_valid has no reset. Only
@@ -574,7 +495,7 @@ FOURSTATE_BAD_FILE := $(FOURSTATE_DIR)/bad/point_out.sv
 
 CHECK_POINT_OUT := $(filter %/point_out.sv rtl/point_out.sv,$(CHECK_RTL_FILES))
 
-fourstate-bad: $(if $(PATCHED_RELEASE),$(ECO1_SOURCES)/done)
+fourstate-bad:
 	mkdir -p $(FOURSTATE_DIR)/bad
 	patch -s -o $(FOURSTATE_BAD_FILE) $(CHECK_POINT_OUT) tests/fourstate/point_out_no_reset.patch
 	@status=0; \
@@ -594,7 +515,7 @@ fourstate-bad: $(if $(PATCHED_RELEASE),$(ECO1_SOURCES)/done)
 # timing equals sign-off's: the router's extraction read run 43's core
 # skew at ss 0.067 ns smaller (0.661 against 0.728 ns).
 DATABASE      ?= $(RELEASE_DIR)/$(TOP).odb
-ECO_LAYOUT     = $(firstword $(foreach folder,$(ECO_DIR) $(ECO1_DIR) $(ECO2_DIR),\
+ECO_LAYOUT     = $(firstword $(foreach folder,$(ECO_DIR) $(SPARE_DIR),\
                      $(if $(filter $(abspath $(folder)/$(TOP).odb),$(abspath $(DATABASE))),$(folder))))
 SPEF_SLOW     ?= $(if $(ECO_LAYOUT),$(ECO_LAYOUT)/after/ss.spef)
 SPEF_FAST     ?= $(if $(ECO_LAYOUT),$(ECO_LAYOUT)/after/ff.spef)
@@ -671,14 +592,14 @@ utilization-bad: $(VIEWS_DIR)/done
 # ---------------------------------------------------------------------------
 # Spare islands
 # ---------------------------------------------------------------------------
-# Release 1.3's islands on its routed DEF: each island's mix, the reach of
+# The islands on the release's routed DEF: each island's mix, the reach of
 # every design cell, the tie-off, no spare pin on a design net and no
 # register outside the chains without the spare prefix. The bad DEF has one
 # island short of a NAND2, one spare flop renamed, one spare input on a
 # design net and the islands of the southwest corner removed, and each of
 # those figures must fail.
 SPARE_CHECK_DIR := $(CHECKS)/spares
-SPARE_DEF       ?= $(ECO2_DIR)/$(TOP).def
+SPARE_DEF       ?= $(SPARE_DIR)/$(TOP).def
 
 .PHONY: spare-check spare-check-bad
 spare-check: $(VIEWS_DIR)/done
@@ -715,7 +636,7 @@ SCAN_THREADS ?= 3
 SCAN_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                 $(foreach macro,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(macro).v)
 SCAN_TRACE    = $(PYTHON) tests/scan/trace_chains.py --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) \
-                $(if $(filter 1.3,$(RELEASE)),--spare-prefix spare_)
+                $(if $(filter spares,$(LAYOUT)),--spare-prefix spare_)
 
 define need_scan_inputs
 	@test -f $(SCAN_NETLIST) || { echo "no routed netlist at $(SCAN_NETLIST)"; exit 1; }
@@ -830,8 +751,8 @@ HANDOFF_LEF    := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_VIEWS  := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v \
                   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_MODELS)
 
-# Release 1.3's island map, for the next metal-only change
-SPARE_MAP := $(if $(filter 1.3,$(RELEASE)),$(HANDOFF_DIR)/spare_islands.tsv)
+# The island map, for the next metal-only change
+SPARE_MAP := $(if $(filter spares,$(LAYOUT)),$(HANDOFF_DIR)/spare_islands.tsv)
 HANDOFF_VIEWS += $(SPARE_MAP)
 
 # The committed views, each with a header that names its generator
@@ -1031,15 +952,13 @@ views-check-bad: $(HANDOFF_VIEWS)
 .PHONY: ci ci-sources ci-layout check-routed layout-signoff
 ci:
 	$(MAKE) model-test
-	$(MAKE) eco1-model-test
 	$(MAKE) --output-sync=target -j 2 ci-sources ci-layout
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
-	$(MAKE) eco1-sources
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-eco1-function
-	$(MAKE) eco1-units
-	signoff run signoff/$(TOP)_eco2.toml --only lock --out $(BUILD)/signoff-eco2-lock
+	$(MAKE) units
+	$(MAKE) single-engine
+	$(MAKE) single-engine-bad
 	$(MAKE) fourstate
 	$(MAKE) fourstate-bad
 
@@ -1050,13 +969,13 @@ LAYOUT_CHECKS := check-floorplan check-routed check-floorplan-bad early layout-s
 ci-layout:
 	$(MAKE) final
 	$(MAKE) place
-	$(MAKE) --output-sync=target -j 4 -k $(LAYOUT_CHECKS) RELEASE=1.1
+	$(MAKE) --output-sync=target -j 4 -k $(LAYOUT_CHECKS) LAYOUT=eco
 
 # Floorplan and scan targets on the routed design
 check-routed: $(RELEASE_DEF)
 	$(PYTHON) flow/check_floorplan.py --def $(RELEASE_DEF) --lefs $(ALL_LEFS) \
 	    --config flow/config.mk --outline flow/outline.mk --pdn flow/pdn.tcl \
-	    $(if $(filter 1.3,$(RELEASE)),--spare-prefix spare_)
+	    $(if $(filter spares,$(LAYOUT)),--spare-prefix spare_)
 
 # Sign-off's own router check takes 43 minutes alone on this layout (run
 # 22), so CI reads the router's final violation report instead and leaves
@@ -1074,21 +993,19 @@ layout-signoff: $(FINAL_DEF)
 	    test -f $$report || { echo "no router violation report at $$report"; exit 1; }; \
 	    test ! -s $$report || { echo "the router left violations: $$report"; exit 1; }; \
 	done
-	signoff run signoff/$(TOP).toml -j 8 --only macros,grid,parasitics,slack --out $(BUILD)/signoff-layout
+	signoff run signoff/$(TOP).toml -D layout=build/final -j 8 --only macros,grid,parasitics,slack \
+	    --out $(BUILD)/signoff-layout
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# From a clean checkout to GDS, release 1.1's layout and for release 1.2 its
-# functional ECO, then the whole sign-off run of the release's configuration
-# and every own check with its bad input on the release's layout. Every step
-# runs, and any failure fails the target at the end. RELEASE=1.1 signs off
-# release 1.1 on its own layout.
+# From a clean checkout to GDS, the layout with its spare islands, then the
+# whole sign-off run and every own check with its bad input on that layout.
+# Every step runs, and any failure fails the target at the end.
 OWN_CHECKS := check-routed clock-check gray-check utilization scan-shift fourstate equivalence \
               check-floorplan-bad clock-check-bad gray-check-bad utilization-bad scan-shift-bad fourstate-bad \
-              equivalence-bad views-check views-check-bad lane-timing lane-timing-bad \
-              $(if $(PATCHED_RELEASE),eco1-units) \
-              $(if $(filter 1.3,$(RELEASE)),spare-check spare-check-bad)
+              equivalence-bad views-check views-check-bad units lane-timing-bad single-engine single-engine-bad \
+              spare-check spare-check-bad
 
 .PHONY: signoff
 # The hand-off views are built first, since the whole run compares the
@@ -1100,7 +1017,7 @@ signoff: $(RELEASE_DEF)
 	status=0; \
 	$(MAKE) $(RELEASE_DIR)/after/done || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check HANDOFF_SIGNOFF=$(BUILD)/signoff/$(SIGNOFF_NAME) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

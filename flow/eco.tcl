@@ -43,7 +43,27 @@ set nets_before [net_snapshot $block]
 # Nets that the router led far round the crowded strip below the notch and
 # the channels beside the SRAMs carry most of the slew misses. Buffered
 # again, their new nets took the same detours and lost up to 8 ns (run 22),
-# so they are kept as they are through the repairs.
+# so they are kept as they are through the repairs, unless the extraction
+# reads a slew miss on them: in run 57 four pins of two such nets, read
+# data of u_encoder_history[3] through the mouth of the channel between the
+# history rows, stayed up to 0.05 ns over the limit through every round.
+proc slew_miss_nets {block} {
+    set report [file join $::env(OUT) slew_misses.txt]
+    report_check_types -max_slew -violators > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set nets [dict create]
+    foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] 1
+        }
+    }
+    return $nets
+}
+set slew_nets [slew_miss_nets $block]
+
 proc detoured {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return 0 }
@@ -54,12 +74,13 @@ proc detoured {net} {
 }
 set held_nets {}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ![$net isDoNotTouch] && [detoured $net]} {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [detoured $net] && ![dict exists $slew_nets [$net getName]]} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
 }
-puts "nets held through the repairs for their detours: [llength $held_nets]"
+puts "nets held through the repairs for their detours: [llength $held_nets],\
+      nets with a slew miss on the extraction, never held: [dict size $slew_nets]"
 
 global_route -start_incremental -allow_congestion
 

@@ -26,6 +26,11 @@ set growth_steps 40
 # into the channel between record banks 2 and 3, 250 um from their registers.
 set engine_fill  0.50
 set small_fill   0.50
+# The detector and the angle merge grow toward each other below the lane
+# fence. At small_fill they overlapped by 15 um once the windows carried
+# the encoder sample marks (run 56), so these two are packed a little
+# tighter.
+set middle_fill  0.53
 set fence_gap    20.0
 set buffer_gap   30.0
 set pin_gap      30.0
@@ -202,8 +207,8 @@ dict set fences engine_0 [list $box_0]
 # stands east of the encoder histories, as tall as their block. The motion
 # compensator fills the bend between the detector and the line buffers,
 # next to engine 2.
-set box_detect [fence u_echo_detect $small_fill 0 $lanes_y1 [expr {$lanes_x1 - $fence_gap}] $lanes_y2 west]
-set box_merge  [fence u_angle_merge $small_fill [expr {$history_1_x2 + $buffer_gap}] $history_1_y1 0 $history_3_y2 east]
+set box_detect [fence u_echo_detect $middle_fill 0 $lanes_y1 [expr {$lanes_x1 - $fence_gap}] $lanes_y2 west]
+set box_merge  [fence u_angle_merge $middle_fill [expr {$history_1_x2 + $buffer_gap}] $history_1_y1 0 $history_3_y2 east]
 set box_motion [fence u_motion_comp $small_fill 0 $engine_y1 [expr {[lindex $box_2 0] - $fence_gap}] \
                     [expr {$lanes_y1 - $fence_gap}] west]
 dict set fences u_echo_detect [list $box_detect]

@@ -8,10 +8,15 @@ patience = 3
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
+# The release's layout carries the spare islands. CI reads the ECO stage's
+# layout before the spares (-D layout=build/final).
+[vars]
+layout = "build/spares"
+
 [files]
 synth = "build/synth/waxwing.v"
-def   = "build/final/waxwing.def"
-gds   = "build/final/waxwing.gds"
+def   = "$layout/waxwing.def"
+gds   = "$layout/waxwing.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -153,3 +158,7 @@ built     = "build/handoff/waxwing_shift_ff_n40C_1v95.lib"
 [[rebuilt]]
 committed = "handoff/waxwing_shift_tt_025C_1v80.lib"
 built     = "build/handoff/waxwing_shift_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "handoff/spare_islands.tsv"
+built     = "build/handoff/spare_islands.tsv"
