@@ -84,6 +84,40 @@ puts "nets held through the repairs for their detours: [llength $held_nets],\
 
 global_route -start_incremental -allow_congestion
 
+# A detoured net with a slew miss gets a buffer at the point of its route
+# furthest from its pins, so that each half has half the wire. The repair
+# cannot see the detour in its estimate, and the router cannot be told to
+# take a shorter way: in run 58 a net of 136 um kept a route of 2,213 um.
+set dbu [$block getDbUnitsPerMicron]
+set detour_buffers 0
+foreach name [dict keys $slew_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || ![detoured $net]} continue
+    set box [$net getTermBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set furthest -1
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance > $furthest} {
+            set furthest $distance
+            set apex [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+    if {$furthest < 0} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [list $name]] -location $apex \
+        -buffer_name detour_buffer -net_name detour_buffer
+    incr detour_buffers
+}
+puts "buffers at the far point of a detoured net with a slew miss: $detour_buffers"
+
+
 # ---------------------------------------------------------------------------
 # Slew, load and fanout
 # ---------------------------------------------------------------------------
