@@ -871,7 +871,7 @@ outline. The drop limit is 3% of 1.8 V, which is 54 mV.
 9.5 Spare cells
 ---------------
 
-From release 1.3 the layout carries islands of spare cells, so that a later
+The layout carries islands of spare cells, so that a later
 fix can be made in the metal layers alone. Each island holds the cells that
 a fix of a few gates and up to two flops needs in the control paths of this
 design. The kinds of change that the mix is drawn from are listed below.
@@ -926,42 +926,41 @@ series stacks, so the islands take the AND-OR and OR-AND cells with an
 output stage instead, and an island's inverter gives the inversion where a
 fix needs it. The NOR2 is taken at drive 4 for the same reason.
 
-The count starts from 1% of the design's 166,423 placed standard cells
-(taps, fill and spares aside), 1,664 cells or 139 islands of 12. Every
+The count starts from 1% of the design's 174,051 placed standard cells
+(taps, fill and spares aside), 1,741 cells or 145 islands of 12. Every
 design cell must lie within 250 um, Manhattan, of the centre of an island,
 taken as the centre of the box of its cells. The fences' cells are dense,
-and their share of the 139 islands covers them several times over. The
-channels hold 10,433 cells, 6% of the design, in thin lines along the
+and their share of the 145 islands covers them several times over. The
+channels hold 10,906 cells, 6% of the design, in thin lines along the
 macros and the die's edges (the south edge, the record banks' channels and
 the notch), and the reach alone needs about 50 islands there where their
 share is 9. The channels therefore keep the islands that the reach needs,
-the fences share the rest of the 139 in proportion to their cells, and
+the fences share the rest of the 145 in proportion to their cells, and
 islands are added where the reach still falls short. The plan aims at
-240 um to leave room for the packing. The result is 155 islands and 1,860
-spare cells, 1.1% of the design's cells and 18,812 um2, which raise the
-utilization over the L from 55.68% to 55.89%, under the 56% limit.
+240 um to leave room for the packing. The result is 168 islands and 2,016
+spare cells, 1.2% of the design's cells and 20,390 um2, which raise the
+utilization over the L from 56.47% to 56.70% (run 59).
 
-The islands of each unit are listed below. One island for a channel cell
-between engines 2 and 3, where the channel has no free site, stands in
-engine 3's fence.
+The islands of each unit are listed below. Of the 21 islands added for
+the reach, 22 stand in the channels and one in engine 2's fence.
 
 .. table:: Islands by unit
 
    ======================== ========== ========= ==========
    Unit                     Cells      Share     Islands
    ======================== ========== ========= ==========
-   engines 0 to 3, each     24,625 to  14 to 15  14 to 15
-                            25,445
-   motion compensator       19,114     11        11
-   angle merge              15,849     9         9
-   echo detector            9,253      5         5
-   lanes and deskew         8,544      5         5
-   point output             2,930      2         2
-   channels                 10,433     50        65
+   engines 0 to 3, each     25,705 to  15 to 16  15 to 17
+                            26,398
+   motion compensator       19,388     12        12
+   angle merge              18,071     11        11
+   echo detector            10,516     6         6
+   lanes and deskew         8,475      5         5
+   point output             3,035      2         2
+   channels                 10,906     47        69
    ======================== ========== ========= ==========
 
 The share is that of the plan's second pass, in which the channels keep
-the 50 islands that the first pass needed for the reach.
+the 47 islands that the first pass needed for the reach.
 
 Within each fence and within the channels, k-means on the cells' places
 sets the islands' centres. An island's cells take the free sites nearest
