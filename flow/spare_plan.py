@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # spare_plan.py : spare-cell islands planned in a routed layout
 # ---------------------------------------------------------------------------
-"""Plans the spare-cell islands of release 1.3 in release 1.2's routed DEF.
+"""Plans the spare-cell islands in the ECO stage's routed DEF.
 
 The island count is 1% of the design's placed standard cells over the
 cells of one island. Islands are shared among the fences and the channels
@@ -264,7 +264,7 @@ def pack(centre, cells, runs, site, units):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--def", dest="def_file", required=True, help="release 1.2's routed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="the ECO stage's routed DEF")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="output: the islands for the layout script")
     parser.add_argument("--report", required=True, help="output: the plan's figures")
