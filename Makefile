@@ -7,6 +7,7 @@
 PROJECT_ROOT := $(abspath .)
 BUILD        ?= $(PROJECT_ROOT)/build
 PDK_ROOT     ?= /opt/pdk
+export PDK_ROOT
 FLOW_HOME    ?= /opt/orfs/flow
 THREADS      ?= 8
 PYTHON       ?= python3
