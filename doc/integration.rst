@@ -11,46 +11,15 @@ Waxwing-KRP is delivered to the total station SoC as one hardened, flat
 sky130hd block named ``waxwing``. It holds four fit engines and 12 SRAM
 macros, runs its core on ``core_clk`` at 100 MHz and takes four recovered
 lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
-stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract and six
-Liberty timing models.
+stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract, six
+Liberty timing models and a map of the spare cells.
 
-Release 1.2 is release 1.1 with one functional ECO, which makes the
-``STATUS`` underflow bits write-one-to-clear, and release 1.3 is release
-1.2 with spare cells for metal-only changes. What they change for the SoC
-is given in sections 10 and 11, and everything else below holds for all
-three releases.
-The body of this note describes release 1.1, the layout of run 46. Every figure below
-is from run 46 unless another run is named. Run 46 was made by ``make
-signoff`` from a clean checkout of commit 65d7120. It built the layout
-through the ECO stage, wrote the hand-off views and ran the project's own
-checks with their bad inputs, all but the view checks, which need
-sign-off's timing. The whole sign-off run and then the view checks were
-made on the same build by calls of their own (section 9). Sign-off
-figures are those of that whole sign-off run.
-
-The placement step, pins, scan chains and outline are unchanged from
-run 40, and the layout differs from the clock tree step on (Clock Trees,
-section 6). Every clock tree is now built from size-16 clock buffers and
-inverters only, with the tree builder's load ratio at 1.2 and a sink slew
-bound of 0.25 ns. The core tree has 9 to 11 levels below its mux, where
-it had 11 to 14 in run 40. Run 44 was stopped when run 43's core tree,
-read with the ECO stage's extraction, whose timing equals sign-off's, gave
-0.728 ns of skew at ss against the 0.7 ns limit, and since then the ECO
-stage gives a clock delay cell to each clock leaf that drives only scan
-lockup latches and the clock and Gray checks read that extraction whenever
-they judge the ECO stage's layout (Clock Trees, section 7). The ECO stage
-extracts its three corners in separate sessions that run side by side and
-give the same SPEFs as before, and the report of ``make clock-check``
-lists the stages of the paths to the latest and earliest sinks. Release
-1.0 (run 40) differs from release 1.1 in its clock trees and in what the
-flow builds after them.
-
-The hand-off views committed at commit 65d7120 were rebuilt from run 45's
-layout, and sign-off found them equal to those built in run 46 (section
-8.3). The whole sign-off run of run 46 gave SIGNOFF PASS, every own check
-passed and every bad input was refused, so the block is signed off
-(section 9). The view checks passed when they were run again after the
-whole sign-off run, because ``make signoff`` reached them before that run.
+These notes describe release 1.4, the layout of run 59. The views are
+written by ``make views`` into ``build/handoff/``, and the abstract, the
+SDCs, the timing models and the island map are committed in ``handoff/``.
+Every figure below is from run 59's final layout. Timing and slew are those
+of its ECO stage on an extraction with sign-off's rules. What the earlier
+releases differ in is given in section 10.
 
 1. Outline and Pins
 ===================
@@ -85,7 +54,9 @@ rectangle. The notch holds no pin, obstruction or other shape on any layer
 of the abstract. The L is not described by an ``OVERLAP`` shape, so a
 placer that checks macro overlap by the box will treat the notch as taken.
 In the layout the die is the box, and the notch is closed to cells, wires
-and grid by the rows, a placement blockage and routing obstructions.
+and grid by the rows, a placement blockage and routing obstructions. The
+flow's final step drops the routing obstructions from the DEF, and no net
+is wired in the notch in run 59.
 
 1.2 Pins
 --------
@@ -166,32 +137,14 @@ at 1.8 V (Waxwing-KRP Block Specification, section 9.4). The budget is
 counted from the strap ends, so none of it is left for the SoC's ring and
 grid up to them.
 
-The whole sign-off run of run 46 measured the static drop with each rail
-fed only at its 208 strap ends, at the power of the bench's workload
-(247,956 ns in mode ``func`` at tt). Both rails are worst beside the same
-core clock buffer, near (2,022.2, 742.6) on ``VDD`` and (2,022.2, 739.8)
-on ``VSS``. The figures are listed below.
-
-.. table:: Power and static IR drop, whole sign-off run of run 46
-
-   ============================ ======================================
-   Quantity                     Value
-   ============================ ======================================
-   power at the workload        319.0 mW
-   internal, switching,         196.4 mW, 62.4 mW, 0.18 mW
-   leakage
-   clock network                51.9 mW
-   SRAM macros                  119.8 mW
-   drop on ``VDD``              0.70% (12.7 mV)
-   drop on ``VSS``              0.72% (12.9 mV)
-   worst rail                   0.72% (12.92 mV), limit 3% (54 mV)
-   ============================ ======================================
+Sign-off measures the drop with each rail fed only at its 208 strap ends,
+at the power of the bench's workload in mode ``func`` at tt. In run 60 the
+block drew 326.1 mW, and the worst static drop was 12.8 mV (0.71%) on
+``VDD`` and 13.1 mV (0.73%) on ``VSS``.
 
 Each SRAM is counted in power and drop at its typical Liberty power plus
-5 mW (section 7), so both figures are estimates. The total exceeds the sum
-of internal, switching and leakage power by 60.0 mW, which is that 5 mW
-for each of the 12 SRAMs. The activity comes from a simulation without
-cell delays, which leaves glitch power out.
+5 mW (section 7), so both figures are estimates. The activity comes from a
+simulation without cell delays, which leaves glitch power out.
 
 3. Clocks
 =========
@@ -211,15 +164,15 @@ below.
    Clock          SDC period   Pin                                Root
    ============== ============ ================================== ====================================================
    ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
-                               8 um east of the corner            sink is nearest, placed at (2,140.9, 1,398.3)
-                                                                  before legalization in run 46
+                               8 um east of the corner            sink is nearest, placed at (2,142.9, 1,396.5)
+                                                                  before legalization in run 59
    ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
-                                                                  1,414.0, before legalization in run 46
+                                                                  1,414.0, before legalization in run 59
    ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
    ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
    ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
    ``test_clk``   40.000 ns    notch west edge, y 1,433.10,       one port buffer to all five muxes, to the four lane
-                               8 um north of the corner           muxes through a chain of two delay cells
+                               8 um north of the corner           muxes through a chain of three cells
    ============== ============ ================================== ====================================================
 
 The lane clocks are 100 MHz +/-200 ppm and asynchronous to ``core_clk`` and
@@ -227,74 +180,64 @@ to each other, and the SDC period of 9.998 ns is that of the fastest lane.
 Each lane clock runs from its pin straight to its mux and does not pass the
 delay chain. In mode ``shift`` the chain delays the lane trees towards the
 core tree, so that the lane domains can be timed as one clock with the core.
-In run 46 the flow chose the chain at the clock tree step for an aim of
-2.137 ns at ss and 0.894 ns at ff, the core tree's delay less the lane
-trees' by its estimate, and the chain of two cells gave 2.247 ns and
-0.814 ns. ``test_clk`` is not used in mode ``func``.
+In run 59 the flow chose the chain at the clock tree step for an aim of
+2.445 ns at ss and 1.003 ns at ff, the core tree's delay less the lane
+trees' by its estimate. The chain of a buffer and two delay cells
+(``buf_1``, ``dlygate4sd3_1``) gave 2.405 ns and 0.867 ns. ``test_clk`` is
+not used in mode ``func``.
+
+Every clock tree is built from size-16 clock buffers and inverters, with a
+sink slew bound of 0.25 ns. The ECO stage gives a clock delay cell
+(``clkdlybuf4s25_2``) to each leaf of the core tree that drives only scan
+lockup latches.
 
 3.2 Insertion Delay
 -------------------
 
 The insertion delays below were measured by ``make clock-check`` on run
-46's final layout, within ``make signoff``. The check read the ECO stage's
-extraction of that layout, whose timing equals sign-off's. It is made at
-each corner with the kit's rules (max RC at ss, min RC at ff) and its
-nominal cut resistances, and the check applies none of the SDC's 5% OCV
-derates. A sink's latency is the arrival of the rising edge at its clock
-pin, counted from 0 at the block's clock port. The sinks are the clock
-pins of registers and latches and both clock pins of each SRAM. Skew is
-the latest latency less the earliest.
+59's final layout, with the spare islands. The check read the extraction
+of that layout that the flow makes with sign-off's rules. It is made at each
+corner with the kit's rules (max RC at ss, min RC at ff) and its nominal
+cut resistances, and the check applies none of the SDC's 5% OCV derates. A
+sink's latency is the arrival of the rising edge at its clock pin, counted
+from 0 at the block's clock port. The sinks are the clock pins of
+registers and latches and both clock pins of each SRAM. Skew is the latest
+latency less the earliest.
 
-.. table:: Insertion delay by clock and corner, run 46, ECO stage's extraction (ns)
+.. table:: Insertion delay by clock and corner, run 59 (ns)
 
    ============== ======= ================ ======= ================ ======= ==================
    Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
                                                                             skew)
    ============== ======= ================ ======= ================ ======= ==================
-   ``core_clk``   29,530  3.441 to 4.124   0.682   1.306 to 1.552   0.246   4.5, 0.7
-   ``lane_clk0``  517     1.558 to 1.631   0.073   0.582 to 0.622   0.040   3.5, 0.5
-   ``lane_clk1``  517     1.632 to 1.708   0.076   0.612 to 0.653   0.041   3.5, 0.5
-   ``lane_clk2``  517     1.605 to 1.709   0.104   0.603 to 0.650   0.047   3.5, 0.5
-   ``lane_clk3``  517     1.594 to 1.800   0.207   0.594 to 0.650   0.056   3.5, 0.5
+   ``core_clk``   30,442  3.822 to 4.497   0.675   1.429 to 1.699   0.270   4.5, 0.7
+   ``lane_clk0``  517     1.443 to 1.584   0.141   0.543 to 0.610   0.067   3.5, 0.5
+   ``lane_clk1``  517     1.605 to 1.731   0.127   0.598 to 0.660   0.062   3.5, 0.5
+   ``lane_clk2``  517     1.598 to 1.721   0.123   0.596 to 0.656   0.060   3.5, 0.5
+   ``lane_clk3``  517     1.580 to 1.654   0.075   0.597 to 0.635   0.038   3.5, 0.5
    ============== ======= ================ ======= ================ ======= ==================
 
-Every tree is within its limits at both corners, and the core tree's skew
-at ss is 0.018 ns inside its limit. The core tree's sinks are 29,502
-registers, 4 lockup latches and the 24 clock pins of the SRAMs. The SRAM
-clock pins lie between 3.493 and 4.018 ns at ss and between 1.320 and
-1.504 ns at ff, inside the registers' range. The ECO stage gave the leaf
-of each lockup latch on the core tree a clock delay cell
-(``clkdlybuf4s25_2``), and the four latches take the clock between 3.663
-and 4.044 ns at ss. At both corners the latest core sink is a register of
-fit engine 1 (``operand_fine[1]``) and the earliest is another register
-of the same engine (``fine_samples[143]``), below its peak clock gate. The
-16 clock gates take the core clock at their inputs between 1.768 and
-2.341 ns at ss and between 0.682 and 0.901 ns at ff.
+Every tree is within its limits at both corners. The core tree's insertion
+at ss is 3 ps inside its 4.5 ns limit (section 9.4), and its skew at ss is
+0.025 ns inside its limit. The core tree's sinks are 30,414 registers, 4
+lockup latches and the 24 clock pins of the SRAMs. At both corners the
+earliest core sink is the clock pin ``clk0`` of the SRAM of record bank 2,
+and the SRAM clock pins lie between 3.822 and 4.406 ns at ss and between
+1.429 and 1.653 ns at ff. The latest core sink is a register of fit engine
+3 at the far end of the south leg (``u_correlator.group_sum[0][18]`` at
+ss), which the clock reaches through the mux and 11 tree cells. The four
+lockup latches on the core tree take the clock between 4.183 and 4.396 ns
+at ss. The 16 clock gates take the core clock at their inputs between
+2.050 and 2.728 ns at ss and between 0.774 and 1.034 ns at ff.
 
-Each lane tree has 516 registers and one lockup latch. On lanes 0 to 2
-the latch is the earliest sink. Lane 3's latch has a delay cell on its
-leaf, so it is the latest sink of its tree (1.800 ns at ss) and sets that
-tree's skew of 0.207 ns. A lockup latch holds its data for half a cycle,
-so the later clock costs it no margin.
+Each lane tree has 516 registers and one lockup latch, and on every lane
+the latch is the earliest sink. No lane leaf carries a delay cell. A
+lockup latch opens half a cycle after the edge that launches its data, so
+a difference of about 0.1 ns in its clock costs no margin.
 
-``make clock-check`` does not measure tt. The whole sign-off run of run 46
-gives the mean arrival of each clock at its registers at every corner,
-which is listed below, ``test_clk`` in mode ``shift`` and the others in
-mode ``func``. The earliest and latest latencies at tt and those of
-``test_clk`` were not measured.
-
-.. table:: Mean clock arrival at the registers, whole sign-off run of run 46 (ns)
-
-   ============== ======== ======== ========
-   Clock          ss       tt       ff
-   ============== ======== ======== ========
-   ``core_clk``   3.790    2.135    1.437
-   ``lane_clk0``  1.615    0.902    0.613
-   ``lane_clk1``  1.690    0.946    0.644
-   ``lane_clk2``  1.687    0.947    0.644
-   ``lane_clk3``  1.626    0.904    0.608
-   ``test_clk``   4.209    2.347    1.575
-   ============== ======== ======== ========
+``make clock-check`` does not measure tt. The latencies at tt, those of
+``test_clk`` and the mean arrival of each clock at its registers were not
+measured on run 59 for these notes.
 
 4. Port Timing
 ==============
@@ -359,46 +302,39 @@ budgets are listed below.
    ======================================================== ============== =========== ===========
 
 The core budgets of mode ``func`` and all budgets of mode ``shift`` count
-from the mean arrival of the clock at the block's registers, after the
-tree, and not from the clock pin. The stand-alone SDCs write this as a
-reference pin, the clock pin of the register that lies nearest the mean
-arrival at each corner. In run 46 that register is
-``u_fit_engine[2].u_engine.u_template_store.phase_taps[3][10][6]`` in
-mode ``func`` and ``u_angle_merge.out_point[15]`` in mode ``shift``. The
-means are listed in section 3.2 (3.790 ns for ``core_clk`` and 4.209 ns
-for ``test_clk`` at ss). For the budgets to hold in the SoC, its registers
-on these interfaces must see ``core_clk`` close to that internal arrival.
-The Liberty models include the tree in their arcs from the clock port, so
-a timing run of the SoC with the models checks this directly.
+from the mean arrival of the clock at the block's registers, after the tree,
+and not from the clock pin. The stand-alone SDCs write this as a reference
+pin, the clock pin of the register that lies nearest the mean arrival at
+every corner. In run 59 that register is ``u_fit_collect.spare[80]`` in mode
+``func``, a bit of the collector's stall register and no spare cell, and
+``u_fit_engine[1].u_engine.u_template_store.phase_taps[1][7][1]`` in mode
+``shift``. Sign-off's mean arrivals in run 60 were 4.113 ns at ss,
+2.309 ns at tt and 1.551 ns at ff for ``core_clk`` in mode ``func``, and
+4.526 ns, 2.521 ns and 1.688 ns for ``test_clk`` in mode ``shift``.
+For the budgets to hold in the SoC, its registers on these interfaces must
+see ``core_clk`` close to that internal arrival. The Liberty models include
+the tree in their arcs from the clock port, so a timing run of the SoC with
+the models checks this directly.
 
-Sign-off bounds how far the block's own port registers lie from the mean.
-Its largest figures in the whole sign-off run of run 46 are listed below,
-and all passed.
-
-.. table:: Port registers' distance from the mean arrival, whole sign-off run of run 46
-
-   ========== ============= =========== ========= ============== ===============
-   Mode       Clock         Registers   Corner    Largest        Sign-off's bar
-   ========== ============= =========== ========= ============== ===============
-   ``func``   ``core_clk``  226         ss        0.238 ns       0.5 ns
-   ``func``   lane clocks   14 each     ss        0.019 ns       0.5 ns
-   ``shift``  ``test_clk``  282         ss        0.233 ns       1.2 ns
-   ========== ============= =========== ========= ============== ===============
+Sign-off bounds how far the block's own port registers lie from the mean,
+at 0.5 ns for ``core_clk`` and the lane clocks in mode ``func`` and at
+1.2 ns for ``test_clk`` in mode ``shift``. These distances were not
+measured on run 59 for these notes.
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
-tree's insertion then counts against hold at the capture registers, and
-the block repairs that hold on the data side. Every port endpoint meets
-setup and hold at every corner in the whole sign-off run of run 46
-(section 9).
+tree's insertion then counts against hold at the capture registers, and the
+block repairs that hold on the data side. Every endpoint, the port endpoints
+among them, meets setup and hold at every corner in the ECO stage's timing
+of run 59 (section 9.3).
 
 5. Resets
 =========
 
-Each domain has an active-low reset port. A reset is asserted
-asynchronously and released through a two-stage ``reset_sync`` in each
-domain that it clears, so a domain's clock must run for the release to take
-effect there. The reset ports are listed below (Waxwing-KRP Block Specification,
-section 3.2).
+Each domain has an active-low reset port. A reset is asserted asynchronously
+and released through a two-stage ``reset_sync`` in each domain that it
+clears, so a domain's clock must run for the release to take effect there.
+The reset ports are listed below (Waxwing-KRP Block Specification, section
+3.2).
 
 .. table:: Reset ports
 
@@ -420,14 +356,16 @@ section 3.2).
 
 Each reset may be asserted alone or together with the others. While the
 core is in reset ``enc_ready``, ``pt_valid`` and ``reg_ack`` are low, so no
-port takes a transfer. A register request that is present when
-``core_rst_n`` rises, or in the first cycle after, is held and then
-acknowledged in the fifth cycle after the release. After a
-core reset all lanes are down until alignment words arrive on all four
-lanes. A lane reset alone resets no core register and does not affect the
-register port, and at most the two records that start after its release
-are lost. The ``TEMPLATE`` taps have no reset and must be written before
-the first fit.
+port takes a transfer. ``enc_ready`` rises at the fourth rising edge of
+``core_clk`` after ``core_rst_n`` rises, one cycle after the core units
+leave reset (Waxwing-KRP Interface, section 3.1). A register request that
+is present when ``core_rst_n`` rises, or in the first cycle after, is held
+and then acknowledged in the fifth cycle after the release. After a core
+reset all lanes are down until alignment words arrive on all four lanes. A
+lane reset alone resets no core register and does not affect the register
+port, and at most the two records that start after its release are lost.
+The ``TEMPLATE`` taps have no reset and must be written before the first
+fit.
 
 In mode ``shift`` the resets are held high for the whole shift, and the
 shift SDC holds them at 1. While ``scan_mode`` is high each ``reset_sync``
@@ -473,7 +411,7 @@ data after a shift and must be written again before the next fit.
 ``scan_mode`` and ``scan_en`` are held constant by case analysis in both
 modes, so their changes are not timed. ``scan_en`` reaches the scan
 registers and clock gates through a buffer tree whose delay was not measured
-on run 46, and the SoC's test controller must leave that tree time to
+on run 59, and the SoC's test controller must leave that tree time to
 settle between each change and the next ``test_clk`` edge. In mode
 ``func`` each ``scan_out`` bit is the output of its chain's last register,
 so its value must not be relied on.
@@ -488,32 +426,32 @@ entered through a lockup latch on the core tree and left through one on
 the lane tree, each clocked by the tree of the register before it. The
 latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, open while their clock is
 low, named ``u_scan_lockup_K_N``, and they add no shift cycle. The chains
-of run 46 are listed below from the stitch's chain report, which is the
-same as run 40's.
+of run 59 are listed below from the stitch's chain report.
 
-.. table:: Scan chains, run 46
+.. table:: Scan chains, run 59
 
    ====== ========== ======== ==========================================
    Chain  Registers  Lockups  Registers by domain, from ``scan_in``
    ====== ========== ======== ==========================================
-   0      3,945      2        core 1,816, lane 0 516, core 1,613
-   1      3,945      2        core 1,122, lane 1 516, core 2,307
-   2      3,945      2        core 25, lane 2 516, core 3,404
-   3      3,945      2        core 229, lane 3 516, core 3,200
-   4      3,945      0        core 3,945
-   5      3,945      0        core 3,945
-   6      3,945      0        core 3,945
-   7      3,951      0        core 3,951
+   0      4,059      2        core 2,006, lane 0 516, core 1,537
+   1      4,059      2        core 1,322, lane 1 516, core 2,221
+   2      4,059      2        core 294, lane 2 516, core 3,249
+   3      4,059      2        core 229, lane 3 516, core 3,314
+   4      4,059      0        core 4,059
+   5      4,059      0        core 4,059
+   6      4,059      0        core 4,059
+   7      4,065      0        core 4,065
    ====== ========== ======== ==========================================
 
-The chains hold 31,566 registers in all. A full load or unload takes as
-many ``test_clk`` cycles as the longest chain, 3,951, which is 158.04 us at
-25 MHz. ``make scan-shift`` traced the chains of run 46's final netlist,
-found them equal to the stitch's report, and shifted a pattern through
-all 8 in the simulator over 11,989 cycles with every chain passing. Each
-of the 848 reset nets that the shift watched stayed high over the whole
-shift. Hold in mode ``shift`` is met at all corners in the whole sign-off
-run of run 46, with +0.057 ns at ff as the worst.
+The chains hold 32,478 registers in all. A full load or unload takes as
+many ``test_clk`` cycles as the longest chain, 4,065, which is 162.60 us at
+25 MHz. The 336 flops of the spare islands are on no chain (section 8.4).
+``make scan-shift`` traced the chains of run 59's final netlist, found
+them equal to the stitch's report, and shifted a pattern through all 8 in
+the simulator over 12,331 cycles with every chain passing. Each of the 882
+reset nets that the shift watched stayed high over the whole shift.
+Hold in mode ``shift`` is met at all corners in the ECO stage's timing of
+run 59, with +0.106 ns at ff as the worst.
 
 7. SRAM Views
 =============
@@ -553,8 +491,9 @@ estimates:
 ---------
 
 The views are written by ``make views`` from the final routed database,
-the output of the ECO stage. The abstract, the stand-alone SDCs and the six
-models are also committed with the block's sources by ``make
+the output of the spare stage, which places the spare islands into the ECO
+stage's routed layout. The abstract, the stand-alone SDCs, the six models
+and the island map are also committed with the block's sources by ``make
 views-update``, and sign-off holds each committed copy equal to the one
 just built. The views are listed below (Waxwing Hand-off Views, section 1).
 
@@ -583,6 +522,7 @@ just built. The views are listed below (Waxwing Hand-off Views, section 1).
    ``waxwing_shift_ss_100C_1v60.lib``     shift, ss 1.60 V 100 C    timing model
    ``waxwing_shift_ff_n40C_1v95.lib``     shift, ff 1.95 V -40 C    timing model
    ``waxwing_shift_tt_025C_1v80.lib``     shift, tt 1.80 V 25 C     timing model
+   ``spare_islands.tsv``                  none                      map of the spare islands (section 8.4)
    ====================================== ========================= ============================================
 
 Each corner pairs the kit's standard-cell library with the SRAMs' typical
@@ -607,14 +547,24 @@ are the delays without derates, for the SoC's derates to act on, so their
 early and late arcs are equal. Clock uncertainty is left to the SoC. The
 arcs from a clock port include the block's clock tree.
 
+Release 1.4 is a new layout, so its models differ from those of release
+1.3 (section 9.4). Of the 1,030 delay and constraint tables of each model
+of mode ``func``, one is within 0.5 ps of release 1.3's at ss and 3 are at
+ff. Taken at zero input slew and the smallest load, the arcs of mode
+``func`` moved by a median of 222 ps at ss and 77 ps at ff, and by up to
+1.35 ns at ss on the clock-to-output of ``reg_rdata[17]``, which is now
+later. The SoC must time
+release 1.4 with its own models and SDCs.
+
 8.3 Checks
 ----------
 
 ``make views`` itself refuses a GDS whose pins lack their labels, a netlist
 that differs from the flow's final one and an abstract with a pin off the
-L's edges or in the notch. These checks passed when the views of run 46
-were built, with 311 pins labelled in the GDS and 166,351 instances equal
-to the flow's netlist.
+L's edges or in the notch. These checks passed when the views of run 59 were
+built, with 311 pins labelled in the GDS and 176,079 instances equal to the
+flow's netlist. The abstract's pins, size and obstructions are equal to
+those of release 1.3, and its antenna figures are new.
 
 ``make views-check`` reads each stand-alone SDC back in a fresh timing
 session with the netlist and each corner's SPEF. Its worst setup and hold
@@ -624,130 +574,146 @@ port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
 its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
 these checks refuse a spoiled view.
 
-``make signoff`` reached both checks before the whole sign-off run had
-been made, and both stopped there on sign-off's missing timing report
-(section 9). They were run again on the same build after the whole
-sign-off run of run 46, and both passed. The results are listed below.
+In run 60 every stand-alone SDC matched sign-off's worst setup and hold
+slack at every corner of both modes to within 3 ps at any port endpoint, and
+every model arc matched the port timing to within 12 ps (``reg_rdata[8]``
+in mode ``shift`` at ss). ``make views-check-bad`` saw every check refuse
+its spoiled view.
 
-.. table:: View checks against the whole sign-off run of run 46
+8.4 Spare Islands
+-----------------
 
-   ====================================== ====================== ==========================================
-   Check                                  Limit                  Run 46
-   ====================================== ====================== ==========================================
-   worst setup and hold slack by the      2% of the period       equal to sign-off's at every mode and
-   stand-alone SDCs                                              corner
-   slack at port endpoints by the         2% of the period       3 ps at most (mode ``shift``, ss and ff)
-   stand-alone SDCs
-   model arcs against the port timing     50 ps                  10 ps at most, ``pt_data[34]`` late fall
-                                                                 in mode ``shift`` at ss
-   every spoiled view refused             all                    all (``make views-check-bad``)
-   committed views equal to built ones    equal                  the abstract, both SDCs and the six
-                                                                 models equal (sign-off)
-   ====================================== ====================== ==========================================
+The routed layout holds 168 islands of spare cells, ready for a later
+change in the metal layers alone. They were placed into the ECO stage's
+routed layout by the method of release 1.3, with no start cell moved. The
+islands' cells, their placement and the rules of their use are given in
+the specification (Waxwing-KRP Block Specification, section 9.5). The
+island map, ``handoff/spare_islands.tsv``, lists each island's unit,
+centre, box, tie net and cells for whoever makes the next change.
+
+Each island holds two inv_2, two nand2_2, one nor2_4, one a21o_2, one
+o21a_2, one mux2_2, one buf_2, two dfrtp_2 and one conb_1, named
+``spare_NNN_KIND``. Every input is tied low by the island's own tie cell
+on the net ``spare_NNN_tie_lo``, so the flops hold reset with clock and
+data low, and every output is open. The spare flops are not on a scan
+chain and are no clock sinks. A fix that uses one leaves it outside the
+chains.
+
+The figures of the islands are listed below, from ``make spare-check`` on
+run 59's final layout, with the area and leakage from the kit's cell views.
+
+.. table:: Spare islands, run 59
+
+   ========================================== ==================== ===============
+   Figure                                     Run 59               Limit
+   ========================================== ==================== ===============
+   islands, cells                             168, 2,016
+   cell area                                  20,390 um2
+   farthest design cell from an island        238.9 um             250 um
+   tie nets, median and widest half perimeter 35.6 um, 121.1 um
+   leakage, from the Liberty averages         9.5 nW at tt,
+                                              13.6 uW at ss 100 C
+   ========================================== ==================== ===============
+
+The reach is the Manhattan distance from a design cell to the centre of its
+nearest island. The spares raise the utilization over the L from 56.47% to
+56.70%. Their outputs never switch, so they add no dynamic power. To route
+the tie nets, the router moved the wires of 744 neighbouring nets. Two of
+them are clock nets of the core tree (``clknet_2_0_0__000769_`` and
+``clknet_4_0__f__000769_``), whose wires were moved to clear two spacing
+faults beside tie wires, and every clock figure of these notes is measured
+after that move.
 
 9. Sign-off Status
 ==================
 
-``make signoff`` of run 46 passed the sign-off command the options
-``--record --release`` together. The command refuses that pair, because a
-release compares its figures with the record and the record must be
-written by a run of its own, so it stopped at once with the line below and
-gave no verdict.
+9.1 Verdict
+-----------
 
-.. code-block:: text
+The whole sign-off run of release 1.4 is run 60, ``make signoff`` of the
+release's commit in a clean clone, which rebuilds run 59's layout.
+**Verdict of run 60: SIGNOFF PASS, 30 checks passed, and every own check
+passed and refused its bad input; make signoff exited with 0.**
 
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+One item stands open in ``signoff/pending``, and the block is not signed
+off by the project's rule while it does. It is listed below.
 
-``make signoff`` went on to the project's own checks and their bad inputs.
-The whole sign-off run was then made on the same build with ``--record``
-alone, and it exited with 0. Its report gives the verdict ``PASS``, not as
-a release run, and no check was left unrun. Its last line was:
+.. table:: Open items
 
-.. code-block:: text
+   ======================== ===================== ============================================================
+   Item                     Limit                 Run 59
+   ======================== ===================== ============================================================
+   utilization over the L   56%                   56.70%
+   ======================== ===================== ============================================================
 
-   SIGNOFF PASS waxwing: 30 passed; not applicable: frozen, levels, faults, record
+The outline was fixed at RTL freeze and is locked. The sample marks, the
+spare islands and the new layout's repair buffers raise the placed area
+over 56% (Layout of Release 1.4, section 4), and the pins, outline and
+supply pins of sections 1 and 2 are unchanged by it. No pin of run 59 is
+over its slew, capacitance or fanout limit, because the ECO stage now
+buffers a detoured net that misses its slew limit at the far point of its
+route.
 
-The record check is not applicable because the run wrote its 14 main
-figures to the record and compared none. A run with ``--release`` was made
-on the same build afterwards, and its verdict is given with release 1.1
-(Waxwing-KRP, section 3.3). The pending list of the sign-off configuration
-is empty, so no own check passed by a pending row. The verdicts of the
-sign-off checks are listed below.
+9.2 Own Checks
+--------------
 
-.. table:: Sign-off checks, whole sign-off run of run 46
+The project's own checks were run on run 59's final layout, with the
+spare islands, and again within run 60 on its equal layout, where each also
+refused its bad input. Their results are listed below.
 
-   ================ ==========================================================================
-   Verdict          Checks
-   ================ ==========================================================================
-   passed (30)      lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-                    structure, crossings, placement, macros, grid, routing, antenna, power,
-                    ir, drc (0 violations), lvs, corners, parasitics, slack, clocks,
-                    electrical, sdc, constrained, exceptions, rebuilt, goals
-   failed           none
-   open             none
-   not applicable   frozen, levels, faults, record
-   ================ ==========================================================================
-
-The project's own checks ran in ``make signoff`` on the final layout, each
-followed by its bad case. The view checks compare with the timing of the
-whole sign-off run, which the refused call had not written, so both
-stopped there on the missing timing report, and ``make signoff`` exited
-with 2. They were run again on the same build after the whole sign-off
-run. The results are listed below.
-
-.. table:: Own checks of run 46
+.. table:: Own checks on runs 59 and 60
 
    ====================================== ==========================================================
    Check                                  Result
    ====================================== ==========================================================
    routed layout against the floorplan    pass, 22 of 22 items
-   clock trees (section 3.2)              pass, every tree within both limits at ss and ff by the
-                                          ECO stage's extraction, ``core_clk`` at ss 4.124 ns and
-                                          0.682 ns
-   Gray bus spread and launch             pass, widest spread 1.308 ns against 1.5 ns and latest
-                                          launch 2.132 ns against 8 ns, both on lane 0's write
+   clock trees (section 3.2)              pass, every tree within both limits at ss and ff,
+                                          ``core_clk`` at ss 4.497 ns and 0.675 ns
+   Gray bus spread and launch             pass, widest spread 1.058 ns against 1.5 ns and latest
+                                          launch 2.255 ns against 8 ns, both on lane 2's write
                                           pointer at ss
-   utilization over the L                 pass, 55.68% against 56%
-   scan shift (section 6.2)               pass, 8 chains traced and shifted over 11,989 cycles
-   control outputs after reset            pass, 4 of 4 known over 442 cycles
-   equivalence of the final netlist       proved, with ``scan_en`` held at 0
+   utilization over the L                 over, 56.70% against 56%, passed by its pending row
+   spare islands (section 8.4)            pass, 168 complete islands, reach 238.9 um against 250 um
+   scan shift (section 6.2)               pass, 8 chains traced and shifted over 12,331 cycles
+   control outputs after reset            pass, 4 of 4 known over 442 cycles (on the RTL)
+   equivalence of the final netlist       proved (run 60)
    with the RTL
-   hand-off views (section 8.3)           pass when run after the whole sign-off run, stopped on
-                                          the missing timing report within ``make signoff``
+   hand-off views (section 8.3)           pass, SDCs and models within their bounds (run 60)
    ====================================== ==========================================================
 
-Each own check has a bad input that it must refuse. The bad inputs and
-their outcomes are listed below.
+9.3 Figures
+-----------
 
-.. table:: Bad inputs of the own checks, run 46
+The figures of run 59 are listed below against their limits. Setup, hold
+and slew are the ECO stage's, on its extraction with sign-off's rules,
+and the sources of the others are named.
 
-   ====================================== ==========================================================
-   Bad input                              Outcome
-   ====================================== ==========================================================
-   floorplan with planted faults          refused, every fault found (11 checks failed)
-   four delay cells on a leaf net of      refused, ``lane_clk0`` at ss 7.109 ns of insertion and
-   ``lane_clk0``                          5.525 ns of skew
-   eight delay cells on one bit of lane   refused, spread 9.521 ns and launch 10.310 ns at ss
-   1's write pointer
-   one buffer grown to 1 mm square        refused, 60.93% against 56%
-   two scan neighbours swapped            refused by the trace and by the shift
-   ``pt_valid`` without its reset         refused, ``pt_valid`` unknown in reset
-   an AND gate of the synthesized         refused, not equivalent
-   netlist made an OR
-   spoiled SDC, model, GDS, netlist and   refused, all five, when run after the whole sign-off run
-   abstract
-   ====================================== ==========================================================
+.. table:: Figures of run 59
 
-The verdict line of the whole sign-off run is SIGNOFF PASS, every own
-check passed and every bad input was refused, so the block is signed off
-by run 46. The view checks and their bad inputs passed only in their
-second call, and ``make signoff`` itself exited with 2 because of the
-refused sign-off call and the two view checks that stopped within it.
+   ====================================== ================== ============================ ======================
+   Item                                   Limit              Run 59                       Source
+   ====================================== ================== ============================ ======================
+   setup, both modes, every corner        0 ns               +0.069 ns (``func``, ss)     ECO stage
+   hold, both modes, every corner         0 ns               +0.106 ns (``shift``, ff)    ECO stage
+   pins over the slew, capacitance and    none               none                         ECO stage
+   fanout limits
+   utilization over the L                 56%                56.70%                       ``make utilization``
+   clock trees at ss and ff               section 3.2        met, ``core_clk`` at ss      ``make clock-check``
+                                                             4.497 ns and 0.675 ns
+   Gray bus spread and launch             1.5 ns, 8 ns       1.058 ns, 2.255 ns (ss)      ``make gray-check``
+   spare reach                            250 um             238.9 um                     ``make spare-check``
+   scan shift through all chains          all                8 of 8                       ``make scan-shift``
+   control outputs known after reset      all                4 of 4                       ``make fourstate``
+   ====================================== ================== ============================ ======================
 
-Some figures were not checked on run 46. They are listed below with the
-reason.
+Run 60's whole sign-off run measured the rest on the same layout: setup
++0.070 ns and hold +0.106 ns, no pin over a slew, capacitance or fanout
+limit (worst slew 0.366 ns at ss), clock-pin slew 140 ps at tt, port-register
+skew of ``core_clk`` 0.238 ns at ss, no router violation, DRC and LVS clean,
+no antenna fault, and the bench, its coverage, mutants and gate-level runs
+passed. The figures that no run measures are listed below with the reason.
 
-.. table:: Not checked on run 46
+.. table:: Not measured
 
    ====================================== ==============================================================
    Figure                                 Reason
@@ -760,217 +726,61 @@ reason.
    delay of the ``scan_en`` buffer tree   not measured (section 6.1)
    equivalence in mode ``shift``          the comparisons hold ``scan_en`` at 0, and the chains were
                                           traced and shifted by the scan shift run (section 6.2)
-   2,714 of 95,486 compare points of      they rest on 20,000 random cycles, and the final netlist's
-   sign-off's RTL comparison              own comparison with the RTL is a proof
    clock crossings in mode ``shift``      not searched by sign-off, because the mode only shifts
    ====================================== ==============================================================
 
-The items that are met are listed below with the figures of run 46
-(Waxwing-KRP, section 1).
+9.4 Weaknesses
+--------------
 
-.. table:: Met
+The weaknesses that bear on integration are listed below.
 
-   ====================================== ================== ============================ ======================
-   Item                                   Limit              Run 46                       Source
-   ====================================== ================== ============================ ======================
-   setup, both modes, every corner        0 ns               +0.053 ns (``func``, ss)     whole sign-off run
-   hold, both modes, every corner         0 ns               +0.057 ns (``shift``, ff)    whole sign-off run
-   clock-pin slew at tt                   150 ps             127 ps                       whole sign-off run
-   pins over the slew limit               none over 0.5 ns   none, worst 0.421 ns at an   whole sign-off run
-                                                             SRAM address pin at ss
-   router violations, DRC, LVS,           0, 0, clean, 0     0, 0, clean, 0               whole sign-off run
-   antenna nets
-   static IR drop per rail                3% (54 mV)         0.70% on ``VDD``, 0.72%      whole sign-off run
-                                                             (12.92 mV) on ``VSS``
-   port registers from the mean arrival   sign-off's bars    0.238 ns against 0.5 ns      whole sign-off run
-                                          (section 4)        (``core_clk``, ss)
-   sustained point rate                   10 cycles per      10.000                       whole sign-off run
-                                          point
-   bench runs                             all pass           20 of 20 items               whole sign-off run
-   bench on both netlists                 all pass           24 of 24                     whole sign-off run
-   line and branch coverage               90%                100%, 100%                   whole sign-off run
-   mutants caught                         85%, 70%           90% (27 of 30), 95% (19 of   whole sign-off run
-                                                             20)
-   equivalence with the RTL               proved             proved                       ``make equivalence``
-   utilization over the L                 56%                55.68%                       ``make utilization``
-   clock trees at ss and ff               section 3.2        met, ``core_clk`` skew at    ``make clock-check``
-                                                             ss 0.682 ns
-   Gray bus spread and launch             1.5 ns, 8 ns       1.308 ns, 2.132 ns (ss)      ``make gray-check``
-   scan shift through all chains          all                8 of 8                       ``make scan-shift``
-   control outputs known after reset      all                4 of 4                       ``make fourstate``
-   ====================================== ================== ============================ ======================
+- The core tree's insertion at ss is 4.497 ns, 3 ps inside its 4.5 ns limit,
+  and its skew 0.675 ns against 0.7 ns. Its latest sink is a register of fit
+  engine 3 at the far end of the south leg. The SoC's registers on the core
+  interfaces must see ``core_clk`` close to the block's internal arrival
+  (section 4).
+- The timing models of release 1.4 differ from those of release 1.3 in
+  almost every arc, since the layout is new, and arcs of 9 ports of mode
+  ``func`` moved by more than 1 ns at ss (section 8.2). A timing run of the
+  SoC made with release 1.3's models says nothing of release 1.4.
+- The spare flops are not scan flops, so a fix that uses one leaves it
+  outside the chains.
 
-10. Release 1.2
-===============
+10. Earlier Releases
+====================
 
-10.1 Register Behaviour
------------------------
+Releases 1.1 to 1.3 share one layout, that of release 1.1. Release 1.2
+added a functional ECO on it and release 1.3 the 155 spare islands of a
+placement ECO. All three are built and signed off at commit 7a57a19, whose
+``handoff/``, ``handoff/eco1/`` and ``handoff/eco2/`` hold their views.
+Release 1.4 is a new layout, and its views replace those of all three.
+Pins, pin order, outline, supplies, SRAM placement, the structure of the
+clocks, modes, resets and SDC budgets are the same in every release, and
+each release returns the same ``ID``. The differences that the SoC sees
+are listed below.
 
-In release 1.2 a write of 1 to ``STATUS`` bit 12+N clears lane N's
-underflow flag, which release 1.1 cleared only by a core reset. A write of
-0 leaves it, and an underflow in the write's decode cycle wins. The flag is
-set again in every cycle in which the lane stays empty while deskew is
-aligned, and the port-level window of about three core cycles in which a
-clear and an underflow may meet either way is stated in the interface,
-section 4. ``overflow`` is still cleared only by a reset of the lane or
-core. Software that clears ``template_error`` should write 0x00010000,
-because a write of all ones now also clears the underflow flags, and the
-two releases return the same ``ID``. Ports, pins, timing budgets, modes,
-scan chains and resets are unchanged.
+.. table:: Differences from release 1.4
 
-10.2 Cells and Nets
--------------------
+   ============== ==========================================================================================
+   Release        Difference for the SoC
+   ============== ==========================================================================================
+   1.1            The ``STATUS`` underflow bits (bits 15:12) ignore writes and are cleared only by a core
+                  reset. From release 1.2 a write of 1 to bit 12+N clears lane N's bit (Waxwing-KRP
+                  Interface, section 4).
+   1.1 to 1.3     Windows can be lost below the rated load. The first point of a new shot after a
+                  record of 400 groups spends 56 cycles in the angle merge's search when the encoder
+                  sends a sample every 8 cycles, and at ``NUM_ENGINES`` 1 a bank can refuse a window
+                  while an earlier window's ``BASELINE`` groups are still to be written. Release 1.4
+                  repairs both.
+   1.1 to 1.3     Layout, clock trees, timing models, SPEF, netlists and the SDCs' port-delay reference
+                  registers are those of the old layout, and none of their figures holds for release 1.4.
+   1.1 and 1.2    No spare islands.
+   ============== ==========================================================================================
 
-The ECO was made on release 1.1's routed layout (Waxwing-KRP Runs,
-functional ECO of release 1.2). The input cones of the four underflow flags
-(``u_lane_deskew.underflow[3:0]``) were copied from a synthesis of the
-patched RTL: 46 gates, beside 18 gates of the cones that equal cells already
-in the layout. The repair added 23 buffers on the new nets from the
-register bank at the south edge to the deskew below the notch, 69 cells in
-all. The last gate of each old cone (``_132662_``, ``_118860_``,
-``_107028_``, ``_132663_``) lost its loads and was removed. No start cell
-moved or changed size, and no clock cell changed. The ECO script routed 131
-nets again, the new ones and those that gained or lost a pin, and the
-router moved the wires of some neighbours too. Sign-off's frozen check
-counted 165 nets rerouted and holds ports, pins, pin order, outline,
-placement and clock tree equal to release 1.1's.
-
-10.3 Figures
-------------
-
-The figures that the ECO moved are listed below. Release 1.1's are from
-run 46 and release 1.2's from run 49, ``make signoff`` of commit efb4439 in a clean clone
-(Waxwing-KRP, section 3.2). Every other figure of section 9 holds for both.
-
-.. table:: Figures of release 1.1 and release 1.2
-
-   ====================================== ================== ================== ======================
-   Item                                   Run 46             Run 49             Source
-   ====================================== ================== ================== ======================
-   setup, both modes, every corner        +0.053 ns          +0.053 ns          whole sign-off run
-   hold, both modes, every corner         +0.057 ns          +0.058 ns          whole sign-off run
-   static IR drop, ``VDD`` and ``VSS``    0.70%, 0.72%       0.70%, 0.72%       whole sign-off run
-   power at the workload                  319.0 mW           319.3 mW           whole sign-off run
-   clock-pin slew at tt                   127 ps             127 ps             whole sign-off run
-   worst pin slew                         0.421 ns           0.421 ns           whole sign-off run
-   synthesized cells                      113,079            112,682            whole sign-off run
-   rtl compare points on random cycles    2,714 of 95,486    2,718 of 95,486    whole sign-off run
-   ``core_clk`` insertion, skew at ss     4.124, 0.682 ns    4.126, 0.683 ns    ``make clock-check``
-   ``core_clk`` insertion, skew at ff     1.552, 0.246 ns    1.552, 0.246 ns    ``make clock-check``
-   widest Gray spread, latest launch      1.308, 2.132 ns    1.305, 2.132 ns    ``make gray-check``
-   utilization over the L                 55.68%             55.68%             ``make utilization``
-   ====================================== ================== ================== ======================
-
-The hand-off views of release 1.2 are in ``handoff/eco1/``. Their pins,
-outline and obstructions equal release 1.1's. The SDCs name another
-reference register for the port delays, because the register nearest the
-mean clock arrival changed with the new extraction, and the timing models
-moved by a few picoseconds. Run 49's whole sign-off run gave SIGNOFF PASS
-with 32 checks passed, levels and record not applicable, and every own
-check passed on the ECO's layout with its bad input refused. ``signoff run
---release`` on the same build gave SIGNOFF PASS with 33 checks passed
-(record 16 of 16).
-
-10.4 Sign-off's Clock Skew Figure
----------------------------------
-
-Sign-off's report carries one ``clock_skew_ns`` figure, 0.883 ns in run 46,
-which no check holds to a limit. It is the largest spread of any clock in
-any mode and corner, with each register and latch taken at the clock edge
-that opens it, as the mean of its early and late arrival. In run 46 it
-belongs to ``test_clk`` in mode ``shift`` at ss: the latest sink is the lane
-3 lockup latch ``u_scan_lockup_3_7`` on the falling edge of its clock, at
-4.738 ns, and the earliest a fit engine register at 3.855 ns. The falling
-edge reaches that latch 0.277 ns after the rising edge, because the lane 3
-clock mux and the test clock's delay cells are slower to fall. The 5% OCV
-derates cancel in the mean and move the figure by less than 1 ps, and the
-extraction is the same as the own clock check's.
-
-The specification's skew (section 9.4) is the spread of the rising edge
-over every register and latch clock pin of one tree, which is how the tree
-is built and balanced, and the own check measures it so: 0.682 ns for
-``core_clk`` at ss in run 46. Taken on the rising edge in mode ``shift``,
-``test_clk`` spreads by 0.683 ns over the same sinks, and no limit of the
-specification applies to ``test_clk``. Taken at each latch's opening edge,
-as sign-off takes it, ``core_clk`` in mode ``func`` spreads by 0.773 ns at
-ss, set by the lockup latch ``u_scan_lockup_2_4``, whose falling edge
-arrives 0.171 ns after its rising edge. The lockup latches carry scan data
-only, so this figure bounds no functional path. It is listed among the
-weaknesses, since a reading of the skew at each sink's opening edge would
-put the core tree 0.073 ns over its limit.
-
-
-11. Release 1.3
-===============
-
-11.1 What Changed
------------------
-
-Release 1.3 is release 1.2 with 155 islands of spare cells in its routed
-layout, ready for a later change in the metal layers alone. Ports, pins,
-pin order, outline, placement of every start cell, clock trees, netlist
-connections, function, modes, scan chains, resets and SDCs are unchanged.
-The timing models moved by up to 17.6 ps (section 11.3).
-The islands' cells, their placement and the rules of their use are given
-in the specification, section 9.5. The island map,
-``handoff/eco2/spare_islands.tsv``, lists each island's centre, box, unit,
-tie net and cells for whoever makes the next change.
-
-Each island holds two inv_2, two nand2_2, one nor2_4, one a21o_2, one
-o21a_2, one mux2_2, one buf_2, two dfrtp_2 and one conb_1, named
-``spare_NNN_KIND``. Every input is tied low by the island's own tie cell
-on the net ``spare_NNN_tie_lo``, so the flops hold reset with clock and
-data low, and every output is open. The spare flops are not on a scan
-chain and are no clock sinks. A fix that uses one leaves it outside the
-chains.
-
-11.2 Cost
----------
-
-The spares add 1,860 cells and 18,812 um2 of cell area, which raises the
-utilization over the L from 55.68% to 55.89% (``make utilization``). Their
-leakage, from the kit's Liberty averages, is 8.8 nW at tt and 12.5 uW at
-ss, 100 C. Their outputs never switch, so they add no dynamic power. The
-tie nets are 155 short nets inside the islands, with a median half
-perimeter of 34 um. To route them, the router moved the wires of 640
-neighbouring nets, none of them a clock net.
-
-11.3 Figures
-------------
-
-The figures of release 1.3 are listed below beside release 1.2's. Release
-1.2's are from run 49 and release 1.3's from run 55, ``make signoff`` of
-commit b4da19d (Waxwing-KRP, section 3.1). Every other figure of sections 9
-and 10 holds.
-
-.. table:: Figures of release 1.2 and release 1.3
-
-   ====================================== ================== ================== ======================
-   Item                                   Run 49             Run 55             Source
-   ====================================== ================== ================== ======================
-   setup, both modes, every corner        +0.053 ns          +0.050 ns          whole sign-off run
-   hold, both modes, every corner         +0.058 ns          +0.057 ns          whole sign-off run
-   static IR drop, ``VDD`` and ``VSS``    0.70%, 0.72%       0.70%, 0.72%       whole sign-off run
-   power at the workload                  319.3 mW           319.3 mW           whole sign-off run
-   clock-pin slew at tt                   127 ps             127 ps             whole sign-off run
-   worst pin slew                         0.421 ns           0.421 ns           whole sign-off run
-   ``core_clk`` insertion, skew at ss     4.126, 0.683 ns    4.127, 0.683 ns    ``make clock-check``
-   ``core_clk`` insertion, skew at ff     1.552, 0.246 ns    1.553, 0.246 ns    ``make clock-check``
-   worst lane insertion, skew at ss       1.800, 0.207 ns    1.802, 0.207 ns    ``make clock-check``
-   widest Gray spread, latest launch      1.305, 2.132 ns    1.305, 2.132 ns    ``make gray-check``
-   utilization over the L                 55.68%             55.89%             ``make utilization``
-   ====================================== ================== ================== ======================
-
-The worst setup path lost 2.6 ps, because one of its nets was among the
-neighbours that the router moved and its launch clock arrives 1 ps later
-through coupling to the new wires (Waxwing-KRP Runs, spare-cell ECO,
-section 5). The core tree's insertion rose by 1 ps for the same reason. No
-clock cell, sink or wire changed. The hand-off views of release 1.3 are in
-``handoff/eco2/``, and those of releases 1.2 and 1.1 stay in
-``handoff/eco1/`` and ``handoff/``. Their pins and outline equal release
-1.2's and the SDCs are unchanged. The abstract's antenna figures of one
-pin changed, and the timing models' area grew by the spares' 18,812 um2.
-Their arcs moved by up to 17.6 ps at ss (5.7 ps at ff), on the
-clock-to-output of ``enc_ready``, two of whose nets were among the moved
-neighbours, so the SoC should time release 1.3 with its own models; the
-port budgets of section 4 still hold.
+In release 1.4 a point of a new shot spends 8 cycles in the search, at
+every encoder interval and record length (Waxwing-KRP Block Specification,
+section 6.1). The repairs add the marks to bank words 5 and 6, which stay
+inside the block (Waxwing-KRP Block Specification, section 5.2). The
+register map and the port protocols are those of release 1.3, as the
+interface description states them (Waxwing-KRP Interface, sections 3 and
+4).
