@@ -95,6 +95,13 @@ standard cells, taps and buffers included.
    53   exact vias, second plain route ECO route       --        --        --        passed           0       2.072
    54   rule spacing kept              ECO route       +0.050 e  0.0 e     +0.057 e  passed           0       2.072
    55   run 54 from a clean checkout   ECO route       +0.050 s  0.0 s     +0.057 s  passed           0       2.072
+   56   release 1.4, sample marks      placement,      --        --        --        --               --      --
+                                       stopped
+   57   two fences at 0.53             spare stage,    +0.069 e  0.0 e     +0.106 e  passed           0       2.126
+                                       stopped
+   58   missing nets not held          spare stage     +0.069 e  0.0 e     +0.107 e  passed           0       2.146
+   59   detour buffers                 spare stage     +0.069 e  0.0 e     +0.106 e  passed           0       2.146
+   60   run 59 from a clean clone      spare stage     +0.070 s  0.0 s     +0.106 s  passed           0       2.146
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -133,7 +140,9 @@ ECO, each described in its record. Runs 50 to 54 were built in the
 development build, where run 52's router count is the held route's, which
 reads the held clock vias twice, and its layout was not kept. Run 54's
 slack is the ECO stage's own timing of its extraction. Run 55 is the whole
-``make signoff`` of commit b4da19d in a fresh clone.
+``make signoff`` of commit b4da19d in a fresh clone. Runs 56 to 60 are
+release 1.4's new layout with its spare islands, whose cell area includes
+the spares; run 60 is its whole ``make signoff`` in a clean clone.
 
 2. Records
 ==========
@@ -163,15 +172,17 @@ The records below give the cause, the fix and the figures of each run.
                               the clock leaves in the fences, slew and Gray spread (runs 23 to 40)
    ``eco_release_1_2.rst``    release 1.2's functional ECO on release 1.1's layout (runs 47 to 49)
    ``eco_release_1_3.rst``    release 1.3's spare-cell ECO on release 1.2's layout (runs 50 to 55)
+   ``release_1_4.rst``        release 1.4's layout, its open item and its sign-off (runs 56 to 60)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows release 1.2's routed layout (run 48,
-equal to run 49's) with each unit's registers in its own colour, drawn by
-``make picture``. ``place.png`` is run 7's placement, drawn the same way.
+The picture ``layout.png`` shows release 1.4's routed layout (run 59,
+equal to run 60's) with each unit's registers in its own colour and the spare
+islands in white, drawn by ``make picture``. ``place.png`` is run 7's
+placement, drawn the same way.
 
 ``signoff.csv`` holds the main figures that sign-off recorded, under the
-configuration's name: ``waxwing`` from run 46's whole run (release 1.1, at
-commit 65d7120) and ``waxwing_eco1`` from run 49's (release 1.2, ``make
-signoff SIGNOFF_FLAGS=--record`` at commit efb4439). It is written by the
-``signoff`` command, and a later whole run of each configuration compares
-its own figures with its rows.
+configuration's name: ``waxwing`` from run 60's whole run (release 1.4),
+``waxwing_eco1`` from run 49's (release 1.2, at commit efb4439) and
+``waxwing_eco2`` from run 55's (release 1.3, at commit b4da19d). It is
+written by the ``signoff`` command, and a later whole run of each
+configuration compares its own figures with its rows.
