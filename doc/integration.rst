@@ -235,9 +235,11 @@ the latch is the earliest sink. No lane leaf carries a delay cell. A
 lockup latch opens half a cycle after the edge that launches its data, so
 a difference of about 0.1 ns in its clock costs no margin.
 
-``make clock-check`` does not measure tt. The latencies at tt, those of
-``test_clk`` and the mean arrival of each clock at its registers were not
-measured on run 59 for these notes.
+``make clock-check`` does not measure tt. Sign-off gives the mean arrival
+of each clock at its registers, and in run 60 these were 4.113, 2.309 and
+1.551 ns for ``core_clk`` at ss, tt and ff, between 1.555 and 1.705 ns for
+the lane clocks at ss, and 4.526 ns for ``test_clk`` at ss. The latency
+extremes at tt were not measured.
 
 4. Port Timing
 ==============
@@ -318,8 +320,10 @@ the models checks this directly.
 
 Sign-off bounds how far the block's own port registers lie from the mean,
 at 0.5 ns for ``core_clk`` and the lane clocks in mode ``func`` and at
-1.2 ns for ``test_clk`` in mode ``shift``. These distances were not
-measured on run 59 for these notes.
+1.2 ns for ``test_clk`` in mode ``shift``. In run 60 the widest was
+0.238 ns for ``core_clk`` at ss (``u_fit_engine[0].u_engine.coarse_best[14]``
+at 3.875 ns against the mean of 4.113 ns), at most 0.050 ns for a lane
+clock, and 0.232 ns for ``test_clk`` at ss.
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
 tree's insertion then counts against hold at the capture registers, and the
