@@ -434,10 +434,13 @@ counts it and the turn does not advance. Results are collected in the same
 order, so points leave in echo order.
 
 The detector's write queue of a bank holds 8 sample groups of at most two
-windows, and writes each window whole, its sample groups and then the
-groups that complete it with ``BASELINE``, before the next. The
-``BASELINE`` value and the marks (words 5 and 6) are held with each queued
-window. A bank has room for a new window when all three of these hold:
+windows and writes one window after the other. A window whose groups all
+come from its record is written whole. A window cut by its record's end is
+written up to its last stored group, but at least its first two groups, the
+missing ones of these with ``BASELINE`` samples, and then closed by one end
+word in place of the first group that is not written. The ``BASELINE``
+value and the marks (words 5 and 6) are held with each queued window. A
+bank has room for a new window when all three of these hold:
 
 1. every sample group of the previous window has arrived, or its record
    has ended;
@@ -446,9 +449,9 @@ window. A bank has room for a new window when all three of these hold:
    is neither of its first two groups.
 
 The remaining group is written within 4 cycles, before the new window's
-sixth group can arrive, so the queue never holds more than 8 groups. The
-``BASELINE`` groups take no room in the queue, so they never refuse the
-next window, although they take write cycles ahead of it.
+sixth group can arrive, so the queue never holds more than 8 groups. A cut
+window costs one write cycle beyond its stored groups, so it never delays
+a later window by more than a window of its own length would.
 
 Each record bank has 16 slots of 32 words. Word j of a slot holds sample j of
 the window in bits [11:0] and window information in bits [31:12], packed from
@@ -467,11 +470,17 @@ bit 31 down in the order that the table lists the fields.
    5         horizontal mark [15:0], zero [3:0]
    6         vertical mark [15:0], zero [3:0]
    31        merged flag in bit 31, zero below
+   end word  one in bit 31, merged flag in bit 30, zero below
    others    zero
    ========= ========================================================
 
-The detector writes one word per cycle into each bank. A slot is free again
-once its engine has read all 32 words.
+The end word is word 4k of a cut window with k written groups (k from 2 to
+7), and its sample is ``BASELINE``. The engine reads every word of the slot
+from the end word on as ``BASELINE``, since these words still hold an older
+window, and takes the merged flag from the end word in place of word 31.
+The detector writes one word per cycle into each bank. The engine is told
+of a window one cycle after its last write, and a slot is free again once
+its engine has read all 32 words.
 
 5.3 Fit
 -------

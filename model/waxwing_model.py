@@ -293,6 +293,7 @@ class Window:
     samples:     list
     merged:      bool = False
     complete:    bool = True
+    stored:      int = WINDOW_GROUPS
     triggers:    list = field(default_factory=list)
 
 
@@ -326,6 +327,7 @@ def detect(record, baseline, threshold, run, record_index=0):
 
     for window in windows:
         first = LANES * window.start_group
+        window.stored = min(WINDOW_GROUPS, len(record.samples) // LANES - window.start_group)
         for j in range(WINDOW_SAMPLES):
             if first + j < len(record.samples):
                 window.samples.append(record.samples[first + j])
@@ -338,7 +340,9 @@ def detect(record, baseline, threshold, run, record_index=0):
 
 
 def bank_words(window, timestamp, horizontal_mark=0, vertical_mark=0):
-    """The 32 record-bank words of a window, sample in [11:0], window information in [31:12].
+    """The record-bank words that the detector writes for a window, sample in [11:0] and window
+    information in [31:12], with None for a word that is not written. A window cut by its
+    record's end is written up to its stored groups, at least two, and closed by an end word.
     The marks count each axis's encoder samples stamped at or before the shot, modulo 2^16."""
     information = [0] * WINDOW_SAMPLES
     timestamp &= 0xFFFFFFFF
@@ -350,7 +354,14 @@ def bank_words(window, timestamp, horizontal_mark=0, vertical_mark=0):
     information[5] = (horizontal_mark & 0xFFFF) << 4
     information[6] = (vertical_mark & 0xFFFF) << 4
     information[31] = int(window.merged) << 19
-    return [(information[j] << 12) | (window.samples[j] & 0xFFF) for j in range(WINDOW_SAMPLES)]
+    words = [(information[j] << 12) | (window.samples[j] & 0xFFF) for j in range(WINDOW_SAMPLES)]
+    if window.stored >= WINDOW_GROUPS:
+        return words
+
+    # end word in place of the first missing group
+    written = LANES * max(window.stored, PRE_TRIGGER_GROUPS)
+    end_word = (1 << 31) | (int(window.merged) << 30) | (window.baseline & 0xFFF)
+    return words[:written] + [end_word] + [None] * (WINDOW_SAMPLES - written - 1)
 
 
 # ---------------------------------------------------------------------------

@@ -40,8 +40,10 @@ module echo_detect
   // windows is unwritten, which holds at one window per 32 cycles. That group
   // is written within 4 cycles, before the new window's sixth group can
   // arrive, so 8 groups of storage suffice: two heads and a 6-entry tail.
-  // Groups that complete a window with BASELINE take no storage and are not
-  // counted, so a window cut by its record's end never refuses the next.
+  // A window cut by its record's end is closed by one end word in place of
+  // its missing groups, which the engine reads as BASELINE. Writing those
+  // groups would take up to 24 cycles ahead of the next window, and the
+  // port's idle cycles before the record end cannot be spent on them.
   localparam int ENGINE_BITS    = (NUM_ENGINES > 1) ? $clog2(NUM_ENGINES) : 1;
   localparam int HEAD_GROUPS    = 2;
   localparam int TAIL_GROUPS    = WINDOW_GROUPS - HEAD_GROUPS;
@@ -330,6 +332,7 @@ module echo_detect
     logic [2:0]             drain_group;
     logic [1:0]             drain_lane;
     logic                   present;
+    logic                   ending;
     logic                   emit;
     logic                   group_done;
     logic                   window_done;
@@ -342,7 +345,11 @@ module echo_detect
     assign present     = {1'b0, drain_group} < entry_groups[drain_entry];
     assign emit        = entry_valid[drain_entry] & (present | entry_done[drain_entry]);
     assign group_done  = emit & (drain_lane == 2'd3);
-    assign window_done = emit & (word == 5'd31);
+    assign window_done = emit & ((word == 5'd31) | ending);
+
+    // The end word takes the first missing group's lane 0. The first two
+    // groups are always written, since they carry the BASELINE and the marks.
+    assign ending = entry_done[drain_entry] & ~present & (drain_group >= 3'd2);
 
     // The one unwritten group that may stay must lie in the tail, since the
     // new window's first two groups overwrite the heads at once.
@@ -370,6 +377,9 @@ module echo_detect
         5'd31:   info = {entry_merged[drain_entry], 19'd0};
         default: info = '0;
       endcase
+      if (ending) begin
+        info = {1'b1, entry_merged[drain_entry], 18'd0};
+      end
     end
 
     // Window entries
@@ -483,25 +493,29 @@ module echo_detect
         stored     <= stored + (accept_here ? {2'd0, history_count} + 4'd1 : 4'd0) + {3'd0, capture}
                     - {3'd0, group_done & present};
         slots_used <= slots_used + {4'd0, accept_here} - {4'd0, slot_released[e]};
-        if (emit) begin
-          word <= word + 5'd1;
-        end
         if (window_done) begin
+          word <= '0;
           slot <= slot + 4'd1;
+        end else if (emit) begin
+          word <= word + 5'd1;
         end
       end
     end
 
-    // Write port, registered at the detector. window_written follows the write
-    // of word 31 by a cycle, which also covers one more register stage on the
-    // way to the macro.
+    // Write port, registered at the detector. window_written follows a
+    // window's last write by a cycle, which also covers one more register
+    // stage on the way to the macro.
+    logic write_last;
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bank_write_enable[e] <= 1'b0;
+        write_last           <= 1'b0;
         window_written[e]    <= 1'b0;
       end else begin
         bank_write_enable[e] <= emit;
-        window_written[e]    <= bank_write_enable[e] & (bank_write_address[e][4:0] == 5'd31);
+        write_last           <= window_done;
+        window_written[e]    <= bank_write_enable[e] & write_last;
       end
     end
 

@@ -48,6 +48,7 @@ module fit_window_store (
   logic [12:0] difference [DIFFERENCE_WORDS];
   logic [11:0] raw        [RAW_WORDS];
   logic [11:0] baseline;
+  logic        ended;
 
   always_ff @(posedge store_clock) begin
     for (int i = 0; i < DIFFERENCE_WORDS - 1; i++) begin
@@ -57,7 +58,23 @@ module fit_window_store (
     for (int i = 0; i < RAW_WORDS - 1; i++) begin
       raw[i] <= raw[i + 1];
     end
-    raw[RAW_WORDS - 1] <= load_data[11:0];
+    raw[RAW_WORDS - 1] <= (ended && load_word[4:3] != 2'd0) ? baseline : load_data[11:0];
+  end
+
+  // A window cut by its record's end stops at an end word (bit 31 set in a
+  // word from 8 on), and the slot's later words are left from older windows.
+  // They are read as BASELINE, which the store holds from word 4 on. The
+  // flag is not reset, so words 0 to 7 never look at it.
+  logic end_word;
+
+  assign end_word = load && !ended && load_word[4:3] != 2'd0 && load_word != 5'd31 && load_data[31];
+
+  always_ff @(posedge store_clock) begin
+    if (load && load_word == 5'd0) begin
+      ended <= 1'b0;
+    end else if (end_word) begin
+      ended <= 1'b1;
+    end
   end
 
   always_comb begin
@@ -97,9 +114,15 @@ module fit_window_store (
           mark.vertical <= load_data[31:16];
         end
         5'd31: begin
-          merged <= load_data[31];
+          if (!ended) begin
+            merged <= load_data[31];
+          end
         end
-        default: ;
+        default: begin
+          if (end_word) begin
+            merged <= load_data[30];
+          end
+        end
       endcase
     end
   end
