@@ -437,10 +437,13 @@ The detector's write queue of a bank holds 8 sample groups of at most two
 windows and writes one window after the other. A window whose groups all
 come from its record is written whole. A window cut by its record's end is
 written up to its last stored group, but at least its first two groups, the
-missing ones of these with ``BASELINE`` samples, and then closed by one end
-word in place of the first group that is not written. The ``BASELINE``
-value and the marks (words 5 and 6) are held with each queued window. A
-bank has room for a new window when all three of these hold:
+missing ones of these with ``BASELINE`` samples. If the record has ended
+when the last of these words is written, that word carries the end flag.
+Otherwise the port stays idle until the record ends, and one end word with
+a ``BASELINE`` sample follows in place of the first group that is not
+written. The ``BASELINE`` value, the marks (words 5 and 6), the merged flag
+and the number of stored groups are held with each queued window. A bank
+has room for a new window when all three of these hold:
 
 1. every sample group of the previous window has arrived, or its record
    has ended;
@@ -449,9 +452,11 @@ bank has room for a new window when all three of these hold:
    is neither of its first two groups.
 
 The remaining group is written within 4 cycles, before the new window's
-sixth group can arrive, so the queue never holds more than 8 groups. A cut
-window costs one write cycle beyond its stored groups, so it never delays
-a later window by more than a window of its own length would.
+sixth group can arrive, so the queue never holds more than 8 groups. A
+separate end word is written only while no other window waits, so a window
+taken by a bank gets its first write within 4 cycles in every case. A cut
+window with k written groups takes 4k write cycles, or 4k + 1 with an end
+word, which is 8 to 29 against the 32 of a whole window.
 
 Each record bank has 16 slots of 32 words. Word j of a slot holds sample j of
 the window in bits [11:0] and window information in bits [31:12], packed from
@@ -469,18 +474,21 @@ bit 31 down in the order that the table lists the fields.
    4         record's BASELINE [11:0], zero [7:0]
    5         horizontal mark [15:0], zero [3:0]
    6         vertical mark [15:0], zero [3:0]
-   31        merged flag in bit 31, zero below
-   end word  one in bit 31, merged flag in bit 30, zero below
+   31        merged flag in bit 31, zero below (whole window only)
+   end flag  one in bit 31, merged flag in bit 30, zero below
    others    zero
    ========= ========================================================
 
-The end word is word 4k of a cut window with k written groups (k from 2 to
-7), and its sample is ``BASELINE``. The engine reads every word of the slot
-from the end word on as ``BASELINE``, since these words still hold an older
-window, and takes the merged flag from the end word in place of word 31.
-The detector writes one word per cycle into each bank. The engine is told
-of a window one cycle after its last write, and a slot is free again once
-its engine has read all 32 words.
+The end flag stands in word 4k - 1 or, as an end word, in word 4k of a cut
+window with k written groups (k from 2 to 7), so always in one of words 7
+to 28. The engine takes the first of words 7 to 30 whose bit 31 is set as
+the window's end, reads every later word of the slot as ``BASELINE`` and
+takes the merged flag from bit 30 of that word in place of word 31. Bit 31
+of words 0 to 6 and 31 is never read as an end flag. The later words of the
+slot are not written, so they hold an older window or, after reset, are
+undefined. The detector writes one word per cycle into each bank. The
+engine is told of a window one cycle after its last write, still reads all
+32 words of the slot, and the slot is free again once it has.
 
 5.3 Fit
 -------

@@ -368,21 +368,23 @@ def test_bank_words():
     assert marked[:5] == words[:5] and marked[31] == words[31]
 
 
-# Seen failing with the end word taking the merged flag in bit 31.
+# Seen failing with the end flag taking the merged flag in bit 31.
 def test_bank_words_cut():
     samples = list(range(12)) + [100] * 20
     window = wm.Window(record=0, column=1, line=2, start_group=26, baseline=100, samples=samples, stored=3)
     whole = wm.Window(record=0, column=1, line=2, start_group=26, baseline=100, samples=samples)
     words = wm.bank_words(window, 5)
-    assert words[:12] == wm.bank_words(whole, 5)[:12]
-    assert words[12] == (1 << 31) | 100
-    assert words[13:] == [None] * 19
+    assert words[:11] == wm.bank_words(whole, 5)[:11]
+    assert words[11] == (1 << 31) | 11
+    assert words[12:] == [None] * 20
+    late = wm.bank_words(window, 5, end_word=True)
+    assert late[11] == 11 and late[12] == (1 << 31) | 100 and late[13:] == [None] * 19
     window.stored = 1
     window.merged = True
     window.samples = [7] * 4 + [100] * 28
     words = wm.bank_words(window, 5)
-    assert words[4] == (100 << 20) | 100 and words[7] == 100
-    assert words[8] == (1 << 31) | (1 << 30) | 100 and words[9] is None
+    assert words[4] == (100 << 20) | 100
+    assert words[7] == (1 << 31) | (1 << 30) | 100 and words[8] is None
 
 
 # Seen failing with N_CAND written as 7 in place of 9.

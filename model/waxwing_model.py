@@ -339,11 +339,13 @@ def detect(record, baseline, threshold, run, record_index=0):
     return windows, triggers
 
 
-def bank_words(window, timestamp, horizontal_mark=0, vertical_mark=0):
+def bank_words(window, timestamp, horizontal_mark=0, vertical_mark=0, end_word=False):
     """The record-bank words that the detector writes for a window, sample in [11:0] and window
     information in [31:12], with None for a word that is not written. A window cut by its
-    record's end is written up to its stored groups, at least two, and closed by an end word.
-    The marks count each axis's encoder samples stamped at or before the shot, modulo 2^16."""
+    record's end is written up to its stored groups, at least two, and its last word carries
+    the end flag; with end_word (the record ended after that word was written) a separate end
+    word follows instead. The marks count each axis's encoder samples stamped at or before the
+    shot, modulo 2^16."""
     information = [0] * WINDOW_SAMPLES
     timestamp &= 0xFFFFFFFF
     information[0] = timestamp & 0xFFFFF
@@ -358,10 +360,13 @@ def bank_words(window, timestamp, horizontal_mark=0, vertical_mark=0):
     if window.stored >= WINDOW_GROUPS:
         return words
 
-    # end word in place of the first missing group
+    # end flag, in the last written word or in the first missing group's lane 0
     written = LANES * max(window.stored, PRE_TRIGGER_GROUPS)
-    end_word = (1 << 31) | (int(window.merged) << 30) | (window.baseline & 0xFFF)
-    return words[:written] + [end_word] + [None] * (WINDOW_SAMPLES - written - 1)
+    flag = (1 << 31) | (int(window.merged) << 30)
+    if end_word:
+        return words[:written] + [flag | (window.baseline & 0xFFF)] + [None] * (WINDOW_SAMPLES - written - 1)
+    words[written - 1] |= flag
+    return words[:written] + [None] * (WINDOW_SAMPLES - written)
 
 
 # ---------------------------------------------------------------------------

@@ -40,7 +40,7 @@ module echo_detect
   // windows is unwritten, which holds at one window per 32 cycles. That group
   // is written within 4 cycles, before the new window's sixth group can
   // arrive, so 8 groups of storage suffice: two heads and a 6-entry tail.
-  // A window cut by its record's end is closed by one end word in place of
+  // A window cut by its record's end is closed by an end flag in place of
   // its missing groups, which the engine reads as BASELINE. Writing those
   // groups would take up to 24 cycles ahead of the next window, and the
   // port's idle cycles before the record end cannot be spent on them.
@@ -332,6 +332,8 @@ module echo_detect
     logic [2:0]             drain_group;
     logic [1:0]             drain_lane;
     logic                   present;
+    logic                   next_absent;
+    logic                   closing;
     logic                   ending;
     logic                   emit;
     logic                   group_done;
@@ -345,11 +347,17 @@ module echo_detect
     assign present     = {1'b0, drain_group} < entry_groups[drain_entry];
     assign emit        = entry_valid[drain_entry] & (present | entry_done[drain_entry]);
     assign group_done  = emit & (drain_lane == 2'd3);
-    assign window_done = emit & ((word == 5'd31) | ending);
+    assign window_done = emit & ((word == 5'd31) | closing | ending);
 
-    // The end word takes the first missing group's lane 0. The first two
-    // groups are always written, since they carry the BASELINE and the marks.
-    assign ending = entry_done[drain_entry] & ~present & (drain_group >= 3'd2);
+    // The first two groups are always written, since they carry the BASELINE
+    // and the marks. A cut window's last written word carries the end flag
+    // when the record has ended by then. Otherwise the port is idle until
+    // the end, and a separate end word takes the first missing group's
+    // lane 0, so no window waits more than 4 cycles for its first write.
+    assign next_absent = ({1'b0, drain_group} + 4'd1) >= entry_groups[drain_entry];
+    assign closing     = entry_done[drain_entry] & next_absent & (drain_lane == 2'd3)
+                       & (drain_group >= 3'd1) & (drain_group != 3'd7);
+    assign ending      = entry_done[drain_entry] & ~present & (drain_group >= 3'd2);
 
     // The one unwritten group that may stay must lie in the tail, since the
     // new window's first two groups overwrite the heads at once.
@@ -377,7 +385,7 @@ module echo_detect
         5'd31:   info = {entry_merged[drain_entry], 19'd0};
         default: info = '0;
       endcase
-      if (ending) begin
+      if (closing | ending) begin
         info = {1'b1, entry_merged[drain_entry], 18'd0};
       end
     end

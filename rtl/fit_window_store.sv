@@ -61,13 +61,13 @@ module fit_window_store (
     raw[RAW_WORDS - 1] <= (ended && load_word[4:3] != 2'd0) ? baseline : load_data[11:0];
   end
 
-  // A window cut by its record's end stops at an end word (bit 31 set in a
-  // word from 8 on), and the slot's later words are left from older windows.
-  // They are read as BASELINE, which the store holds from word 4 on. The
-  // flag is not reset, so words 0 to 7 never look at it.
+  // A window cut by its record's end stops at the first of words 7 to 30
+  // with bit 31 set, and the slot's later words are not written. They are
+  // read as BASELINE, which the store holds from word 4 on. The flag is not
+  // reset, so words 0 to 7 never look at it.
   logic end_word;
 
-  assign end_word = load && !ended && load_word[4:3] != 2'd0 && load_word != 5'd31 && load_data[31];
+  assign end_word = load && !ended && load_word >= 5'd7 && load_word != 5'd31 && load_data[31];
 
   always_ff @(posedge store_clock) begin
     if (load && load_word == 5'd0) begin
