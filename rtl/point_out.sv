@@ -6,6 +6,7 @@ module point_out
 (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_en,
 
   input  logic            in_valid,
   output logic            in_ready,
@@ -68,10 +69,21 @@ module point_out
 
   assign next_index = read_index + 3'd1;
 
-  always_ff @(posedge clock) begin
-    if (push) begin
-      beat0[write_index] <= beat0_in;
-      beat1[write_index] <= beat1_in;
+  // An entry loads only on a push to it, so its clock is gated by exactly
+  // that and its registers need no enable.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_entry_clock_gate (
+      .clock       (clock),
+      .enable      (push && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      beat0[i] <= beat0_in;
+      beat1[i] <= beat1_in;
     end
   end
 

@@ -456,6 +456,7 @@ module waxwing
   point_out u_point_out (
     .clock      (core_clock),
     .reset_n    (unit_reset_n[RESET_POINT]),
+    .scan_en    (scan_en),
     .in_valid   (resolved_valid),
     .in_ready   (resolved_ready),
     .in_point   (resolved_point),
