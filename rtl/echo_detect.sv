@@ -8,6 +8,7 @@ module echo_detect
 ) (
   input  logic                         clock,
   input  logic                         reset_n,
+  input  logic                         scan_en,
 
   input  logic                         record_start,
   input  logic [9:0]                   record_column,
@@ -445,34 +446,58 @@ module echo_detect
     end
 
     // Group storage
-    always_ff @(posedge clock) begin
-      if (accept_here) begin
-        case (history_count)
-          2'd0: begin
-            head[0] <= group_held;
-          end
-          2'd1: begin
-            head[0] <= history_new;
-            head[1] <= group_held;
-          end
-          default: begin
-            head[0] <= history_old;
-            head[1] <= history_new;
-          end
-        endcase
-      end else if (capture & (captured == 4'd1)) begin
-        head[1] <= group_held;
+    // Each group register loads only when a group is stored into it, so its
+    // clock is gated by exactly that and it needs no enable.
+    logic                   tail_push;
+    logic [HEAD_GROUPS-1:0] head_load;
+    logic [TAIL_GROUPS-1:0] tail_load;
+    group_t                 head_next [HEAD_GROUPS];
+
+    assign tail_push    = (accept_here & (history_count == 2'd2))
+                        | (capture & (captured >= 4'd2));
+    assign head_load[0] = accept_here;
+    assign head_load[1] = (accept_here & (history_count != 2'd0)) | (capture & (captured == 4'd1));
+
+    always_comb begin
+      case (history_count)
+        2'd0:    head_next[0] = group_held;
+        2'd1:    head_next[0] = history_new;
+        default: head_next[0] = history_old;
+      endcase
+      head_next[1] = (accept_here & (history_count == 2'd2)) ? history_new : group_held;
+    end
+
+    for (genvar g = 0; g < TAIL_GROUPS; g++) begin : g_tail_load
+      assign tail_load[g] = tail_push & (tail_write == TAIL_BITS'(g));
+    end
+
+    for (genvar g = 0; g < HEAD_GROUPS; g++) begin : g_head
+      logic head_clock;
+
+      clock_gate u_head_clock_gate (
+        .clock       (clock),
+        .enable      (head_load[g]),
+        .test_enable (scan_en),
+        .gated_clock (head_clock)
+      );
+
+      always_ff @(posedge head_clock) begin
+        head[g] <= head_next[g];
       end
     end
 
-    logic tail_push;
+    for (genvar g = 0; g < TAIL_GROUPS; g++) begin : g_tail
+      logic tail_clock;
 
-    assign tail_push = (accept_here & (history_count == 2'd2))
-                     | (capture & (captured >= 4'd2));
+      clock_gate u_tail_clock_gate (
+        .clock       (clock),
+        .enable      (tail_load[g]),
+        .test_enable (scan_en),
+        .gated_clock (tail_clock)
+      );
 
-    always_ff @(posedge clock) begin
-      if (tail_push) begin
-        tail[tail_write] <= group_held;
+      always_ff @(posedge tail_clock) begin
+        tail[g] <= group_held;
       end
     end
 

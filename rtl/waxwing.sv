@@ -251,6 +251,7 @@ module waxwing
   ) u_echo_detect (
     .clock              (core_clock),
     .reset_n            (unit_reset_n[RESET_DETECT]),
+    .scan_en            (scan_en),
     .record_start       (record_start),
     .record_column      (record_column),
     .record_line        (record_line),

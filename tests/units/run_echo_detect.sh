@@ -14,8 +14,10 @@ esac
 seeds=${*:-1 2 3}
 
 mkdir -p "$build"
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 verilator --binary --timing -j 4 -Wno-fatal --top-module echo_detect_tb -Mdir "$build/obj_detect" \
-  rtl/waxwing_pkg.sv rtl/echo_detect.sv tests/units/echo_detect_tb.sv > "$build/build_detect.log" 2>&1 || {
+  -DFUNCTIONAL -DUNIT_DELAY= -v "$kit/primitives.v" -v "$kit/sky130_fd_sc_hd.v" \
+  rtl/waxwing_pkg.sv rtl/clock_gate.sv rtl/echo_detect.sv tests/units/echo_detect_tb.sv > "$build/build_detect.log" 2>&1 || {
   echo "build failed, see $build/build_detect.log"
   exit 1
 }
