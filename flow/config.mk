@@ -68,7 +68,7 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY                = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/logic_regions.tcl
-export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/channel_guides.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN       = 0
 export GPL_TIMING_DRIVEN            = 1

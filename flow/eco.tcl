@@ -259,6 +259,12 @@ electrical_figures repaired
 # traded 1.6 ns of setup at ss for its area (run 22).
 if {$::env(AREA_RECOVERY)} {
     source $::env(FLOW_DIR)/eco_recovery.tcl
+
+    # The downsizing above leaves repair buffers, long nets and the scan
+    # enable tree alone. The resizer's own recovery then gives the setup
+    # slack above 0.1 ns to area there, and the last round repairs what the
+    # extraction of its changes finds.
+    repair_timing -recover_power 100 -setup_margin 0.1 -skip_placing_again
 }
 
 foreach net $held_nets {
