@@ -3208,6 +3208,8 @@ module waxwing_tb;
   // Records 2i and 2i + 1 form pair i, and the last record only ends the
   // last pair. The window of A runs past its record, so it completes only
   // at B's alignment words. Nothing here depends on the number of engines.
+  // The second segment puts a cut window ahead of windows offered at the
+  // engine's own rate.
   task automatic run_single_engine();
     int pairs;
     int lost;
@@ -3251,6 +3253,147 @@ module waxwing_tb;
     $display("%0d of %0d pairs lost a window, DROPPED %0d", lost, pairs, final_dropped);
     if (lost != 0 || final_dropped != 0)
       fail($sformatf("%0d of %0d pairs lost a window, DROPPED %0d", lost, pairs, final_dropped));
+
+    stop_traffic();
+    segment = 1;
+    switch_case("single_engine_cut");
+    set_lane_ppm(-200, 60, 200, -140);
+    run_segment(MATCH_SUBSET, COUNTS_EXACT);
+    finish_segment(32'd0);
+    cut_windows_report();
+  endtask
+
+  // groups by which the last window of record r runs past its end, 0 if none does
+  function automatic int groups_past(input int r);
+    int past;
+    cut_load(r);
+    cut_detect();
+    if (cut_windows == 0)
+      return 0;
+    past = cut_window_start[cut_windows - 1] + 8 - cut_groups;
+    return (past > 0) ? past : 0;
+  endfunction
+
+  int cut_first_point [RECORD_DEPTH];
+  int cut_point_count [RECORD_DEPTH];
+  int cut_past        [RECORD_DEPTH];
+
+  localparam int CUT_DISTANCE [3] = '{34, 40, 48};
+
+  function automatic int distance_index(input int distance);
+    for (int d = 0; d < 3; d++)
+      if (CUT_DISTANCE[d] == distance)
+        return d;
+    return -1;
+  endfunction
+
+  // Every window of single_engine_cut must be delivered. Two-window records
+  // follow a record whose window runs past its end (pairs), and one-window
+  // records after such a record form chains. The pairs cover A's window 1, 3
+  // and 5 groups past its end, B's first trigger in group 0, 2 and 4 and its
+  // second 34, 40 and 48 groups later, at gaps of about 30 and 300 idle words.
+  task automatic cut_windows_report();
+    int cell_seen [3][3][3][2];
+    int lost_past [3];
+    int lost_distance [3];
+    int lost_second;
+    int lost_other;
+    int seconds;
+    int others;
+    int chained;
+    int previous;
+    int first;
+    int distance;
+    int gap;
+    bit missing;
+
+    // points and groups past the end of each record
+    for (int r = 0; r < record_count; r++) begin
+      cut_first_point[r] = -1;
+      cut_point_count[r] = 0;
+      cut_past[r]        = groups_past(r);
+    end
+    for (int e = 0; e < expected_length; e++) begin
+      if (cut_first_point[expected_record[e]] < 0)
+        cut_first_point[expected_record[e]] = e;
+      cut_point_count[expected_record[e]]++;
+    end
+
+    for (int p = 0; p < 3; p++) begin
+      lost_past[p]     = 0;
+      lost_distance[p] = 0;
+      for (int f = 0; f < 3; f++)
+        for (int d = 0; d < 3; d++)
+          for (int g = 0; g < 2; g++)
+            cell_seen[p][f][d][g] = 0;
+    end
+    lost_second   = 0;
+    lost_other    = 0;
+    seconds       = 0;
+    others        = 0;
+    chained       = 0;
+    for (int r = 0; r < record_count; r++) begin
+      cut_load(r);
+      cut_detect();
+      if (cut_windows != cut_point_count[r])
+        fail($sformatf("single_engine_cut case: record %0d opens %0d windows, the case lists %0d points",
+                       r, cut_windows, cut_point_count[r]));
+      previous = (r > 0) ? cut_past[r - 1] : 0;
+      gap      = idle_before(0, r);
+      first    = (cut_windows > 0) ? cut_window_trigger[0] / 4 : 0;
+      distance = (cut_windows > 1) ? cut_window_trigger[1] / 4 - first : 0;
+
+      // grid cell of a pair
+      if (cut_windows == 2 && previous % 2 == 1 && first % 2 == 0 && first <= 4 && distance_index(distance) >= 0)
+        cell_seen[previous / 2][first / 2][distance_index(distance)][gap >= 300]++;
+
+      // second record after a cut window, both 20 to 60 idle words on
+      if (cut_windows == 1 && r >= 2 && cut_past[r - 2] > 0 && gap >= 20 && gap <= 61 &&
+          idle_before(0, r - 1) >= 20 && idle_before(0, r - 1) <= 61)
+        chained++;
+
+      for (int w = 0; w < cut_windows; w++) begin
+        missing = !expected_taken[cut_first_point[r] + w];
+        if (cut_windows == 2 && w == 1) begin
+          seconds++;
+          if (missing) begin
+            lost_second++;
+            if (previous % 2 == 1 && previous <= 5)
+              lost_past[previous / 2]++;
+            if (distance_index(distance) >= 0)
+              lost_distance[distance_index(distance)]++;
+          end
+        end else begin
+          others++;
+          if (missing)
+            lost_other++;
+        end
+        if (missing)
+          $display("record %0d window %0d of %0d lost: trigger in group %0d of %0d, %0d idle words before, previous window %0d groups past its record",
+                   r, w + 1, cut_windows, cut_window_trigger[w] / 4, cut_groups, gap, previous);
+      end
+    end
+
+    $display("second windows of two-window records lost: %0d of %0d; after A's window 1/3/5 groups past its end %0d/%0d/%0d of 18 each; at 34/40/48 groups from the first %0d/%0d/%0d of 18 each",
+             lost_second, seconds, lost_past[0], lost_past[1], lost_past[2],
+             lost_distance[0], lost_distance[1], lost_distance[2]);
+    $display("other windows lost: %0d of %0d; %0d windows in the second record after a cut window, 20 to 60 idle words apart",
+             lost_other, others, chained);
+
+    // the case must hold the whole grid and the chains
+    for (int p = 0; p < 3; p++)
+      for (int f = 0; f < 3; f++)
+        for (int d = 0; d < 3; d++)
+          for (int g = 0; g < 2; g++)
+            if (cell_seen[p][f][d][g] != 1)
+              fail($sformatf("single_engine_cut case holds %0d pairs with A %0d groups past, B triggering in group %0d and %0d groups later, at a %0s gap",
+                             cell_seen[p][f][d][g], 2 * p + 1, 2 * f, CUT_DISTANCE[d], g ? "long" : "short"));
+    if (chained < 10)
+      fail($sformatf("single_engine_cut case holds only %0d chained windows after a cut one", chained));
+
+    if (lost_second != 0 || lost_other != 0 || final_dropped != 0)
+      fail($sformatf("cut windows: %0d of %0d second windows and %0d of %0d other windows lost, DROPPED %0d",
+                     lost_second, seconds, lost_other, others, final_dropped));
   endtask
 
   // -------------------------------------------------------------------------

@@ -500,6 +500,93 @@ def single_engine():
 
 
 # ---------------------------------------------------------------------------
+# single_engine_cut
+# ---------------------------------------------------------------------------
+
+CUT_GROUPS       = 29
+CUT_TAIL_GROUPS  = 12
+CHAIN_COUNT      = 15
+CHAIN_LENGTH     = 5
+CHAIN_GAPS       = (20, 60)
+CHAIN_SPACING    = 34
+
+
+def pulse_record(column, line, groups, trigger_groups):
+    """Every sample BASELINE but the single-engine pulse, which triggers in each group listed."""
+    samples = [FAST_BASELINE] * (4 * groups)
+    for group in trigger_groups:
+        for offset, value in enumerate(SINGLE_PULSE):
+            if 4 * group + 1 + offset < len(samples):
+                samples[4 * group + 1 + offset] = value
+    return wm.Record(column=column, line=line, samples=samples)
+
+
+def cut_pairs():
+    """(idle words, groups of A's window past its record, B's first trigger group, second one's distance)."""
+    return [(gap, past, first, distance) for gap in (30, 300) for past in (1, 3, 5) for first in (0, 2, 4)
+            for distance in (34, 40, 48)]
+
+
+# Words from one trigger to the next across a record change, the alignment
+# word included and the idle word inside the record left out.
+def trigger_spacing(groups, trigger, gap, next_trigger):
+    return groups - trigger + gap + 1 + next_trigger
+
+
+# Release 1.4 wrote the BASELINE groups of a cut window after its record had
+# ended, ahead of the next record's windows. With one engine every window
+# goes to the same bank, so B's second window, or the second record after
+# the cut one in a chain, met a write queue that had not drained. Pairs lie
+# on line 1 and chains on line 2.
+def single_engine_cut():
+    rng = random.Random(1515)
+    records = []
+    before = []
+    for gap, past, first, distance in cut_pairs():
+        records.append(pulse_record(len(records), 1, CUT_GROUPS, [CUT_GROUPS - 6 + past]))
+        before.append(SINGLE_SETTLE if records[:-1] else 0)
+        records.append(pulse_record(len(records), 1, first + distance + CUT_TAIL_GROUPS, [first, first + distance]))
+        before.append(gap)
+
+    # chains: a cut window, then short records with one window each
+    for chain in range(CHAIN_COUNT):
+        groups = rng.randint(10, 20)
+        trigger = groups - 6 + 1 + chain % 5
+        records.append(pulse_record(len(records), 2, groups, [trigger]))
+        before.append(SINGLE_SETTLE)
+        for _ in range(CHAIN_LENGTH):
+            next_groups = rng.randint(8, 12)
+            next_trigger = rng.randrange(next_groups)
+            gap = rng.randint(*CHAIN_GAPS)
+            shortfall = CHAIN_SPACING - trigger_spacing(groups, trigger, gap, next_trigger)
+            if shortfall > 0:
+                gap += shortfall
+            assert CHAIN_GAPS[0] <= gap <= CHAIN_GAPS[1]
+            records.append(pulse_record(len(records), 2, next_groups, [next_trigger]))
+            before.append(gap)
+            groups, trigger = next_groups, next_trigger
+
+    records.append(terminator(FAST_BASELINE, rng, column=1023, line=2))
+    before.append(SINGLE_SETTLE)
+    case = records_case("single_engine_cut", 1515, rng, records, FAST_BASELINE, 1, 0, 0,
+                        Lanes(skew=(1, 3, 0, 2), spread=True, before=tuple(before)), standard_encoder(150, 330),
+                        threshold=FAST_THRESHOLD)
+
+    windows = case.result.windows
+    assert len(windows) == 3 * len(cut_pairs()) + CHAIN_COUNT * (1 + CHAIN_LENGTH) and case.result.merged == 0
+    for number, (gap, past, first, distance) in enumerate(cut_pairs()):
+        a, b_first, b_second = windows[3 * number:3 * number + 3]
+        assert a.start_group + wm.WINDOW_GROUPS - CUT_GROUPS == past and a.stored < wm.WINDOW_GROUPS
+        assert b_first.triggers[0] // wm.LANES == first
+        assert (b_second.triggers[0] - b_first.triggers[0]) // wm.LANES == distance
+    chained = windows[3 * len(cut_pairs()):]
+    cut = sum(1 for window in chained if window.stored < wm.WINDOW_GROUPS)
+    case.notes.append(f"{len(cut_pairs())} pairs, {CHAIN_COUNT} chains of {CHAIN_LENGTH} short records, "
+                      f"{cut} of {len(chained)} chain windows cut")
+    return case
+
+
+# ---------------------------------------------------------------------------
 # ebuf
 # ---------------------------------------------------------------------------
 
@@ -762,7 +849,8 @@ def summary(case):
 
 
 BUILDERS = [workload, sustained, ebuf, lane_reset, core_reset, reset_sweep, registers,
-            encoder_limits, scan_lines, merge, backpressure, encoder_fast, workload_long, single_engine]
+            encoder_limits, scan_lines, merge, backpressure, encoder_fast, workload_long, single_engine,
+            single_engine_cut]
 
 
 def main(names):

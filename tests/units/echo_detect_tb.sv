@@ -27,6 +27,7 @@ module echo_detect_tb;
   // ---------------------------------------------------------------------------
   // Device under test
   // ---------------------------------------------------------------------------
+  logic                     scan_en = 1'b0;
   logic                     record_start = 1'b0;
   logic [9:0]               record_column = '0;
   logic [11:0]              record_line = '0;
@@ -139,7 +140,24 @@ module echo_detect_tb;
     return record_end_cycle.exists(window.record) && record_end_cycle[window.record] + 2 <= at_cycle;
   endfunction
 
-  function automatic logic [31:0] expected_word(input window_t window, input int j);
+  // A cut window is written up to its stored groups, at least two. Its last
+  // word carries the end flag if the record had ended by then, else an end
+  // word follows at word 4k once it ends. The slot's later words keep older data.
+  function automatic int written_groups(input window_t window);
+    int groups;
+    groups = stored_groups(window);
+    if (groups >= 8)
+      return 8;
+    return groups > 2 ? groups : 2;
+  endfunction
+
+  // A record end seen in cycle c can mark a write seen from cycle c + 3 on:
+  // the detector registers the end, then the queued window, then the write.
+  function automatic bit ended_by(input int record, input int write_cycle);
+    return record_end_cycle.exists(record) && record_end_cycle[record] + 3 <= write_cycle;
+  endfunction
+
+  function automatic logic [31:0] expected_word(input window_t window, input int j, input int last);
     logic [19:0] info;
     logic [31:0] stamp;
     stamp = record_stamp[window.record];
@@ -154,6 +172,8 @@ module echo_detect_tb;
       31:      info = {window.merged, 19'd0};
       default: info = '0;
     endcase
+    if (last < 31 && j == last)
+      return {1'b1, window.merged, 18'd0, window.samples[j]};
     return {info, window.samples[j]};
   endfunction
 
@@ -166,7 +186,10 @@ module echo_detect_tb;
   int          write_slot [ENGINES];
   int          write_word [ENGINES];
   int          read_slot [ENGINES];
-  int          words_written [ENGINES];
+  int          windows_done [ENGINES];
+  int          window_words [ENGINES];
+  int          last_write [ENGINES];
+  int          window_last [ENGINES][$];
   int          releases [ENGINES];
   int          accepted [ENGINES];
   int          engine_free_at [ENGINES];
@@ -179,6 +202,9 @@ module echo_detect_tb;
   int          dropped_count = 0;
   int          merged_count = 0;
   int          checked_count = 0;
+  int          flag_endings = 0;
+  int          word_endings = 0;
+  int          snapshot_done [int][ENGINES];
   int          snapshot_words [int][ENGINES];
   int          snapshot_releases [int][ENGINES];
   int          snapshot_stored [int][ENGINES];
@@ -194,7 +220,9 @@ module echo_detect_tb;
       write_slot[e]     = 0;
       write_word[e]     = 0;
       read_slot[e]      = 0;
-      words_written[e]  = 0;
+      windows_done[e]   = 0;
+      window_words[e]   = 0;
+      last_write[e]     = -1;
       stored_words[e]   = 0;
       groups_taken[e]   = 0;
       releases[e]       = 0;
@@ -272,9 +300,9 @@ module echo_detect_tb;
           // most one of its stored groups unwritten, that one in the tail.
           window        = expected_windows.pop_front();
           used          = accepted[turn] - snapshot_releases[cycle - 2][turn];
-          queued        = accepted[turn] - snapshot_words[cycle - 1][turn] / 32;
+          queued        = accepted[turn] - snapshot_done[cycle - 1][turn];
           stored        = groups_taken[turn] - snapshot_stored[cycle - 1][turn] / 4;
-          drain_group   = (snapshot_words[cycle - 1][turn] % 32) / 4;
+          drain_group   = snapshot_words[cycle - 1][turn] / 4;
           complete      = queued == 0 || window_complete(last_window[turn], cycle - 1);
           expect_accept = (used < SLOTS) && (queued <= 1) && complete
                        && (stored == 0 || (stored <= 1 && drain_group >= 2));
@@ -300,9 +328,9 @@ module echo_detect_tb;
         // Completed slots, checked before this cycle's writes
         if (window_written[e]) begin
           automatic int slot = read_slot[e];
-          if (written_mask[e][slot] != 32'hFFFF_FFFF) begin
-            $error("cycle %0d: bank %0d slot %0d announced with words missing (%h)",
-                   cycle, e, slot, written_mask[e][slot]);
+          if (last_write[e] != cycle - 1) begin
+            $error("cycle %0d: bank %0d slot %0d announced %0d cycles after its last write",
+                   cycle, e, slot, cycle - last_write[e]);
             errors++;
           end
           if (bank_expected[e].size() == 0) begin
@@ -310,10 +338,17 @@ module echo_detect_tb;
             errors++;
           end else begin
             automatic window_t window = bank_expected[e].pop_front();
-            for (int j = 0; j < 32; j++) begin
-              if (bank_memory[e][slot * 32 + j] !== expected_word(window, j)) begin
+            automatic int      last = (window_last[e].size() != 0) ? window_last[e].pop_front() : 31;
+            automatic bit [31:0] mask = 32'hFFFF_FFFF >> (31 - last);
+            if (written_mask[e][slot] != mask) begin
+              $error("cycle %0d: bank %0d slot %0d announced with words %h written, expected %h (start group %0d, %0d stored groups)",
+                     cycle, e, slot, written_mask[e][slot], mask, window.start, stored_groups(window));
+              errors++;
+            end
+            for (int j = 0; j <= last; j++) begin
+              if (bank_memory[e][slot * 32 + j] !== expected_word(window, j, last)) begin
                 $error("cycle %0d: bank %0d slot %0d word %0d is %h, expected %h (start group %0d)",
-                       cycle, e, slot, j, bank_memory[e][slot * 32 + j], expected_word(window, j),
+                       cycle, e, slot, j, bank_memory[e][slot * 32 + j], expected_word(window, j, last),
                        window.start);
                 errors++;
               end
@@ -342,13 +377,45 @@ module echo_detect_tb;
           end
           bank_memory[e][bank_write_address[e]] = bank_write_data[e];
           written_mask[e][slot][word] = 1'b1;
-          words_written[e]++;
-          if (bank_expected[e].size() > 0 && word < 4 * stored_groups(bank_expected[e][0])) begin
+          last_write[e] = cycle;
+          if (bank_expected[e].size() == 0) begin
+            $error("cycle %0d: bank %0d written with no window accepted", cycle, e);
+            errors++;
+          end else if (word < 4 * stored_groups(bank_expected[e][0])) begin
             stored_words[e]++;
           end
           write_word[e] = (word + 1) % 32;
-          if (word == 31) begin
-            write_slot[e] = (slot + 1) % SLOTS;
+          window_words[e]++;
+          if (bank_expected[e].size() > 0) begin
+            automatic window_t window = bank_expected[e][0];
+            automatic int      groups = written_groups(window);
+            automatic bit      done   = word == 31;
+            // end flag in the last group's last word, or an end word after it
+            if (groups < 8 && word == 4 * groups - 1) begin
+              done = bank_write_data[e][31];
+              flag_endings += int'(done);
+              if (done != ended_by(window.record, cycle)) begin
+                $error("cycle %0d: bank %0d word %0d %s the end flag, record end seen in cycle %0d",
+                       cycle, e, word, done ? "carries" : "lacks",
+                       record_end_cycle.exists(window.record) ? record_end_cycle[window.record] : -1);
+                errors++;
+              end
+            end
+            if (groups < 8 && word == 4 * groups) begin
+              done = 1'b1;
+              word_endings++;
+              if (!ended_by(window.record, cycle)) begin
+                $error("cycle %0d: bank %0d end word at word %0d before its record ended", cycle, e, word);
+                errors++;
+              end
+            end
+            if (done) begin
+              window_last[e].push_back(word);
+              write_word[e]   = 0;
+              write_slot[e]   = (slot + 1) % SLOTS;
+              window_words[e] = 0;
+              windows_done[e]++;
+            end
           end
         end
 
@@ -362,12 +429,14 @@ module echo_detect_tb;
           slot_full[e][slot] = 1'b0;
           release_next[e]    = 1'b1;
         end
-        snapshot_words[cycle][e]    = words_written[e];
+        snapshot_done[cycle][e]     = windows_done[e];
+        snapshot_words[cycle][e]    = window_words[e];
         snapshot_releases[cycle][e] = releases[e];
         snapshot_stored[cycle][e]   = stored_words[e];
       end
       slot_released <= release_next;
       if (snapshot_words.exists(cycle - 8)) begin
+        snapshot_done.delete(cycle - 8);
         snapshot_words.delete(cycle - 8);
         snapshot_releases.delete(cycle - 8);
         snapshot_stored.delete(cycle - 8);
@@ -573,8 +642,9 @@ module echo_detect_tb;
       end
     end
     idle(10);
-    $display("opened %0d (model %0d), dropped %0d, checked %0d, merged %0d (model %0d)",
-             opened_count, model_windows, dropped_count, checked_count, merged_count, model_merges);
+    $display("opened %0d (model %0d), dropped %0d, checked %0d, merged %0d (model %0d), cut windows ended by a flag %0d, by an end word %0d",
+             opened_count, model_windows, dropped_count, checked_count, merged_count, model_merges,
+             flag_endings, word_endings);
     if (opened_count != model_windows || merged_count != model_merges) begin
       $error("event counts differ from the model");
       errors++;
@@ -614,6 +684,10 @@ module echo_detect_tb;
     finish_and_check();
     if (test_name == "rate" && dropped_count == 0) begin
       $error("no drop at one echo per 7 cycles");
+      errors++;
+    end
+    if (test_name == "edges" && (flag_endings == 0 || word_endings == 0)) begin
+      $error("cut windows ended by a flag %0d times and by an end word %0d times", flag_endings, word_endings);
       errors++;
     end
     if (test_name == "drop" && dropped_count == 0) begin

@@ -86,6 +86,7 @@ module fit_engine_tb;
     logic [9:0]  column;
     logic        merged;
     history_mark_t mark;
+    int          last;
   } window_t;
 
   int coarse_template [16];
@@ -106,6 +107,7 @@ module fit_engine_tb;
   int seen_range_clamp;
   int seen_intensity_high;
   int seen_intensity_low;
+  int seen_cut [32];
 
   // ---------------------------------------------------------------------------
   // Reference fit, from the formulas of the specification
@@ -213,6 +215,7 @@ module fit_engine_tb;
       31:      information = {window.merged, 19'd0};
       default: information = '0;
     endcase
+    if (j == window.last && window.last < 31) information = {1'b1, window.merged, 18'd0};
     return {information, 12'(window.samples[j])};
   endfunction
 
@@ -287,7 +290,7 @@ module fit_engine_tb;
         if (window_queue.size() > 0 && !slot_full[write_slot]) begin
           write_window = window_queue.pop_front();
           if (instant_writes) begin
-            for (int j = 0; j < 32; j++) bank[9'({write_slot[3:0], 5'(j)})] = bank_word(write_window, j);
+            for (int j = 0; j <= write_window.last; j++) bank[9'({write_slot[3:0], 5'(j)})] = bank_word(write_window, j);
             finish_window();
           end else begin
             write_word = 0;
@@ -296,7 +299,7 @@ module fit_engine_tb;
       end else if ($urandom_range(99) >= gap_percent) begin
         bank[9'({write_slot[3:0], 5'(write_word)})] = bank_word(write_window, write_word);
         write_word++;
-        if (write_word == 32) begin
+        if (write_word > write_window.last) begin
           finish_window();
           write_word = -1;
         end
@@ -409,7 +412,17 @@ module fit_engine_tb;
     window.column      = 10'($urandom());
     window.merged      = 1'($urandom());
     window.mark        = $urandom();
+    window.last        = 31;
     for (int j = 0; j < 32; j++) window.samples[j] = window.baseline;
+    return window;
+  endfunction
+
+  // A window cut after k groups ends with the flag in word 4k - 1 or with an
+  // end word at 4k. The engine reads the later words, still those of an
+  // older window, as BASELINE.
+  function automatic window_t cut_window(window_t window, int groups, bit end_word);
+    window.last = end_word ? 4 * groups : 4 * groups - 1;
+    for (int j = 4 * groups; j < 32; j++) window.samples[j] = window.baseline;
     return window;
   endfunction
 
@@ -593,6 +606,33 @@ module fit_engine_tb;
     ready_percent = 100;
     wait_drained();
 
+    // Cut windows written over older whole ones, which hold a late pulse and
+    // a set merged flag
+    $display("cut windows over older windows");
+    pulse_templates(2000.0, 2000.0, 0.125);
+    write_templates();
+    instant_writes = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      window_t window;
+      window = pulse_window(3000.0, 22.0, 4);
+      window.merged = 1'b1;
+      window_queue.push_back(window);
+    end
+    wait_drained();
+    instant_writes = 1'b0;
+    gap_percent    = 30;
+    for (int i = 0; i < 32; i++) begin
+      window_t window;
+      window = pulse_window(real'(random_in(800, 3000)), 4.0 + real'(random_in(0, 300)) / 100.0, 4);
+      window.merged = 1'(i / 4);
+      window = cut_window(window, 2 + i % 2, i % 4 < 2);
+      seen_cut[window.last]++;
+      window_queue.push_back(window);
+    end
+    wait_drained();
+    instant_writes = 1'b1;
+    gap_percent    = 0;
+
     // Full bank: one result every 32 cycles
     $display("full bank throughput");
     first_window = results_taken;
@@ -624,9 +664,12 @@ module fit_engine_tb;
     $display("lag ties %0d, phase ties %0d, d zero %0d, range limits %0d, intensity high %0d low %0d",
              seen_lag_tie, seen_phase_tie, seen_zero_d, seen_range_clamp, seen_intensity_high,
              seen_intensity_low);
+    $display("cut windows ending at words 7, 8, 11 and 12: %0d %0d %0d %0d",
+             seen_cut[7], seen_cut[8], seen_cut[11], seen_cut[12]);
     if (seen_phase[0] == 0 || seen_phase[7] == 0 || seen_lag_tie == 0 || seen_phase_tie == 0
         || seen_zero_d == 0 || seen_range_clamp == 0 || seen_intensity_high == 0
-        || seen_intensity_low == 0 || seen_negative_x == 0 || seen_delta[0] == 0 || seen_delta[16] == 0) begin
+        || seen_intensity_low == 0 || seen_negative_x == 0 || seen_delta[0] == 0 || seen_delta[16] == 0
+        || seen_cut[7] == 0 || seen_cut[8] == 0 || seen_cut[11] == 0 || seen_cut[12] == 0) begin
       report_error("a required case was not reached");
     end
     if (windows_written != results_taken) report_error($sformatf("%0d windows but %0d results", windows_written, results_taken));
