@@ -415,6 +415,7 @@ cases:
 units:
 	BUILD_DIR=$(BUILD)/units/lane_rx sh tests/units/run_lane_rx.sh
 	BUILD_DIR=$(BUILD)/units/echo_detect sh tests/units/run_echo_detect.sh
+	BUILD_DIR=$(BUILD)/units/fit_engine sh tests/units/run_fit_engine.sh
 	BUILD_DIR=$(BUILD)/units/angle_merge sh tests/units/run_angle_merge.sh
 	BUILD_DIR=$(BUILD)/units/underflow_flag sh tests/units/run_underflow_flag.sh
 	$(MAKE) lane-timing
@@ -451,9 +452,11 @@ lane-timing-bad:
 
 # The top-level bench at NUM_ENGINES = 1, which sign-off's bench cannot set:
 # windows that run past their record's end, each followed by a record whose
-# first window goes to the same bank. It must refuse a copy of the RTL whose
-# bank queue counts the BASELINE groups of such a window as unwritten.
-SINGLE_ENGINE_BAD := $(BUILD)/units/single_engine_bad
+# windows go to the same bank. It must refuse two copies of the RTL: a bank
+# queue that counts the BASELINE groups of such a window as unwritten, and
+# a detector that writes those groups again instead of the end flag.
+SINGLE_ENGINE_BAD     := $(BUILD)/units/single_engine_bad
+SINGLE_ENGINE_PATCHES := bank_room_fill_counted cut_window_filled
 
 .PHONY: single-engine single-engine-bad
 single-engine:
@@ -461,17 +464,19 @@ single-engine:
 
 single-engine-bad:
 	rm -rf $(SINGLE_ENGINE_BAD)
-	mkdir -p $(SINGLE_ENGINE_BAD)
-	cp -r rtl $(SINGLE_ENGINE_BAD)/rtl
-	patch -s -p0 -d $(SINGLE_ENGINE_BAD)/rtl < tests/units/bank_room_fill_counted.patch
 	@status=0; \
-	verdict=$$(RTL_DIR=$(SINGLE_ENGINE_BAD)/rtl BUILD_DIR=$(SINGLE_ENGINE_BAD)/run sh tests/units/run_single_engine.sh) \
-	    || status=$$?; \
-	echo "$$verdict"; \
-	case "$$status:$$verdict" in \
-	    "1:SINGLE-ENGINE FAIL "*) echo "SINGLE-ENGINE-BAD PASS the bench refused the queue that counts BASELINE groups" ;; \
-	    *) echo "SINGLE-ENGINE-BAD FAIL the bench did not refuse the bad queue (exit $$status)"; exit 1 ;; \
-	esac
+	for bad in $(SINGLE_ENGINE_PATCHES); do \
+	    mkdir -p $(SINGLE_ENGINE_BAD)/$$bad; \
+	    cp -r rtl $(SINGLE_ENGINE_BAD)/$$bad/rtl; \
+	    patch -s -p0 -d $(SINGLE_ENGINE_BAD)/$$bad/rtl < tests/units/$$bad.patch || { status=1; continue; }; \
+	    result=0; \
+	    verdict=$$(RTL_DIR=$(SINGLE_ENGINE_BAD)/$$bad/rtl BUILD_DIR=$(SINGLE_ENGINE_BAD)/$$bad/run \
+	        sh tests/units/run_single_engine.sh) || result=$$?; \
+	    echo "$$bad: $$verdict"; \
+	    case "$$result:$$verdict" in "1:SINGLE-ENGINE FAIL "*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "SINGLE-ENGINE-BAD PASS both bad copies refused"; \
+	else echo "SINGLE-ENGINE-BAD FAIL a bad copy was not refused by the bench"; exit 1; fi
 
 # Sign-off of sources and bench: lock, design, bench and mutants.
 .PHONY: function
