@@ -105,8 +105,7 @@ FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk tools/clock_t
 
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
-PLACE_INPUTS     := flow/tie_padding.tcl flow/pre_global_place.tcl flow/channel_guides.tcl flow/channel_guides_off.tcl \
-                    flow/logic_regions.tcl tools/router_settings.tcl \
+PLACE_INPUTS     := flow/tie_padding.tcl flow/channel_guides.tcl flow/channel_guides_off.tcl flow/logic_regions.tcl \
                     flow/region_buffers.tcl flow/post_global_place.tcl flow/capture_registers.tcl flow/scan_stitch.tcl
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_buffers.tcl flow/test_clock_delay.tcl
 ROUTE_INPUTS     := flow/pre_global_route.tcl flow/post_global_route.tcl

@@ -68,7 +68,7 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 # ---------------------------------------------------------------------------
 export PLACE_DENSITY                = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/logic_regions.tcl
-export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/pre_global_place.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/channel_guides.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/post_global_place.tcl
 export GPL_ROUTABILITY_DRIVEN       = 0
 export GPL_TIMING_DRIVEN            = 1
@@ -85,7 +85,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_LAST_GASP         = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.15
+# The ECO stage pads hold again on extracted wires to 0.05 ns, so the tree
+# stage's margin covers only the change from estimates (run 45: +0.057 ns
+# at sign-off). At 0.15 ns the tree and route stages took 4,012 hold
+# buffers in run 68.
+export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ---------------------------------------------------------------------------

@@ -34,6 +34,18 @@ source $::env(FLOW_DIR)/pre_global_route.tcl
 source $::env(FLOW_DIR)/layer_rc.tcl
 
 remove_fillers
+
+# The clock trees keep their cells and sizes. The resizer's setup repair and
+# recovery otherwise trade the core tree's insertion margin for slack and
+# area (run 68: a leaf buffer turned delay cell, 4.771 ns at ss).
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[cell_class $inst {}] eq "clock" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+    }
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -181,7 +193,9 @@ foreach net [$block getNets] {
     if {$driver eq "" || $worst <= 0.9 * $slew_limit} continue
     set master [[$driver getMaster] getName]
     if {[regexp {^(sky130_fd_sc_hd__clk(buf|inv))_([0-9]+)$} $master -> family kind size] && $size < 16} {
+        $driver setDoNotTouch 0
         replace_cell [sta::find_instance [$driver getName]] ${family}_16
+        $driver setDoNotTouch 1
         incr upsized_clock_drivers
         puts [format "clock driver %s: %s to %s_16, %.3f ns on %s" [$driver getName] $master $family $worst [$net getName]]
     } else {
@@ -194,7 +208,18 @@ puts "clock drivers upsized for slew: $upsized_clock_drivers"
 # of every register, and it set the tree's skew at ss in run 43 (3.396 ns
 # against 3.444 ns, sign-off's extraction). Such a leaf's clock buffer takes
 # a clock delay cell in its place. A lockup latch holds its data for half a
-# cycle, so the later clock costs it no margin.
+# cycle, so the later clock costs it no margin. A leaf that arrives less
+# than 0.8 ns, about the cell's delay, before the latest register is left
+# alone, since it would become the latest sink (run 68: 4.009 ns became
+# 4.771 ns).
+set_mode func
+set latest_register 0.0
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+        set latest_register [expr {max($latest_register, $arrival)}]
+    }
+}
 set delayed_latch_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -213,11 +238,63 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || $loads == 0 || $latches != $loads} continue
     if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} continue
+    set leaf_arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+    if {$leaf_arrival eq "" || $leaf_arrival + 0.8 > $latest_register} continue
+    $driver setDoNotTouch 0
     replace_cell [sta::find_instance [$driver getName]] sky130_fd_sc_hd__clkdlybuf4s25_2
+    $driver setDoNotTouch 1
     incr delayed_latch_leaves
     puts "latch leaf [$driver getName] to clkdlybuf4s25_2 on [$net getName]"
 }
 puts "latch leaves delayed: $delayed_latch_leaves"
+
+# The tree builder balances a gated branch against the rest only roughly.
+# In run 75 the registers behind one gate of the point queue arrived 0.19
+# ns before all others, which alone took the skew over its limit. A gate
+# whose registers all arrive more than 0.62 ns before the latest register
+# takes a clock buffer ahead of its clock input, which delays them by about
+# 0.2 ns.
+set early_limit [expr {$latest_register - 0.62}]
+set delayed_gates 0
+foreach gate [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set earliest ""
+    set queue [list $gated_net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__clk(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+                continue
+            }
+            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+                set earliest $arrival
+            }
+        }
+    }
+    if {$earliest eq "" || $earliest >= $early_limit} continue
+    set box [$gate getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    $gate setDoNotTouch 0
+    set delay [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name gate_delay -net_name gate_delay]
+    $gate setDoNotTouch 1
+    if {[catch {get_full_name $delay} delay_name]} {
+        set delay_name [$delay getName]
+    }
+    set delay [$block findInst $delay_name]
+    $delay setDoNotTouch 1
+    lappend clock_cells $delay
+    incr delayed_gates
+    puts [format "gate %s: registers from %.3f ns, under %.3f ns, delayed" [$gate getName] $earliest $early_limit]
+}
+puts "gates delayed: $delayed_gates"
 
 # ---------------------------------------------------------------------------
 # Gray pointer buses
@@ -262,13 +339,16 @@ if {$::env(AREA_RECOVERY)} {
 
     # The downsizing above leaves repair buffers, long nets and the scan
     # enable tree alone. The resizer's own recovery then gives the setup
-    # slack above 0.1 ns to area there, and the last round repairs what the
-    # extraction of its changes finds.
-    repair_timing -recover_power 100 -setup_margin 0.1 -skip_placing_again
+    # slack above 0.08 ns to area there, and the last round repairs what
+    # the extraction of its changes finds.
+    repair_timing -recover_power 100 -setup_margin 0.08 -skip_placing_again
 }
 
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
 }
 
 # The SDC's own bound on the Gray buses again, for the figures and the
