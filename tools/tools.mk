@@ -39,9 +39,6 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	PDK_ROOT=$(PDK_ROOT)
 
-# Settings that only this router has, sourced by the global placement hook
-export ROUTER_SETTINGS_TCL := $(PROJECT_ROOT)/tools/router_settings.tcl
-
 # $(1) database, $(2) DEF
 define write_def
 	DATABASE=$(1) DEF=$(2) $(PNR_EXE) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(2).log 2>&1 \
