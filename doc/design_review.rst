@@ -215,7 +215,43 @@ design already, which the text did not say, or a figure of the text.
                needs p - 1, which lies behind the cursor.             angles. (Section 6.1.)                                 while points wait)
    ===== ===== ====================================================== ====================================================== ==========================================
 
-4. Points Kept As Stated
+4. Release 1.5 Change
+=====================
+
+A fault of release 1.4 still lost windows at one to three engines. It is
+listed first. The plan's change for it, the end flag of a cut window
+(specification, section 5.2), was reviewed against the requirements and
+the changed section alone, with no look at the RTL. The first finding
+changed the RTL before release: the end flag moved into the last written
+word where the record end is known by then. The others were figures or
+rules of the text.
+
+.. table:: Release 1.5 findings
+
+   ===== ===== ====================================================== ====================================================== ==========================================
+   ID    Sev.  Failing case                                           Fix                                                    Test or run
+   ===== ===== ====================================================== ====================================================== ==========================================
+   G1    high  A window cut by its record's end was completed with    A cut window is written up to its stored groups (at    ``make single-engine`` (cut windows
+               ``BASELINE`` words only after the next record's        least two) and closed by an end flag. The engine       followed by two echoes 34 to 48 groups
+               alignment, up to 24 write cycles ahead of that         reads the slot's later words as ``BASELINE``.          apart, and chains of short records),
+               record's windows. At NUM_ENGINES = 1 its second        (Section 5.2.)                                         which refuses a copy of the RTL that
+               window, 36 cycles after the first, was refused.                                                               writes the groups again
+   P1    med.  A separate end word after the last stored group        The last written word carries the end flag when the    the detector unit bench (both endings, each
+               delays the next window's first write to 5 cycles       record has ended by then. An end word is written only  where the record end's timing calls for
+               after it was taken, so a window 32 cycles later could  while the port would otherwise be idle. (Section 5.2.) it)
+               still be refused.
+   P2    low   The text did not say which word ends a window, and     The end is the first of words 7 to 30 with bit 31      the fit engine unit bench (ends at words
+               bit 31 also carries other fields (word 31's merged     set. Bit 31 of words 0 to 6 and 31 is never read as    7, 8, 11 and 12 over older whole windows
+               flag, timestamp bits in word 0).                       an end flag. (Section 5.2.)                            with their merged flags set)
+   P3    low   "One write cycle beyond its stored groups" was wrong   A cut window takes 4k or 4k + 1 write cycles, 8 to 29. none; a figure of the text
+               for a window with one stored group (8 words and an     (Section 5.2.)
+               end word).
+   P4    low   The values held per queued window omitted the merged   The merged flag and the number of stored groups are    the detector unit bench (``merge`` runs)
+               flag and the cut point, which the end flag needs after held with each queued window. (Section 5.2.)
+               the next window is active.
+   ===== ===== ====================================================== ====================================================== ==========================================
+
+5. Points Kept As Stated
 ========================
 
 Each SRAM is counted in the IR analysis at its typical Liberty power plus
