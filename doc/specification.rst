@@ -876,9 +876,13 @@ buffer below a clock gate or a lane mux stays beside that cell instead,
 so that the tree's strong buffer, and not the gate's or mux's weak output,
 drives the net into the fence. A buffer that serves more than one fence
 stays outside. The ECO stage gives any clock buffer the largest size where
-its net's slew at a corner exceeds 0.45 ns, 90% of the 0.5 ns limit. A
-clock leaf that drives only scan lockup latches gets a clock delay cell in
-place of its buffer, so that the latches do not set the tree's early end.
+its net's slew at a corner exceeds 0.45 ns, 90% of the 0.5 ns limit, and
+otherwise holds every clock cell through its repairs. A clock leaf that
+drives only scan lockup latches gets a clock delay cell in place of its
+buffer where the latches would set the tree's early end and stay 0.8 ns
+under its latest register. A clock gate whose registers all arrive more
+than 0.62 ns before the latest register gets a clock buffer ahead of its
+clock input.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
@@ -943,41 +947,41 @@ series stacks, so the islands take the AND-OR and OR-AND cells with an
 output stage instead, and an island's inverter gives the inversion where a
 fix needs it. The NOR2 is taken at drive 4 for the same reason.
 
-The count starts from 1% of the design's 174,051 placed standard cells
-(taps, fill and spares aside), 1,741 cells or 145 islands of 12. Every
+The count starts from 1% of the design's 172,455 placed standard cells
+(taps, fill and spares aside), 1,725 cells or 144 islands of 12. Every
 design cell must lie within 250 um, Manhattan, of the centre of an island,
 taken as the centre of the box of its cells. The fences' cells are dense,
-and their share of the 145 islands covers them several times over. The
-channels hold 10,906 cells, 6% of the design, in thin lines along the
+and their share of the 144 islands covers them several times over. The
+channels hold 11,254 cells, 6.5% of the design, in thin lines along the
 macros and the die's edges (the south edge, the record banks' channels and
-the notch), and the reach alone needs about 50 islands there where their
+the notch), and the reach alone needs about 46 islands there where their
 share is 9. The channels therefore keep the islands that the reach needs,
-the fences share the rest of the 145 in proportion to their cells, and
+the fences share the rest of the 144 in proportion to their cells, and
 islands are added where the reach still falls short. The plan aims at
-240 um to leave room for the packing. The result is 168 islands and 2,016
-spare cells, 1.2% of the design's cells and 20,390 um2, which raise the
-utilization over the L from 56.47% to 56.70% (run 59).
+240 um to leave room for the packing. The result is 167 islands and 2,004
+spare cells, 1.2% of the design's cells and 20,268 um2, which raise the
+utilization over the L from 55.74% to 55.96% (run 77).
 
-The islands of each unit are listed below. Of the 21 islands added for
-the reach, 22 stand in the channels and one in engine 2's fence.
+The islands of each unit are listed below. All 23 islands added for the
+reach stand in the channels.
 
 .. table:: Islands by unit
 
    ======================== ========== ========= ==========
    Unit                     Cells      Share     Islands
    ======================== ========== ========= ==========
-   engines 0 to 3, each     25,705 to  15 to 16  15 to 17
-                            26,398
-   motion compensator       19,388     12        12
-   angle merge              18,071     11        11
-   echo detector            10,516     6         6
-   lanes and deskew         8,475      5         5
-   point output             3,035      2         2
-   channels                 10,906     47        69
+   engines 0 to 3, each     25,131 to  15 to 16  15 to 16
+                            26,361
+   motion compensator       19,370     12        12
+   angle merge              17,812     11        11
+   echo detector            10,397     6         6
+   lanes and deskew         8,598      5         5
+   point output             3,131      2         2
+   channels                 11,254     46        69
    ======================== ========== ========= ==========
 
 The share is that of the plan's second pass, in which the channels keep
-the 47 islands that the first pass needed for the reach.
+the 46 islands that the first pass needed for the reach.
 
 Within each fence and within the channels, k-means on the cells' places
 sets the islands' centres. An island's cells take the free sites nearest
@@ -1093,9 +1097,14 @@ flush that follows.
 
 The top-level bench also has a run at ``NUM_ENGINES`` = 1
 (``single_engine``), made on a copy of the RTL with that count, since
-sign-off's bench sets no parameter: 42 record pairs whose first window runs
-1 to 5 groups past its record's end, followed after 30 to 10,000 idle words
-by a record that triggers in group 0, 2 or 4. No window may be dropped.
+sign-off's bench sets no parameter. Its first segment has 42 record pairs
+whose first window runs 1 to 5 groups past its record's end, followed after
+30 to 10,000 idle words by a record that triggers in group 0, 2 or 4. Its
+second segment has 54 such pairs, with the window 1, 3 or 5 groups past the
+end, 30 or 300 idle words, and a second record whose two echoes lie 34, 40
+or 48 groups apart, the first in group 0, 2 or 4, and 15 chains of five
+short records after a cut window. No window may be dropped, and every point
+equals the model's.
 
 A unit bench of the lane receive, the deskew, the time counter and the
 detector (``tests/units``) pins the shot timestamp to the cycle after the
