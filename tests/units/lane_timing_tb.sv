@@ -175,6 +175,7 @@ module lane_timing_tb;
   echo_detect #(.NUM_ENGINES(4)) u_detect (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
+    .scan_en            (1'b0),
     .record_start       (record_start),
     .record_column      (record_column),
     .record_line        (record_line),

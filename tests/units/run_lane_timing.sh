@@ -19,7 +19,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
   --top-module lane_timing_tb -Mdir "$build/obj" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-  "$rtl/waxwing_pkg.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" \
+  "$rtl/waxwing_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" \
   "$rtl/lane_ebuf.sv" "$rtl/lane_rx.sv" "$rtl/lane_deskew.sv" \
   "$rtl/time_counter.sv" "$rtl/echo_detect.sv" \
   tests/units/lane_timing_tb.sv > "$build/build.log" 2>&1 || {
