@@ -102,6 +102,28 @@ standard cells, taps and buffers included.
    58   missing nets not held          spare stage     +0.069 e  0.0 e     +0.107 e  passed           0       2.146
    59   detour buffers                 spare stage     +0.069 e  0.0 e     +0.106 e  passed           0       2.146
    60   run 59 from a clean clone      spare stage     +0.070 s  0.0 s     +0.106 s  passed           0       2.146
+   61   area price of the period 0.3,  detailed route  --        --        --        passed           --      2.169
+        release 1.4's netlist
+   62   slack beyond target to area    detailed route  +0.123    0.0       --        passed           --      2.145
+   63   no timing-driven placement     global route,   -1.189    -5.0      --        --               --      --
+                                       stopped
+   64   area price of the period 0     detailed route  --        --        --        passed           --      2.160
+   65   placement repairs dropped      detailed route  +0.119    0.0       --        passed           --      2.145
+   66   later placement repair only    global route    -7.758    -738.7    --        141,645          --      --
+   67   runs 62 and 65 together        clock tree      -3.646    -63.8     --        --               --      --
+   68   release 1.5, gated queues      spare stage     +0.084 e  0.0 e     +0.057 e  passed           0       2.083
+   69   template words gated           detailed route  --        --        --        passed           --      2.067
+   70   tree evened by the builder     clock tree      --        --        --        --               --      --
+   71   small gates one level up       detailed route  --        --        --        passed           --      --
+   72   buffers below small gates      detailed route  --        --        --        passed           --      2.056
+        removed
+   73   gate clones                    clock tree      --        --        --        --               --      --
+   74   stronger gate cell             clock tree      --        --        --        --               --      --
+   75   run 68 without run 62's        detailed route  --        --        --        passed           --      2.139
+        setting
+   76   recovery at the route stage    global route,   -0.09     -0.44     --        --               --      --
+                                       stopped
+   77   release 1.5 from a clean clone spare stage     +0.083 e  0.0 e     +0.059 e  passed           0       2.079
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -173,11 +195,13 @@ The records below give the cause, the fix and the figures of each run.
    ``eco_release_1_2.rst``    release 1.2's functional ECO on release 1.1's layout (runs 47 to 49)
    ``eco_release_1_3.rst``    release 1.3's spare-cell ECO on release 1.2's layout (runs 50 to 55)
    ``release_1_4.rst``        release 1.4's layout, its open item and its sign-off (runs 56 to 60)
+   ``release_1_5.rst``        release 1.5's area and clock trials, its layout and sign-off (runs 61
+                              to 77)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows release 1.4's routed layout (run 59,
-equal to run 60's) with each unit's registers in its own colour and the spare
-islands in white, drawn by ``make picture``. ``place.png`` is run 7's
+The picture ``layout.png`` shows release 1.5's routed layout (run 77)
+with each unit's registers in its own colour and the spare islands in
+white, drawn by ``make picture``. ``place.png`` is run 7's
 placement, drawn the same way.
 
 ``signoff.csv`` holds the main figures that sign-off recorded, under the

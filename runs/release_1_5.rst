@@ -1,0 +1,141 @@
+..
+   -------------------------------------------------------------------------
+   release_1_5.rst : layout of release 1.5 (runs 61 to 77)
+   -------------------------------------------------------------------------
+
+===================================
+Layout of Release 1.5 (Runs 61-77)
+===================================
+
+1. Change
+=========
+
+Release 1.5 is a new layout of new RTL. At one to three engines a window
+cut by its record's end still delayed the next record's windows in release
+1.4: its missing groups were written as ``BASELINE`` words only once the
+next record's alignment words were popped, up to 24 write cycles ahead of
+that record's first window, and a second window 36 cycles after the first
+was refused. The detector now closes a cut window with an end flag and the
+engine reads the slot's later words as ``BASELINE`` (specification, section
+5.2). The new bench segment (``single_engine_cut``) loses 17 of 54 second
+windows and 2 of 198 other windows on release 1.4 and none on release 1.5.
+
+Release 1.4 covered 56.70% of the L against the 56% at which the outline
+was frozen. Release 1.5 takes the area back in three ways: the point
+queue's 8 entries and the detector's 32 group registers load through clock
+gates, with plain scan flops in place of enable scan flops (about 24,700
+um2), the ECO stage's area round adds the resizer's power recovery, and
+the tree stage's hold margin is 0.10 ns in place of 0.15 ns.
+
+2. Area Trials (Runs 61 to 67)
+==============================
+
+The placed area of release 1.4 came mostly from its repairs. Of its 2.05
+mm2 of standard cells 0.29 mm2 were buffers that timing-driven global
+placement had added (47,262 cells named ``rebuffer*``), 0.049 mm2 the
+scan-enable tree and 0.62 mm2 in all went onto the synthesized netlist
+between synthesis and the routed layout. Placement and repair settings were
+tried on release 1.4's netlist first, each through global or detailed
+route.
+
+.. table:: Placement trials on release 1.4's netlist
+
+   ===== =========================================== ========================================
+   Run   Setting                                     Result
+   ===== =========================================== ========================================
+   61    area price of the period 0.3                same placement as run 60; 56.94% routed
+   64    area price of the period 0                  about the same placement; 56.84% routed
+   62    slack beyond the target given to area       56.68% routed, setup +0.123 ns at global
+                                                     route
+   63    no timing-driven placement                  tree stage added 37,442 buffers and left
+                                                     -1.189 ns on reset recovery paths
+   65    placement's own repairs dropped             191,138 cells placed, 20,322 buffers at
+                                                     the tree stage, 56.68% at global route
+   66    only the later placement repair kept        141,645 tracks over at global route,
+                                                     -7.758 ns
+   67    runs 62 and 65 together                     tree stage added 58,371 buffers, -3.646 ns
+   ===== =========================================== ========================================
+
+Run 62's setting went into run 68, the first layout of release 1.5.
+
+3. Clock Trees (Runs 68 to 75)
+==============================
+
+Run 68 built the whole layout with run 62's setting, the new clock gates
+and the ECO stage's recovery. It reached 56.01% of the L with the spare
+islands, but its core tree read 4.771 ns of insertion and 1.556 ns of skew
+at ss::
+
+    core_clk    30454 sinks  insertion 4.771  skew 1.556
+      latest    4.771  u_scan_lockup_3_6/GATE_N
+      earliest  3.215  u_fit_engine[2].u_engine.fine_best[4]$_DFFE_PP_/CLK
+
+The ECO stage's latch rule of run 45 had put a clock delay cell on a lockup
+latch leaf that was already late, and the resizer's setup repair and
+recovery had resized clock buffers. Before the ECO stage the tree read
+4.567 ns and 0.868 ns, latest behind engine 2's template clock gate and
+earliest behind its window store gates. The ECO stage now holds every
+clock cell through its repairs and applies the latch rule only where the
+leaf stays 0.8 ns under the latest register.
+
+Clock gates on each template word (runs 69 to 74) would have saved 0.62%
+of the L more, but the tree builder hung the 576 small gates on leaves like
+registers and gave each a buffer below it, so their registers came 0.63 ns
+late (run 69: 4.395 ns, 0.895 ns). The builder's own balancing after the
+tree found nothing to change (run 70). Taking the small gates one level up
+put up to 66 gates on one net (run 71: 4.944 ns), removing the buffers
+below them left their registers early from 3.47 ns (run 72: 0.921 ns), and
+neither gate cloning (run 73) nor a stronger gate cell (run 74) changed the
+tree. The template words stay on their engine's one gate.
+
+Run 75 placed run 68's netlist without run 62's setting. Its core tree read
+4.359 ns and 0.740 ns at ss on the routed layout, with one gate of the
+point queue 0.19 ns earlier than every other register. The ECO stage now
+puts a clock buffer ahead of a gate whose registers all arrive more than
+0.62 ns before the latest register. Run 76 tried the flow's own power
+recovery at the route stage and stopped, since it reports power with
+several scenes loaded::
+
+    [ERROR STA-0103] there are several scenes: name one with -scene.
+
+4. Release Layout (Run 77)
+==========================
+
+Run 77 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` in a clean clone.
+At commit cbebe5b it built the layout of release 1.5 from synthesis to the
+spare islands and the hand-off views, and it was stopped when sign-off's
+first check failed on the committed views, which were still release 1.4's::
+
+    FAIL  rebuilt      0 of 10 items passed, 1 s
+            fail handoff/waxwing.lef: differs from build/handoff/waxwing.lef
+
+The views were committed (d548bde), and a CI rehearsal then showed that
+the lane timing bench no longer built, since its script left out the
+detector's clock gate wrapper (602a81e). ``make signoff`` then ran at
+602a81e, rebuilt none of the layout's stages, and ran the whole sign-off
+run and every own check. Its ECO stage delayed the gate of point queue
+entry 5 and no
+latch leaf, and its recovery took the repair buffers from 0.287 to 0.258
+mm2 and the scan-enable tree from 0.050 to 0.038 mm2. The figures of
+release 1.4 and of run 77 are listed below. Timing and slew are the spare
+stage's on its extraction with sign-off's rules, and the clock,
+utilization and spare figures are the own checks'.
+
+.. table:: Release 1.4 and release 1.5
+
+   ==================================== ================ ================
+   Figure                               Run 60           Run 77
+   ==================================== ================ ================
+   setup, func, ss (ns)                 +0.070           +0.083
+   hold, worst scene (ns)               +0.106           +0.059
+   pins over the slew limit             0                0
+   core_clk insertion, skew, ss (ns)    4.497, 0.675     4.346, 0.622
+   core_clk insertion, skew, ff (ns)    1.699, 0.270     1.640, 0.236
+   lane trees, worst insertion, ss (ns) 1.731            1.771
+   core_clk sinks, clock gates          30,442, 16       30,454, 56
+   hold buffers, tree and route stages  3,073            2,802
+   utilization over the L               56.70%           55.96%
+   spare islands, cells                 168, 2,016       167, 2,004
+   worst spare reach (um)               238.9            240.0
+   synthesized cells, registers         115,893, 32,478  115,360, 32,490
+   ==================================== ================ ================
