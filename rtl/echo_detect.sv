@@ -301,8 +301,8 @@ module echo_detect
     logic [9:0]             info_column;
     logic [11:0]            info_start;
 
-    group_t                 head [HEAD_GROUPS];
-    group_t                 tail [TAIL_GROUPS];
+    group_t [HEAD_GROUPS-1:0] head;
+    group_t [TAIL_GROUPS-1:0] tail;
     logic [TAIL_BITS-1:0]   tail_write;
     logic [TAIL_BITS-1:0]   tail_read;
 
@@ -433,16 +433,43 @@ module echo_detect
 
     // The baseline and the marks are kept per entry, because a window cut
     // short by its record's end may still be drained through words 4 to 7
-    // when the next window is taken.
-    always_ff @(posedge clock) begin
-      if (accept_here) begin
-        entry_baseline[~fill_entry] <= record_baseline;
-        entry_mark[~fill_entry]     <= record_mark;
-        info_time                   <= record_time;
-        info_line                   <= record_line_held;
-        info_column                 <= record_column_held;
-        info_start                  <= open_start;
+    // when the next window is taken. They and the window's information
+    // load only when a window is taken, on gated clocks.
+    logic info_clock;
+
+    clock_gate u_info_clock_gate (
+      .clock       (clock),
+      .enable      (accept_here),
+      .test_enable (scan_en),
+      .gated_clock (info_clock)
+    );
+
+    always_ff @(posedge info_clock) begin
+      info_time   <= record_time;
+      info_line   <= record_line_held;
+      info_column <= record_column_held;
+      info_start  <= open_start;
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_entry
+      logic          entry_clock;
+      logic [11:0]   baseline_held;
+      history_mark_t mark_held;
+
+      clock_gate u_entry_clock_gate (
+        .clock       (clock),
+        .enable      (accept_here && fill_entry == 1'(1 - n)),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        baseline_held <= record_baseline;
+        mark_held     <= record_mark;
       end
+
+      assign entry_baseline[n] = baseline_held;
+      assign entry_mark[n]     = mark_held;
     end
 
     // Group storage
@@ -481,9 +508,13 @@ module echo_detect
         .gated_clock (head_clock)
       );
 
+      group_t head_group;
+
       always_ff @(posedge head_clock) begin
-        head[g] <= head_next[g];
+        head_group <= head_next[g];
       end
+
+      assign head[g] = head_group;
     end
 
     for (genvar g = 0; g < TAIL_GROUPS; g++) begin : g_tail
@@ -496,9 +527,13 @@ module echo_detect
         .gated_clock (tail_clock)
       );
 
+      group_t tail_group;
+
       always_ff @(posedge tail_clock) begin
-        tail[g] <= group_held;
+        tail_group <= group_held;
       end
+
+      assign tail[g] = tail_group;
     end
 
     always_ff @(posedge clock or negedge reset_n) begin

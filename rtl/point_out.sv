@@ -52,8 +52,8 @@ module point_out
   // ---------------------------------------------------------------------------
   // Queue
   // ---------------------------------------------------------------------------
-  logic [63:0]            beat0 [DEPTH];
-  logic [63:0]            beat1 [DEPTH];
+  logic [DEPTH-1:0][63:0] beat0;
+  logic [DEPTH-1:0][63:0] beat1;
   logic [2:0]             write_index;
   logic [2:0]             read_index;
   logic [2:0]             next_index;
@@ -81,10 +81,16 @@ module point_out
       .gated_clock (entry_clock)
     );
 
+    logic [63:0] beat0_held;
+    logic [63:0] beat1_held;
+
     always_ff @(posedge entry_clock) begin
-      beat0[i] <= beat0_in;
-      beat1[i] <= beat1_in;
+      beat0_held <= beat0_in;
+      beat1_held <= beat1_in;
     end
+
+    assign beat0[i] = beat0_held;
+    assign beat1[i] = beat1_held;
   end
 
   // point_sent is registered, because pt_ready arrives late in the cycle
