@@ -88,8 +88,8 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # The ECO stage pads hold again on extracted wires to 0.05 ns, so the tree
 # stage's margin covers only the change from estimates (run 45: +0.057 ns
 # at sign-off). At 0.15 ns the tree and route stages took 4,012 hold
-# buffers in run 68.
-export HOLD_SLACK_MARGIN      = 0.10
+# buffers in run 68, at 0.10 ns 2,802 in run 77.
+export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ---------------------------------------------------------------------------

@@ -337,11 +337,24 @@ electrical_figures repaired
 if {$::env(AREA_RECOVERY)} {
     source $::env(FLOW_DIR)/eco_recovery.tcl
 
-    # The downsizing above leaves repair buffers, long nets and the scan
-    # enable tree alone. The resizer's own recovery then gives the setup
-    # slack above 0.08 ns to area there, and the last round repairs what
-    # the extraction of its changes finds.
-    repair_timing -recover_power 100 -setup_margin 0.08 -skip_placing_again
+    # The downsizing above leaves repair buffers and long nets alone. The
+    # resizer's own recovery then gives the setup slack above 0.05 ns, the
+    # repairs' own margin, to area there, and the last round repairs what
+    # the extraction of its changes finds. The scan enable tree is held,
+    # since scan_en is a constant in both modes' timing: run 77's sign-off
+    # read 284 pins of the shrunk tree over the slew limit, up to 4.05 ns.
+    set scan_cells {}
+    dict for {name unused} [scan_enable_tree $block] {
+        set inst [$block findInst $name]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend scan_cells $inst
+        }
+    }
+    repair_timing -recover_power 100 -setup_margin 0.05 -skip_placing_again
+    foreach inst $scan_cells {
+        $inst setDoNotTouch 0
+    }
 }
 
 foreach net $held_nets {
