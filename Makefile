@@ -658,9 +658,11 @@ scan-shift:
 # The trace and the shift must each refuse two copies of the netlist. In the
 # first, two neighbours of chain 2 have swapped scan inputs, so that one
 # register drops out. In the second, one reset bypass mux has its select tied
-# low, so that its synchronizer's pattern bits reach a reset pin in the
-# shift, and the bench must report a watched reset net that moved. Only their
-# own failure counts, not a crash or a time-out.
+# low, so that its synchronizer's output reaches a reset pin in the shift,
+# and the bench must report a watched reset net that moved or was not held
+# high. Where the synchronizer's first stage holds no reset and sits in no
+# chain (run 80), that net stays unknown and never moves. Only their own
+# failure counts, not a crash or a time-out.
 SCAN_BAD_NETLIST  := $(SCAN_DIR)/bad/$(TOP).v
 SCAN_HELD_NETLIST := $(SCAN_DIR)/held/$(TOP).v
 
@@ -680,9 +682,9 @@ scan-shift-bad:
 	$(SCAN_TRACE) --netlist $(SCAN_HELD_NETLIST) --out $(SCAN_DIR)/held > $(SCAN_DIR)/held/trace.log || trace=$$?; \
 	grep -E '^(FAIL|SCAN-TRACE)' $(SCAN_DIR)/held/trace.log; \
 	$(call scan_shift_run,$(SCAN_DIR)/held,$(SCAN_HELD_NETLIST)) || simulation=$$?; \
-	grep -qE '^SCAN-SHIFT reset nets moved [1-9]' $(SCAN_DIR)/held/sim.log && watch=fired; \
+	grep -qE '^SCAN-SHIFT reset nets (moved [1-9]|not high)' $(SCAN_DIR)/held/sim.log && watch=fired; \
 	if [ $$trace -eq 1 ] && [ $$simulation -eq 1 ] && [ $$watch = fired ]; then echo "SCAN-SHIFT-BAD PASS the trace and the reset watch refused the held reset bypass"; \
-	else echo "SCAN-SHIFT-BAD FAIL trace exit $$trace, shift exit $$simulation, reset watch $$watch, 1 expected of each and a moved reset net"; exit 1; fi
+	else echo "SCAN-SHIFT-BAD FAIL trace exit $$trace, shift exit $$simulation, reset watch $$watch, 1 expected of each and a reset net that moved or was not high"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Bench in the simulator, and coverage
