@@ -123,7 +123,15 @@ standard cells, taps and buffers included.
         setting
    76   recovery at the route stage    global route,   -0.09     -0.44     --        --               --      --
                                        stopped
-   77   release 1.5 from a clean clone spare stage     +0.083 e  0.0 e     +0.059 e  passed           0       2.079
+   77   release 1.5 in a clean clone,  spare stage     +0.084 s  0.0 s     +0.059 s  passed           0       2.079
+        sign-off failed (rtl, slew)
+   78   recovery at the route stage,   detailed route  -0.243    -1.5      --        passed           --      --
+        trees held
+   79   run 77 with the ECO stage's    ECO stage,      --        --        --        passed           --      --
+        new rules, hold margin 0.05    stopped
+   80   release 1.5 from a clean clone spare stage     +0.065 s  0.0 s     +0.055 s  passed           0       2.086
+   81   run 77's netlist, memories     ECO stage       --        --        --        passed           0       --
+        mended
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -196,7 +204,7 @@ The records below give the cause, the fix and the figures of each run.
    ``eco_release_1_3.rst``    release 1.3's spare-cell ECO on release 1.2's layout (runs 50 to 55)
    ``release_1_4.rst``        release 1.4's layout, its open item and its sign-off (runs 56 to 60)
    ``release_1_5.rst``        release 1.5's area and clock trials, its layout and sign-off (runs 61
-                              to 77)
+                              to 81)
    ========================== ======================================================================
 
 The picture ``layout.png`` shows release 1.5's routed layout (run 77)
@@ -205,7 +213,7 @@ white, drawn by ``make picture``. ``place.png`` is run 7's
 placement, drawn the same way.
 
 ``signoff.csv`` holds the main figures that sign-off recorded, under the
-configuration's name: ``waxwing`` from run 60's whole run (release 1.4),
+configuration's name: ``waxwing`` from run 80's whole run (release 1.5),
 ``waxwing_eco1`` from run 49's (release 1.2, at commit efb4439) and
 ``waxwing_eco2`` from run 55's (release 1.3, at commit b4da19d). It is
 written by the ``signoff`` command, and a later whole run of each

@@ -1,10 +1,10 @@
 ..
    -------------------------------------------------------------------------
-   release_1_5.rst : layout of release 1.5 (runs 61 to 77)
+   release_1_5.rst : layout of release 1.5 (runs 61 to 81)
    -------------------------------------------------------------------------
 
 ===================================
-Layout of Release 1.5 (Runs 61-77)
+Layout of Release 1.5 (Runs 61-81)
 ===================================
 
 1. Change
@@ -21,11 +21,13 @@ engine reads the slot's later words as ``BASELINE`` (specification, section
 windows and 2 of 198 other windows on release 1.4 and none on release 1.5.
 
 Release 1.4 covered 56.70% of the L against the 56% at which the outline
-was frozen. Release 1.5 takes the area back in three ways: the point
-queue's 8 entries and the detector's 32 group registers load through clock
-gates, with plain scan flops in place of enable scan flops (about 24,700
-um2), the ECO stage's area round adds the resizer's power recovery, and
-the tree stage's hold margin is 0.10 ns in place of 0.15 ns.
+was frozen. Release 1.5 takes most of the area back: the point queue's 8
+entries, the detector's 32 group registers and its window information
+load through clock gates, with plain scan flops in place of enable scan
+flops (about 30,600 um2), the ECO stage's area round adds the resizer's
+power recovery, and the tree stage's hold margin is 0.05 ns in place of
+0.15 ns. Run 80, the release layout, still covers 56.04%, and its core
+tree misses its insertion and skew limits at ss (section 5).
 
 2. Area Trials (Runs 61 to 67)
 ==============================
@@ -98,8 +100,8 @@ several scenes loaded::
 
     [ERROR STA-0103] there are several scenes: name one with -scene.
 
-4. Release Layout (Run 77)
-==========================
+4. First Release Layout (Run 77)
+================================
 
 Run 77 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` in a clean clone.
 At commit cbebe5b it built the layout of release 1.5 from synthesis to the
@@ -121,7 +123,7 @@ release 1.4 and of run 77 are listed below. Timing and slew are the spare
 stage's on its extraction with sign-off's rules, and the clock,
 utilization and spare figures are the own checks'.
 
-.. table:: Release 1.4 and release 1.5
+.. table:: Release 1.4 and run 77
 
    ==================================== ================ ================
    Figure                               Run 60           Run 77
@@ -139,3 +141,96 @@ utilization and spare figures are the own checks'.
    worst spare reach (um)               238.9            240.0
    synthesized cells, registers         115,893, 32,478  115,360, 32,490
    ==================================== ================ ================
+
+Its sign-off run failed on two checks, and its own checks stopped on a
+full disk::
+
+    ERROR rtl          0 of 1 items passed, 465 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+    FAIL  electrical   13 of 19 items passed, 1599 s
+            fail slew/func/ss_100C_1v60: 284 pins over; worst load_slew90257/A 4.048 ns (at most 0.5)
+    SIGNOFF FAIL waxwing (not signed off): 28 passed; failed: rtl, electrical
+
+The point queue's entries and the detector's group registers had been
+written element by element from their own gated clocks, which the rtl
+check's reader turned into two multi-clock memories that it cannot model.
+Each is now a register of its own in its generate block. The slew misses
+lay on the scan enable tree, which the resizer's recovery had shrunk from
+0.050 to 0.038 mm2: scan_en is a constant in both modes' timing, so the
+recovery saw no slew there, and neither did the ECO stage's own check. The
+tree is now held through the recovery. That gives back 0.12% of the L, so
+the detector's window information and the entries' ``BASELINE`` and marks
+load on gated clocks too (616 enable scan flops), the recovery keeps
+0.05 ns of setup, the repairs' own margin, and the tree stage's hold margin
+is 0.05 ns.
+
+5. Release Layout (Runs 78 to 81)
+=================================
+
+Run 78 tried the resizer's recovery on the route stage's estimates, with
+the clock and scan enable trees held. It changed no cell, since the route
+stage's setup repair leaves the worst paths short of the target on its
+estimates (-0.243 ns, 10 ends), and the ECO stage repairs them on the
+extraction. Run 79 built run 77's netlist with the ECO stage's new rules
+and the lower hold margin: 56.38% of the L after the flow against 56.60%,
+and 55.78% after the ECO stage. Its spare stage stopped on a full disk.
+
+Run 80 is the release layout, built in a clean clone at commit 0a007a5
+(``make spares``, ``make views``), whose views were then committed
+(5cbded8). A CI rehearsal at 0a007a5 failed ``make scan-shift-bad``: on
+this layout the held reset bypass leaves its reset net unknown over the
+whole shift, which the reset watch reported but the target did not count
+(commit 9ef92d5). ``make signoff SIGNOFF_FLAGS="--record -j 8"`` then ran
+at 9ef92d5 and rebuilt no layout stage. Its ECO stage delayed 17 clock
+gates, 15 in its first round and 2 in its third, and its tree stage and
+route stage took 4,615 hold buffers.
+
+The new netlist placed differently, and the core tree came out late. Its
+latest registers, template taps of engine 3, hang below trunk stages of
+0.55 to 0.63 ns each. Run 81, run 77's netlist with only the memories
+mended, read 4.610 ns before its ECO stage and 56.13% after it. Neither
+is within both limits, so run 80 is the release layout, and
+``signoff/pending`` lists its utilization and its core tree.
+
+.. table:: Run 77 and run 80
+
+   ==================================== ================ ================
+   Figure                               Run 77           Run 80
+   ==================================== ================ ================
+   setup, func, ss (ns)                 +0.083 e         +0.064 e
+   hold, worst scene (ns)               +0.059 e         +0.055 e
+   core_clk insertion, skew, ss (ns)    4.346, 0.622     4.536, 0.832
+   core_clk insertion, skew, ff (ns)    1.640, 0.236     1.688, 0.298
+   core_clk sinks, clock gates          30,454, 56       30,454, 68
+   utilization after the ECO stage      55.74%           55.82%
+   utilization with the spares          55.96%           56.04%
+   spare islands, cells                 167, 2,004       164, 1,968
+   worst spare reach (um)               240.0            238.0
+   synthesized cells, registers         115,360, 32,490  116,459, 32,490
+   ==================================== ================ ================
+
+Timing marked e is the spare stage's on its extraction with sign-off's
+rules.
+
+Sign-off's lines::
+
+    PASS  rtl          7 of 7 items passed, 2169 s
+    FAIL  electrical   17 of 19 items passed, 1745 s
+            fail slew/func/ss_100C_1v60: 8 pins over; worst load_slew84197/A 0.6735 ns (at most 0.5)
+    PASS  drc          3 of 3 items passed, 3473 s
+    figures: ... power_mw=305.72 period_ns=10 setup_slack_ns=0.064769 hold_slack_ns=0.055163
+    SIGNOFF FAIL waxwing (not signed off): 29 passed; failed: electrical
+
+The 8 pins lie on the scan enable tree, behind ``input243`` through a
+chain of buffers that the flow sized small, and the ECO stage's own check
+read no pin over, since scan_en is a constant in both modes' timing. The
+tree was held through the recovery, and where its slow edges arose in the
+flow or the ECO stage's rerouting was not traced. A repair of the tree
+with scan_en left free is the fix; it was not laid out.
+``signoff/pending`` lists the slew misses, utilization and the core tree.
+Every own check passed and refused its bad input, the clock and
+utilization checks by their pending rows (4.536/0.832 ns and 56.04%), and
+``make signoff`` exited with 1 after 1 h 28 min, for sign-off's failure.
+The equivalence proof of the final netlist passed, the scan shift ran 8
+chains over 12,325 cycles, and the spare check read 164 islands within
+238.0 um of every design cell.

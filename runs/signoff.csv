@@ -1,18 +1,18 @@
 name,figure,value
 waxwing,bench_cycles_per_point,10
-waxwing,cell_area_um2,2.05098e+06
+waxwing,cell_area_um2,1.99078e+06
 waxwing,core_area_um2,1.20496e+07
 waxwing,die_area_um2,1.21947e+07
-waxwing,excepted_endpoints,304
+waxwing,excepted_endpoints,314
 waxwing,exceptions,21
-waxwing,hold_slack_ns,0.106121
+waxwing,hold_slack_ns,0.055163
 waxwing,max_delays_ns,8
 waxwing,period_ns,10
-waxwing,power_mw,326.059
-waxwing,setup_slack_ns,0.069877
-waxwing,synth_cells,115893
-waxwing,timed_endpoints,168542
-waxwing,wire_length_um,8.15192e+06
+waxwing,power_mw,305.72
+waxwing,setup_slack_ns,0.064769
+waxwing,synth_cells,116459
+waxwing,timed_endpoints,162361
+waxwing,wire_length_um,8.0902e+06
 waxwing_eco1,bench_cycles_per_point,10
 waxwing_eco1,cell_area_um2,1.95833e+06
 waxwing_eco1,core_area_um2,1.20496e+07
