@@ -14,12 +14,13 @@ lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
 stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract, six
 Liberty timing models and a map of the spare cells.
 
-These notes describe release 1.4, the layout of run 59. The views are
+These notes describe release 1.5, the layout of run 80. The views are
 written by ``make views`` into ``build/handoff/``, and the abstract, the
 SDCs, the timing models and the island map are committed in ``handoff/``.
-Every figure below is from run 59's final layout. Timing and slew are those
-of its ECO stage on an extraction with sign-off's rules. What the earlier
-releases differ in is given in section 10.
+Every figure below is from run 80's final layout. Timing and slew are those
+of its spare stage, the last stage of the flow, on an extraction with
+sign-off's rules. What the earlier releases differ in is given in section
+10.
 
 1. Outline and Pins
 ===================
@@ -56,7 +57,7 @@ placer that checks macro overlap by the box will treat the notch as taken.
 In the layout the die is the box, and the notch is closed to cells, wires
 and grid by the rows, a placement blockage and routing obstructions. The
 flow's final step drops the routing obstructions from the DEF, and no net
-is wired in the notch in run 59.
+is wired in the notch in run 80.
 
 1.2 Pins
 --------
@@ -138,9 +139,9 @@ counted from the strap ends, so none of it is left for the SoC's ring and
 grid up to them.
 
 Sign-off measures the drop with each rail fed only at its 208 strap ends,
-at the power of the bench's workload in mode ``func`` at tt. In run 60 the
-block drew 326.1 mW, and the worst static drop was 12.8 mV (0.71%) on
-``VDD`` and 13.1 mV (0.73%) on ``VSS``.
+at the power of the bench's workload in mode ``func`` at tt. In run 80 the
+block drew 305.7 mW, and the worst static drop was 12.1 mV (0.67%) on
+``VDD`` and 12.2 mV (0.68%) on ``VSS``.
 
 Each SRAM is counted in power and drop at its typical Liberty power plus
 5 mW (section 7), so both figures are estimates. The activity comes from a
@@ -164,10 +165,10 @@ below.
    Clock          SDC period   Pin                                Root
    ============== ============ ================================== ====================================================
    ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
-                               8 um east of the corner            sink is nearest, placed at (2,142.9, 1,396.5)
-                                                                  before legalization in run 59
+                               8 um east of the corner            sink is nearest, placed at (2,140.0, 1,399.8)
+                                                                  before legalization in run 80
    ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
-                                                                  1,414.0, before legalization in run 59
+                                                                  1,414.0, before legalization in run 80
    ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
    ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
    ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
@@ -180,22 +181,43 @@ to each other, and the SDC period of 9.998 ns is that of the fastest lane.
 Each lane clock runs from its pin straight to its mux and does not pass the
 delay chain. In mode ``shift`` the chain delays the lane trees towards the
 core tree, so that the lane domains can be timed as one clock with the core.
-In run 59 the flow chose the chain at the clock tree step for an aim of
-2.445 ns at ss and 1.003 ns at ff, the core tree's delay less the lane
-trees' by its estimate. The chain of a buffer and two delay cells
-(``buf_1``, ``dlygate4sd3_1``) gave 2.405 ns and 0.867 ns. ``test_clk`` is
-not used in mode ``func``.
+In run 80 the flow chose the chain at the clock tree step for an aim of
+2.371 ns at ss and 0.980 ns at ff, the core tree's delay less the lane
+trees' by its estimate. The chain of two delay cells (``dlygate4sd3_1``)
+and a ``buf_1`` gave 2.454 ns and 0.868 ns. ``test_clk`` is not used in
+mode ``func``.
 
 Every clock tree is built from size-16 clock buffers and inverters, with a
-sink slew bound of 0.25 ns. The ECO stage gives a clock delay cell
-(``clkdlybuf4s25_2``) to each leaf of the core tree that drives only scan
-lockup latches.
+sink slew bound of 0.25 ns. The ECO stage holds every clock cell through
+its repairs. It gives a clock delay cell (``clkdlybuf4s25_2``) to a leaf of
+the core tree that drives only scan lockup latches, but only where the
+leaf's clock arrives at least 0.8 ns, about the cell's delay, before the
+latest register. No leaf of run 80 met that rule. A clock gate whose
+registers all arrive more than 0.62 ns before the latest register gets a
+``clkbuf_1`` ahead of its clock input. In run 80, 17 of the 68 clock gates
+of the core tree took such a buffer (instance names ``gate_delay*``), 15 in
+the ECO stage's first round and 2 in its third. The delayed gates are
+listed below.
+
+.. table:: Delayed clock gates, run 80
+
+   ============================================ ============================================= ====== ======
+   Unit                                         Gates                                         Count  Round
+   ============================================ ============================================= ====== ======
+   point queue, ``u_point_out``                 ``g_entry[0]`` to ``g_entry[7]``              8      first
+   detector bank 3, ``u_echo_detect.g_bank[3]`` ``u_info_clock_gate``, ``g_tail[4]``,         3      first
+                                                ``g_tail[5]``
+   fit engine 0, ``u_fit_engine[0].u_engine``   window store ``g_store[0]``, template store   2      first
+   fit engine 1, ``u_fit_engine[1].u_engine``   window stores ``g_store[0]`` and              2      first
+                                                ``g_store[1]``
+   detector banks 0 and 1                       ``g_head[1]`` of each                         2      third
+   ============================================ ============================================= ====== ======
 
 3.2 Insertion Delay
 -------------------
 
 The insertion delays below were measured by ``make clock-check`` on run
-59's final layout, with the spare islands. The check read the extraction
+80's final layout, with the spare islands. The check read the extraction
 of that layout that the flow makes with sign-off's rules. It is made at each
 corner with the kit's rules (max RC at ss, min RC at ff) and its nominal
 cut resistances, and the check applies none of the SDC's 5% OCV derates. A
@@ -204,41 +226,50 @@ from 0 at the block's clock port. The sinks are the clock pins of
 registers and latches and both clock pins of each SRAM. Skew is the latest
 latency less the earliest.
 
-.. table:: Insertion delay by clock and corner, run 59 (ns)
+.. table:: Insertion delay by clock and corner, run 80 (ns)
 
    ============== ======= ================ ======= ================ ======= ==================
    Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
                                                                             skew)
    ============== ======= ================ ======= ================ ======= ==================
-   ``core_clk``   30,442  3.822 to 4.497   0.675   1.429 to 1.699   0.270   4.5, 0.7
-   ``lane_clk0``  517     1.443 to 1.584   0.141   0.543 to 0.610   0.067   3.5, 0.5
-   ``lane_clk1``  517     1.605 to 1.731   0.127   0.598 to 0.660   0.062   3.5, 0.5
-   ``lane_clk2``  517     1.598 to 1.721   0.123   0.596 to 0.656   0.060   3.5, 0.5
-   ``lane_clk3``  517     1.580 to 1.654   0.075   0.597 to 0.635   0.038   3.5, 0.5
+   ``core_clk``   30,454  3.703 to 4.536   0.832   1.390 to 1.688   0.298   4.5, 0.7
+   ``lane_clk0``  517     1.592 to 1.691   0.099   0.599 to 0.644   0.045   3.5, 0.5
+   ``lane_clk1``  517     1.673 to 1.750   0.077   0.628 to 0.669   0.041   3.5, 0.5
+   ``lane_clk2``  517     1.580 to 1.661   0.081   0.583 to 0.624   0.041   3.5, 0.5
+   ``lane_clk3``  517     1.892 to 2.004   0.113   0.699 to 0.755   0.056   3.5, 0.5
    ============== ======= ================ ======= ================ ======= ==================
 
-Every tree is within its limits at both corners. The core tree's insertion
-at ss is 3 ps inside its 4.5 ns limit (section 9.4), and its skew at ss is
-0.025 ns inside its limit. The core tree's sinks are 30,414 registers, 4
-lockup latches and the 24 clock pins of the SRAMs. At both corners the
-earliest core sink is the clock pin ``clk0`` of the SRAM of record bank 2,
-and the SRAM clock pins lie between 3.822 and 4.406 ns at ss and between
-1.429 and 1.653 ns at ff. The latest core sink is a register of fit engine
-3 at the far end of the south leg (``u_correlator.group_sum[0][18]`` at
-ss), which the clock reaches through the mux and 11 tree cells. The four
-lockup latches on the core tree take the clock between 4.183 and 4.396 ns
-at ss. The 16 clock gates take the core clock at their inputs between
-2.050 and 2.728 ns at ss and between 0.774 and 1.034 ns at ff.
+The core tree misses both its limits at ss. Its insertion there is 4.536
+ns against 4.5 ns, with 186 sinks later than 4.5 ns, and its skew is 0.832
+ns against 0.7 ns. At ff it is within both, and every lane tree is within
+its limits at both corners. The two core figures at ss are open items of
+release 1.5 (section 9.1).
 
-Each lane tree has 516 registers and one lockup latch, and on every lane
-the latch is the earliest sink. No lane leaf carries a delay cell. A
-lockup latch opens half a cycle after the edge that launches its data, so
-a difference of about 0.1 ns in its clock costs no margin.
+The core tree's sinks are 30,426 registers, 4 lockup latches and the 24
+clock pins of the SRAMs. At both corners the earliest core sink is a clock
+pin of encoder history 0 (``u_encoder_history[0].u_sram.u_macro/clk0``),
+and the SRAM clock pins lie between 3.703 and 4.432 ns at ss and between
+1.390 and 1.638 ns at ff. The registers take the clock between 3.765 and
+4.536 ns at ss. At ss the latest core sink is a template register of fit
+engine 3 (``u_fit_engine[3].u_engine.u_template_store.taps[128]``), which
+the clock reaches through the mux and nine tree cells, four inverters and
+five buffers. At ff it is a correlator register of the same engine
+(``u_fit_engine[3].u_engine.u_correlator.product[8][9]``). The four lockup
+latches on the core tree take the clock between 3.992 and 4.113 ns at ss.
+The 68 clock gates take the core clock at their inputs between 2.041 and
+3.322 ns at ss and between 0.753 and 1.252 ns at ff.
+
+Each lane tree has 516 registers and one lockup latch. On lanes 1, 2 and 3
+the latch is the earliest sink, and on lane 0 it takes the clock 13 ps
+after the earliest register at ss and 2 ps after it at ff. No lane leaf
+carries a delay cell. A lockup latch opens half a cycle after the edge that
+launches its data, so a difference of about 0.1 ns in its clock costs no
+margin.
 
 ``make clock-check`` does not measure tt. Sign-off gives the mean arrival
-of each clock at its registers, and in run 60 these were 4.113, 2.309 and
-1.551 ns for ``core_clk`` at ss, tt and ff, between 1.555 and 1.705 ns for
-the lane clocks at ss, and 4.526 ns for ``test_clk`` at ss. The latency
+of each clock at its registers, and in run 80 these were 4.110, 2.305 and
+1.550 ns for ``core_clk`` at ss, tt and ff, between 1.639 and 1.982 ns for
+the lane clocks at ss, and 4.544 ns for ``test_clk`` at ss. The latency
 extremes at tt were not measured.
 
 4. Port Timing
@@ -307,12 +338,13 @@ The core budgets of mode ``func`` and all budgets of mode ``shift`` count
 from the mean arrival of the clock at the block's registers, after the tree,
 and not from the clock pin. The stand-alone SDCs write this as a reference
 pin, the clock pin of the register that lies nearest the mean arrival at
-every corner. In run 59 that register is ``u_fit_collect.spare[80]`` in mode
-``func``, a bit of the collector's stall register and no spare cell, and
-``u_fit_engine[1].u_engine.u_template_store.phase_taps[1][7][1]`` in mode
-``shift``. Sign-off's mean arrivals in run 60 were 4.113 ns at ss,
-2.309 ns at tt and 1.551 ns at ff for ``core_clk`` in mode ``func``, and
-4.526 ns, 2.521 ns and 1.688 ns for ``test_clk`` in mode ``shift``.
+every corner. In run 80 that register is a template tap of fit engine 3
+(``u_fit_engine[3].u_engine.u_template_store.phase_taps[7][14][6]``) in
+mode ``func`` and a sample register of fit engine 1
+(``u_fit_engine[1].u_engine.fine_samples[167]``) in mode ``shift``.
+Sign-off's mean arrivals in run 80 were 4.110 ns at ss, 2.305 ns at tt and
+1.550 ns at ff for ``core_clk`` in mode ``func``, and 4.544 ns, 2.525 ns
+and 1.691 ns for ``test_clk`` in mode ``shift``.
 For the budgets to hold in the SoC, its registers on these interfaces must
 see ``core_clk`` close to that internal arrival. The Liberty models include
 the tree in their arcs from the clock port, so a timing run of the SoC with
@@ -320,16 +352,16 @@ the models checks this directly.
 
 Sign-off bounds how far the block's own port registers lie from the mean,
 at 0.5 ns for ``core_clk`` and the lane clocks in mode ``func`` and at
-1.2 ns for ``test_clk`` in mode ``shift``. In run 60 the widest was
-0.238 ns for ``core_clk`` at ss (``u_fit_engine[0].u_engine.coarse_best[14]``
-at 3.875 ns against the mean of 4.113 ns), at most 0.050 ns for a lane
-clock, and 0.232 ns for ``test_clk`` at ss.
+1.2 ns for ``test_clk`` in mode ``shift``. In run 80 the widest was
+0.343 ns for ``core_clk`` at ss (``u_encoder_history[2].u_sram.read_data[8]``
+at 3.767 ns against the mean of 4.110 ns), at most 0.022 ns for a lane
+clock, and 0.343 ns for ``test_clk`` at ss, on the same register.
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
 tree's insertion then counts against hold at the capture registers, and the
 block repairs that hold on the data side. Every endpoint, the port endpoints
-among them, meets setup and hold at every corner in the ECO stage's timing
-of run 59 (section 9.3).
+among them, meets setup and hold at every corner in the spare stage's
+timing of run 80 (section 9.3).
 
 5. Resets
 =========
@@ -415,10 +447,12 @@ data after a shift and must be written again before the next fit.
 ``scan_mode`` and ``scan_en`` are held constant by case analysis in both
 modes, so their changes are not timed. ``scan_en`` reaches the scan
 registers and clock gates through a buffer tree whose delay was not measured
-on run 59, and the SoC's test controller must leave that tree time to
-settle between each change and the next ``test_clk`` edge. In mode
-``func`` each ``scan_out`` bit is the output of its chain's last register,
-so its value must not be relied on.
+on run 80, and the SoC's test controller must leave that tree time to
+settle between each change and the next ``test_clk`` edge. Sign-off
+measured slews of up to 0.67 ns at ss on this tree and up to 0.65 ns on
+that of ``scan_mode``, against the 0.5 ns limit (section 9.1). In mode ``func``
+each ``scan_out`` bit is the output of its chain's last register, so its
+value must not be relied on.
 
 6.2 Chains
 ----------
@@ -428,34 +462,35 @@ begins and ends on a core register, and none ends on a synchronizer's first
 stage. Chains 0 to 3 each carry one lane's registers as a middle segment,
 entered through a lockup latch on the core tree and left through one on
 the lane tree, each clocked by the tree of the register before it. The
-latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, open while their clock is
-low, named ``u_scan_lockup_K_N``, and they add no shift cycle. The chains
-of run 59 are listed below from the stitch's chain report.
+latches are ``sky130_fd_sc_hd__dlxtn`` cells of size 1, and of size 2 for
+``u_scan_lockup_1_3`` in run 80. They are open while their clock is low,
+are named ``u_scan_lockup_K_N`` and add no shift cycle. The chains
+of run 80 are listed below from the stitch's chain report.
 
-.. table:: Scan chains, run 59
+.. table:: Scan chains, run 80
 
    ====== ========== ======== ==========================================
    Chain  Registers  Lockups  Registers by domain, from ``scan_in``
    ====== ========== ======== ==========================================
-   0      4,059      2        core 2,006, lane 0 516, core 1,537
-   1      4,059      2        core 1,322, lane 1 516, core 2,221
-   2      4,059      2        core 294, lane 2 516, core 3,249
-   3      4,059      2        core 229, lane 3 516, core 3,314
-   4      4,059      0        core 4,059
-   5      4,059      0        core 4,059
-   6      4,059      0        core 4,059
-   7      4,065      0        core 4,065
+   0      4,061      2        core 1,540, lane 0 516, core 2,005
+   1      4,061      2        core 1,338, lane 1 516, core 2,207
+   2      4,061      2        core 3,437, lane 2 516, core 108
+   3      4,061      2        core 305, lane 3 516, core 3,240
+   4      4,061      0        core 4,061
+   5      4,061      0        core 4,061
+   6      4,061      0        core 4,061
+   7      4,063      0        core 4,063
    ====== ========== ======== ==========================================
 
-The chains hold 32,478 registers in all. A full load or unload takes as
-many ``test_clk`` cycles as the longest chain, 4,065, which is 162.60 us at
-25 MHz. The 336 flops of the spare islands are on no chain (section 8.4).
-``make scan-shift`` traced the chains of run 59's final netlist, found
+The chains hold 32,490 registers in all. A full load or unload takes as
+many ``test_clk`` cycles as the longest chain, 4,063, which is 162.52 us at
+25 MHz. The 328 flops of the spare islands are on no chain (section 8.4).
+``make scan-shift`` traced the chains of run 80's final netlist, found
 them equal to the stitch's report, and shifted a pattern through all 8 in
-the simulator over 12,331 cycles with every chain passing. Each of the 882
+the simulator over 12,325 cycles with every chain passing. Each of the 903
 reset nets that the shift watched stayed high over the whole shift.
-Hold in mode ``shift`` is met at all corners in the ECO stage's timing of
-run 59, with +0.106 ns at ff as the worst.
+Hold in mode ``shift`` is met at all corners in the spare stage's timing of
+run 80, with +0.055 ns at ff as the worst.
 
 7. SRAM Views
 =============
@@ -551,24 +586,24 @@ are the delays without derates, for the SoC's derates to act on, so their
 early and late arcs are equal. Clock uncertainty is left to the SoC. The
 arcs from a clock port include the block's clock tree.
 
-Release 1.4 is a new layout, so its models differ from those of release
-1.3 (section 9.4). Of the 1,030 delay and constraint tables of each model
-of mode ``func``, one is within 0.5 ps of release 1.3's at ss and 3 are at
-ff. Taken at zero input slew and the smallest load, the arcs of mode
-``func`` moved by a median of 222 ps at ss and 77 ps at ff, and by up to
-1.35 ns at ss on the clock-to-output of ``reg_rdata[17]``, which is now
-later. The SoC must time
-release 1.4 with its own models and SDCs.
+Release 1.5 is a new layout, so its models differ from those of release
+1.4 (section 9.4). Of the 1,030 delay and constraint tables of each model
+of mode ``func``, none is within 0.5 ps of release 1.4's at ss and 2 are
+at ff. Taken at zero input slew and the smallest load, the arcs of mode
+``func`` moved by a median of 228 ps at ss and 69 ps at ff, and by up to
+2.06 ns at ss on the hold constraint of ``core_rst_n`` against
+``lane_clk2``, which is now that much lower. The SoC must time release 1.5
+with its own models and SDCs.
 
 8.3 Checks
 ----------
 
 ``make views`` itself refuses a GDS whose pins lack their labels, a netlist
 that differs from the flow's final one and an abstract with a pin off the
-L's edges or in the notch. These checks passed when the views of run 59 were
-built, with 311 pins labelled in the GDS and 176,079 instances equal to the
+L's edges or in the notch. These checks passed when the views of run 80 were
+built, with 311 pins labelled in the GDS and 175,396 instances equal to the
 flow's netlist. The abstract's pins, size and obstructions are equal to
-those of release 1.3, and its antenna figures are new.
+those of release 1.4, and its antenna figures are new.
 
 ``make views-check`` reads each stand-alone SDC back in a fresh timing
 session with the netlist and each corner's SPEF. Its worst setup and hold
@@ -578,16 +613,17 @@ port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
 its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
 these checks refuse a spoiled view.
 
-In run 60 every stand-alone SDC matched sign-off's worst setup and hold
-slack at every corner of both modes to within 3 ps at any port endpoint, and
-every model arc matched the port timing to within 12 ps (``reg_rdata[8]``
-in mode ``shift`` at ss). ``make views-check-bad`` saw every check refuse
-its spoiled view.
+In run 80 every stand-alone SDC matched sign-off's worst setup and hold
+slack at every corner of both modes, and its slack at every port endpoint,
+to within 5 ps. Every model arc matched the port timing to within 9 ps
+(the late falling arc of ``pt_data[2]`` in mode ``shift`` at ss).
+``make views-check-bad`` saw every one of these checks refuse its spoiled
+view.
 
 8.4 Spare Islands
 -----------------
 
-The routed layout holds 168 islands of spare cells, ready for a later
+The routed layout holds 164 islands of spare cells, ready for a later
 change in the metal layers alone. They were placed into the ECO stage's
 routed layout by the method of release 1.3, with no start cell moved. The
 islands' cells, their placement and the rules of their use are given in
@@ -603,30 +639,29 @@ data low, and every output is open. The spare flops are not on a scan
 chain and are no clock sinks. A fix that uses one leaves it outside the
 chains.
 
-The figures of the islands are listed below, from ``make spare-check`` on
-run 59's final layout, with the area and leakage from the kit's cell views.
+The figures of the islands are listed below, from the plan and the
+placement of run 80's spare stage, with the area and leakage from the kit's
+cell views, and the tie nets' half perimeters from ``make spare-check``,
+which found every island complete and tied (section 9.2).
 
-.. table:: Spare islands, run 59
+.. table:: Spare islands, run 80
 
    ========================================== ==================== ===============
-   Figure                                     Run 59               Limit
+   Figure                                     Run 80               Limit
    ========================================== ==================== ===============
-   islands, cells                             168, 2,016
-   cell area                                  20,390 um2
-   farthest design cell from an island        238.9 um             250 um
-   tie nets, median and widest half perimeter 35.6 um, 121.1 um
-   leakage, from the Liberty averages         9.5 nW at tt,
-                                              13.6 uW at ss 100 C
+   islands, cells                             164, 1,968
+   cell area                                  19,904 um2
+   farthest design cell from an island        238.0 um             250 um
+   leakage, from the Liberty averages         9.3 nW at tt,
+                                              13.2 uW at ss 100 C
+   tie net half perimeter, median and widest  36.1 um, 121.5 um
    ========================================== ==================== ===============
 
 The reach is the Manhattan distance from a design cell to the centre of its
-nearest island. The spares raise the utilization over the L from 56.47% to
-56.70%. Their outputs never switch, so they add no dynamic power. To route
-the tie nets, the router moved the wires of 744 neighbouring nets. Two of
-them are clock nets of the core tree (``clknet_2_0_0__000769_`` and
-``clknet_4_0__f__000769_``), whose wires were moved to clear two spacing
-faults beside tie wires, and every clock figure of these notes is measured
-after that move.
+nearest island. The spares raise the utilization over the L from 55.82% to
+56.04%, which is over the 56% limit (section 9.1). Their outputs never
+switch, so they add no dynamic power. To route the tie nets, the router
+moved the wires of 736 neighbouring nets, none of them a clock net.
 
 9. Sign-off Status
 ==================
@@ -634,88 +669,134 @@ after that move.
 9.1 Verdict
 -----------
 
-The whole sign-off run of release 1.4 is run 60, ``make signoff`` of the
-release's commit in a clean clone, which rebuilds run 59's layout.
-**Verdict of run 60: SIGNOFF PASS, 30 checks passed, and every own check
-passed and refused its bad input; make signoff exited with 0.**
+Run 80 is the sign-off run of release 1.5, in a clean clone. Its layout was
+built from synthesis to the spare islands, and its views were written, at
+commit 0a007a5. The views were then committed with the release.
+``make signoff`` of commit 9ef92d5 ran sign-off on that layout and then
+every own check with its bad input, and it built no layout stage again.
+**Verdict of run 80 (report.json): SIGNOFF FAIL, 29 checks passed, and the
+check electrical failed. Every own check passed and refused its bad
+input, the clock and utilization checks by their pending rows, and make
+signoff exited with an error on sign-off's verdict.**
 
-One item stands open in ``signoff/pending``, and the block is not signed
-off by the project's rule while it does. It is listed below.
+The failed items of sign-off are listed below.
+
+.. table:: Failed items of sign-off
+
+   ============== ========================= ============================================================
+   Check          Requirement               Run 80
+   ============== ========================= ============================================================
+   electrical     slew at most 0.5 ns       8 pins over at ss in both modes, worst 0.674 ns on
+                                            ``load_slew84197/A``, and none at tt or ff
+   ============== ========================= ============================================================
+
+The 8 pins lie on the buffer trees of ``scan_en`` (2 pins) and
+``scan_mode`` (6 pins). On the tree of ``scan_en`` they are the input of
+``load_slew84197`` and the output of ``load_slew84189``, two buffers that
+the flow built and the ECO stage kept. On the tree of ``scan_mode`` they
+are the outputs of three ``buf_1`` that the ECO stage added
+(``load_slew89505``, ``load_slew94093``, ``load_slew94105``) and the select
+pins of the three reset bypass muxes that they drive. Both modes hold the
+two ports constant by case analysis, so no timed path passes the slow pins,
+and the spare stage counts no pin over a limit on its own extraction
+(section 9.3).
+
+Three items stand open in ``signoff/pending``, and release 1.5 is not
+signed off by the project's rule while they do. Run 80 held the rows of
+the utilization and the core tree, and the slew misses above were listed
+after it. The items are listed below.
 
 .. table:: Open items
 
-   ======================== ===================== ============================================================
-   Item                     Limit                 Run 59
-   ======================== ===================== ============================================================
-   utilization over the L   56%                   56.70%
-   ======================== ===================== ============================================================
+   ======================== ============================= =============================================
+   Item                     Limit                         Run 80
+   ======================== ============================= =============================================
+   utilization over the L   56%                           56.04%
+   ``core_clk`` tree at ss  4.5 ns insertion, 0.7 ns skew 4.536 ns insertion, 0.832 ns skew
+   slew, electrical check   0.5 ns                        8 pins over at ss, worst 0.674 ns
+   ======================== ============================= =============================================
 
-The outline was fixed at RTL freeze and is locked. The sample marks, the
-spare islands and the new layout's repair buffers raise the placed area
-over 56% (Layout of Release 1.4, section 4), and the pins, outline and
-supply pins of sections 1 and 2 are unchanged by it. No pin of run 59 is
-over its slew, capacitance or fanout limit, because the ECO stage now
-buffers a detoured net that misses its slew limit at the far point of its
-route.
+The outline was fixed at RTL freeze and is locked, and the pins, outline
+and supply pins of sections 1 and 2 are unchanged. Release 1.4 covered
+56.70% of the L. The clock gates of the point queue's entries and of the
+detector's group registers and window information, the resizer's power
+recovery in the ECO stage and the lower hold margin of the tree stage take
+most of that back, but the recovery must now leave the ``scan_en`` tree as
+built, which costs about 0.12% of the L (Layout of Release 1.5, sections 1
+and 4). The core tree's insertion changes by up to 0.27 ns with each new
+placement of the same design, and in run 80 its latest registers, template
+taps of fit engine 3, lie behind slow trunk stages (Layout of Release 1.5,
+section 5).
 
 9.2 Own Checks
 --------------
 
-The project's own checks were run on run 59's final layout, with the
-spare islands, and again within run 60 on its equal layout, where each also
-refused its bad input. Their results are listed below.
+The project's own checks ran within run 80 on its final layout, with the
+spare islands, each followed by its bad input. Their results are listed
+below.
 
-.. table:: Own checks on runs 59 and 60
+.. table:: Own checks of run 80
 
    ====================================== ==========================================================
    Check                                  Result
    ====================================== ==========================================================
    routed layout against the floorplan    pass, 22 of 22 items
-   clock trees (section 3.2)              pass, every tree within both limits at ss and ff,
-                                          ``core_clk`` at ss 4.497 ns and 0.675 ns
-   Gray bus spread and launch             pass, widest spread 1.058 ns against 1.5 ns and latest
-                                          launch 2.255 ns against 8 ns, both on lane 2's write
+   clock trees (section 3.2)              pass by the pending row only, ``core_clk`` at ss 4.536 ns
+                                          and 0.832 ns over its limits, every other figure within
+                                          them
+   Gray bus spread and launch             pass, widest spread 0.958 ns against 1.5 ns and latest
+                                          launch 2.128 ns against 8 ns, both on lane 1's write
                                           pointer at ss
-   utilization over the L                 over, 56.70% against 56%, passed by its pending row
-   spare islands (section 8.4)            pass, 168 complete islands, reach 238.9 um against 250 um
-   scan shift (section 6.2)               pass, 8 chains traced and shifted over 12,331 cycles
+   utilization over the L                 pass by the pending row only, 56.04% against 56%
+   spare islands (section 8.4)            pass, 164 complete islands, reach 238.0 um against 250 um
+   scan shift (section 6.2)               pass, 8 chains traced and shifted over 12,325 cycles
    control outputs after reset            pass, 4 of 4 known over 442 cycles (on the RTL)
-   equivalence of the final netlist       proved (run 60)
-   with the RTL
-   hand-off views (section 8.3)           pass, SDCs and models within their bounds (run 60)
+   equivalence of the final netlist       proved, with ``scan_en`` held at 0 and the registers
+   with the RTL                           not paired one to one
+   hand-off views (section 8.3)           pass, SDCs within 5 ps and models within 9 ps of the
+                                          block's timing
+   unit, lane timing and single-engine    pass
+   benches
+   bad inputs                             refused by every check
    ====================================== ==========================================================
 
 9.3 Figures
 -----------
 
-The figures of run 59 are listed below against their limits. Setup, hold
-and slew are the ECO stage's, on its extraction with sign-off's rules,
+The figures of run 80 are listed below against their limits. Setup, hold
+and slew are the spare stage's, on its extraction with sign-off's rules,
 and the sources of the others are named.
 
-.. table:: Figures of run 59
+.. table:: Figures of run 80
 
    ====================================== ================== ============================ ======================
-   Item                                   Limit              Run 59                       Source
+   Item                                   Limit              Run 80                       Source
    ====================================== ================== ============================ ======================
-   setup, both modes, every corner        0 ns               +0.069 ns (``func``, ss)     ECO stage
-   hold, both modes, every corner         0 ns               +0.106 ns (``shift``, ff)    ECO stage
-   pins over the slew, capacitance and    none               none                         ECO stage
+   setup, both modes, every corner        0 ns               +0.064 ns (``func``, ss)     spare stage
+   hold, both modes, every corner         0 ns               +0.055 ns (ff, both modes)   spare stage
+   pins over the slew, capacitance and    none               none, 8 by sign-off (9.1)    spare stage
    fanout limits
-   utilization over the L                 56%                56.70%                       ``make utilization``
-   clock trees at ss and ff               section 3.2        met, ``core_clk`` at ss      ``make clock-check``
-                                                             4.497 ns and 0.675 ns
-   Gray bus spread and launch             1.5 ns, 8 ns       1.058 ns, 2.255 ns (ss)      ``make gray-check``
-   spare reach                            250 um             238.9 um                     ``make spare-check``
+   utilization over the L                 56%                56.04%, open (9.1)           spare stage,
+                                                                                          ``make utilization``
+   clock trees at ss and ff               section 3.2        missed, ``core_clk`` at ss   ``make clock-check``
+                                                             4.536 ns and 0.832 ns (9.1)
+   Gray bus spread and launch             1.5 ns, 8 ns       0.958 ns, 2.128 ns (ss)      ``make gray-check``
+   spare reach                            250 um             238.0 um                     spare stage's plan
    scan shift through all chains          all                8 of 8                       ``make scan-shift``
    control outputs known after reset      all                4 of 4                       ``make fourstate``
    ====================================== ================== ============================ ======================
 
-Run 60's whole sign-off run measured the rest on the same layout: setup
-+0.070 ns and hold +0.106 ns, no pin over a slew, capacitance or fanout
-limit (worst slew 0.366 ns at ss), clock-pin slew 140 ps at tt, port-register
-skew of ``core_clk`` 0.238 ns at ss, no router violation, DRC and LVS clean,
-no antenna fault, and the bench, its coverage, mutants and gate-level runs
-passed. The figures that no run measures are listed below with the reason.
+Sign-off measured the rest on the same layout: setup +0.065 ns and hold
++0.055 ns, 8 pins over the slew limit on the ``scan_en`` and ``scan_mode``
+trees and none over a capacitance or fanout limit (section 9.1), clock-pin
+slew 138 ps at tt, port-register skew of ``core_clk`` 0.343 ns at ss, no
+router violation, DRC and LVS clean, no antenna fault, and the bench, its
+coverage, mutants and gate-level runs passed. Its comparison of the final
+netlist with the RTL proved every output, register clock, reset and macro
+input equal, and the next states of 29,760 of the 32,486 registers. The
+next states of the other 2,726 rest on 64 random runs of 20,000 cycles,
+which found no difference. The figures that no run measures are listed
+below with the reason.
 
 .. table:: Not measured
 
@@ -738,15 +819,26 @@ passed. The figures that no run measures are listed below with the reason.
 
 The weaknesses that bear on integration are listed below.
 
-- The core tree's insertion at ss is 4.497 ns, 3 ps inside its 4.5 ns limit,
-  and its skew 0.675 ns against 0.7 ns. Its latest sink is a register of fit
-  engine 3 at the far end of the south leg. The SoC's registers on the core
-  interfaces must see ``core_clk`` close to the block's internal arrival
-  (section 4).
-- The timing models of release 1.4 differ from those of release 1.3 in
-  almost every arc, since the layout is new, and arcs of 9 ports of mode
+- The core tree misses both its limits at ss, with an insertion of 4.536 ns
+  against 4.5 ns and a skew of 0.832 ns against 0.7 ns. Its latest sinks
+  are template registers of fit engine 3. The SoC's registers on the core
+  interfaces must see ``core_clk`` close to the block's internal arrival,
+  which sign-off puts at 4.110 ns at ss (section 4).
+- The placed area covers 56.04% of the L, over the 56% at which the
+  outline was frozen (section 9.1).
+- The timing models of release 1.5 differ from those of release 1.4 in
+  almost every arc, since the layout is new, and arcs of 2 ports of mode
   ``func`` moved by more than 1 ns at ss (section 8.2). A timing run of the
-  SoC made with release 1.3's models says nothing of release 1.4.
+  SoC made with release 1.4's models says nothing of release 1.5.
+- The buffer trees of ``scan_en`` and ``scan_mode`` reach slews of up to
+  0.67 ns at ss, and sign-off's electrical check fails on 8 of their pins
+  (section 9.1). The SoC's test controller must allow for this when it
+  changes either port (section 6.1).
+- Sign-off's comparison with the RTL rests on random runs alone for the
+  next states of 2,726 registers (among them
+  ``u_angle_merge.out_point[10]``), and the project's own check proves the
+  final netlist equal to the RTL only with ``scan_en`` held at 0 (section
+  9.2). Mode ``shift`` is covered by the scan shift run alone.
 - The spare flops are not scan flops, so a fix that uses one leaves it
   outside the chains.
 
@@ -757,13 +849,15 @@ Releases 1.1 to 1.3 share one layout, that of release 1.1. Release 1.2
 added a functional ECO on it and release 1.3 the 155 spare islands of a
 placement ECO. All three are built and signed off at commit 7a57a19, whose
 ``handoff/``, ``handoff/eco1/`` and ``handoff/eco2/`` hold their views.
-Release 1.4 is a new layout, and its views replace those of all three.
-Pins, pin order, outline, supplies, SRAM placement, the structure of the
-clocks, modes, resets and SDC budgets are the same in every release, and
-each release returns the same ``ID``. The differences that the SoC sees
-are listed below.
+Release 1.4 is a new layout, that of run 59, and its views replaced those
+of all three. Its sign-off run is run 60, ``make signoff`` of commit
+bbb04f5, whose ``handoff/`` holds its views. Release 1.5 is again a new
+layout, and its views replace those of release 1.4. Pins, pin order,
+outline, supplies, SRAM placement, the clock ports and muxes, modes, resets
+and SDC budgets are the same in every release, and each release returns the
+same ``ID``. The differences that the SoC sees are listed below.
 
-.. table:: Differences from release 1.4
+.. table:: Differences from release 1.5
 
    ============== ==========================================================================================
    Release        Difference for the SoC
@@ -777,14 +871,24 @@ are listed below.
                   while an earlier window's ``BASELINE`` groups are still to be written. Release 1.4
                   repairs both.
    1.1 to 1.3     Layout, clock trees, timing models, SPEF, netlists and the SDCs' port-delay reference
-                  registers are those of the old layout, and none of their figures holds for release 1.4.
+                  registers are those of the old layout, and none of their figures holds for release 1.4
+                  or 1.5.
    1.1 and 1.2    No spare islands.
+   1.4            Windows can be lost at one to three engines. The missing groups of a window cut by its
+                  record's end are written as ``BASELINE`` words only after the next record's alignment
+                  words, so that record's windows wait and one of them can be refused. Release 1.5
+                  repairs this.
+   1.4            Layout, clock trees, timing models, SPEF, netlists and the SDCs' port-delay reference
+                  registers are those of run 59, and none of their figures holds for release 1.5.
    ============== ==========================================================================================
 
 In release 1.4 a point of a new shot spends 8 cycles in the search, at
 every encoder interval and record length (Waxwing-KRP Block Specification,
 section 6.1). The repairs add the marks to bank words 5 and 6, which stay
-inside the block (Waxwing-KRP Block Specification, section 5.2). The
-register map and the port protocols are those of release 1.3, as the
+inside the block (Waxwing-KRP Block Specification, section 5.2). In release
+1.5 a window cut by its record's end is closed by an end flag in the bank
+in place of ``BASELINE`` words, which also stays inside the block
+(Waxwing-KRP Block Specification, section 5.2). The register map and the
+port protocols are those of release 1.3 in every later release, as the
 interface description states them (Waxwing-KRP Interface, sections 3 and
 4).
