@@ -221,12 +221,15 @@ Sign-off's lines::
     figures: ... power_mw=305.72 period_ns=10 setup_slack_ns=0.064769 hold_slack_ns=0.055163
     SIGNOFF FAIL waxwing (not signed off): 29 passed; failed: electrical
 
-The 8 pins lie on the scan enable tree, behind ``input243`` through a
-chain of buffers that the flow sized small, and the ECO stage's own check
-read no pin over, since scan_en is a constant in both modes' timing. The
-tree was held through the recovery, and where its slow edges arose in the
-flow or the ECO stage's rerouting was not traced. A repair of the tree
-with scan_en left free is the fix; it was not laid out.
+Two of the 8 pins lie on the scan enable tree, behind ``input243``
+through about 40 buffers and inverters, and six on the scan mode tree:
+three buffers that the ECO stage added and the select pins of the reset
+bypass muxes that they drive (up to 0.649 ns). The ECO stage's own check
+read no pin over, since scan_en and scan_mode are constants in both
+modes' timing. The scan enable tree was held through the recovery, the
+scan mode tree was not, and where the slow edges arose was not traced
+further. A repair of both trees with the signals left free is the fix; it
+was not laid out.
 ``signoff/pending`` lists the slew misses, utilization and the core tree.
 Every own check passed and refused its bad input, the clock and
 utilization checks by their pending rows (4.536/0.832 ns and 56.04%), and
