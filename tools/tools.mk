@@ -8,6 +8,8 @@ SYNTH_EXE   ?= gatesyn
 PNR_EXE     ?= /usr/local/bin/laypnr
 EQUIV_EXE   ?= eqcheck
 
+include tools/repair.mk
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -225,6 +227,7 @@ endef
 define eco_session
 	mkdir -p $(4)
 	DATABASE=$(2) SPEF_DIR=$(3) OUT=$(4) AREA_RECOVERY=$(or $(5),0) PROJECT_ROOT=$(PROJECT_ROOT) FLOW_DIR=$(PROJECT_ROOT)/flow \
+	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
 	$(PNR_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_ROOT)/$(1) > $(4)/$(basename $(notdir $(1))).log 2>&1 \
 	    || { tail -20 $(4)/$(basename $(notdir $(1))).log; exit 1; }
