@@ -138,6 +138,23 @@ puts "buffers at the far point of a detoured net with a slew miss: $detour_buffe
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 repair_design -slew_margin 10 -cap_margin 10
 
+# scan_en and scan_mode are constants in both modes, so the repair above
+# sees no slew on their trees, which sign-off's electrical check reads all
+# the same (run 80: 8 pins up to 0.674 ns at ss, on the scan enable tree and
+# at the reset bypass selects). Their case analysis is lifted for one more
+# repair, which finds only these nets, and then set again.
+set scan_ports [get_ports {scan_en scan_mode}]
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    unset_case_analysis $scan_ports
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $scan_ports
+}
+set_mode func
+
 # An input that reaches logic with no buffer between gets one (enc_data[63]
 # in run 22). The clock inputs of both modes feed their trees.
 set clock_ports {}
@@ -340,11 +357,13 @@ if {$::env(AREA_RECOVERY)} {
     # The downsizing above leaves repair buffers and long nets alone. The
     # resizer's own recovery then gives the setup slack above 0.05 ns, the
     # repairs' own margin, to area there, and the last round repairs what
-    # the extraction of its changes finds. The scan enable tree is held,
-    # since scan_en is a constant in both modes' timing: run 77's sign-off
-    # read 284 pins of the shrunk tree over the slew limit, up to 4.05 ns.
+    # the extraction of its changes finds. The scan enable and scan mode
+    # trees are held, since both signals are constants in both modes'
+    # timing: run 77's sign-off read 284 pins of the shrunk scan enable tree
+    # over the slew limit, up to 4.05 ns, and run 80's 6 pins of the scan
+    # mode tree, which alone had been left free.
     set scan_cells {}
-    dict for {name unused} [scan_enable_tree $block] {
+    dict for {name unused} [scan_control_tree $block] {
         set inst [$block findInst $name]
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # A cell steps down one drive strength where every scene leaves each of its
 # pins at least the reserves below. Registers, latches, delay cells, ties,
-# the clock trees and the scan-enable tree keep their sizes, and so do cells
+# the clock trees and the scan control trees keep their sizes, and so do cells
 # on a held net or on one over 150 um long, whose new route could take a
 # detour. A cell on the worst path of an end that the recovery took below
 # the setup margin, or below its slack before, gets its size back until no
@@ -55,7 +55,7 @@ set held [dict create]
 foreach net $held_nets {
     dict set held [$net getName] 1
 }
-set scan_tree [scan_enable_tree $block]
+set scan_tree [scan_control_tree $block]
 
 set under_before [ends_under $setup_margin]
 set masters_before [dict create]

@@ -73,15 +73,16 @@ proc electrical_figures {label} {
           fanout [sta::max_fanout_violation_count] pins over their limits"
 }
 
-# Cell area by class. Buffers and inverters fed by scan_en through buffers
-# alone are its tree; a cell that drives a clock net is the clock's.
+# Cell area by class. Buffers and inverters fed by scan_en or scan_mode
+# through buffers alone are their trees; a cell that drives a clock net is
+# the clock's.
 proc buffer_master {master} {
     regexp {__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal|dlyb)[a-z0-9]*_[0-9]+$} [$master getName]
 }
 
-proc scan_enable_tree {block} {
+proc scan_control_tree {block} {
     set tree [dict create]
-    set queue [list [[$block findBTerm scan_en] getNet]]
+    set queue [list [[$block findBTerm scan_en] getNet] [[$block findBTerm scan_mode] getNet]]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
@@ -107,7 +108,7 @@ proc cell_class {inst scan_tree} {
         BLOCK        { return macros }
     }
     set name [$inst getName]
-    if {[dict exists $scan_tree $name]} { return scan_enable }
+    if {[dict exists $scan_tree $name]} { return scan_control }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
             return clock
@@ -119,9 +120,9 @@ proc cell_class {inst scan_tree} {
 }
 
 proc area_figures {label block} {
-    set scan_tree [scan_enable_tree $block]
+    set scan_tree [scan_control_tree $block]
     set to_um2 [expr {1.0 / [$block getDbUnitsPerMicron] ** 2}]
-    set classes {logic repair_buffers hold clock scan_enable macros taps fill}
+    set classes {logic repair_buffers hold clock scan_control macros taps fill}
     foreach class $classes {
         dict set count $class 0
         dict set area $class 0.0
