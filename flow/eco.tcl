@@ -313,6 +313,91 @@ foreach gate [$block getInsts] {
 }
 puts "gates delayed: $delayed_gates"
 
+# The builder also leaves some leaves early: in run 80 an SRAM's leaf
+# arrived 0.83 ns and a leaf of 24 registers 0.77 ns before the latest
+# register at ss, and set the core tree's skew. A leaf whose sinks all
+# belong to the core clock and whose earliest sink arrives more than 0.62 ns
+# before the latest register takes a delay cell ahead of its input: the
+# first of the cells below that brings its earliest sink past that bound,
+# unless it would make its latest sink the latest register. In a trial on
+# run 80's layout they added 0.20, 0.24, 0.41 and 0.55 ns. A leaf that has
+# one from an earlier round steps up that cell instead.
+set leaf_delay_cells {clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s25_1}
+set core_sinks [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set core_sinks [get_full_name $pin] 1
+}
+
+proc leaf_span {net} {
+    set earliest ""
+    set latest ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] != 1 || ![dict exists $::core_sinks [get_full_name $pin]]} { return {} }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} { return {} }
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    if {$earliest eq ""} { return {} }
+    return [list $earliest $latest]
+}
+
+set delayed_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![regexp {__clk(buf|inv)_16$} [[$leaf getMaster] getName]]} continue
+    set span [leaf_span $net]
+    if {$span eq "" || [lindex $span 0] >= $early_limit} continue
+    lassign $span earliest_before latest_before
+    if {$latest_before + 0.25 > $latest_register} continue
+
+    set feeder [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$feeder eq "NULL"} continue
+    set delay [$feeder getInst]
+    if {[string match leaf_delay* [$delay getName]]} {
+        set step [lsearch $leaf_delay_cells [string map {sky130_fd_sc_hd__ ""} [[$delay getMaster] getName]]]
+        if {$step < 0 || $step == [llength $leaf_delay_cells] - 1} continue
+        $delay setDoNotTouch 0
+        incr step
+    } else {
+        set box [$leaf getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        $leaf setDoNotTouch 0
+        set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $leaf_delay_cells 0] \
+            -load_pins [get_pins [$leaf getName]/A] \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name leaf_delay -net_name leaf_delay]
+        $leaf setDoNotTouch 1
+        if {[catch {get_full_name $inserted} delay_name]} {
+            set delay_name [$inserted getName]
+        }
+        set delay [$block findInst $delay_name]
+        lappend clock_cells $delay
+        set step 0
+    }
+    for {} {$step < [llength $leaf_delay_cells]} {incr step} {
+        set previous [[$delay getMaster] getName]
+        replace_cell [sta::find_instance [$delay getName]] sky130_fd_sc_hd__[lindex $leaf_delay_cells $step]
+        lassign [leaf_span $net] earliest latest
+        if {$latest > $latest_register} {
+            replace_cell [sta::find_instance [$delay getName]] $previous
+            break
+        }
+        if {$earliest >= $early_limit} break
+    }
+    $delay setDoNotTouch 1
+    lassign [leaf_span $net] earliest latest
+    incr delayed_leaves
+    puts [format "leaf %s: sinks from %.3f to %.3f ns, now %.3f to %.3f behind %s" [$leaf getName] \
+              $earliest_before $latest_before $earliest $latest [[$delay getMaster] getName]]
+}
+puts "leaves delayed: $delayed_leaves"
+
 # ---------------------------------------------------------------------------
 # Gray pointer buses
 # ---------------------------------------------------------------------------
