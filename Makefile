@@ -101,7 +101,7 @@ outline: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
-FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk tools/clock_tree.mk flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)
+FLOW_COMMON  := flow/config.mk flow/outline.mk flow/clock_cells.mk tools/clock_tree.mk tools/repair.mk flow/layer_rc.tcl tools/tools.mk $(FUNC_SDC)
 
 FLOORPLAN_INPUTS := $(FLOW_COMMON) $(SYNTH_NETLIST) flow/footprint.tcl flow/notch.tcl flow/pins.tcl flow/macros.tcl \
                     flow/scan_swap.tcl flow/channels.tcl flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl
@@ -219,7 +219,7 @@ ECO_DIR           := $(BUILD)/eco
 ECO_THREADS       ?= $(THREADS)
 ECO_WORK          := $(ECO_DIR)/flow
 ECO_RESULTS       := $(ECO_WORK)/results/sky130hd/$(TOP)/eco
-ECO_SCRIPTS       := flow/eco.tcl flow/eco_session.tcl flow/eco_recovery.tcl flow/eco_extract.tcl flow/eco_figures.tcl \
+ECO_SCRIPTS       := tools/repair.mk flow/eco.tcl flow/eco_session.tcl flow/eco_recovery.tcl flow/eco_extract.tcl flow/eco_figures.tcl \
                      flow/pre_global_route.tcl flow/tie_padding.tcl flow/layer_rc.tcl \
                      $(FUNC_SDC) constraints/waxwing_shift.sdc tools/tools.mk
 TYPICAL_LIB_FILES := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)

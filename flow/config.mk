@@ -80,6 +80,7 @@ export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/tie_padding.tcl
 # ---------------------------------------------------------------------------
 include $(FLOW_DIR)/clock_cells.mk
 include $(PROJECT_ROOT)/tools/clock_tree.mk
+include $(PROJECT_ROOT)/tools/repair.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 # Setup repair changes no clock tree (the skew bound of the tree's options)
 export SKIP_LAST_GASP         = 1
@@ -100,6 +101,12 @@ export SETUP_SLACK_MARGIN     = 0.0
 # detailed router clears such overflow. The route is accepted with it, and
 # any violation that the detailed router leaves fails CI.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# No repair on the global route's estimates. It sized all cells together
+# for slack and area (run 80: 9,660 cells, +0.4% area, for 6 failing ends)
+# and padded hold past its margin; the ECO stage repairs slew, setup and
+# hold on extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

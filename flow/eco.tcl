@@ -426,7 +426,7 @@ foreach lane {0 1 2 3} {
 # ---------------------------------------------------------------------------
 # Every scene of both modes is repaired at once.
 repair_timing -setup -setup_margin 0.05 -skip_placing_again
-repair_timing -hold -hold_margin 0.05 -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -skip_placing_again {*}$::env(HOLD_REPAIR_ARGS)
 timing_figures repaired
 electrical_figures repaired
 

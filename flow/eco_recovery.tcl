@@ -101,7 +101,7 @@ puts "area recovery: [expr {[llength $downsized] / 2}] cells one drive strength 
 # Extraction read up to 0.53 ns at ss on nets that this repair, at a 10%
 # margin, had left at the limit after the recovery (trial on run 31).
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 0.05 -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -skip_placing_again {*}$::env(HOLD_REPAIR_ARGS)
 
 # A downsized cell counts against an end if it lies on the end's worst path
 # or loads one of that path's nets.

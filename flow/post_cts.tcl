@@ -10,7 +10,7 @@ source $::env(WAXWING_SDC)
 
 source $::env(FLOW_DIR)/test_clock_delay.tcl
 
-repair_timing_helper
+repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
 
 source $::env(FLOW_DIR)/tie_padding.tcl
 detailed_placement
