@@ -142,13 +142,16 @@ repair_design -slew_margin 10 -cap_margin 10
 # sees no slew on their trees, which sign-off's electrical check reads all
 # the same (run 80: 8 pins up to 0.674 ns at ss, on the scan enable tree and
 # at the reset bypass selects). Their case analysis is lifted for one more
-# repair, which finds only these nets, and then set again.
+# repair, which finds only these nets, and then set again. Its margin is
+# wider, since the last round's repairs are judged on estimates alone: at
+# 10% a select net of the scan mode tree that run 84's third round had
+# buffered read 0.559 ns at sign-off.
 set scan_ports [get_ports {scan_en scan_mode}]
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     unset_case_analysis $scan_ports
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $value $scan_ports
