@@ -848,7 +848,12 @@ buffers and inverters of size 16 only. The builder's load ratio of 1.2
 lets the upper levels run with slower edges, so that the core tree needs 9
 to 11 levels below its mux where it needed 11 to 14 with sizes 4 and 8 in
 the list, and a bound of 0.25 ns on the sinks' slew at ss holds the clock
-pins under the 150 ps that sign-off allows at tt.
+pins under the 150 ps that sign-off allows at tt. The ``clock_mux``
+wrapper instantiates ``mux2_2``, and the flow gives the core mux the kit's
+``mux2_8`` before the tree is built. The mux2_2 took 0.52 ns at ss, and its
+slow edge slowed the root buffer and the levels below it, so the larger mux
+brings every core sink about 0.25 ns earlier. The lane trees are short and
+keep ``mux2_2``.
 
 The lane muxes stand at the inner corner, and the core mux at the point from which the farthest core sink is
 nearest in Manhattan distance, found from the sinks after global placement.
@@ -882,7 +887,20 @@ drives only scan lockup latches gets a clock delay cell in place of its
 buffer where the latches would set the tree's early end and stay 0.8 ns
 under its latest register. A clock gate whose registers all arrive more
 than 0.62 ns before the latest register gets a clock buffer ahead of its
-clock input.
+clock input. A leaf buffer whose sinks all belong to ``core_clk`` and whose
+earliest sink arrives more than 0.62 ns before the latest register gets a
+delay cell ahead of its input. The cell is the first of ``clkbuf_2``,
+``clkbuf_1``, ``clkdlybuf4s15_1`` and ``clkdlybuf4s25_1`` (about 0.20,
+0.24, 0.41 and 0.55 ns at ss) that brings the earliest sink past that
+bound without making the leaf's latest sink the latest register. These
+rules read the ECO stage's timing at ss with the OCV derates, so the 0.62
+ns bound is about 0.56 ns without them.
+
+``scan_en`` and ``scan_mode`` are constants in both modes' timing, so the
+repairs would see no slew on their buffer trees, which sign-off's
+electrical check reads all the same. The ECO stage therefore repairs slew
+and load once more with their case analysis lifted, and holds both trees
+at their sizes through the area recovery.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
@@ -1047,6 +1065,13 @@ Every crossing between a lane clock and the core is bounded by
 ``set_max_delay -ignore_clock_latency 8.0`` with ``set_false_path -hold``.
 The bit-to-bit arrival spread of every Gray pointer bus must stay within
 1.5 ns at both corners.
+
+After the tree the flow repairs setup to 0 ns and hold to 0.05 ns on
+estimated wires, and the global route's estimates are not repaired. The
+ECO stage repairs slew, setup and hold on parasitics extracted with
+sign-off's rules, in both modes at ss, tt and ff, with 0.05 ns of setup
+and hold margin above the SDC's uncertainties. Hold is repaired to its
+margin only, and ends that already meet it get no delay cells.
 
 11. Verification
 ================
