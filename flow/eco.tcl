@@ -142,16 +142,21 @@ repair_design -slew_margin 10 -cap_margin 10
 # sees no slew on their trees, which sign-off's electrical check reads all
 # the same (run 80: 8 pins up to 0.674 ns at ss, on the scan enable tree and
 # at the reset bypass selects). Their case analysis is lifted for one more
-# repair, which finds only these nets, and then set again. Its margin is
-# wider, since the last round's repairs are judged on estimates alone: at
-# 10% a select net of the scan mode tree that run 84's third round had
-# buffered read 0.559 ns at sign-off.
+# repair, which finds only these nets, and then set again. The size-1
+# buffers and inverters are barred from it: at 10% and at 30% of margin the
+# third round still put a buf_1 beside a buf_4 to drive the 129 um select
+# net of one reset bypass mux, which read 0.559 and 0.531 ns at sign-off
+# (runs 84 and 85).
 set scan_ports [get_ports {scan_en scan_mode}]
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     unset_case_analysis $scan_ports
 }
+set weak_cells [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 \
+                               */sky130_fd_sc_hd__inv_1 */sky130_fd_sc_hd__clkinv_1}]
+set_dont_use $weak_cells
 repair_design -slew_margin 30 -cap_margin 10
+unset_dont_use $weak_cells
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $value $scan_ports
