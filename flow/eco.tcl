@@ -142,11 +142,31 @@ repair_design -slew_margin 10 -cap_margin 10
 # sees no slew on their trees, which sign-off's electrical check reads all
 # the same (run 80: 8 pins up to 0.674 ns at ss, on the scan enable tree and
 # at the reset bypass selects). Their case analysis is lifted for one more
-# repair, which finds only these nets, and then set again. The size-1
-# buffers and inverters are barred from it: at 10% and at 30% of margin the
-# third round still put a buf_1 beside a buf_4 to drive the 129 um select
-# net of one reset bypass mux, which read 0.559 and 0.531 ns at sign-off
-# (runs 84 and 85).
+# repair, and then set again. Every other net is held through it, since
+# its wider margin would otherwise reach the whole design (run 86: 3,032
+# nets after the recovery, and 0.80 ns of setup lost). The size-1 buffers
+# and inverters are barred from it: at 10% and at 30% of margin the third
+# round still put a buf_1 beside a buf_4 to drive the 129 um select net of
+# one reset bypass mux, which read 0.559 and 0.531 ns at sign-off (runs 84
+# and 85).
+set scan_nets [dict create]
+foreach port {scan_en scan_mode} {
+    dict set scan_nets [[[$block findBTerm $port] getNet] getName] 1
+}
+dict for {name unused} [scan_control_tree $block] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set scan_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $scan_nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend frozen_nets $net
+}
+
 set scan_ports [get_ports {scan_en scan_mode}]
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
@@ -162,6 +182,9 @@ foreach {mode value} {func 0 shift 1} {
     set_case_analysis $value $scan_ports
 }
 set_mode func
+foreach net $frozen_nets {
+    $net setDoNotTouch 0
+}
 
 # An input that reaches logic with no buffer between gets one (enc_data[63]
 # in run 22). The clock inputs of both modes feed their trees.
