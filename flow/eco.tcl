@@ -134,9 +134,12 @@ puts "buffers at the far point of a detoured net with a slew miss: $detour_buffe
 # Slew, load and fanout
 # ---------------------------------------------------------------------------
 # Margins make up for the estimates on repaired nets, which extraction
-# after routing reads a little higher.
+# after routing reads higher. The last round's repairs are judged on those
+# estimates alone: in run 87 a buf_6 that its repair had put at the head of
+# a new net of 642 um span, routed over 774 um, read 0.54 ns at ss at a 10%
+# margin.
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 
 # scan_en and scan_mode are constants in both modes, so the repair above
 # sees no slew on their trees, which sign-off's electrical check reads all
