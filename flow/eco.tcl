@@ -147,11 +147,12 @@ repair_design -slew_margin 20 -cap_margin 10
 # at the reset bypass selects). Their case analysis is lifted for one more
 # repair, and then set again. Every other net is held through it, since
 # its wider margin would otherwise reach the whole design (run 86: 3,032
-# nets after the recovery, and 0.80 ns of setup lost). The size-1 buffers
-# and inverters are barred from it: at 10% and at 30% of margin the third
-# round still put a buf_1 beside a buf_4 to drive the 129 um select net of
-# one reset bypass mux, which read 0.559 and 0.531 ns at sign-off (runs 84
-# and 85).
+# nets after the recovery, and 0.80 ns of setup lost). Afterwards a size-1
+# buffer or inverter of these trees whose net spans over 50 um takes size 4:
+# at every margin tried the third round put a buf_1 beside a buf_4 to drive
+# the 129 um select net of one reset bypass mux, which read 0.53 to 0.56 ns
+# at ss (runs 84, 85 and 87), and barring the size-1 cells from the repair
+# did not stop it.
 set scan_nets [dict create]
 foreach port {scan_en scan_mode} {
     dict set scan_nets [[[$block findBTerm $port] getNet] getName] 1
@@ -175,11 +176,22 @@ foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     unset_case_analysis $scan_ports
 }
-set weak_cells [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 \
-                               */sky130_fd_sc_hd__inv_1 */sky130_fd_sc_hd__clkinv_1}]
-set_dont_use $weak_cells
 repair_design -slew_margin 30 -cap_margin 10
-unset_dont_use $weak_cells
+set dbu [$block getDbUnitsPerMicron]
+set strengthened 0
+dict for {name unused} [scan_control_tree $block] {
+    set inst [$block findInst $name]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_1$} [[$inst getMaster] getName] -> kind]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [[$iterm getNet] getTermBBox]
+        if {[$box dx] + [$box dy] > 50 * $dbu} {
+            replace_cell [sta::find_instance $name] sky130_fd_sc_hd__${kind}_4
+            incr strengthened
+        }
+    }
+}
+puts "scan tree drivers of over 50 um taken to size 4: $strengthened"
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $value $scan_ports
