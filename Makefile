@@ -252,6 +252,8 @@ $(ECO_DIR)/round2/parasitics/done: $(ECO_DIR)/round2/$(TOP).odb
 	$(call eco_extract,$(ECO_DIR)/round2/$(TOP).def,$(@D))
 	touch $@
 
+# The third round is the last, whose changes no later extraction reads.
+$(ECO_DIR)/round3/$(TOP).odb: private export ECO_LAST_ROUND = 1
 $(ECO_DIR)/round3/$(TOP).odb: $(ECO_DIR)/round2/parasitics/done
 	$(call eco_session,flow/eco.tcl,$(ECO_DIR)/round2/$(TOP).odb,$(ECO_DIR)/round2/parasitics,$(@D))
 

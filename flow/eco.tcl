@@ -144,62 +144,110 @@ repair_design -slew_margin 20 -cap_margin 10
 # scan_en and scan_mode are constants in both modes, so the repair above
 # sees no slew on their trees, which sign-off's electrical check reads all
 # the same (run 80: 8 pins up to 0.674 ns at ss, on the scan enable tree and
-# at the reset bypass selects). Their case analysis is lifted for one more
-# repair, and then set again. Every other net is held through it, since
-# its wider margin would otherwise reach the whole design (run 86: 3,032
-# nets after the recovery, and 0.80 ns of setup lost). Afterwards a size-1
-# buffer or inverter of these trees whose net spans over 50 um takes size 4:
-# at every margin tried the third round put a buf_1 beside a buf_4 to drive
-# the 129 um select net of one reset bypass mux, which read 0.53 to 0.56 ns
-# at ss (runs 84, 85 and 87), and barring the size-1 cells from the repair
-# did not stop it.
-set scan_nets [dict create]
-foreach port {scan_en scan_mode} {
-    dict set scan_nets [[[$block findBTerm $port] getNet] getName] 1
-}
-dict for {name unused} [scan_control_tree $block] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            dict set scan_nets [[$iterm getNet] getName] 1
-        }
-    }
-}
-set frozen_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $scan_nets [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend frozen_nets $net
-}
-
+# at the reset bypass selects). Their case analysis is lifted for the
+# repairs below, and then set again.
 set scan_ports [get_ports {scan_en scan_mode}]
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     unset_case_analysis $scan_ports
 }
-repair_design -slew_margin 30 -cap_margin 10
 set dbu [$block getDbUnitsPerMicron]
-set strengthened 0
-dict for {name unused} [scan_control_tree $block] {
-    set inst [$block findInst $name]
-    if {![regexp {__(buf|clkbuf|inv|clkinv)_1$} [[$inst getMaster] getName] -> kind]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set box [[$iterm getNet] getTermBBox]
-        if {[$box dx] + [$box dy] > 50 * $dbu} {
-            replace_cell [sta::find_instance $name] sky130_fd_sc_hd__${kind}_4
-            incr strengthened
+set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)}]
+
+proc net_slew {pin} {
+    set worst 0.0
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set slew [get_property $net_pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
         }
     }
+    return $worst
 }
-puts "scan tree drivers of over 50 um taken to size 4: $strengthened"
+
+if {!$last_round} {
+    # The first two rounds repair the trees' slew and load, with every
+    # other net held, since the wider margin would otherwise reach the
+    # whole design (run 86: 3,032 nets after the recovery, and 0.80 ns of
+    # setup lost). A size-1 buffer or inverter of the trees whose net spans
+    # over 50 um then takes size 4: the repair put a buf_1 beside a buf_4 to
+    # drive the 129 um select net of one reset bypass mux, which read 0.53
+    # to 0.56 ns at ss (runs 84, 85 and 87).
+    set scan_nets [dict create]
+    foreach port {scan_en scan_mode} {
+        dict set scan_nets [[[$block findBTerm $port] getNet] getName] 1
+    }
+    dict for {name unused} [scan_control_tree $block] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set scan_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set frozen_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $scan_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
+    }
+    repair_design -slew_margin 30 -cap_margin 10
+    foreach net $frozen_nets {
+        $net setDoNotTouch 0
+    }
+
+    set strengthened 0
+    dict for {name unused} [scan_control_tree $block] {
+        set inst [$block findInst $name]
+        if {![regexp {__(buf|clkbuf|inv|clkinv)_1$} [[$inst getMaster] getName] -> kind]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set box [[$iterm getNet] getTermBBox]
+            if {[$box dx] + [$box dy] > 50 * $dbu} {
+                replace_cell [sta::find_instance $name] sky130_fd_sc_hd__${kind}_4
+                incr strengthened
+            }
+        }
+    }
+    puts "scan tree drivers of over 50 um taken to size 4: $strengthened"
+} else {
+    # The last round's changes are judged on estimates alone, and the
+    # repair's new nets across the crowded strip below the notch took
+    # detours that it could not see: in run 88 a buf_8 that the third round
+    # had put at the head of a 686 um span, routed over 960 um, read 0.54
+    # ns at ss. The last round therefore only steps up the size of a tree
+    # driver whose net reads over 0.45 ns on the extraction, until it reads
+    # 0.40 ns or less, which the extraction of an unchanged net foretells.
+    set family_sizes [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv))_([0-9]+)$} [$master getName] -> family kind size]} {
+                dict lappend family_sizes $family $size
+            }
+        }
+    }
+    set upsized 0
+    dict for {name unused} [scan_control_tree $block] {
+        set inst [$block findInst $name]
+        if {![regexp {^(sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv))_([0-9]+)$} [[$inst getMaster] getName] -> family kind size]} continue
+        set output [get_pins -quiet $name/[expr {[string match *inv $kind] ? "Y" : "X"}]]
+        if {[llength $output] != 1 || [net_slew $output] <= 0.45} continue
+        foreach larger [lsort -integer -unique [dict get $family_sizes $family]] {
+            if {$larger <= $size} continue
+            replace_cell [sta::find_instance $name] ${family}_$larger
+            if {[net_slew $output] <= 0.40} break
+        }
+        incr upsized
+        puts [format "scan tree driver %s: %s_%d to %s, %.3f ns" $name $family $size \
+                  [[$inst getMaster] getName] [net_slew $output]]
+    }
+    puts "scan tree drivers upsized: $upsized"
+}
+
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
     set_case_analysis $value $scan_ports
 }
 set_mode func
-foreach net $frozen_nets {
-    $net setDoNotTouch 0
-}
 
 # An input that reaches logic with no buffer between gets one (enc_data[63]
 # in run 22). The clock inputs of both modes feed their trees.
