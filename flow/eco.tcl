@@ -169,10 +169,7 @@ if {!$last_round} {
     # The first two rounds repair the trees' slew and load, with every
     # other net held, since the wider margin would otherwise reach the
     # whole design (run 86: 3,032 nets after the recovery, and 0.80 ns of
-    # setup lost). A size-1 buffer or inverter of the trees whose net spans
-    # over 50 um then takes size 4: the repair put a buf_1 beside a buf_4 to
-    # drive the 129 um select net of one reset bypass mux, which read 0.53
-    # to 0.56 ns at ss (runs 84, 85 and 87).
+    # setup lost).
     set scan_nets [dict create]
     foreach port {scan_en scan_mode} {
         dict set scan_nets [[[$block findBTerm $port] getNet] getName] 1
@@ -195,20 +192,6 @@ if {!$last_round} {
         $net setDoNotTouch 0
     }
 
-    set strengthened 0
-    dict for {name unused} [scan_control_tree $block] {
-        set inst [$block findInst $name]
-        if {![regexp {__(buf|clkbuf|inv|clkinv)_1$} [[$inst getMaster] getName] -> kind]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set box [[$iterm getNet] getTermBBox]
-            if {[$box dx] + [$box dy] > 50 * $dbu} {
-                replace_cell [sta::find_instance $name] sky130_fd_sc_hd__${kind}_4
-                incr strengthened
-            }
-        }
-    }
-    puts "scan tree drivers of over 50 um taken to size 4: $strengthened"
 } else {
     # The last round's changes are judged on estimates alone, and the
     # repair's new nets across the crowded strip below the notch took
@@ -242,6 +225,26 @@ if {!$last_round} {
     }
     puts "scan tree drivers upsized: $upsized"
 }
+
+# A size-1 buffer or inverter of the trees whose net spans over 50 um takes
+# size 4, in every round. The repairs judge a new net of this session
+# without its wire: in runs 84 to 89 they put a buf_1 beside a buf_4 to drive
+# the 129 um select net of one reset bypass mux, which read 0.53 to 0.56 ns
+# at ss, the last time in run 89's main repair of its third round.
+set strengthened 0
+dict for {name unused} [scan_control_tree $block] {
+    set inst [$block findInst $name]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_1$} [[$inst getMaster] getName] -> kind]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [[$iterm getNet] getTermBBox]
+        if {[$box dx] + [$box dy] > 50 * $dbu} {
+            replace_cell [sta::find_instance $name] sky130_fd_sc_hd__${kind}_4
+            incr strengthened
+        }
+    }
+}
+puts "scan tree drivers of over 50 um taken to size 4: $strengthened"
 
 foreach {mode value} {func 0 shift 1} {
     set_mode $mode
