@@ -898,9 +898,13 @@ ns bound is about 0.56 ns without them.
 
 ``scan_en`` and ``scan_mode`` are constants in both modes' timing, so the
 repairs would see no slew on their buffer trees, which sign-off's
-electrical check reads all the same. The ECO stage therefore repairs slew
-and load once more with their case analysis lifted, and holds both trees
-at their sizes through the area recovery.
+electrical check reads all the same. In its first two rounds the ECO
+stage therefore repairs slew and load once more with their case analysis
+lifted and every other net held, to 70% of the limit. Its last round, whose
+changes no later extraction reads, only steps up the size of a tree driver
+whose net reads over 0.45 ns on the extraction. Every round takes a size-1
+buffer or inverter of the trees whose net spans over 50 um to size 4, and
+both trees keep their sizes through the area recovery.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps, with met5 straps across every SRAM. Signals route on met1 to met4.
@@ -1070,7 +1074,8 @@ After the tree the flow repairs setup to 0 ns and hold to 0.05 ns on
 estimated wires, and the global route's estimates are not repaired. The
 ECO stage repairs slew, setup and hold on parasitics extracted with
 sign-off's rules, in both modes at ss, tt and ff, with 0.05 ns of setup
-and hold margin above the SDC's uncertainties. Hold is repaired to its
+and hold margin above the SDC's uncertainties and slew repaired to 80% of
+its limit. Hold is repaired to its
 margin only, and ends that already meet it get no delay cells.
 
 11. Verification
