@@ -132,6 +132,23 @@ standard cells, taps and buffers included.
    80   release 1.5 from a clean clone spare stage     +0.065 s  0.0 s     +0.055 s  passed           0       2.086
    81   run 77's netlist, memories     ECO stage       --        --        --        passed           0       --
         mended
+   82   tree-stage setup repair of     ECO stage,      -0.040    -0.0      --        passed           --      --
+        failing paths only             stopped
+   83   core mux mux2_8, early leaves  spare stage     +0.063 e  0.0 e     +0.052 e  passed           0       2.088
+        delayed, scan trees repaired
+   84   run 83 without the route       spare stage     +0.055 s  0.0 s     +0.051 s  passed           0       2.065
+        stage's repair, hold repaired
+        to its margin only
+   85   run 84 in a clean clone, scan  spare stage     +0.041 s  0.0 s     +0.051 s  passed           --      --
+        trees at a 30% margin
+   86   size-1 cells barred from the   ECO stage,      -0.804 e  --        +0.051 e  passed           --      --
+        scan tree repair               stopped
+   87   other nets held through the    spare stage     +0.056 e  0.0 e     +0.052 e  passed           --      --
+        scan tree repair
+   88   slew margin 20%, size-1 scan   ECO stage       +0.050 e  0.0 e     --        passed           --      --
+        drivers over 50 um to size 4
+   89   scan trees only upsized in the ECO stage       +0.049 e  0.0 e     +0.052 e  passed           --      --
+        last ECO round
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -172,7 +189,12 @@ reads the held clock vias twice, and its layout was not kept. Run 54's
 slack is the ECO stage's own timing of its extraction. Run 55 is the whole
 ``make signoff`` of commit b4da19d in a fresh clone. Runs 56 to 60 are
 release 1.4's new layout with its spare islands, whose cell area includes
-the spares; run 60 is its whole ``make signoff`` in a clean clone.
+the spares; run 60 is its whole ``make signoff`` in a clean clone. Runs 61
+to 85 are release 1.5's, described in ``release_1_5.rst``. Run 82's slack
+is the route stage's estimate, and the slack of runs 84 and 85 is from
+sign-off's slack and electrical checks on their spare stage. Runs 85 to 90
+share one clean clone and its flow stages, and each rebuilt only the ECO
+and spare stages.
 
 2. Records
 ==========
@@ -204,7 +226,7 @@ The records below give the cause, the fix and the figures of each run.
    ``eco_release_1_3.rst``    release 1.3's spare-cell ECO on release 1.2's layout (runs 50 to 55)
    ``release_1_4.rst``        release 1.4's layout, its open item and its sign-off (runs 56 to 60)
    ``release_1_5.rst``        release 1.5's area and clock trials, its layout and sign-off (runs 61
-                              to 81)
+                              to 85)
    ========================== ======================================================================
 
 The picture ``layout.png`` shows release 1.5's routed layout (run 77)

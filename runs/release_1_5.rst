@@ -1,10 +1,10 @@
 ..
    -------------------------------------------------------------------------
-   release_1_5.rst : layout of release 1.5 (runs 61 to 81)
+   release_1_5.rst : layout of release 1.5 (runs 61 to 85)
    -------------------------------------------------------------------------
 
 ===================================
-Layout of Release 1.5 (Runs 61-81)
+Layout of Release 1.5 (Runs 61-85)
 ===================================
 
 1. Change
@@ -237,3 +237,99 @@ utilization checks by their pending rows (4.536/0.832 ns and 56.04%), and
 The equivalence proof of the final netlist passed, the scan shift ran 8
 chains over 12,325 cycles, and the spare check read 164 islands within
 238.0 um of every design cell.
+
+6. Closure (Runs 82 to 85)
+==========================
+
+Run 80 left three items open: 8 pins of the scan trees over the slew
+limit, utilization at 56.04% and the core tree at ss. Each was traced on
+run 80's layout before the next run.
+
+Scan trees. ``scan_en`` and ``scan_mode`` are constants in both modes'
+timing, so the ECO stage's repairs and its own slew check saw no slew on
+their buffer trees, and the recovery held only the scan enable tree. The
+ECO stage now lifts the case analysis of both ports for a repair of their
+trees and holds both trees through the recovery. That repair took five
+layouts to settle, since each of the third round's repairs is judged on
+estimates alone, and no later extraction reads it:
+
+- Run 84 repaired the trees at a 10% margin. Sign-off's subset read 4
+  pins over, 0.52 to 0.559 ns at ss, on two select nets of reset bypass
+  muxes, where the third round had put a ``buf_1`` beside a ``buf_4`` to
+  drive 129 um.
+- Run 85, at a 30% margin, read the same select net at 0.531 ns.
+- Run 86 barred the size-1 cells from that repair. Its wider margin then
+  reached the whole design, 3,032 nets after the recovery, and the ECO
+  stage ended 0.80 ns short of setup at 4 ends, so the run was stopped.
+- Run 87 held every other net through the repair. The select net still
+  had its ``buf_1``, since barring the cells did not take (0.56 ns), and
+  the main repair's third round had put a ``buf_6`` at the head of a new
+  net of 642 um span routed over 774 um through the crowded strip below
+  the notch (0.54 ns).
+- Run 88 repairs slew to 80% of the limit everywhere and takes a size-1
+  driver of the trees that spans over 50 um to size 4. Its third round
+  still put a ``buf_8`` at the head of a scan enable net of 686 um span,
+  routed over 960 um through the same strip (0.54 ns).
+
+- Run 89 repaired the trees in the first two rounds only, and its last
+  round only stepped up the size of a tree driver whose net read over 0.45
+  ns on the extraction, which foretells an unchanged net's slew. None did,
+  but the third round's main repair, which was thought blind to these
+  constant nets, put the ``buf_1`` on the same select net again (0.54 ns).
+
+The repairs judge a net that they have just made without its wire, so a
+``buf_1`` there looked fast. Run 90 keeps run 89's rounds and takes every
+size-1 driver of the trees whose net spans over 50 um to size 4 at the end
+of each round, by geometry alone.
+
+Core tree. The core clock mux, a ``mux2_2``, took 0.52 ns at ss, and its
+0.37 ns edge slowed the root inverter and the levels below it. With the
+mux replaced in the timer on run 80's extraction every core sink arrived
+0.15 ns earlier with ``mux2_4`` and 0.25 ns earlier with ``mux2_8``, so the
+flow now gives the core mux ``mux2_8`` before the tree is built. The
+latest registers, 7 leaves at 4.52 to 4.54 ns, all hang below one trunk
+buffer that drives 8 leaves through a 0.56 ns stage. Splitting it between
+two buffers gained only 0.053 ns on the estimates and was not carried. The
+skew was set by early leaves instead: one SRAM's leaf at 3.703 ns and a
+leaf of 24 registers at 3.765 ns, where the bulk of the registers lies
+between 3.85 and 4.35 ns. The ECO stage now gives a leaf whose earliest
+sink arrives more than 0.62 ns before the latest register a delay cell
+ahead of its input (specification, section 9.4). Its first round on run
+80's layout delayed 59 leaves, by 0.21 ns with ``clkbuf_2``, and the SRAM's
+leaf with ``clkbuf_1``.
+
+Area. The flow's repairs after the tree and at the global route sized and
+buffered far past what their failing ends needed. In run 80 the repair
+after the tree resized 41,847 cells (+0.9%) for 33 failing ends, the route
+stage's resized 9,660 (+0.4%) for 6 failing ends, and the route stage's
+hold repair met its 0.05 ns margin with 1,054 buffers and then went on to
+3,886, padding ends that already met it. Run 82 limited the repair after
+the tree to the failing paths: it took its own changes back and left
+-0.926 ns, and the route stage's repair then resized 16,670 cells, added
+4,241 buffers (+0.5%) and still missed by 0.040 ns, so it was stopped.
+Run 84 leaves the global route's estimates unrepaired, since the ECO stage
+repairs slew, setup and hold on the extraction, and stops every hold
+repair at its margin.
+
+Run 83 carries the mux, the leaf delays and the scan tree repair, and run
+84 adds the repair settings. Their figures are listed below against run
+80.
+
+.. table:: Runs 80, 83 and 84
+
+   ==================================== ============ ============ ============
+   Figure                               Run 80       Run 83       Run 84
+   ==================================== ============ ============ ============
+   setup, func, ss (ns)                 +0.064 e     +0.063 e     +0.055 s
+   hold, worst scene (ns)               +0.055 e     +0.052 e     +0.051 s
+   core_clk insertion, skew, ss (ns)    4.536, 0.832 4.404, 0.591 4.387, 0.640
+   core_clk insertion, skew, ff (ns)    1.688, 0.298 1.656, 0.233 1.651, 0.232
+   clock gates, leaves delayed          17, 0        22, 176      18, 168
+   hold cells after the ECO stage       4,814        4,835        642
+   spare islands                        164          163          159
+   utilization with the spares          56.04%       56.05%       55.81%
+   ==================================== ============ ============ ============
+
+Timing marked e is the spare stage's on its extraction with sign-off's
+rules, and s is sign-off's own. Run 84's slack and electrical checks read
+the slew misses above and no other fault.
