@@ -969,41 +969,43 @@ series stacks, so the islands take the AND-OR and OR-AND cells with an
 output stage instead, and an island's inverter gives the inversion where a
 fix needs it. The NOR2 is taken at drive 4 for the same reason.
 
-The count starts from 1% of the design's 173,416 placed standard cells
-(taps, fill and spares aside), 1,734 cells or 145 islands of 12. Every
-design cell must lie within 250 um, Manhattan, of the centre of an island,
-taken as the centre of the box of its cells. The fences' cells are dense,
-and their share of the 145 islands covers them several times over. The
-channels hold 10,567 cells, 6.1% of the design, in thin lines along the
-macros and the die's edges (the south edge, the record banks' channels and
-the notch), and the reach alone needs about 47 islands there where their
-share is 9. The channels therefore keep the islands that the reach needs,
-the fences share the rest of the 145 in proportion to their cells, and
-islands are added where the reach still falls short. The plan aims at
-240 um to leave room for the packing. The result is 164 islands and 1,968
-spare cells, 1.1% of the design's cells and 19,904 um2, which raise the
-utilization over the L from 55.82% to 56.04% (run 80).
+The count starts from 1% of the design's placed standard cells (taps,
+fill and spares aside), 168,863 cells in run 90, so 1,689 cells or 141
+islands of 12. Every design cell must lie within 250 um, Manhattan, of the
+centre of an island, taken as the centre of the box of its cells. The
+fences' cells are dense, and their share of the islands covers them
+several times over. The channels hold 10,491 cells, 6.2% of the design, in
+thin lines along the macros and the die's edges (the south edge, the
+record banks' channels and the notch), and the reach alone needs about 47
+islands there where their share is 9. The channels therefore keep the
+islands that the reach needs, the fences share the rest in proportion to
+their cells, and islands are added where the reach still falls short. The
+plan aims at 240 um to leave room for the packing. In run 90 the result is
+161 islands and 1,932 spare cells, 1.1% of the design's cells and 19,540
+um2, which raise the utilization over the L from 55.60% to 55.82%, with
+the worst reach 239.0 um.
 
-The islands of each unit are listed below. All 19 islands added for the
-reach stand in the channels.
+The islands of each unit in run 90 are listed below. Of the 20 islands
+added for the reach, 18 stand in the channels and one each in engines 2
+and 3.
 
-.. table:: Islands by unit
+.. table:: Islands by unit, run 90
 
-   ======================== ========== ========= ==========
-   Unit                     Cells      Share     Islands
-   ======================== ========== ========= ==========
-   engines 0 to 3, each     25,137 to  15 to 16  15 to 16
-                            26,665
-   motion compensator       19,502     12        12
-   angle merge              17,460     11        11
-   echo detector            10,692     6         6
-   lanes and deskew         8,674      5         5
-   point output             2,986      2         2
-   channels                 10,567     47        66
-   ======================== ========== ========= ==========
+   ======================== ========== ========== ==========
+   Unit                     Cells      Allotted   Islands
+   ======================== ========== ========== ==========
+   engines 0 to 3, each     24,663 to  13 to 22   13 to 23
+                            25,414
+   motion compensator       19,381     10         10
+   angle merge              17,227     9          9
+   echo detector            10,163     6          6
+   lanes and deskew         8,564      5          5
+   point output             2,831      2          2
+   channels                 10,491     47         65
+   ======================== ========== ========== ==========
 
-The share is that of the plan's second pass, in which the channels keep
-the 47 islands that the first pass needed for the reach.
+The allotted islands are those of the plan's second pass, in which the
+channels keep the 47 islands that the first pass needed for the reach.
 
 Within each fence and within the channels, k-means on the cells' places
 sets the islands' centres. An island's cells take the free sites nearest
