@@ -14,10 +14,10 @@ lane clocks from the link PHY. The SoC receives its GDS, netlists, SPEF,
 stand-alone SDCs for modes ``func`` and ``shift``, a LEF abstract, six
 Liberty timing models and a map of the spare cells.
 
-These notes describe release 1.5, the layout of run 80. The views are
+These notes describe release 1.5, the layout of run 90. The views are
 written by ``make views`` into ``build/handoff/``, and the abstract, the
 SDCs, the timing models and the island map are committed in ``handoff/``.
-Every figure below is from run 80's final layout. Timing and slew are those
+Every figure below is from run 90's final layout. Timing and slew are those
 of its spare stage, the last stage of the flow, on an extraction with
 sign-off's rules. What the earlier releases differ in is given in section
 10.
@@ -57,7 +57,7 @@ placer that checks macro overlap by the box will treat the notch as taken.
 In the layout the die is the box, and the notch is closed to cells, wires
 and grid by the rows, a placement blockage and routing obstructions. The
 flow's final step drops the routing obstructions from the DEF, and no net
-is wired in the notch in run 80.
+is wired in the notch in run 90.
 
 1.2 Pins
 --------
@@ -139,8 +139,8 @@ counted from the strap ends, so none of it is left for the SoC's ring and
 grid up to them.
 
 Sign-off measures the drop with each rail fed only at its 208 strap ends,
-at the power of the bench's workload in mode ``func`` at tt. In run 80 the
-block drew 305.7 mW, and the worst static drop was 12.1 mV (0.67%) on
+at the power of the bench's workload in mode ``func`` at tt. In run 90 the
+block drew 305.7 mW, and the worst static drop was 12.0 mV (0.66%) on
 ``VDD`` and 12.2 mV (0.68%) on ``VSS``.
 
 Each SRAM is counted in power and drop at its typical Liberty power plus
@@ -164,16 +164,16 @@ below.
    ============== ============ ================================== ====================================================
    Clock          SDC period   Pin                                Root
    ============== ============ ================================== ====================================================
-   ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux at the point from which the farthest core
-                               8 um east of the corner            sink is nearest, placed at (2,140.0, 1,399.8)
-                                                                  before legalization in run 80
-   ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux in a column at x 2,128.0, y 1,406.0 to
-                                                                  1,414.0, before legalization in run 80
+   ``core_clk``   10.000 ns    notch south edge, x 2,147.05,      core mux (``mux2_8``) at the point from which the
+                               8 um east of the corner            farthest core sink is nearest, placed at (2,140.0,
+                                                                  1,399.8) before legalization in run 90
+   ``lane_clk0``  9.998 ns     notch west edge, y 1,482.74        lane mux (``mux2_2``) in a column at x 2,128.0, y
+                                                                  1,406.0 to 1,414.0, before legalization in run 90
    ``lane_clk1``  9.998 ns     notch west edge, y 1,569.78        as lane 0
    ``lane_clk2``  9.998 ns     notch south edge, x 2,283.21       as lane 0
    ``lane_clk3``  9.998 ns     notch south edge, x 2,196.27       as lane 0
-   ``test_clk``   40.000 ns    notch west edge, y 1,433.10,       one port buffer to all five muxes, to the four lane
-                               8 um north of the corner           muxes through a chain of three cells
+   ``test_clk``   40.000 ns    notch west edge, y 1,433.10,       a port buffer and one wire buffer to all five muxes,
+                               8 um north of the corner           to the four lane muxes through a chain of two cells
    ============== ============ ================================== ====================================================
 
 The lane clocks are 100 MHz +/-200 ppm and asynchronous to ``core_clk`` and
@@ -181,43 +181,66 @@ to each other, and the SDC period of 9.998 ns is that of the fastest lane.
 Each lane clock runs from its pin straight to its mux and does not pass the
 delay chain. In mode ``shift`` the chain delays the lane trees towards the
 core tree, so that the lane domains can be timed as one clock with the core.
-In run 80 the flow chose the chain at the clock tree step for an aim of
-2.371 ns at ss and 0.980 ns at ff, the core tree's delay less the lane
+In run 90 the flow chose the chain at the clock tree step for an aim of
+2.273 ns at ss and 0.954 ns at ff, the core tree's delay less the lane
 trees' by its estimate. The chain of two delay cells (``dlygate4sd3_1``)
-and a ``buf_1`` gave 2.454 ns and 0.868 ns. ``test_clk`` is not used in
-mode ``func``.
+gave 2.388 ns and 0.847 ns. ``test_clk`` is not used in mode ``func``.
 
 Every clock tree is built from size-16 clock buffers and inverters, with a
-sink slew bound of 0.25 ns. The ECO stage holds every clock cell through
-its repairs. It gives a clock delay cell (``clkdlybuf4s25_2``) to a leaf of
-the core tree that drives only scan lockup latches, but only where the
-leaf's clock arrives at least 0.8 ns, about the cell's delay, before the
-latest register. No leaf of run 80 met that rule. A clock gate whose
-registers all arrive more than 0.62 ns before the latest register gets a
-``clkbuf_1`` ahead of its clock input. In run 80, 17 of the 68 clock gates
-of the core tree took such a buffer (instance names ``gate_delay*``), 15 in
-the ECO stage's first round and 2 in its third. The delayed gates are
-listed below.
+sink slew bound of 0.25 ns. Before the tree is built, the flow gives the
+core mux (``u_core_clock_mux.u_mux``) the kit's ``mux2_8`` in place of the
+``mux2_2`` of its wrapper. On run 80's layout this brought every core sink
+about 0.25 ns earlier at ss. The lane muxes keep ``mux2_2``.
 
-.. table:: Delayed clock gates, run 80
+The ECO stage holds every clock cell through its repairs. In each of its
+three rounds it adds delay cells to the core tree by the rules below
+(Waxwing-KRP Block Specification, section 9.4). Each rule compares the
+earliest sink behind a cell with the latest register, in the ECO stage's
+timing at ss with the OCV derates.
+
+- A leaf that drives only scan lockup latches gets a clock delay cell
+  (``clkdlybuf4s25_2``) in place of its buffer where the leaf's clock
+  arrives at least 0.8 ns before the latest register. No leaf of run 90
+  met that rule.
+- A clock gate whose registers all arrive more than 0.62 ns before the
+  latest register gets a ``clkbuf_1`` ahead of its clock input (instance
+  names ``gate_delay*``).
+- A leaf buffer whose sinks all belong to ``core_clk`` and whose earliest
+  sink arrives more than 0.62 ns before the latest register gets a delay
+  cell ahead of its input (instance names ``leaf_delay*``). The cell is
+  the first of ``clkbuf_2``, ``clkbuf_1``, ``clkdlybuf4s15_1`` and
+  ``clkdlybuf4s25_1`` that brings the earliest sink past that bound, and a
+  leaf delayed in an earlier round steps up its cell.
+
+In run 90, 163 leaves took a delay cell, 147 in the first round and 16 in
+the third, and the second round stepped one of them up from ``clkbuf_2``
+to ``clkbuf_1``. The final layout holds 162 ``clkbuf_2`` and one
+``clkbuf_1`` ahead of leaves. Of the 68 clock gates of the core tree, 18
+took a buffer, 13 in the first round and 5 in the third. The delayed gates
+are listed below.
+
+.. table:: Delayed clock gates, run 90
 
    ============================================ ============================================= ====== ======
    Unit                                         Gates                                         Count  Round
    ============================================ ============================================= ====== ======
-   point queue, ``u_point_out``                 ``g_entry[0]`` to ``g_entry[7]``              8      first
-   detector bank 3, ``u_echo_detect.g_bank[3]`` ``u_info_clock_gate``, ``g_tail[4]``,         3      first
-                                                ``g_tail[5]``
-   fit engine 0, ``u_fit_engine[0].u_engine``   window store ``g_store[0]``, template store   2      first
-   fit engine 1, ``u_fit_engine[1].u_engine``   window stores ``g_store[0]`` and              2      first
-                                                ``g_store[1]``
-   detector banks 0 and 1                       ``g_head[1]`` of each                         2      third
+   point queue, ``u_point_out``                 ``g_entry[2]`` and ``g_entry[6]``             2      first
+   point queue, ``u_point_out``                 ``g_entry[0]``, ``g_entry[1]``,               4      third
+                                                ``g_entry[4]``, ``g_entry[5]``
+   detector bank 0, ``u_echo_detect.g_bank[0]`` ``g_head[1]``, ``g_tail[1]``, ``g_tail[2]``   3      first
+   detector bank 1, ``u_echo_detect.g_bank[1]`` ``g_head[1]``, ``u_info_clock_gate``          2      first
+   detector bank 3, ``u_echo_detect.g_bank[3]`` ``u_info_clock_gate``, ``g_tail[4]``          2      first
+   detector bank 3, ``u_echo_detect.g_bank[3]`` ``g_entry[0]``                                1      third
+   fit engine 0, ``u_fit_engine[0].u_engine``   template store                                1      first
+   fit engine 1, ``u_fit_engine[1].u_engine``   window store ``g_store[1]``, template store   2      first
+   fit engine 2, ``u_fit_engine[2].u_engine``   window store ``g_store[0]``                   1      first
    ============================================ ============================================= ====== ======
 
 3.2 Insertion Delay
 -------------------
 
 The insertion delays below were measured by ``make clock-check`` on run
-80's final layout, with the spare islands. The check read the extraction
+90's final layout, with the spare islands. The check read the extraction
 of that layout that the flow makes with sign-off's rules. It is made at each
 corner with the kit's rules (max RC at ss, min RC at ff) and its nominal
 cut resistances, and the check applies none of the SDC's 5% OCV derates. A
@@ -226,50 +249,48 @@ from 0 at the block's clock port. The sinks are the clock pins of
 registers and latches and both clock pins of each SRAM. Skew is the latest
 latency less the earliest.
 
-.. table:: Insertion delay by clock and corner, run 80 (ns)
+.. table:: Insertion delay by clock and corner, run 90 (ns)
 
    ============== ======= ================ ======= ================ ======= ==================
    Clock          Sinks   ss latency       ss skew ff latency       ff skew Limit (insertion,
                                                                             skew)
    ============== ======= ================ ======= ================ ======= ==================
-   ``core_clk``   30,454  3.703 to 4.536   0.832   1.390 to 1.688   0.298   4.5, 0.7
-   ``lane_clk0``  517     1.592 to 1.691   0.099   0.599 to 0.644   0.045   3.5, 0.5
-   ``lane_clk1``  517     1.673 to 1.750   0.077   0.628 to 0.669   0.041   3.5, 0.5
-   ``lane_clk2``  517     1.580 to 1.661   0.081   0.583 to 0.624   0.041   3.5, 0.5
-   ``lane_clk3``  517     1.892 to 2.004   0.113   0.699 to 0.755   0.056   3.5, 0.5
+   ``core_clk``   30,454  3.791 to 4.381   0.590   1.415 to 1.649   0.235   4.5, 0.7
+   ``lane_clk0``  517     1.617 to 1.712   0.094   0.607 to 0.651   0.044   3.5, 0.5
+   ``lane_clk1``  517     1.668 to 1.744   0.076   0.625 to 0.666   0.041   3.5, 0.5
+   ``lane_clk2``  517     1.508 to 1.596   0.088   0.557 to 0.601   0.044   3.5, 0.5
+   ``lane_clk3``  517     1.904 to 2.015   0.111   0.704 to 0.759   0.055   3.5, 0.5
    ============== ======= ================ ======= ================ ======= ==================
 
-The core tree misses both its limits at ss. Its insertion there is 4.536
-ns against 4.5 ns, with 186 sinks later than 4.5 ns, and its skew is 0.832
-ns against 0.7 ns. At ff it is within both, and every lane tree is within
-its limits at both corners. The two core figures at ss are open items of
-release 1.5 (section 9.1).
+Every tree is within its limits at both corners. The core tree's
+insertion at ss is 4.381 ns against 4.5 ns, with no sink later than 4.5 ns,
+and its skew there is 0.590 ns against 0.7 ns.
 
 The core tree's sinks are 30,426 registers, 4 lockup latches and the 24
-clock pins of the SRAMs. At both corners the earliest core sink is a clock
-pin of encoder history 0 (``u_encoder_history[0].u_sram.u_macro/clk0``),
-and the SRAM clock pins lie between 3.703 and 4.432 ns at ss and between
-1.390 and 1.638 ns at ff. The registers take the clock between 3.765 and
-4.536 ns at ss. At ss the latest core sink is a template register of fit
-engine 3 (``u_fit_engine[3].u_engine.u_template_store.taps[128]``), which
-the clock reaches through the mux and nine tree cells, four inverters and
-five buffers. At ff it is a correlator register of the same engine
-(``u_fit_engine[3].u_engine.u_correlator.product[8][9]``). The four lockup
-latches on the core tree take the clock between 3.992 and 4.113 ns at ss.
-The 68 clock gates take the core clock at their inputs between 2.041 and
-3.322 ns at ss and between 0.753 and 1.252 ns at ff.
+clock pins of the SRAMs. The registers set both ends of the tree at both
+corners. The earliest core sink is a register of fit engine 1
+(``u_fit_engine[1].u_engine.interp_start_group[10]``) at ss and a
+detector register (``u_echo_detect.g_bank[0].info_time[7]``) at ff. At
+both corners the latest is a correlator register of fit engine 3
+(``u_fit_engine[3].u_engine.u_correlator.product_high[8][16]``), which the
+clock reaches through the mux and nine tree cells, four inverters and five
+buffers. The SRAM clock pins lie between 3.824 and 4.270 ns at ss and
+between 1.438 and 1.597 ns at ff. The four lockup latches on the core tree
+take the clock between 3.824 and 3.918 ns at ss. The 68 clock gates take
+the core clock at their inputs between 1.920 and 3.245 ns at ss and
+between 0.727 and 1.214 ns at ff.
 
 Each lane tree has 516 registers and one lockup latch. On lanes 1, 2 and 3
-the latch is the earliest sink, and on lane 0 it takes the clock 13 ps
-after the earliest register at ss and 2 ps after it at ff. No lane leaf
-carries a delay cell. A lockup latch opens half a cycle after the edge that
-launches its data, so a difference of about 0.1 ns in its clock costs no
-margin.
+the latch is the earliest sink at both corners. On lane 0 it is the
+earliest at ff and takes the clock 6 ps after the earliest register at ss.
+No lane leaf carries a delay cell. A lockup latch opens half a cycle after
+the edge that launches its data, so a difference of about 0.1 ns in its
+clock costs no margin.
 
 ``make clock-check`` does not measure tt. Sign-off gives the mean arrival
-of each clock at its registers, and in run 80 these were 4.110, 2.305 and
-1.550 ns for ``core_clk`` at ss, tt and ff, between 1.639 and 1.982 ns for
-the lane clocks at ss, and 4.544 ns for ``test_clk`` at ss. The latency
+of each clock at its registers, and in run 90 these were 3.955, 2.224 and
+1.499 ns for ``core_clk`` at ss, tt and ff, between 1.569 and 1.998 ns for
+the lane clocks at ss, and 4.424 ns for ``test_clk`` at ss. The latency
 extremes at tt were not measured.
 
 4. Port Timing
@@ -338,13 +359,12 @@ The core budgets of mode ``func`` and all budgets of mode ``shift`` count
 from the mean arrival of the clock at the block's registers, after the tree,
 and not from the clock pin. The stand-alone SDCs write this as a reference
 pin, the clock pin of the register that lies nearest the mean arrival at
-every corner. In run 80 that register is a template tap of fit engine 3
-(``u_fit_engine[3].u_engine.u_template_store.phase_taps[7][14][6]``) in
-mode ``func`` and a sample register of fit engine 1
-(``u_fit_engine[1].u_engine.fine_samples[167]``) in mode ``shift``.
-Sign-off's mean arrivals in run 80 were 4.110 ns at ss, 2.305 ns at tt and
-1.550 ns at ff for ``core_clk`` in mode ``func``, and 4.544 ns, 2.525 ns
-and 1.691 ns for ``test_clk`` in mode ``shift``.
+every corner. In run 90 that register lies in the angle merge in both
+modes, ``u_angle_merge.out_point[92]`` in mode ``func`` and
+``u_angle_merge.product_point[12]`` in mode ``shift``.
+Sign-off's mean arrivals in run 90 were 3.955 ns at ss, 2.224 ns at tt and
+1.499 ns at ff for ``core_clk`` in mode ``func``, and 4.424 ns, 2.468 ns
+and 1.657 ns for ``test_clk`` in mode ``shift``.
 For the budgets to hold in the SoC, its registers on these interfaces must
 see ``core_clk`` close to that internal arrival. The Liberty models include
 the tree in their arcs from the clock port, so a timing run of the SoC with
@@ -352,16 +372,17 @@ the models checks this directly.
 
 Sign-off bounds how far the block's own port registers lie from the mean,
 at 0.5 ns for ``core_clk`` and the lane clocks in mode ``func`` and at
-1.2 ns for ``test_clk`` in mode ``shift``. In run 80 the widest was
-0.343 ns for ``core_clk`` at ss (``u_encoder_history[2].u_sram.read_data[8]``
-at 3.767 ns against the mean of 4.110 ns), at most 0.022 ns for a lane
-clock, and 0.343 ns for ``test_clk`` at ss, on the same register.
+1.2 ns for ``test_clk`` in mode ``shift``. In run 90 the widest was
+0.348 ns for ``test_clk`` at ss (``u_lane_rx[3].u_rx.capture_word[13]`` at
+4.773 ns against the mean of 4.424 ns). For ``core_clk`` it was 0.234 ns
+at ss (``u_fit_engine[3].u_engine.u_correlator.stage_index[8]`` at 4.189
+ns against the mean of 3.955 ns), and for a lane clock at most 0.021 ns.
 
 The lane budgets count from ``lane_clkN`` at the block's pin. The lane
 tree's insertion then counts against hold at the capture registers, and the
 block repairs that hold on the data side. Every endpoint, the port endpoints
 among them, meets setup and hold at every corner in the spare stage's
-timing of run 80 (section 9.3).
+timing of run 90 (section 9.3).
 
 5. Resets
 =========
@@ -447,12 +468,26 @@ data after a shift and must be written again before the next fit.
 ``scan_mode`` and ``scan_en`` are held constant by case analysis in both
 modes, so their changes are not timed. ``scan_en`` reaches the scan
 registers and clock gates through a buffer tree whose delay was not measured
-on run 80, and the SoC's test controller must leave that tree time to
-settle between each change and the next ``test_clk`` edge. Sign-off
-measured slews of up to 0.67 ns at ss on this tree and up to 0.65 ns on
-that of ``scan_mode``, against the 0.5 ns limit (section 9.1). In mode ``func``
+on run 90, and the SoC's test controller must leave that tree time to
+settle between each change and the next ``test_clk`` edge. In mode ``func``
 each ``scan_out`` bit is the output of its chain's last register, so its
 value must not be relied on.
+
+The case analysis also hides the slew of both buffer trees from the flow's
+repairs, while sign-off's electrical check reads it. The ECO stage
+therefore repairs slew and load on the trees of ``scan_en`` and
+``scan_mode`` with their case analysis lifted, in its first two rounds, to
+70% of the limit and with every other net held. Its last round, whose
+changes no later extraction reads, only steps up the size of a tree driver
+whose net reads over 0.45 ns on the extraction. Every round takes a size-1
+buffer or inverter of the trees whose net spans over 50 um to size 4, and
+both trees keep their cells through the area recovery. In run 90 the first
+round resized 31 cells and added 46 buffers on 27 nets, the second resized
+6 and added 9 buffers on 8 nets, and the third stepped up no driver. Six
+drivers in the first round and one in the third were taken to size 4.
+Sign-off's electrical check of run 90 found no pin over the slew limit at
+any corner. Its worst slew at ss, 0.398 ns at an SRAM address pin, bounds
+every pin of both trees.
 
 6.2 Chains
 ----------
@@ -463,11 +498,11 @@ stage. Chains 0 to 3 each carry one lane's registers as a middle segment,
 entered through a lockup latch on the core tree and left through one on
 the lane tree, each clocked by the tree of the register before it. The
 latches are ``sky130_fd_sc_hd__dlxtn`` cells of size 1, and of size 2 for
-``u_scan_lockup_1_3`` in run 80. They are open while their clock is low,
+``u_scan_lockup_1_3`` in run 90. They are open while their clock is low,
 are named ``u_scan_lockup_K_N`` and add no shift cycle. The chains
-of run 80 are listed below from the stitch's chain report.
+of run 90 are listed below from the stitch's chain report.
 
-.. table:: Scan chains, run 80
+.. table:: Scan chains, run 90
 
    ====== ========== ======== ==========================================
    Chain  Registers  Lockups  Registers by domain, from ``scan_in``
@@ -484,13 +519,13 @@ of run 80 are listed below from the stitch's chain report.
 
 The chains hold 32,490 registers in all. A full load or unload takes as
 many ``test_clk`` cycles as the longest chain, 4,063, which is 162.52 us at
-25 MHz. The 328 flops of the spare islands are on no chain (section 8.4).
-``make scan-shift`` traced the chains of run 80's final netlist, found
+25 MHz. The 322 flops of the spare islands are on no chain (section 8.4).
+``make scan-shift`` traced the chains of run 90's final netlist, found
 them equal to the stitch's report, and shifted a pattern through all 8 in
-the simulator over 12,325 cycles with every chain passing. Each of the 903
+the simulator over 12,325 cycles with every chain passing. Each of the 888
 reset nets that the shift watched stayed high over the whole shift.
 Hold in mode ``shift`` is met at all corners in the spare stage's timing of
-run 80, with +0.055 ns at ff as the worst.
+run 90, with +0.055 ns at ff as the worst.
 
 7. SRAM Views
 =============
@@ -587,12 +622,12 @@ early and late arcs are equal. Clock uncertainty is left to the SoC. The
 arcs from a clock port include the block's clock tree.
 
 Release 1.5 is a new layout, so its models differ from those of release
-1.4 (section 9.4). Of the 1,030 delay and constraint tables of each model
-of mode ``func``, none is within 0.5 ps of release 1.4's at ss and 2 are
-at ff. Taken at zero input slew and the smallest load, the arcs of mode
-``func`` moved by a median of 228 ps at ss and 69 ps at ff, and by up to
-2.06 ns at ss on the hold constraint of ``core_rst_n`` against
-``lane_clk2``, which is now that much lower. The SoC must time release 1.5
+1.4 (section 9.4). Each model of mode ``func`` holds 1,030 delay and
+constraint tables. Taken at zero input slew and the smallest load, 1 of
+them is within 0.5 ps of release 1.4's at ss and 7 are at ff. The arcs of
+mode ``func`` moved by a median of 367 ps at ss and 126 ps at ff, and by up
+to 1.27 ns at ss on the hold constraint of ``core_rst_n`` against
+``lane_clk0``, which is now that much lower. The SoC must time release 1.5
 with its own models and SDCs.
 
 8.3 Checks
@@ -600,8 +635,8 @@ with its own models and SDCs.
 
 ``make views`` itself refuses a GDS whose pins lack their labels, a netlist
 that differs from the flow's final one and an abstract with a pin off the
-L's edges or in the notch. These checks passed when the views of run 80 were
-built, with 311 pins labelled in the GDS and 175,396 instances equal to the
+L's edges or in the notch. These checks passed when the views of run 90 were
+built, with 311 pins labelled in the GDS and 170,807 instances equal to the
 flow's netlist. The abstract's pins, size and obstructions are equal to
 those of release 1.4, and its antenna figures are new.
 
@@ -613,9 +648,9 @@ port, must lie within 2% of the mode's period of sign-off's (0.2 ns in mode
 its port in the netlist within 50 ps. ``make views-check-bad`` sees each of
 these checks refuse a spoiled view.
 
-In run 80 every stand-alone SDC matched sign-off's worst setup and hold
+In run 90 every stand-alone SDC matched sign-off's worst setup and hold
 slack at every corner of both modes, and its slack at every port endpoint,
-to within 5 ps. Every model arc matched the port timing to within 9 ps
+to within 7 ps. Every model arc matched the port timing to within 8 ps
 (the late falling arc of ``pt_data[2]`` in mode ``shift`` at ss).
 ``make views-check-bad`` saw every one of these checks refuse its spoiled
 view.
@@ -623,7 +658,7 @@ view.
 8.4 Spare Islands
 -----------------
 
-The routed layout holds 164 islands of spare cells, ready for a later
+The routed layout holds 161 islands of spare cells, ready for a later
 change in the metal layers alone. They were placed into the ECO stage's
 routed layout by the method of release 1.3, with no start cell moved. The
 islands' cells, their placement and the rules of their use are given in
@@ -640,28 +675,32 @@ chain and are no clock sinks. A fix that uses one leaves it outside the
 chains.
 
 The figures of the islands are listed below, from the plan and the
-placement of run 80's spare stage, with the area and leakage from the kit's
-cell views, and the tie nets' half perimeters from ``make spare-check``,
-which found every island complete and tied (section 9.2).
+placement of run 90's spare stage, with the area and leakage from the kit's
+cell views, and the tie nets' half perimeters from the spare check's
+script (``flow/spare_check.py``), which found every island complete and
+tied.
 
-.. table:: Spare islands, run 80
+.. table:: Spare islands, run 90
 
    ========================================== ==================== ===============
-   Figure                                     Run 80               Limit
+   Figure                                     Run 90               Limit
    ========================================== ==================== ===============
-   islands, cells                             164, 1,968
-   cell area                                  19,904 um2
-   farthest design cell from an island        238.0 um             250 um
-   leakage, from the Liberty averages         9.3 nW at tt,
-                                              13.2 uW at ss 100 C
-   tie net half perimeter, median and widest  36.1 um, 121.5 um
+   islands, cells                             161, 1,932
+   cell area                                  19,540 um2
+   farthest design cell from an island        239.0 um             250 um
+   leakage, from the Liberty averages         9.1 nW at tt,
+                                              13.0 uW at ss 100 C
+   tie net half perimeter, median and widest  35.6 um, 125.8 um
    ========================================== ==================== ===============
 
 The reach is the Manhattan distance from a design cell to the centre of its
-nearest island. The spares raise the utilization over the L from 55.82% to
-56.04%, which is over the 56% limit (section 9.1). Their outputs never
-switch, so they add no dynamic power. To route the tie nets, the router
-moved the wires of 736 neighbouring nets, none of them a clock net.
+nearest island. The spares raise the utilization over the L from 55.60% to
+55.82%, within the 56% limit (section 9.3). Their outputs never switch, so
+they add no dynamic power. To route the tie nets, the router moved the
+wires of 708 neighbouring nets. Three of them are nets of the core tree
+(``clknet_2_0_0__000769_``, ``clknet_4_1_0__000769_`` and
+``clknet_5_0__f__000769_``), and the clock figures of section 3.2 were
+measured with their new wires.
 
 9. Sign-off Status
 ==================
@@ -669,91 +708,53 @@ moved the wires of 736 neighbouring nets, none of them a clock net.
 9.1 Verdict
 -----------
 
-Run 80 is the sign-off run of release 1.5, in a clean clone. Its layout was
-built from synthesis to the spare islands, and its views were written, at
-commit 0a007a5. The views were then committed with the release.
-``make signoff`` of commit 9ef92d5 ran sign-off on that layout and then
-every own check with its bad input, and it built no layout stage again.
-**Verdict of run 80 (report.json): SIGNOFF FAIL, 29 checks passed, and the
-check electrical failed. Every own check passed and refused its bad
-input, the clock and utilization checks by their pending rows, and make
-signoff exited with an error on sign-off's verdict.**
-
-The failed items of sign-off are listed below.
-
-.. table:: Failed items of sign-off
-
-   ============== ========================= ============================================================
-   Check          Requirement               Run 80
-   ============== ========================= ============================================================
-   electrical     slew at most 0.5 ns       8 pins over at ss in both modes, worst 0.674 ns on
-                                            ``load_slew84197/A``, and none at tt or ff
-   ============== ========================= ============================================================
-
-The 8 pins lie on the buffer trees of ``scan_en`` (2 pins) and
-``scan_mode`` (6 pins). On the tree of ``scan_en`` they are the input of
-``load_slew84197`` and the output of ``load_slew84189``, two buffers that
-the flow built and the ECO stage kept. On the tree of ``scan_mode`` they
-are the outputs of three ``buf_1`` that the ECO stage added
-(``load_slew89505``, ``load_slew94093``, ``load_slew94105``) and the select
-pins of the three reset bypass muxes that they drive. Both modes hold the
-two ports constant by case analysis, so no timed path passes the slow pins,
-and the spare stage counts no pin over a limit on its own extraction
-(section 9.3).
-
-Three items stand open in ``signoff/pending``, and release 1.5 is not
-signed off by the project's rule while they do. Run 80 held the rows of
-the utilization and the core tree, and the slew misses above were listed
-after it. The items are listed below.
-
-.. table:: Open items
-
-   ======================== ============================= =============================================
-   Item                     Limit                         Run 80
-   ======================== ============================= =============================================
-   utilization over the L   56%                           56.04%
-   ``core_clk`` tree at ss  4.5 ns insertion, 0.7 ns skew 4.536 ns insertion, 0.832 ns skew
-   slew, electrical check   0.5 ns                        8 pins over at ss, worst 0.674 ns
-   ======================== ============================= =============================================
+Run 90 is the sign-off run of release 1.5, in a clean clone. Its layout was
+built by ``make spares`` and its views by ``make views`` at commit 92f3cd5.
+That build redid the ECO and spare stages on the clone's synthesis and flow
+stages, whose inputs the later commits left unchanged. The views were then
+committed with the release. ``make signoff`` of commit 734b253 ran
+sign-off on that layout and then every own check with its bad input, and it
+built no layout stage again. ``signoff/pending`` is empty at that commit.
+**Verdict of run 90 (report.json): SIGNOFF PASS, 30 checks passed and
+none failed. Every own check passed and refused its bad input, and make
+signoff exited with 0, so release 1.5 is signed off by run 90.**
 
 The outline was fixed at RTL freeze and is locked, and the pins, outline
 and supply pins of sections 1 and 2 are unchanged. Release 1.4 covered
-56.70% of the L. The clock gates of the point queue's entries and of the
-detector's group registers and window information, the resizer's power
-recovery in the ECO stage and the lower hold margin of the tree stage take
-most of that back, but the recovery must now leave the ``scan_en`` tree as
-built, which costs about 0.12% of the L (Layout of Release 1.5, sections 1
-and 4). The core tree's insertion changes by up to 0.27 ns with each new
-placement of the same design, and in run 80 its latest registers, template
-taps of fit engine 3, lie behind slow trunk stages (Layout of Release 1.5,
-section 5).
+56.70% of the L and run 80 covered 56.04%. Run 90 covers 55.82%, mainly
+because the flow no longer repairs the global route's estimates and every
+hold repair now stops at its margin without padding ends that already meet
+it. The layout holds 642 hold cells against the 4,814 of run 80 (Layout of
+Release 1.5, section 6). The ECO stage's main slew repair keeps a 20%
+margin. The core tree meets its limits with the larger core mux and the
+delayed leaves of section 3.1, and the scan trees meet the slew limit with
+the repair of section 6.1.
 
 9.2 Own Checks
 --------------
 
-The project's own checks ran within run 80 on its final layout, with the
+The project's own checks ran within run 90 on its final layout, with the
 spare islands, each followed by its bad input. Their results are listed
 below.
 
-.. table:: Own checks of run 80
+.. table:: Own checks of run 90
 
    ====================================== ==========================================================
    Check                                  Result
    ====================================== ==========================================================
    routed layout against the floorplan    pass, 22 of 22 items
-   clock trees (section 3.2)              pass by the pending row only, ``core_clk`` at ss 4.536 ns
-                                          and 0.832 ns over its limits, every other figure within
-                                          them
-   Gray bus spread and launch             pass, widest spread 0.958 ns against 1.5 ns and latest
-                                          launch 2.128 ns against 8 ns, both on lane 1's write
-                                          pointer at ss
-   utilization over the L                 pass by the pending row only, 56.04% against 56%
-   spare islands (section 8.4)            pass, 164 complete islands, reach 238.0 um against 250 um
+   clock trees (section 3.2)              pass, every figure within its limit, ``core_clk`` at ss
+                                          4.381 ns and 0.590 ns
+   Gray bus spread and launch             pass, widest spread 0.413 ns on lane 1's write pointer
+                                          and latest launch 1.386 ns on lane 2's, both at ss,
+                                          against 1.5 ns and 8 ns
+   utilization over the L                 pass, 55.82% against 56%
+   spare islands (section 8.4)            pass, 161 complete islands, reach 239.0 um against 250 um
    scan shift (section 6.2)               pass, 8 chains traced and shifted over 12,325 cycles
    control outputs after reset            pass, 4 of 4 known over 442 cycles (on the RTL)
    equivalence of the final netlist       proved, with ``scan_en`` held at 0 and the registers
    with the RTL                           not paired one to one
-   hand-off views (section 8.3)           pass, SDCs within 5 ps and models within 9 ps of the
+   hand-off views (section 8.3)           pass, SDCs within 7 ps and models within 8 ps of the
                                           block's timing
    unit, lane timing and single-engine    pass
    benches
@@ -763,40 +764,39 @@ below.
 9.3 Figures
 -----------
 
-The figures of run 80 are listed below against their limits. Setup, hold
+The figures of run 90 are listed below against their limits. Setup, hold
 and slew are the spare stage's, on its extraction with sign-off's rules,
 and the sources of the others are named.
 
-.. table:: Figures of run 80
+.. table:: Figures of run 90
 
    ====================================== ================== ============================ ======================
-   Item                                   Limit              Run 80                       Source
+   Item                                   Limit              Run 90                       Source
    ====================================== ================== ============================ ======================
-   setup, both modes, every corner        0 ns               +0.064 ns (``func``, ss)     spare stage
-   hold, both modes, every corner         0 ns               +0.055 ns (ff, both modes)   spare stage
-   pins over the slew, capacitance and    none               none, 8 by sign-off (9.1)    spare stage
+   setup, both modes, every corner        0 ns               +0.052 ns (``func``, ss)     spare stage
+   hold, both modes, every corner         0 ns               +0.052 ns (``func``, ff)     spare stage
+   pins over the slew, capacitance and    none               none, and none by sign-off   spare stage
    fanout limits
-   utilization over the L                 56%                56.04%, open (9.1)           spare stage,
+   utilization over the L                 56%                55.82%                       spare stage,
                                                                                           ``make utilization``
-   clock trees at ss and ff               section 3.2        missed, ``core_clk`` at ss   ``make clock-check``
-                                                             4.536 ns and 0.832 ns (9.1)
-   Gray bus spread and launch             1.5 ns, 8 ns       0.958 ns, 2.128 ns (ss)      ``make gray-check``
-   spare reach                            250 um             238.0 um                     spare stage's plan
+   clock trees at ss and ff               section 3.2        met, ``core_clk`` at ss      ``make clock-check``
+                                                             4.381 ns and 0.590 ns
+   Gray bus spread and launch             1.5 ns, 8 ns       0.413 ns, 1.386 ns (ss)      ``make gray-check``
+   spare reach                            250 um             239.0 um                     spare stage's plan
    scan shift through all chains          all                8 of 8                       ``make scan-shift``
    control outputs known after reset      all                4 of 4                       ``make fourstate``
    ====================================== ================== ============================ ======================
 
-Sign-off measured the rest on the same layout: setup +0.065 ns and hold
-+0.055 ns, 8 pins over the slew limit on the ``scan_en`` and ``scan_mode``
-trees and none over a capacitance or fanout limit (section 9.1), clock-pin
-slew 138 ps at tt, port-register skew of ``core_clk`` 0.343 ns at ss, no
-router violation, DRC and LVS clean, no antenna fault, and the bench, its
-coverage, mutants and gate-level runs passed. Its comparison of the final
-netlist with the RTL proved every output, register clock, reset and macro
-input equal, and the next states of 29,760 of the 32,486 registers. The
-next states of the other 2,726 rest on 64 random runs of 20,000 cycles,
-which found no difference. The figures that no run measures are listed
-below with the reason.
+Sign-off measured the rest on the same layout: setup +0.053 ns and hold
++0.052 ns, no pin over a slew, capacitance or fanout limit at any corner,
+clock-pin slew 149.9 ps at tt against 150 ps, port-register skew of
+``core_clk`` 0.234 ns at ss, no router violation, DRC and LVS clean, no
+antenna fault, and the bench, its coverage, mutants and gate-level runs
+passed. Its comparison of the final netlist with the RTL proved every
+output, register clock, reset and macro input equal, and the next states
+of 29,753 of the 32,486 registers. The next states of the other 2,733 rest
+on 64 random runs of 20,000 cycles, which found no difference. The figures
+that no run measures are listed below with the reason.
 
 .. table:: Not measured
 
@@ -819,23 +819,25 @@ below with the reason.
 
 The weaknesses that bear on integration are listed below.
 
-- The core tree misses both its limits at ss, with an insertion of 4.536 ns
-  against 4.5 ns and a skew of 0.832 ns against 0.7 ns. Its latest sinks
-  are template registers of fit engine 3. The SoC's registers on the core
-  interfaces must see ``core_clk`` close to the block's internal arrival,
-  which sign-off puts at 4.110 ns at ss (section 4).
-- The placed area covers 56.04% of the L, over the 56% at which the
-  outline was frozen (section 9.1).
+- The core tree meets its limits at ss with 0.119 ns of insertion and
+  0.110 ns of skew to spare. The tree builder's insertion changed by up to
+  0.27 ns between placements of the same design (Layout of Release 1.5,
+  section 5), so a new layout of the block can miss them again. The SoC's
+  registers on the core interfaces must see ``core_clk`` close to the
+  block's internal arrival, which sign-off puts at 3.955 ns at ss
+  (section 4).
 - The timing models of release 1.5 differ from those of release 1.4 in
-  almost every arc, since the layout is new, and arcs of 2 ports of mode
-  ``func`` moved by more than 1 ns at ss (section 8.2). A timing run of the
-  SoC made with release 1.4's models says nothing of release 1.5.
-- The buffer trees of ``scan_en`` and ``scan_mode`` reach slews of up to
-  0.67 ns at ss, and sign-off's electrical check fails on 8 of their pins
-  (section 9.1). The SoC's test controller must allow for this when it
-  changes either port (section 6.1).
+  almost every arc, since the layout is new, and arcs of 3 ports of mode
+  ``func`` (``core_rst_n``, ``lane_data2[1]`` and ``pt_data[43]``) moved by
+  more than 1 ns at ss (section 8.2). A timing run of the SoC made with
+  release 1.4's models says nothing of release 1.5.
+- The clock pins' slew at tt is 149.9 ps against the 150 ps that sign-off
+  allows (section 9.3), so a later change near a clock leaf has almost no
+  margin there.
+- The delay of the ``scan_en`` buffer tree is not measured, and the SoC's
+  test controller must leave it time to settle (section 6.1).
 - Sign-off's comparison with the RTL rests on random runs alone for the
-  next states of 2,726 registers (among them
+  next states of 2,733 registers (among them
   ``u_angle_merge.out_point[10]``), and the project's own check proves the
   final netlist equal to the RTL only with ``scan_en`` held at 0 (section
   9.2). Mode ``shift`` is covered by the scan shift run alone.
@@ -852,10 +854,11 @@ placement ECO. All three are built and signed off at commit 7a57a19, whose
 Release 1.4 is a new layout, that of run 59, and its views replaced those
 of all three. Its sign-off run is run 60, ``make signoff`` of commit
 bbb04f5, whose ``handoff/`` holds its views. Release 1.5 is again a new
-layout, and its views replace those of release 1.4. Pins, pin order,
-outline, supplies, SRAM placement, the clock ports and muxes, modes, resets
-and SDC budgets are the same in every release, and each release returns the
-same ``ID``. The differences that the SoC sees are listed below.
+layout, and its views replace those of release 1.4. Until run 90, release
+1.5 held the layout of run 80, which failed sign-off's electrical check and
+missed the utilization and core tree limits. Pins, pin order, outline,
+supplies, SRAM placement, the clock ports, modes, resets and SDC budgets
+are the same in every release, and each release returns the same ``ID``. The differences that the SoC sees are listed below.
 
 .. table:: Differences from release 1.5
 
