@@ -149,6 +149,9 @@ standard cells, taps and buffers included.
         drivers over 50 um to size 4
    89   scan trees only upsized in the ECO stage       +0.049 e  0.0 e     +0.052 e  passed           --      --
         last ECO round
+   90   release 1.5 in a clean clone,  spare stage     +0.053 s  0.0 s     +0.052 s  passed           0       2.066
+        size-1 scan drivers to size 4
+        in every round
    ==== ============================== =============== ========= ========= ========= ================ ======= ==========
 
 Run 3's setup figure is after the global route's repair with the clock tree
@@ -229,7 +232,7 @@ The records below give the cause, the fix and the figures of each run.
                               to 85)
    ========================== ======================================================================
 
-The picture ``layout.png`` shows release 1.5's routed layout (run 77)
+The picture ``layout.png`` shows release 1.5's routed layout (run 90)
 with each unit's registers in its own colour and the spare islands in
 white, drawn by ``make picture``. ``place.png`` is run 7's
 placement, drawn the same way.

@@ -26,8 +26,10 @@ entries, the detector's 32 group registers and its window information
 load through clock gates, with plain scan flops in place of enable scan
 flops (about 30,600 um2), the ECO stage's area round adds the resizer's
 power recovery, and the tree stage's hold margin is 0.05 ns in place of
-0.15 ns. Run 80, the release layout, still covers 56.04%, and its core
-tree misses its insertion and skew limits at ss (section 5).
+0.15 ns. Run 80, the layout that release 1.5 first shipped, still covered 56.04%, its core
+tree missed its insertion and skew limits at ss, and its sign-off run
+failed on 8 pins of the scan trees (section 5). Run 90, the release
+layout, meets all three (section 6).
 
 2. Area Trials (Runs 61 to 67)
 ==============================
@@ -311,25 +313,53 @@ Run 84 leaves the global route's estimates unrepaired, since the ECO stage
 repairs slew, setup and hold on the extraction, and stops every hold
 repair at its margin.
 
-Run 83 carries the mux, the leaf delays and the scan tree repair, and run
-84 adds the repair settings. Their figures are listed below against run
-80.
+Run 83 carries the mux, the leaf delays and the scan tree repair, run 84
+adds the repair settings, and run 90 the scan tree rules above. Their
+figures are listed below against run 80.
 
-.. table:: Runs 80, 83 and 84
+.. table:: Runs 80, 83, 84 and 90
 
-   ==================================== ============ ============ ============
-   Figure                               Run 80       Run 83       Run 84
-   ==================================== ============ ============ ============
-   setup, func, ss (ns)                 +0.064 e     +0.063 e     +0.055 s
-   hold, worst scene (ns)               +0.055 e     +0.052 e     +0.051 s
-   core_clk insertion, skew, ss (ns)    4.536, 0.832 4.404, 0.591 4.387, 0.640
-   core_clk insertion, skew, ff (ns)    1.688, 0.298 1.656, 0.233 1.651, 0.232
-   clock gates, leaves delayed          17, 0        22, 176      18, 168
-   hold cells after the ECO stage       4,814        4,835        642
-   spare islands                        164          163          159
-   utilization with the spares          56.04%       56.05%       55.81%
-   ==================================== ============ ============ ============
+   ==================================== ============ ============ ============ ============
+   Figure                               Run 80       Run 83       Run 84       Run 90
+   ==================================== ============ ============ ============ ============
+   setup, func, ss (ns)                 +0.064 e     +0.063 e     +0.055 s     +0.053 s
+   hold, worst scene (ns)               +0.055 e     +0.052 e     +0.051 s     +0.052 s
+   core_clk insertion, skew, ss (ns)    4.536, 0.832 4.404, 0.591 4.387, 0.640 4.381, 0.590
+   core_clk insertion, skew, ff (ns)    1.688, 0.298 1.656, 0.233 1.651, 0.232 1.649, 0.235
+   clock gates, leaves delayed          17, 0        22, 176      18, 168      18, 163
+   hold cells after the ECO stage       4,814        4,835        642          642
+   spare islands                        164          163          159          161
+   utilization with the spares          56.04%       56.05%       55.81%       55.82%
+   ==================================== ============ ============ ============ ============
 
 Timing marked e is the spare stage's on its extraction with sign-off's
 rules, and s is sign-off's own. Run 84's slack and electrical checks read
-the slew misses above and no other fault.
+the slew misses above and no other fault. Run 90 counts 163 delay cells
+for 164 delays, since a later round stepped up one leaf's cell in place of
+adding one.
+
+Run 90 is the release layout. Its flow stages were built in the clean
+clone of runs 85 to 89, and ``make spares`` and ``make views`` built its
+ECO and spare stages and views at commit 92f3cd5; the views were committed
+(dce2fb6). A first ``make signoff`` at 6493dda was stopped after
+sign-off's electrical check had failed only on the stale slew row of
+``signoff/pending``, under which nothing failed any more. With the three
+rows removed, ``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran at
+734b253 and rebuilt no layout stage. Sign-off's lines::
+
+    PASS  electrical   19 of 19 items passed, 1365 s
+    PASS  slack        42 of 42 items passed, 1373 s
+    PASS  drc          3 of 3 items passed, 3146 s
+    figures: ... power_mw=305.65 period_ns=10 setup_slack_ns=0.052758 hold_slack_ns=0.051737
+    SIGNOFF PASS waxwing: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check passed and refused its bad input: the routed layout
+against the floorplan (22 of 22 items), the clock trees (``core_clk`` at
+ss 4.381 ns and 0.590 ns), the Gray buses (widest spread 0.413 ns, latest
+launch 1.386 ns), utilization (55.82%), the spare islands (161, reach
+239.0 um), the scan shift (8 chains over 12,325 cycles), the four-state
+run, the equivalence proof of the final netlist, the views check, and the
+unit, lane timing and single-engine benches. ``make signoff`` exited with
+0 after 1 h 20 min, and release 1.5 is signed off by run 90.
+``signoff/pending`` is empty. Sign-off's clock-pin slew at tt read 149.9
+ps against its 150 ps limit (run 80: 138 ps), which was not traced.

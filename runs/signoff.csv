@@ -1,18 +1,18 @@
 name,figure,value
 waxwing,bench_cycles_per_point,10
-waxwing,cell_area_um2,1.99078e+06
+waxwing,cell_area_um2,1.97072e+06
 waxwing,core_area_um2,1.20496e+07
 waxwing,die_area_um2,1.21947e+07
-waxwing,excepted_endpoints,314
+waxwing,excepted_endpoints,316
 waxwing,exceptions,21
-waxwing,hold_slack_ns,0.055163
+waxwing,hold_slack_ns,0.051737
 waxwing,max_delays_ns,8
 waxwing,period_ns,10
-waxwing,power_mw,305.72
-waxwing,setup_slack_ns,0.064769
+waxwing,power_mw,305.655
+waxwing,setup_slack_ns,0.052758
 waxwing,synth_cells,116459
-waxwing,timed_endpoints,162361
-waxwing,wire_length_um,8.0902e+06
+waxwing,timed_endpoints,162362
+waxwing,wire_length_um,8.04631e+06
 waxwing_eco1,bench_cycles_per_point,10
 waxwing_eco1,cell_area_um2,1.95833e+06
 waxwing_eco1,core_area_um2,1.20496e+07
